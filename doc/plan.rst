@@ -1,0 +1,449 @@
+Fatsia-PTW specification
+========================
+
+Fatsia-PTW is the positional timewarp engine of one eye of a display
+processor. For every output pixel it finds the source position in the
+rendered eye buffer, refines that position against an inverse-depth grid,
+fetches the 2x2 source texels through a texel cache and blends them to RGB10.
+The block is flat: one level named ``ptw`` with top module ``ptw``, built for
+ASAP7 at 1.08 GHz (SS, 0.63 V, 100 C), with about 50,000 placed cells and
+nine SRAM macros. The display processor holds two instances, one for each
+eye panel.
+
+This document is the specification. The ports and registers are defined in
+the interface document, and the notes for the integrator are in the
+integration document. The reference model in ``model/`` follows this
+document bit for bit, and the testbench compares every output pixel with it.
+
+The paper "A 216fps 4096x2160p 3DTV Set-Top Box SoC for Free-Viewpoint 3DTV
+Applications" (ISSCC), in its description of the warping engine, keeps
+warping matrices for a few depth values and interpolates the others linearly.
+Here the homography of each 64x64 tile is linear in inverse depth, A + w*B,
+so two matrices replace one for each depth layer.
+
+Operation
+---------
+
+Pixels enter on the ``tg_`` port, one per cycle on at most eight of any nine
+cycles, in raster order. A setup unit interpolates the frame's start and end
+pose linearly by row, for rolling scanout, and prepares the row's
+coefficients ahead of the row. The evaluator steps the homography of each
+64-pixel tile along the row and divides by a reciprocal table with one Newton
+step. This gives the source position p0 at the reference inverse depth w0
+and the epipolar direction e = dp/dw. Each refinement iteration then samples
+the inverse-depth grid bilinearly at the current position and moves the
+position along e. The footprint unit rounds the final position, looks up the
+four cache lines that the 2x2 footprint touches and allocates misses, which
+the AXI4 read master fetches. The pixel then waits in the lead FIFO, a fixed
+delay line, while the fills arrive, and the filter reads the four texel
+banks and blends.
+
+The pipeline has a fixed latency, and a cycle without ``tg_valid`` travels
+down it as a bubble. Every SRAM therefore sees at least one idle cycle in
+nine at a fixed offset from the input, and all SRAM writes (texel fills and
+depth loads) are made in those idle cycles. Nothing in the pixel path ever
+stalls.
+
+Number formats
+--------------
+
+=======================  ==========  ===========================================
+quantity                 format      notes
+=======================  ==========  ===========================================
+pose coefficient         s11.20      32-bit two's complement
+row step of t(r)         u1.24       25 bits, at most 2^24
+inverse depth            u0.16       16 bits, larger is nearer
+accumulator value        s27.20      48 bits, wraps modulo 2^48
+source coordinate        s13.6       20 bits, saturates
+epipolar direction       s13.6       pixels for a change of 1.0 in w, saturates
+rounded coordinate       s13.5       19 bits
+texel                    RGB10       R in bits 29:20, G in 19:10, B in 9:0
+=======================  ==========  ===========================================
+
+In this document ``>>>`` is an arithmetic shift right, which rounds toward
+minus infinity, and ``>>`` is a logical shift of an unsigned value. Every
+product is exact before its shift, so every truncation is toward minus
+infinity. ``satN(v)`` clamps v to the N-bit signed range
+[-2^(N-1), 2^(N-1)-1]. ``floor(a / b)`` is integer division rounded toward
+minus infinity.
+
+Row setup
+---------
+
+The 36 pose coefficients are four 3x3 matrices: A and B at the start pose
+(``S``) and at the end pose (``E``). Coefficient ``j = 3r + c`` of a matrix is
+its row ``r`` (0 = u, 1 = v, 2 = d) and column ``c`` (0 = x, 1 = y,
+2 = constant). For output row ``y`` the setup unit computes, with the active
+parameter set:
+
+.. code-block:: text
+
+   t       = min(y * ROW_STEP, 2^24)                      u1.24
+   C_j(y)  = S_j + (((E_j - S_j) * t) >>> 24)             for the 18 coefficients of A and B
+   H_j(y)  = A_j(y) + ((B_j(y) * W0) >>> 16)              the homography at w0, 32 bits
+   K0_r(y) = H_{3r+1}(y) * y + H_{3r+2}(y)                48 bits, r = 0, 1, 2
+   KB_r(y) = B_{3r+1}(y) * y + B_{3r+2}(y)                48 bits
+
+``E_j - S_j`` is 33 bits wide and the interpolated value lies between the two
+ends, so it fits 32 bits. ``H_j`` wraps to 32 bits. The six accumulator values
+at output pixel (x, y) are then
+
+.. code-block:: text
+
+   NU = H_0 * x + K0_0      NV = H_3 * x + K0_1      ND = H_6 * x + K0_2
+   BU = B_0 * x + KB_0      BV = B_3 * x + KB_1      BD = B_6 * x + KB_2
+
+each modulo 2^48. The evaluator forms them with one 48-bit add for each pixel
+and reloads them at every tile start (x a multiple of 64) from values that
+setup prepares, T_r(k) = K_r + 64k * H_{3r}, by adding 64 * H_{3r} for each
+tile. The arithmetic is exact, so the reload and the steps give the values
+above.
+
+The setup unit has one shared multiplier and works on row y+1 while row y
+streams. It needs at most 128 cycles for each row. The row's coefficients
+move into the evaluator when the row's first pixel enters it.
+
+Evaluator
+---------
+
+For every pixel:
+
+1. The pixel is *behind* when ``ND <= 0``. A behind pixel gives the border
+   colour, makes no cache lookup and counts no error. The rest of the steps
+   below then have no effect on any output.
+2. ``k`` is the index of the most significant 1 of ND (0 to 46). The
+   normalised mantissa is ``M = ND >> (k - 23)`` for k >= 23, else
+   ``ND << (23 - k)``, so 2^23 <= M < 2^24.
+3. The table, indexed by ``i = M[22:15]``, gives
+   ``R0 = floor(2^19 / (513 + 2i))``, 10 bits, 512 to 1022.
+4. One Newton step:
+
+   .. code-block:: text
+
+      P  = M * R0                         34 bits
+      Q  = (2^34 - P) >> 15               20 bits
+      R1 = (R0 * Q) >> 8                  21 bits, u1.20, about 2^20 / (M / 2^23)
+
+5. Each of NU, NV, BU, BV and BD is scaled by the exponent:
+   ``Xn = sat26(X >>> (k - 10))`` for k >= 10, else ``sat26(X << (10 - k))``
+   with the shift taken on the 48-bit value widened to 64 bits.
+6. The position at w0 is ``U0 = sat20((NUn * R1) >>> 24)`` and
+   ``V0 = sat20((NVn * R1) >>> 24)``.
+7. The epipolar direction is, for (Xn, P0) = (BUn, U0) and (BVn, V0):
+
+   .. code-block:: text
+
+      T = sat27(Xn - ((P0 * BDn) >>> 6))
+      E = sat20((T * R1) >>> 24)
+
+   which gives EU and EV, the change of the position for a change of 1.0 in
+   w, in s13.6.
+
+Refinement
+----------
+
+``ITERATIONS`` iterations (3 planned, 2 accepted) start from
+(PU, PV) = (U0, V0). Iteration ``i`` reads its own copy of the depth window
+and computes:
+
+1. Clamp to the source image: ``cu = clamp(PU, 0, 64*SRC_W - 1)``,
+   ``cv = clamp(PV, 0, 64*SRC_H - 1)``.
+2. Clamp to the depth window of the pixel's output row, whose base tile row
+   is L (see Depth window). With ``cy = cv >> 12``: if ``cy < L`` then
+   ``cv = 4096*L``; if ``cy > L + 2`` then ``cv = 4096*(L + 3) - 1``. Either
+   clamp marks the pixel with a depth-window error.
+3. ``cx = cu >> 12``, ``cy = cv >> 12``, ``fx = cu[11:4]``,
+   ``fy = cv[11:4]``.
+4. The word at depth address ``{cy mod 4, cx[5:0]}`` is the quad of grid cell
+   (cx, cy): q00 in bits 15:0 (top left), q01 in 31:16 (top right), q10 in
+   47:32 (bottom left) and q11 in 63:48 (bottom right).
+5. Bilinear inverse depth, exact and then truncated:
+
+   .. code-block:: text
+
+      top = q00 * (256 - fx) + q01 * fx
+      bot = q10 * (256 - fx) + q11 * fx
+      W   = (top * (256 - fy) + bot * fy) >> 16
+
+6. New position, from p0 and e of the evaluator:
+
+   .. code-block:: text
+
+      D  = W - W0                                  s17
+      PU = sat20(U0 + ((D * EU) >>> 16))
+      PV = sat20(V0 + ((D * EV) >>> 16))
+
+Each iteration is a chain of an SRAM read, the interpolation and a multiply
+that forms the next iteration's address. The chain cannot be pipelined away,
+because the coordinate latency is fixed, so it is balanced over six cycles.
+
+Depth window
+------------
+
+The depth grid has one cell for each 64x64 source pixels, and its row-linear
+image in memory holds one 64-bit quad for each cell, at
+``DEPTH_BASE + cy*DEPTH_PITCH + 8*cx``. The grid is ``GW = ceil(SRC_W/64)``
+cells wide (at most 64) and ``GH = ceil(SRC_H/64)`` tall. The window is a
+ring of four tile rows in each depth copy, in which tile row ``cy`` lives in
+slot ``cy mod 4``.
+
+For each output row y, setup computes the base L(y) of the three tile rows
+that the row may read. With the row's homography at w0, for
+x in {0, OUT_W - 1}:
+
+.. code-block:: text
+
+   v_x   = clamp(floor(NV / ND), -2^20, 2^20)  if ND > 0, else 0
+   lo(y) = max(floor((min(v_0, v_last) - DEPTH_MARGIN) / 64), 0)
+   GHm   = max(GH - 3, 0)
+   L(0)  = min(lo(0), GHm)
+   L(y)  = max(L(y-1), min(lo(y), GHm, L(y-1) + 1))
+
+A projective map takes the output row to a straight line, so its extreme
+source rows at w0 lie at the row ends. ``DEPTH_MARGIN`` (source pixels)
+widens the range by the largest epipolar move of the frame, which software
+knows from the pose and the depth range. L never falls within a frame and
+rises by at most one tile row for each output row.
+
+At frame start the loader fetches tile rows L(0) to L(0)+3 into all three
+copies. While row y streams, the fourth slot holds tile row L(y)+3. When the
+row marker of row y+1 passes the last iteration and L(y+1) = L(y)+1, slot
+``L(y) mod 4`` is reloaded with tile row L(y)+4. Loading a tile row takes
+four 128-byte bursts and 64 idle cycles in each copy, and a row has about
+440 idle cycles. A read of a slot that does not hold its tile row, or holds
+it only in part, reads the stale word and counts a depth-window error.
+
+Footprint and tags
+------------------
+
+After the last iteration:
+
+.. code-block:: text
+
+   QU = (PU + 1) >>> 1        QV = (PV + 1) >>> 1        rounded half up to s13.5
+   xi = QU >>> 5              yi = QV >>> 5
+   fx = QU[4:0]               fy = QV[4:0]               weights 0 to 31
+
+The footprint is texels (xi, yi), (xi+1, yi), (xi, yi+1) and (xi+1, yi+1).
+A texel is inside when 0 <= x < SRC_W and 0 <= y < SRC_H. Every inside texel
+is looked up in the cache, and every outside texel is replaced by
+``BORDER``. Rounding before the footprint keeps every weight within 5 bits.
+
+The cache is direct-mapped with 256 lines of 32x1 texels. A line is 128
+contiguous bytes of the eye buffer, the texels with x[11:5] equal in one
+row, fetched as one 8-beat burst at
+``TEX_BASE + y*TEX_PITCH + 128*x[11:5]``.
+
+=================  ==================================
+field              bits of the texel's (x, y)
+=================  ==================================
+line index         {y[0], y[1], x[10:5]}
+tag                {y[11:2], x[11]}
+quadrant           (y[0], x[5])
+bank               (y[0], x[0]), one of four
+bank address       {y[1], x[10:5], x[4]}
+texel in the word  x[3:1]
+=================  ==================================
+
+A 2x2 footprint touches at most four lines, one in each quadrant, so the tag
+array is split into four quadrants of 64 lines that are looked up in
+parallel. A lookup is a hit when the line is valid with the same tag. It is
+also a hit when an older pixel's allocation of that line and tag has not yet
+been written into the tag array (the bypass), so no line is requested twice
+by close pixels.
+
+On a miss the line is allocated when it may be replaced: when it is invalid,
+or when no pixel in the lead FIFO refers to it and no fill for it is in
+flight. The allocation writes the tag, clears the line's filled state, marks
+a fill in flight and queues a request. A miss that cannot be allocated is
+*refused*: the pixel gives the border colour and counts one refusal.
+
+A line is referenced when a pixel looks it up. Reference tracking uses
+epochs of 256 cycles: each line holds a referenced bit and the two-bit epoch
+of its last reference, and a sweep visits one line each cycle and clears the
+bit of a line whose last reference is two or more epochs old. A line is in
+use while its bit is set. A pixel reaches the filter at most 300 cycles
+after its lookup, before the sweep can clear the bit, and the tracking cannot
+alias at any reuse distance.
+
+Fills and the AXI4 read port
+----------------------------
+
+The AXI4 read master issues only 8-beat INCR bursts of 16 bytes
+(``arlen`` = 7, ``arsize`` = 4, ``arburst`` = 1), aligned to 128 bytes, with
+one ID and in-order responses, and at most 32 bursts outstanding. Beat b of a
+texel line carries texels 4b to 4b+3 in bits 32t+29 to 32t (t = 0 to 3). Beat
+b of depth burst j carries cells 16j+2b in bits 63:0 and 16j+2b+1 in bits
+127:64. Texel requests and depth loads share the port, and the order in
+which they are issued is free.
+
+Each row parity has a double line buffer. A complete line is written in two
+idle cycles into its bank pair: the even texels into bank (py, 0) and the
+odd texels into bank (py, 1), word ``x[4]`` = 0 in the first cycle and 1 in
+the second. An even-row line and an odd-row line can be written in the same
+idle cycle. A bank word holds texel n of its parity in bits 30n+29 to 30n,
+and bits 255:240 are zero. The line is *filled* once both words are written.
+A burst with ``rresp`` SLVERR or DECERR leaves its line invalid and
+unfilled, and counts one AXI error. ``m_axi_rready`` falls while no line
+buffer of the arriving line's parity is free.
+
+Lead FIFO and filter
+--------------------
+
+The lead FIFO is a delay line of a fixed number of cycles, bubbles included,
+on the two 128x64 two-port macros. It holds, for each pixel, the rounded
+position, the inside flags of the four texels, the behind and refused flags
+and the row and frame markers.
+
+When a pixel leaves the FIFO, the filter checks that each line of its inside
+texels is filled. If one is not, the pixel gives the border colour and counts
+one late fill. Otherwise the filter reads the four banks, selects each texel
+from its word, substitutes ``BORDER`` for outside texels and blends each
+channel:
+
+.. code-block:: text
+
+   h_top = T00 * (32 - fx) + T01 * fx
+   h_bot = T10 * (32 - fx) + T11 * fx
+   out   = (h_top * (32 - fy) + h_bot * fy) >> 10
+
+The texel select and the horizontal blend of each row parity lie in that
+bank pair's channel, and the vertical blend follows.
+
+Markers, parameters and enable
+------------------------------
+
+``tg_frame_start`` is a one-cycle pulse in vertical blanking. At that edge
+the core copies the pending parameter set into the active set if ``COMMIT``
+is set, then clears ``COMMIT``, and it takes ``ENABLE`` whether ``COMMIT``
+is set or not. The frame marker travels down the pipeline with the pixels,
+and each unit takes its share of the active set when the marker passes it,
+so pixels of the old frame still in flight keep the old set. The first
+``tg_line_start`` after a frame start begins row 0. The column counts the
+valid pixels of the row from 0.
+
+With active ``ENABLE`` = 0 the block drops the pixels that enter, issues no
+new request, and ``px_valid`` stays low. The unit clock gates close once the
+lead FIFO holds no valid pixel and no burst is outstanding. They are held
+open while ``core_rst_n`` is asserted, so that gated registers see the
+reset.
+
+Latency and throughput
+----------------------
+
+The block accepts one pixel in every cycle in which ``tg_valid`` is high, and
+every pixel has the same latency. Latency is counted in rising edges of
+``core_clk``, from the edge that samples the pixel's ``tg_valid`` to the edge
+that launches the result from a register:
+
+=========================================  ============================
+point                                      cycles
+=========================================  ============================
+evaluator output                           16
+each refinement iteration                  6
+footprint to the request                   6
+request (``m_axi_arvalid`` of its miss)    22 + 6 * ITERATIONS, 40 for 3
+pixel out (``px_valid``)                   300
+=========================================  ============================
+
+The request latency is seen at the port when the pixel's first miss finds
+the request queue empty. The output latency holds for every pixel, border
+pixels included, and for the markers. The limits are 48 and 320 cycles.
+
+The throughput is one pixel per cycle on eight of every nine cycles, 888.9
+pixels for each 1,000 cycles, which matches the panel's 960 MHz pixel clock
+(3,520 x 2,880 active at 90 Hz).
+
+Errors
+------
+
+Five error counters of 16 bits saturate and clear on a write. Each counts
+once for each event:
+
+================  =============================================================
+counter           event
+================  =============================================================
+``ERR_LATE``      a pixel whose line was not filled when it reached the filter
+``ERR_REFUSED``   a pixel with at least one refused allocation
+``ERR_DEPTH``     a pixel with a depth-window clamp or a read of an unloaded slot
+``ERR_AXI``       a burst with an SLVERR or DECERR response
+``ERR_INPUT``     a broken timing-generator rule (see the interface document)
+================  =============================================================
+
+Operating range
+---------------
+
+Every output row reads two source rows, and the cache holds 2,048 texels of
+each of four rows, so no line survives to the next output row. The fill
+budget is taken at the worst row:
+
+===============================  ===================  ==============================
+warp                             lines for each row   idle cycles used (of 440)
+===============================  ===================  ==============================
+level, unit scale                2 x 111 = 222        50 %, 7.7 GB/s of 17.3 GB/s
+vertical slope 1/32 (1.8 deg)    about 330            75 %
+vertical slope 1/16 (3.6 deg)    about 440            100 %
+slope above 3/32                 allocations refused  rows four apart share a line
+===============================  ===================  ==============================
+
+A source scale of 1 is assumed. Minification by s multiplies the line count
+by about s. The lead of about 250 cycles allows an interconnect read latency
+of about 200 cycles. Outside this range late fills and refusals are counted
+and show the border colour, and the block never stalls.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 1.08 GHz (925.926 ps) and ``cfg_clk`` at 540 MHz,
+divided outside from the same source with rising edges aligned. The two are
+timed as one synchronous pair, and there is no asynchronous crossing and no
+synchronizer. A core signal that the register file must see, such as the
+clearing of ``COMMIT``, is held for two core cycles, so that exactly one
+``cfg_clk`` edge samples it.
+
+Both resets are synchronous and active low. A reset of one domain alone is
+described in the interface document.
+
+Floorplan
+---------
+
+Data flows west to east, memory traffic enters from the north. The outline is
+a rectangle of width to height near 1.6:1, at 53 % starting utilization,
+macros included.
+
+======================  =====================================================
+object                  place
+======================  =====================================================
+texel banks             one row of four on the south edge in the east, y0 pair
+                        and y1 pair back to back, each pair facing its own
+                        20 um pin channel
+lead FIFO macros        above the back-to-back banks, pins facing the filter
+depth copies            a row of three on the north edge, west of centre,
+                        pins facing east, each iteration's logic east of it
+setup and evaluator     west third, beside the ``tg_`` pins
+register file           north-west corner, beside the ``s_axil_`` pins
+AXI4 master, fills      north of centre, beside the ``m_axi_`` pins
+tags                    centre
+filter output           east edge above the banks, beside the ``px_`` pins
+clock and reset pins    south edge, west of the bank row
+======================  =====================================================
+
+Macros lie on the core edge or at least 14 um from it, so that every row
+keeps its taps, with 2 um halos and soft blockages at the channel mouths.
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps,
+M7 straps, and M8 and M9 straps at the chip grid's pitch, with the block's
+supply pins on M9. The block keeps the whole 2 % IR-drop budget, because it
+is flat.
+
+The clock ports enter on the south edge. Unit clock gates sit near the root,
+so that with ``ENABLE`` = 0 only the trunk, the port registers and the
+register file toggle. Port registers lie on ungated branches within about
+30 um of their pins, and the gated subtrees are balanced against them.
+
+Test
+----
+
+Full scan in 16 chains, stitched by placement after global placement. A
+chain holds registers of one clock, or a ``DLLx1`` lockup latch separates
+the domains, and the chains are balanced within 10 %. The SRAMs are not in
+the chains. In ``shift`` mode both clocks run at 200 MHz with ``scan_en`` = 1.

@@ -1,0 +1,33 @@
+include = "signoff/ptw.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ptw/1_synth.v"
+def = "build/ptw/6_final.def"
+gds = "build/ptw/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ptw_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ptw_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["rtl/macros/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
