@@ -252,19 +252,22 @@ also a hit when an older pixel's allocation of that line and tag has not yet
 been written into the tag array (the bypass), so no line is requested twice
 by close pixels.
 
-On a miss the line is allocated when it may be replaced: when it is invalid,
-or when no pixel in the lead FIFO refers to it and no fill for it is in
-flight. The allocation writes the tag, clears the line's filled state, marks
+On a miss the line is allocated when it may be replaced: when no pixel in
+the lead FIFO refers to it (its referenced bit is clear) and no fill for it
+is in flight. This holds for an invalid line too, because a line left
+invalid by an error response can still be referenced by pixels in the lead
+FIFO, which must then find it unfilled. The allocation writes the tag, clears the line's filled state, marks
 a fill in flight and queues a request. A miss that cannot be allocated is
 *refused*: the pixel gives the border colour and counts one refusal.
 
 A line is referenced when a pixel looks it up. Reference tracking uses
 epochs of 256 cycles: each line holds a referenced bit and the two-bit epoch
 of its last reference, and a sweep visits one line each cycle and clears the
-bit of a line whose last reference is two or more epochs old. A line is in
-use while its bit is set. A pixel reaches the filter at most 300 cycles
-after its lookup, before the sweep can clear the bit, and the tracking cannot
-alias at any reuse distance.
+bit of a line whose last reference is three epochs old. A line is in use
+while its bit is set. The bit stays set for at least 513 cycles after the
+last reference, and a pixel reaches the filter less than 300 cycles after
+its lookup. Every line is swept once in each epoch, so the two-bit age never
+wraps, and the tracking cannot alias at any reuse distance.
 
 Fills and the AXI4 read port
 ----------------------------
