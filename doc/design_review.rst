@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. Each finding below is
+a failing case worked through the plan, with its severity, the change made
+and the testbench run (``+test=NAME``) or flow run that covers it. R13 to R15
+were found while the specification was written, and went through the same
+review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fill budget taken on the average row. With 16x2 lines indexed over
+       1,024 texels, a level warp needs 221 lines on even rows and 442 on
+       odd rows, against 440 idle cycles, and odd rows give late fills at 1%
+       minification.
+     - high
+     - 32x1 lines of 128 contiguous bytes, index {y[0], y[1], x[10:5]}, even
+       and odd row lines written to their own bank pairs in the same idle
+       cycle, double line buffers. Worst row 222 lines, 50% of the idle
+       cycles. The operating range is stated in slope, scale and read
+       latency.
+     - ``workload`` (full-width level warp, no late fill), ``slope`` (1/32
+       with no late fill, above 1/16 with counted late fills)
+   * - R2
+     - A 16x2 line is two 64-byte pieces one pitch apart, which one aligned
+       8-beat burst cannot fetch.
+     - medium
+     - A 32x1 line is one aligned 8-beat burst. The eye buffer and depth
+       grid are row-linear with a pitch.
+     - every run: the read slave checks each AR address, length and
+       alignment on an image whose pitch exceeds its width
+   * - R3
+     - No bypass in the tag pipeline: pixel n+1 reads the old tag while
+       pixel n allocates the line, and fetches it again or is refused.
+     - high
+     - Lookups compare against allocations still in flight and treat a
+       match as a hit.
+     - ``reuse`` and ``workload``: each line is requested exactly as often
+       as the model's sequential miss count, no refusal
+   * - R4
+     - A late fill written into a reallocated line: the line's slot is given
+       to another tag while its fill is in flight, and a later pixel blends
+       the wrong texels with no error.
+     - high
+     - A line cannot be replaced while a fill for it is in flight. An error
+       response leaves the line invalid and unfilled and is counted.
+     - ``late_fill`` (read latency beyond the lead, SLVERR and DECERR)
+   * - R5
+     - The last-reference sequence number aliases at a reuse distance of
+       about 2,300 cycles and refuses the miss.
+     - medium
+     - A referenced bit per line with a two-bit epoch, cleared by a sweep
+       (see R13).
+     - ``reuse`` (several rows with no refusal, directed reuse at L + 1
+       cycles), ``workload``
+   * - R6
+     - Frame-start copy and ``ENABLE`` gating act on an undrained pipeline:
+       in-flight pixels take the new border colour, and gates close with
+       bursts outstanding.
+     - high
+     - A frame marker travels with the pixels and each unit takes the new
+       set as it passes. The gates close only when the lead FIFO is empty
+       and no burst is outstanding.
+     - ``frame_edges``
+   * - R7
+     - Synchronous resets behind closed clock gates leave random tag and
+       master state, which can issue an AR at a random address.
+     - high
+     - Unit gates are held open during ``core_rst_n``. Active ``ENABLE``
+       resets to 0 and is taken at every frame start.
+     - ``frame_edges`` (reset while disabled, then enable); gate-level runs
+       from random starts
+   * - R8
+     - The depth window follows the output row but is read at source rows,
+       so a 128-row shift reads outside it.
+     - medium
+     - The window base L(y) comes from the source rows at the row ends,
+       computed by setup, widened by ``DEPTH_MARGIN``.
+     - ``depth_window`` (128-row shift and 1.8 degrees of roll)
+   * - R9
+     - Rounding a fraction of 63/64 half up gives a weight of 32.
+     - medium
+     - The position is rounded half up to 5 fraction bits first, and the
+       footprint and weights come from the rounded position.
+     - ``rounding`` (fractions 1/64, 62/64 and 63/64 on both axes)
+   * - R10
+     - Root clock gates put port registers on different gated branches,
+       against the 46 ps window around the mean arrival.
+     - medium
+     - Port registers on ungated branches; gated subtrees balanced against
+       them; the difference between the two trees measured.
+     - clock-tree stage and sign-off ``clocks`` check (not yet run)
+   * - R11
+     - 16 um bank channels with 2 um halos leave 12 um rows, which get no
+       taps.
+     - medium
+     - 20 um channels, 16 um rows.
+     - ``--early`` tap rule on the placed design; the floorplan check
+   * - R12
+     - A registered ready is still high at the first edge that samples a
+       synchronous reset, and that edge completes a transfer that the reset
+       then drops.
+     - medium
+     - No logic change: each AXI port shares its reset with the
+       interconnect, as the AXI4 reset rule requires, so a transfer at that
+       edge is void on both sides. A combinational reset-to-ready path would
+       break the port budgets.
+     - ``core_reset`` and ``cfg_reset``
+   * - R13
+     - With a two-epoch sweep, a line referenced in the last cycle of an
+       epoch is cleared 257 cycles later, while its pixel can still be in
+       the lead FIFO for 258 cycles, and the line can be replaced under it.
+     - high
+     - The sweep clears a line three epochs after its last reference, at
+       least 513 cycles.
+     - ``reuse`` (directed reuse at L + 1 cycles)
+   * - R14
+     - A line left invalid by an error response is given to another tag
+       while older pixels still refer to it, and those pixels read the new
+       tag's texels as filled.
+     - high
+     - Allocation always waits for the referenced bit to clear, invalid
+       lines included.
+     - ``late_fill`` (SLVERR and DECERR with a conflicting stream)
+   * - R15
+     - A depth tile row reloaded while the previous row's pixels still read
+       the slot.
+     - medium
+     - The loader starts a reload only when the row marker passes the last
+       iteration, and each row reads only the three tile rows L to L+2, so
+       the fourth slot is free to load.
+     - ``depth_window``
