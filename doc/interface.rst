@@ -86,8 +86,9 @@ Pixel output
 
 Every pixel that enters with ``ENABLE`` active leaves exactly 300 cycles
 later with ``px_valid`` high, and the markers keep their pixels. The frame
-marker leaves as a one-cycle ``px_frame_start`` pulse 300 cycles after
-``tg_frame_start``. ``px_rgb`` holds its last value while ``px_valid`` is
+marker leaves as a one-cycle ``px_frame_start`` pulse 300 cycles after a
+``tg_frame_start`` that leaves ``ENABLE`` active. A frame start taken with
+``ENABLE`` = 0 gives no ``px_frame_start``. ``px_rgb`` holds its last value while ``px_valid`` is
 low.
 
 Registers

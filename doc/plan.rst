@@ -326,7 +326,9 @@ so pixels of the old frame still in flight keep the old set. The first
 valid pixels of the row from 0.
 
 With active ``ENABLE`` = 0 the block drops the pixels that enter, issues no
-new request, and ``px_valid`` stays low. The unit clock gates close once the
+new request, and ``px_valid`` stays low. A frame start that leaves the active
+``ENABLE`` at 0 sends no marker down the pipeline, so no ``px_frame_start``
+follows it. The unit clock gates close once the
 lead FIFO holds no valid pixel and no burst is outstanding. They are held
 open while ``core_rst_n`` is asserted, so that gated registers see the
 reset.
