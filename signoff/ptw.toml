@@ -1,9 +1,13 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
+# Layout stage that the layout checks read
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/ptw/1_synth.v"
-def = "build/ptw/6_final.def"
+def = "build/ptw/$layout.def"
 gds = "build/ptw/6_final.gds"
 
 [[mode]]
@@ -31,3 +35,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains are stitched after global placement"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
+reason = "the read master issues only 8-beat INCR bursts of 16 bytes, so length, size and burst type are fixed"
