@@ -1,0 +1,62 @@
+# ptw synthesis
+
+lassign $argv file_list out_dir
+set platform $::env(FLOW_HOME)/platforms/asap7
+file mkdir $out_dir/reports
+
+# Read the slow corner libraries
+# SLVT stays out at first because the specification caps it at a quarter of the cells.
+set nldm $platform/lib/NLDM
+foreach vt {LVT RVT} {
+    foreach library [lsort [glob $nldm/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        read_liberty $library
+    }
+}
+read_liberty $nldm/fakeram_256x64.lib
+read_liberty $nldm/fakeram7_256x256.lib
+read_liberty $nldm/fakeregfile_128x64.lib
+
+# Read the layers and cell outlines
+set lef $platform/lef
+read_lef $lef/asap7_tech_1x_201209.lef
+read_lef $lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $lef/fakeram_256x64.lef
+read_lef $lef/fakeram7_256x256.lef
+read_lef $lef/fakeregfile_128x64.lef
+
+# Bar cells that the layout must not get
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the swap to SDFH after the floorplan.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
+
+# Keep every register of the RTL
+# The sign-off RTL check pairs registers by name, so none may be dropped, joined or inverted.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the RTL
+set sources {}
+set list_channel [open $file_list]
+foreach line [split [read $list_channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    lappend sources $line
+}
+close $list_channel
+read_rtl -top ptw {*}$sources
+
+# Time the functional mode
+read_sdc -read_dir /opt/signoff constraints/ptw_func.sdc
+
+# Synthesize
+set_thread_count 8
+synthesize -stages $out_dir/synth_stages
+
+# Write the netlist and reports
+write_netlist $out_dir/1_synth.v
+report_results > $out_dir/reports/synth_results.txt
+report_cell_usage > $out_dir/reports/synth_cells.txt
+report_estimate -path_count 4 > $out_dir/reports/synth_estimate.txt
+report_checks -path_count 10 > $out_dir/reports/synth_paths.txt
+report_checks -path_count 200 -format end > $out_dir/reports/synth_endpoints.txt

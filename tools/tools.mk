@@ -1,0 +1,36 @@
+# Tool command lines
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+NLDM := $(PLATFORM)/lib/NLDM
+SLOW_LIBS := $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
+             $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
+             $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeregfile_128x64.lib
+
+# Synthesis: $(call synthesize,FILE_LIST,BUILD,LOG)
+synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# Fail on a constraint that synthesis could not apply, or a port or register left untimed
+check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
+
+# Place and route: $(call layout,SCRIPT,LOG)
+LAYOUT_THREADS := 8
+layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+
+# Fail on a constraint that the timer found no object for
+check_layout_log = ! grep -E 'STA-0?3[0-9][0-9].*not found' $(1)
+
+# Equivalence: reference from the RTL, the placed netlist without scan outputs, and the job
+reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+            --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+export_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/eqcheck_netlist.tcl > /dev/null
+drop_scan_out = sed -e '/^module ptw/,/;/ { s/,[[:space:]]*scan_out\b//; s/\bscan_out[[:space:]]*,[[:space:]]*// }' \
+                    -e 's/^\([[:space:]]*\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' $(1) > $(2)
+eqcheck_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml.in > $(1)
+equivalence = cd $(1) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status; }
+
+# Simulation: $(call simulate,FILE_LIST,TOP,SEED)
+simulate = poppy sim -f $(1) --top $(2) --seed $(3)
