@@ -1,0 +1,109 @@
+# ptw build
+
+BUILD := build/ptw
+LOGS := $(BUILD)/logs
+SIGNOFF_JOBS := 4
+
+include tools/tools.mk
+
+RTL_LIST := rtl/files.f
+RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
+FUNC_SDC := constraints/ptw_func.sdc
+SHIFT_SDC := constraints/ptw_shift.sdc
+FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl)
+
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench floorplan-check test signoff clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+route: $(BUILD)/6_route.odb
+final: $(BUILD)/6_final.def
+
+# Stamp each stage's inputs by content
+# A stamp is rewritten only when a hash differs, so a stage reruns on a real change and never on a touched file.
+stamp = mkdir -p $(@D) $(LOGS) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+
+$(BUILD)/1_synth.stamp: FORCE
+	@$(call stamp,$(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl)
+
+$(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
+	@echo "synthesis: $(words $(RTL)) sources"
+	@$(call synthesize,$(RTL_LIST),$(BUILD),$(LOGS)/1_synth.log)
+	@$(call check_synth_log,$(LOGS)/1_synth.log)
+	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/reports/synth_results.txt
+
+# Layout stages
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS)
+define layout_stage
+$(BUILD)/$(1).stamp: $(3) FORCE
+	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl))
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	@echo "layout: $(1)"
+	@$$(call layout,$(2),$(LOGS)/$(1).log)
+	@$$(call check_layout_log,$(LOGS)/$(1).log)
+	@test -f $(BUILD)/$(1).def
+endef
+
+$(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,$(BUILD)/1_synth.v))
+$(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(BUILD)/2_floorplan.odb))
+$(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD)/3_pdn.odb))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(BUILD)/4_place.odb))
+$(eval $(call layout_stage,6_route,flow/route.tcl,$(BUILD)/5_cts.odb))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb))
+
+$(BUILD)/6_final.def: $(BUILD)/6_final.odb
+
+# Placed design against the sign-off rules
+ci-flow: place early layout-check
+
+layout-check: $(BUILD)/4_place.odb
+	signoff run signoff/ptw.toml --only macros,grid -D layout=4_place -j $(SIGNOFF_JOBS) --out build/signoff-layout
+
+early: $(BUILD)/4_place.odb
+	signoff run signoff/ptw.toml --early $(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
+
+# Equivalence of the placed netlist with the RTL
+# The check refuses inputs in its own folder and paths through links, so it runs in the real folder with inputs one level down.
+EQCHECK := $(BUILD)/eqcheck
+
+eqcheck: $(BUILD)/4_place.odb
+	@mkdir -p $(EQCHECK)/in
+	@echo "equivalence: reference from the RTL"
+	@$(call reference,$(RTL),$(EQCHECK)/in,$(EQCHECK)/reference.log)
+	@echo "equivalence: placed netlist"
+	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQCHECK)/placed.v,$(EQCHECK)/export.log)
+	@$(call drop_scan_out,$(EQCHECK)/placed.v,$(EQCHECK)/in/netlist.v)
+	@rm -rf $(EQCHECK)/in/synth_stages && cp -r $(BUILD)/synth_stages $(EQCHECK)/in/
+	@$(call eqcheck_job,$(EQCHECK)/job.yaml)
+	@echo "equivalence: proving"
+	@$(call equivalence,$(realpath $(dir $(EQCHECK)))/$(notdir $(EQCHECK)))
+
+# Tests
+bench:
+	signoff run signoff/ptw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+floorplan-check: $(BUILD)/4_place.odb
+	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+
+# Run every step, then fail if any step failed
+test:
+	@failed=; \
+	for step in bench ci-flow eqcheck floorplan-check; do \
+	    echo "test: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
+	echo "test: passed"
+
+# Whole sign-off
+signoff: final
+	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS)
+
+clean:
+	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench
+
+FORCE:
