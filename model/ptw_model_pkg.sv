@@ -531,6 +531,31 @@ package ptw_model_pkg;
       return result;
     endfunction
 
+    // print the steps of one pixel
+    function string describe(pixel_result_t r);
+      string text;
+      text = $sformatf("pixel (%0d, %0d) t %0d L %0d behind %0d rgb %08h\n", r.x, r.y, r.t, r.window_base,
+                       r.behind, r.rgb);
+      text = {text, $sformatf("  NU %0d NV %0d ND %0d BU %0d BV %0d BD %0d\n", r.nu, r.nv, r.nd, r.bu, r.bv, r.bd)};
+      if (r.behind)
+        return text;
+      text = {text, $sformatf("  k %0d M %0d i %0d R0 %0d P %0d Q %0d R1 %0d\n", r.k, r.m, r.table_index, r.r0, r.p,
+                              r.q, r.r1)};
+      text = {text, $sformatf("  NUn %0d NVn %0d BUn %0d BVn %0d BDn %0d\n", r.nun, r.nvn, r.bun, r.bvn, r.bdn)};
+      text = {text, $sformatf("  U0 %0d V0 %0d TU %0d TV %0d EU %0d EV %0d\n", r.u0, r.v0, r.tu, r.tv, r.eu, r.ev)};
+      for (int i = 0; i < iteration_count; i++)
+        text = {text, $sformatf("  iteration %0d: cu %0d cv %0d low %0d high %0d cell (%0d, %0d) f (%0d, %0d) quad %016h W %0d D %0d P (%0d, %0d)\n",
+                                i, r.cu[i], r.cv[i], r.window_low[i], r.window_high[i], r.cell_x[i], r.cell_y[i],
+                                r.depth_fx[i], r.depth_fy[i], r.quad[i], r.w[i], r.d[i], r.pu[i], r.pv[i])};
+      text = {text, $sformatf("  QU %0d QV %0d texel (%0d, %0d) f (%0d, %0d) depth error %0d\n", r.qu, r.qv, r.xi, r.yi,
+                              r.fx, r.fy, r.depth_error)};
+      for (int n = 0; n < 4; n++)
+        text = {text, $sformatf("  texel %0d: inside %0d needed %0d line %010h index %0d tag %0d value %08h\n", n,
+                                r.texel_inside[n], r.line_needed[n], r.line_address[n], r.line_index[n],
+                                r.line_tag[n], r.texel[n])};
+      return text;
+    endfunction
+
     // cache
     function void cache_clear();
       for (int i = 0; i < CACHE_LINES; i++) begin
