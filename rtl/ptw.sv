@@ -51,8 +51,11 @@ module ptw
   output logic [31:0]  s_axil_rdata,
   output logic [1:0]   s_axil_rresp,
 
+  // Scan inputs are read once the chains are stitched after placement
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
 );
 
@@ -70,10 +73,13 @@ module ptw
   logic    input_error;
 
   // Front end
-  logic [5:0] first_window;
-  logic       first_window_valid;
-  logic       setup_busy;
-  ray_t       ray [ITERATIONS+1];
+  logic [5:0][31:0] row_step;
+  logic [5:0][47:0] row_base;
+  logic [5:0]       row_window;
+  logic [5:0]       first_window;
+  logic             first_window_valid;
+  logic             setup_busy;
+  ray_t             ray [ITERATIONS+1];
 
   // Depth window copies
   logic [ITERATIONS-1:0]            load_valid;
@@ -111,7 +117,7 @@ module ptw
   logic [4:0]       err_clear;
   logic [4:0][15:0] err_count;
 
-  // Chains are stitched after placement
+  // Tie the chain outputs low until stitching
   assign scan_out = '0;
 
   // Keep the gates open while a pixel or marker can still be in the pipeline
@@ -220,16 +226,22 @@ module ptw
     .rst_n             (core_rst_n),
     .active            (active),
     .pixel             (pixel),
+    .row_step          (row_step),
+    .row_base          (row_base),
+    .row_window        (row_window),
     .first_window      (first_window),
     .first_window_valid(first_window_valid),
     .busy              (setup_busy)
   );
 
   ptw_eval u_eval (
-    .clk  (eval_clk),
-    .rst_n(core_rst_n),
-    .pixel(pixel),
-    .ray  (ray[0])
+    .clk       (eval_clk),
+    .rst_n     (core_rst_n),
+    .pixel     (pixel),
+    .row_step  (row_step),
+    .row_base  (row_base),
+    .row_window(row_window),
+    .ray       (ray[0])
   );
 
   // Refinement iterations, each with its own depth copy

@@ -54,6 +54,8 @@ module ptw_regs
   localparam int WORD_W0 = 'h0E;
   localparam int WORD_ROW_STEP = 'h0F;
   localparam int WORD_DEPTH_MARGIN = 'h10;
+  localparam int WORD_ERR_FIRST = 'h20;
+  localparam int WORD_COEF_FIRST = 'h40;
   localparam int SCALAR_WORDS = 17;
   localparam int COUNTERS = 5;
   localparam int COEFFICIENTS = 36;
@@ -67,8 +69,6 @@ module ptw_regs
   logic [3:0]  write_strobe;
   logic        write_go;
   logic        write_scalar;
-  logic        write_counter;
-  logic        write_coefficient;
 
   logic        read_accepted;
   logic        read_loading;
@@ -138,9 +138,7 @@ module ptw_regs
 
   // Perform the write once both halves are held and the response is free
   assign write_go = write_address_held && write_data_held && !s_axil_bvalid;
-  assign write_scalar = write_go && write_address[11:7] == 5'b00000;
-  assign write_counter = write_go && write_address[11:7] == 5'b00001;
-  assign write_coefficient = write_go && write_address[11:8] == 4'b0001;
+  assign write_scalar = write_go && int'(write_address) < SCALAR_WORDS;
 
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
@@ -200,7 +198,7 @@ module ptw_regs
         ctrl_commit <= 1'b0;
       end
       if (write_scalar) begin
-        case (int'(write_address[6:2]))
+        case (int'(write_address))
           WORD_CTRL: begin
             if (write_strobe[0]) begin
               ctrl_enable <= write_data[0];
@@ -233,7 +231,7 @@ module ptw_regs
         endcase
       end
       for (int index = 0; index < COEFFICIENTS; index++) begin
-        if (write_coefficient && int'(write_address[7:2]) == index) begin
+        if (write_go && int'(write_address) == WORD_COEF_FIRST + index) begin
           pending.coef[index] <= merge(pending.coef[index], write_data, write_strobe);
         end
       end
@@ -246,7 +244,7 @@ module ptw_regs
       if (!cfg_rst_n) begin
         err_clear[index] <= 1'b0;
       end else begin
-        err_clear[index] <= write_counter && int'(write_address[6:2]) == index;
+        err_clear[index] <= write_go && int'(write_address) == WORD_ERR_FIRST + index;
       end
     end
   end
@@ -279,14 +277,20 @@ module ptw_regs
   // Select the read word
   always_comb begin
     read_value = '0;
-    if (read_address[11:7] == 5'b00000 && int'(read_address[6:2]) < SCALAR_WORDS) begin
-      read_value = image[read_address[6:2]];
+    for (int word = 0; word < SCALAR_WORDS; word++) begin
+      if (int'(read_address) == word) begin
+        read_value = image[word];
+      end
     end
-    if (read_address[11:7] == 5'b00001 && int'(read_address[6:2]) < COUNTERS) begin
-      read_value[15:0] = err_count[read_address[4:2]];
+    for (int index = 0; index < COUNTERS; index++) begin
+      if (int'(read_address) == WORD_ERR_FIRST + index) begin
+        read_value[15:0] = err_count[index];
+      end
     end
-    if (read_address[11:8] == 4'b0001 && int'(read_address[7:2]) < COEFFICIENTS) begin
-      read_value = pending.coef[read_address[7:2]];
+    for (int index = 0; index < COEFFICIENTS; index++) begin
+      if (int'(read_address) == WORD_COEF_FIRST + index) begin
+        read_value = pending.coef[index];
+      end
     end
   end
 
