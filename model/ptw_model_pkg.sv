@@ -531,6 +531,15 @@ package ptw_model_pkg;
       return result;
     endfunction
 
+    // address of burst j of a depth tile row, cells 16j to 16j+15
+    function logic [39:0] depth_burst_address(int tile_row, int burst);
+      longint address;
+      address = longint'({params.depth_base, 7'b0});
+      address = address + longint'(tile_row) * longint'({params.depth_pitch, 7'b0});
+      address = address + 128 * longint'(burst);
+      return 40'(address);
+    endfunction
+
     // print the steps of one pixel
     function string describe(pixel_result_t r);
       string text;

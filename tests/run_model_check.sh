@@ -57,7 +57,7 @@ for backend in "${backends[@]}"; do
       log="$build/simulator.log"
       code=0
       (cd "$build" && $SIMULATOR "${sources[@]}" --top model_check) 2>&1 | tee "$log" || code=$?
-      judge simulator "$log" "$code"
+      judge "the simulator" "$log" "$code"
       ;;
     *)
       echo "unknown back end $backend (verilator or simulator)"

@@ -275,6 +275,9 @@ module model_check;
     check("line needed 1", r.line_needed[1], 0);
     check("line needed 2", r.line_needed[2], 1);
     check("line needed 3", r.line_needed[3], 0);
+
+    // depth burst 2 of tile row 3: 0x02_0000_0000 + 3 * 512 + 2 * 128
+    check("depth burst address", model.depth_burst_address(3, 2), 40'h02_0000_0700);
     report_group("line addresses", group_failed, model.describe(r));
 
     // pixels 0 to 63 of row 20 touch lines 0, 1 and 2 of rows 20 and 21: the
