@@ -124,13 +124,16 @@ address       name               access  reset  fields
 0x088         ``ERR_DEPTH``      RW1     0      15:0 depth-window errors
 0x08C         ``ERR_AXI``        RW1     0      15:0 AXI4 error responses
 0x090         ``ERR_INPUT``      RW1     0      15:0 broken timing-generator rules
-0x100-0x11C   ``A_START[0..8]``  RW      0      s11.20 coefficient j at 0x100 + 4j
+0x100-0x120   ``A_START[0..8]``  RW      0      s11.20 coefficient j at 0x100 + 4j
 0x124-0x144   ``B_START[0..8]``  RW      0      at 0x124 + 4j
 0x148-0x168   ``A_END[0..8]``    RW      0      at 0x148 + 4j
 0x16C-0x18C   ``B_END[0..8]``    RW      0      at 0x16C + 4j
 ============  =================  ======  =====  =============================================
 
-RW1 means that any write clears the whole counter. The registers from
+RW1 means that any write clears the whole counter. ``OUT_WIDTH``,
+``OUT_HEIGHT``, ``SRC_WIDTH`` and ``SRC_HEIGHT`` must lie from 1 to 4,096;
+other values give pixels that the model does not define. The 36
+coefficients are ``params_t.coef[n]`` for the register at 0x100 + 4n. The registers from
 ``OUT_SIZE`` to ``B_END`` are the pending parameter set. The core copies all
 of them into its active set at a frame start while ``COMMIT`` is set.
 

@@ -56,7 +56,7 @@ inverse depth            u0.16       16 bits, larger is nearer
 accumulator value        s27.20      48 bits, wraps modulo 2^48
 source coordinate        s13.6       20 bits, saturates
 epipolar direction       s13.6       pixels for a change of 1.0 in w, saturates
-rounded coordinate       s13.5       19 bits
+rounded coordinate       s14.5       20 bits
 texel                    RGB10       R in bits 29:20, G in 19:10, B in 9:0
 =======================  ==========  ===========================================
 
@@ -220,10 +220,11 @@ After the last iteration:
 
 .. code-block:: text
 
-   QU = (PU + 1) >>> 1        QV = (PV + 1) >>> 1        rounded half up to s13.5
+   QU = (PU + 1) >>> 1        QV = (PV + 1) >>> 1        rounded half up, 20 bits
    xi = QU >>> 5              yi = QV >>> 5
    fx = QU[4:0]               fy = QV[4:0]               weights 0 to 31
 
+QU and QV keep 20 bits, because a saturated position rounds up to 2^18.
 The footprint is texels (xi, yi), (xi+1, yi), (xi, yi+1) and (xi+1, yi+1).
 A texel is inside when 0 <= x < SRC_W and 0 <= y < SRC_H. Every inside texel
 is looked up in the cache, and every outside texel is replaced by
@@ -247,7 +248,11 @@ texel in the word  x[3:1]
 
 A 2x2 footprint touches at most four lines, one in each quadrant, so the tag
 array is split into four quadrants of 64 lines that are looked up in
-parallel. A lookup is a hit when the line is valid with the same tag. It is
+parallel. A lookup is a hit when the line is valid with the same tag. Every frame
+marker that reaches the tags invalidates all lines, because the tags do not
+hold the texture base. No pixel of the old frame can still refer to a line
+by then, since the first pixel of a frame follows its frame start by 1,024
+cycles. It is
 also a hit when an older pixel's allocation of that line and tag has not yet
 been written into the tag array (the bypass), so no line is requested twice
 by close pixels.
