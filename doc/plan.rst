@@ -250,9 +250,11 @@ A 2x2 footprint touches at most four lines, one in each quadrant, so the tag
 array is split into four quadrants of 64 lines that are looked up in
 parallel. A lookup is a hit when the line is valid with the same tag. Every frame
 marker that reaches the tags invalidates all lines, because the tags do not
-hold the texture base. No pixel of the old frame can still refer to a line
-by then, since the first pixel of a frame follows its frame start by 1,024
-cycles. It is
+hold the texture base. It clears only the valid bits, so pixels of the old
+frame still in the lead FIFO find their lines filled, and a line goes to a
+new tag only once its referenced bit has cleared. The first pixel of a frame
+follows its frame start by at least 1,024 cycles, so by then every bit has
+cleared. It is
 also a hit when an older pixel's allocation of that line and tag has not yet
 been written into the tag array (the bypass), so no line is requested twice
 by close pixels.
