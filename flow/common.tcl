@@ -1,0 +1,57 @@
+# Design and libraries
+
+source [file join [file dirname [file normalize [info script]]] paths.tcl]
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+
+# Read the layers and cell outlines
+# A stage that starts from a saved database has them already.
+if {![info exists stage_input]} {
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+}
+
+# Read the slow corner
+# SLVT stays out, as in synthesis, because the specification caps it at a quarter of the cells.
+set nldm_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT} {
+    foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+        read_liberty $library
+    }
+}
+foreach master [list $bank_master $depth_master $lead_master] {
+    read_liberty $nldm_dir/$master.lib
+}
+
+# Load the design
+if {[info exists stage_input]} {
+    read_db $results_dir/$stage_input
+} else {
+    read_verilog $results_dir/1_synth.v
+    link_design $design
+}
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+
+# Bar cells that the layout must not add
+# DFFHQx4 has no scan twin, and the scan cells are placed only by the swap.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+
+# Write a stage's timing, area and congestion figures
+proc write_stage_reports {stage {congestion 0}} {
+    set folder $::reports_dir/$stage
+    file mkdir $folder
+    puts "reports: $folder"
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $folder/timing_setup.rpt
+    report_checks -path_delay max -group_path_count 200 -format end > $folder/timing_endpoints.rpt
+    report_wns > $folder/wns.rpt
+    report_tns > $folder/tns.rpt
+    report_wns
+    report_tns
+    report_design_area
+    report_design_area > $folder/utilization.rpt
+    report_cell_usage > $folder/cells.rpt
+    if {$congestion} {
+        global_route -allow_congestion -congestion_report_file $folder/congestion.rpt -verbose
+    }
+}

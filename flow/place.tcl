@@ -1,0 +1,31 @@
+# Placement
+
+set stage_input 3_pdn.odb
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/scan.tcl
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+
+# Stitch the scan chains and buffer scan_en
+scan_stitch_chains
+scan_buffer_enable
+
+# Settle the scan cells into the placement
+global_placement -incremental -density $place_density
+
+# Repair slew, load and setup
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Write the placement
+estimate_parasitics -placement
+write_db $results_dir/4_place.odb
+write_def $results_dir/4_place.def
+write_verilog $results_dir/4_place.v
+write_stage_reports place 1

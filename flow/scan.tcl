@@ -1,0 +1,238 @@
+# Scan insertion
+
+# Swap every DFFHQN for the SDFH of the same size and threshold
+# SDFH has QN only, like DFFHQN, so the function is kept. The new cell takes the old name, because
+# equivalence and sign-off pair registers by name.
+proc scan_swap_flops {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set swapped 0
+    set plain 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> size vt]} {
+            if {[regexp {^(DFF|SDF)} $master] && ![string match SDFH* $master]} {
+                incr plain
+                puts "scan: $master [$inst getName] has no scan twin and stays out of the chains"
+            }
+            continue
+        }
+        set name [$inst getName]
+        set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] "${name}_scan"]
+        foreach pin {CLK D QN} {
+            set net [[$inst findITerm $pin] getNet]
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        [$scan findITerm SE] connect $enable
+        odb::dbInst_destroy $inst
+        $scan rename $name
+        incr swapped
+    }
+    puts "scan: $swapped flops swapped, $plain sequential cells left out"
+}
+
+# Tell whether a cell is a buffer or an inverter, the only cells with just A and Y
+proc scan_is_repeater {master} {
+    set pins {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            lappend pins [$mterm getName]
+        }
+    }
+    return [expr {[lsort $pins] eq {A Y}}]
+}
+
+# Find the clock port behind a clock pin
+# The walk goes back through buffers, inverters and clock gates.
+proc scan_clock_port {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+                break
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set net [[$inst findITerm CLK] getNet]
+        } elseif {[scan_is_repeater [$inst getMaster]]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+
+# Give the centre of an instance in microns
+proc scan_center {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Split located items into groups of at most limit by halving the longer side
+proc scan_cluster {items limit} {
+    if {[llength $items] <= $limit} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $axis $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [scan_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+        [scan_cluster [lrange $sorted $half end] $limit]]
+}
+
+# Stitch the chains by location
+# Flops are ordered by clock, then in stripes running north and back south, and the order is cut into
+# equal chains. A chain that runs from one clock into the next gets a lockup latch on the first clock,
+# which holds the last bit for half a cycle across the skew between the two trees.
+proc scan_stitch_chains {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set chain_count $::scan_chain_count
+
+    # Group the scan flops by clock
+    set domains [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        set port [scan_clock_port [$inst findITerm CLK]]
+        if {$port eq ""} {
+            error "scan: no clock port found for [$inst getName]"
+        }
+        dict lappend domains $port [list $inst {*}[scan_center $inst] $port]
+    }
+    set total 0
+    dict for {port flops} $domains {
+        puts "scan: [llength $flops] flops on $port"
+        incr total [llength $flops]
+    }
+
+    # Order each clock's flops in stripes
+    set order {}
+    foreach port [lsort [dict keys $domains]] {
+        set flops [lsort -real -index 1 [dict get $domains $port]]
+        set stripes [expr {2 * max(1, round(double($chain_count) * [llength $flops] / $total))}]
+        set size [expr {double([llength $flops]) / $stripes}]
+        for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+            set first [expr {round($stripe * $size)}]
+            set last [expr {round(($stripe + 1) * $size) - 1}]
+            set direction [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+            lappend order {*}[lsort -real $direction -index 2 [lrange $flops $first $last]]
+        }
+    }
+
+    # Stitch each chain from its scan input to its scan output
+    set lockup_master [$db findMaster $::scan_lockup_master]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set first [expr {$chain * $total / $chain_count}]
+        set last [expr {($chain + 1) * $total / $chain_count - 1}]
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set previous {}
+        set lockups 0
+        foreach flop [lrange $order $first $last] {
+            lassign $flop inst x y port
+            if {$previous ne {} && [lindex $previous 3] ne $port} {
+                lassign $previous before before_x before_y
+                set latch [odb::dbInst_create $block $lockup_master "scan_lockup_${chain}_$lockups"]
+                [$latch findITerm CLK] connect [[$before findITerm CLK] getNet]
+                [$latch findITerm D] connect $net
+                set net [odb::dbNet_create $block "scan_lockup_${chain}_${lockups}_q"]
+                [$latch findITerm Q] connect $net
+                set dbu [$block getDbUnitsPerMicron]
+                $latch setLocation [expr {round(($x + $before_x) / 2 * $dbu)}] [expr {round(($y + $before_y) / 2 * $dbu)}]
+                $latch setPlacementStatus PLACED
+                incr lockups
+            }
+            [$inst findITerm SI] connect $net
+            set output [$inst findITerm QN]
+            set net [$output getNet]
+            if {$net eq "NULL"} {
+                set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+                $output connect $net
+            }
+            set previous $flop
+        }
+
+        # Move the scan output off its tie cell onto the last flop
+        set port [$block findBTerm "scan_out\[$chain\]"]
+        set tie_net [$port getNet]
+        $port disconnect
+        $port connect $net
+        if {[llength [$tie_net getBTerms]] == 0} {
+            foreach iterm [$tie_net getITerms] {
+                set inst [$iterm getInst]
+                if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
+                    odb::dbInst_destroy $inst
+                }
+            }
+            if {[llength [$tie_net getITerms]] == 0} {
+                odb::dbNet_destroy $tie_net
+            }
+        }
+        puts "scan: chain $chain has [expr {$last - $first + 1}] flops and $lockups lockup latches"
+    }
+}
+
+# Buffer scan_en as a tree
+# The functional constraints hold scan_en at 0, so timing repair never buffers it.
+proc scan_buffer_enable {} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_master [$db findMaster $::scan_enable_buffer]
+    set root [[$block findBTerm scan_en] getNet]
+    set items {}
+    foreach iterm [$root getITerms] {
+        lappend items [list $iterm {*}[scan_center [$iterm getInst]]]
+    }
+    puts "scan: scan_en drives [llength $items] pins"
+    set level 0
+    set limit $::scan_enable_leaf_fanout
+    while {[llength $items] > $::scan_enable_fanout} {
+        set groups [scan_cluster $items $limit]
+        set items {}
+        set index 0
+        foreach group $groups {
+            set name "scan_enable_${level}_$index"
+            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set net [odb::dbNet_create $block $name]
+            [$buffer findITerm A] connect $root
+            [$buffer findITerm Y] connect $net
+            set x 0.0
+            set y 0.0
+            foreach item $group {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+                set x [expr {$x + [lindex $item 1]}]
+                set y [expr {$y + [lindex $item 2]}]
+            }
+            set x [expr {$x / [llength $group]}]
+            set y [expr {$y / [llength $group]}]
+            $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+            $buffer setPlacementStatus PLACED
+            lappend items [list [$buffer findITerm A] $x $y]
+            incr index
+        }
+        puts "scan: scan_en level $level has [llength $groups] buffers"
+        set limit $::scan_enable_fanout
+        incr level
+    }
+}

@@ -1,0 +1,80 @@
+# Layout settings
+
+# Outline
+# The outline is fixed at RTL freeze from the first synthesized cell area, so later netlists keep it.
+set core_utilization 53.0
+set core_aspect 1.6
+set first_synthesis_cell_area 0.0
+set core_margin 1.08
+set site_name asap7sc7p5t
+
+# Macros
+set macro_halo 2.0
+set macro_edge_clearance 14.0
+set edge_tolerance 0.3
+
+# Texel banks
+# The row is flush with the south and east core edges. Banks are taken in name order (y0x0, y0x1,
+# y1x0, y1x1), so each pair faces its own channel and the two pairs stand back to back.
+set bank_master fakeram7_256x256
+set bank_orientations {MY R0 MY R0}
+set bank_channel 20.0
+set channel_mouth_depth 6.0
+
+# Lead FIFO
+# Each lead macro sits above one of the two back-to-back banks, with its pins facing east to the filter.
+set lead_master fakeregfile_128x64
+set lead_orientation MY
+set lead_lift 4.0
+
+# Depth copies
+# The row is flush with the north edge, iteration 0 in the west, each with its logic in the gap east of it.
+set depth_master fakeram_256x64
+set depth_orientation MY
+set depth_channel 20.0
+set depth_west_offset 30.0
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+# Each entry is a port pattern, its edge and a span along that edge as fractions. The south span counts
+# along the edge west of the bank row, and the east span along the edge above it.
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_regions {
+    {s_axil_* north 0.01 0.11}
+    {m_axi_* north 0.55 0.98}
+    {tg_* west 0.40 0.60}
+    {px_* east 0.15 0.85}
+    {scan_* south 0.03 0.55}
+    {*_rst_n south 0.60 0.72}
+    {*_clk south 0.76 0.92}
+}
+
+# Power grid
+# M8 and M9 follow the chip grid, one VDD and one VSS strap in every 50 um.
+set supply_pin_layer M9
+set chip_grid_pitch 50.0
+set chip_strap_width 1.6
+set m7_strap_width 0.544
+set m7_strap_pitch 21.6
+set m6m7_cut_pitch 0.078
+set m8m9_cut_pitch 0.114
+
+# Routing
+set signal_layers {M2 M7}
+set signal_layer_ceiling M7
+
+# Placement
+set place_density 0.60
+set max_placed_utilization 70.0
+
+# Scan
+set scan_chain_count 16
+set scan_balance 0.10
+set scan_lockup_master DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_leaf_fanout 24
+set scan_enable_fanout 12
