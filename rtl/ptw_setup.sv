@@ -1,0 +1,441 @@
+// Row setup
+
+module ptw_setup
+  import ptw_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  params_t active,
+  input  pixel_t pixel,
+  output logic [5:0][31:0] row_step,
+  output logic [5:0][47:0] row_base,
+  output logic [5:0] row_window,
+  output logic [5:0] first_window,
+  output logic first_window_valid,
+  output logic busy
+);
+
+  // schedule, in cycles from the row start; a result can be read three steps after its issue
+  localparam int STEP_T = 0;
+  localparam int STEP_B = 3;
+  localparam int STEP_A = 12;
+  localparam int STEP_H = 21;
+  localparam int STEP_KB = 30;
+  localparam int STEP_K0 = 33;
+  localparam int STEP_FAR_NV = 37;
+  localparam int STEP_FAR_ND = 38;
+  localparam int STEP_FAR_DIVIDE = 41;
+  localparam int STEP_NEAR_DIVIDE = 63;
+  localparam int STEP_WINDOW = 85;
+
+  // destinations
+  typedef enum logic [2:0] {
+    TO_NONE,
+    TO_T,
+    TO_B,
+    TO_AH,
+    TO_BASE,
+    TO_NUMERATOR,
+    TO_DIVISOR
+  } destination_t;
+
+  // operand sources
+  typedef enum logic [1:0] {
+    A_ROW,
+    A_DIFFERENCE,
+    A_B,
+    A_AH
+  } a_source_t;
+
+  typedef enum logic [2:0] {
+    B_ROW_STEP,
+    B_T,
+    B_W0,
+    B_ROW,
+    B_LAST_COLUMN
+  } b_source_t;
+
+  typedef enum logic [2:0] {
+    ADD_ZERO,
+    ADD_START,
+    ADD_AH,
+    ADD_B,
+    ADD_BASE
+  } addend_source_t;
+
+  // sequencer
+  logic running;
+  logic [6:0] step;
+  logic [11:0] row;
+  logic first_row;
+  logic row_start;
+
+  assign row_start = pixel.frame_start | (pixel.valid & pixel.line_start);
+  assign busy = running;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      step <= '0;
+    end else if (row_start) begin
+      running <= 1'b1;
+      step <= '0;
+    end else if (running) begin
+      running <= step != 7'(STEP_WINDOW);
+      step <= step + 7'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pixel.frame_start) begin
+      row <= '0;
+    end else if (pixel.valid & pixel.line_start) begin
+      row <= row + 12'd1;
+    end
+  end
+
+  // working registers
+  logic [24:0] t;
+  logic [8:0][31:0] interpolated_b;
+  logic [8:0][31:0] homography;
+  logic [47:0] numerator;
+  logic [47:0] divisor;
+
+  assign row_step = {interpolated_b[6], interpolated_b[3], interpolated_b[0], homography[6], homography[3], homography[0]};
+
+  // decode the step into one multiply-add
+  destination_t issue_destination;
+  logic [3:0] issue_index;
+  a_source_t a_source;
+  b_source_t b_source;
+  addend_source_t addend_source;
+  logic [1:0] issue_shift;
+  logic [4:0] start_index;
+  logic [3:0] operand_index;
+  logic [3:0] addend_index;
+
+  always_comb begin
+    issue_destination = TO_NONE;
+    issue_index = '0;
+    a_source = A_ROW;
+    b_source = B_ROW;
+    addend_source = ADD_ZERO;
+    issue_shift = 2'd0;
+    start_index = '0;
+    operand_index = '0;
+    addend_index = '0;
+    if (running) begin
+      if (step == 7'(STEP_T)) begin
+        issue_destination = TO_T;
+        b_source = B_ROW_STEP;
+      end else if (step >= 7'(STEP_B) && step < 7'(STEP_B + 9)) begin
+        issue_destination = TO_B;
+        issue_index = 4'(step - 7'(STEP_B));
+        a_source = A_DIFFERENCE;
+        b_source = B_T;
+        addend_source = ADD_START;
+        issue_shift = 2'd2;
+        start_index = 5'(step - 7'(STEP_B)) + 5'd9;
+      end else if (step >= 7'(STEP_A) && step < 7'(STEP_A + 9)) begin
+        issue_destination = TO_AH;
+        issue_index = 4'(step - 7'(STEP_A));
+        a_source = A_DIFFERENCE;
+        b_source = B_T;
+        addend_source = ADD_START;
+        issue_shift = 2'd2;
+        start_index = 5'(step - 7'(STEP_A));
+      end else if (step >= 7'(STEP_H) && step < 7'(STEP_H + 9)) begin
+        issue_destination = TO_AH;
+        issue_index = 4'(step - 7'(STEP_H));
+        a_source = A_B;
+        b_source = B_W0;
+        addend_source = ADD_AH;
+        issue_shift = 2'd1;
+        operand_index = 4'(step - 7'(STEP_H));
+        addend_index = 4'(step - 7'(STEP_H));
+      end else if (step >= 7'(STEP_KB) && step < 7'(STEP_KB + 3)) begin
+        issue_destination = TO_BASE;
+        issue_index = 4'(step - 7'(STEP_KB)) + 4'd3;
+        a_source = A_B;
+        addend_source = ADD_B;
+        operand_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd1;
+        addend_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd2;
+      end else if (step >= 7'(STEP_K0) && step < 7'(STEP_K0 + 3)) begin
+        issue_destination = TO_BASE;
+        issue_index = 4'(step - 7'(STEP_K0));
+        a_source = A_AH;
+        addend_source = ADD_AH;
+        operand_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd1;
+        addend_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd2;
+      end else if (step == 7'(STEP_FAR_NV)) begin
+        issue_destination = TO_NUMERATOR;
+        a_source = A_AH;
+        b_source = B_LAST_COLUMN;
+        addend_source = ADD_BASE;
+        operand_index = 4'd3;
+        addend_index = 4'd1;
+      end else if (step == 7'(STEP_FAR_ND)) begin
+        issue_destination = TO_DIVISOR;
+        a_source = A_AH;
+        b_source = B_LAST_COLUMN;
+        addend_source = ADD_BASE;
+        operand_index = 4'd6;
+        addend_index = 4'd2;
+      end
+    end
+  end
+
+  // select the operands
+  logic signed [31:0] start_value;
+  logic signed [31:0] end_value;
+  logic signed [32:0] issue_a;
+  logic [24:0] issue_b;
+  logic signed [47:0] issue_addend;
+
+  logic signed [31:0] b_operand;
+  logic signed [31:0] ah_operand;
+  logic signed [31:0] b_addend;
+  logic signed [31:0] ah_addend;
+  logic [47:0] base_addend;
+
+  always_comb begin
+    start_value = '0;
+    end_value = '0;
+    for (int n = 0; n < 18; n++) begin
+      if (start_index == 5'(n)) begin
+        start_value = active.coef[n];
+        end_value = active.coef[n + 18];
+      end
+    end
+    b_operand = '0;
+    ah_operand = '0;
+    b_addend = '0;
+    ah_addend = '0;
+    for (int n = 0; n < 9; n++) begin
+      if (operand_index == 4'(n)) begin
+        b_operand = interpolated_b[n];
+        ah_operand = homography[n];
+      end
+      if (addend_index == 4'(n)) begin
+        b_addend = interpolated_b[n];
+        ah_addend = homography[n];
+      end
+    end
+    base_addend = addend_index[0] ? row_base[1] : row_base[2];
+  end
+
+  always_comb begin
+    case (a_source)
+      A_ROW: issue_a = 33'(row);
+      A_DIFFERENCE: issue_a = 33'(end_value) - 33'(start_value);
+      A_B: issue_a = 33'(b_operand);
+      default: issue_a = 33'(ah_operand);
+    endcase
+    case (b_source)
+      B_ROW_STEP: issue_b = active.row_step;
+      B_T: issue_b = t;
+      B_W0: issue_b = 25'(active.w0);
+      B_LAST_COLUMN: issue_b = 25'(active.out_width - 13'd1);
+      default: issue_b = 25'(row);
+    endcase
+    case (addend_source)
+      ADD_START: issue_addend = 48'(start_value);
+      ADD_AH: issue_addend = 48'(ah_addend);
+      ADD_B: issue_addend = 48'(b_addend);
+      ADD_BASE: issue_addend = base_addend;
+      default: issue_addend = '0;
+    endcase
+  end
+
+  // multiplier: operands, then two partial products, then shift and add
+  destination_t operand_destination;
+  logic [3:0] operand_destination_index;
+  logic signed [32:0] operand_a;
+  logic [24:0] operand_b;
+  logic signed [47:0] operand_addend;
+  logic [1:0] operand_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      operand_destination <= TO_NONE;
+    end else begin
+      operand_destination <= issue_destination;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    operand_destination_index <= issue_index;
+    operand_a <= issue_a;
+    operand_b <= issue_b;
+    operand_addend <= issue_addend;
+    operand_shift <= issue_shift;
+  end
+
+  destination_t partial_destination;
+  logic [3:0] partial_destination_index;
+  logic signed [45:0] partial_low;
+  logic signed [44:0] partial_high;
+  logic signed [47:0] partial_addend;
+  logic [1:0] partial_shift;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_destination <= TO_NONE;
+    end else begin
+      partial_destination <= operand_destination;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_destination_index <= operand_destination_index;
+    partial_low <= operand_a * $signed({1'b0, operand_b[12:0]});
+    partial_high <= operand_a * $signed({1'b0, operand_b[24:13]});
+    partial_addend <= operand_addend;
+    partial_shift <= operand_shift;
+  end
+
+  logic signed [57:0] product;
+  logic signed [57:0] product_shifted;
+  logic [47:0] result;
+
+  assign product = 58'(partial_low) + (58'(partial_high) <<< 13);
+
+  always_comb begin
+    case (partial_shift)
+      2'd1: product_shifted = product >>> 16;
+      2'd2: product_shifted = product >>> 24;
+      default: product_shifted = product;
+    endcase
+    result = partial_addend + product_shifted[47:0];
+  end
+
+  // write the result
+  always_ff @(posedge clk) begin
+    case (partial_destination)
+      TO_T: t <= (product >= 58'sd16777216) ? 25'd16777216 : product[24:0];
+      TO_B: interpolated_b[partial_destination_index] <= result[31:0];
+      TO_AH: homography[partial_destination_index] <= result[31:0];
+      TO_BASE: row_base[partial_destination_index] <= result;
+      TO_NUMERATOR: numerator <= result;
+      TO_DIVISOR: divisor <= result;
+      default: ;
+    endcase
+  end
+
+  // v at a row end: floor(NV / ND) clamped to 2^20, one quotient bit a cycle
+  logic divide_load;
+  logic near_end;
+  logic [47:0] load_numerator;
+  logic [47:0] load_divisor;
+  logic [47:0] magnitude;
+  logic [47:0] remainder;
+  logic [20:0] dividend_low;
+  logic [20:0] quotient;
+  logic [47:0] divide_by;
+  logic negative;
+  logic overflow;
+  logic divisor_positive;
+  logic [48:0] trial;
+  logic signed [21:0] v_value;
+  logic signed [21:0] v_far;
+
+  assign near_end = step == 7'(STEP_NEAR_DIVIDE);
+  assign divide_load = running & (near_end | (step == 7'(STEP_FAR_DIVIDE)));
+  assign load_numerator = near_end ? row_base[1] : numerator;
+  assign load_divisor = near_end ? row_base[2] : divisor;
+  assign magnitude = load_numerator[47] ? ~load_numerator : load_numerator;
+  assign trial = {remainder, dividend_low[20]} - {1'b0, divide_by};
+
+  always_ff @(posedge clk) begin
+    if (divide_load) begin
+      remainder <= {21'd0, magnitude[47:21]};
+      dividend_low <= magnitude[20:0];
+      quotient <= '0;
+      divide_by <= load_divisor;
+      negative <= load_numerator[47];
+      overflow <= magnitude[47:21] >= load_divisor[26:0] && load_divisor[47:27] == 21'd0;
+      divisor_positive <= ~load_divisor[47] & (load_divisor != 48'd0);
+    end else if (running) begin
+      remainder <= trial[48] ? {remainder[46:0], dividend_low[20]} : trial[47:0];
+      dividend_low <= {dividend_low[19:0], 1'b0};
+      quotient <= {quotient[19:0], ~trial[48]};
+    end
+  end
+
+  always_comb begin
+    if (!divisor_positive) begin
+      v_value = '0;
+    end else if (overflow | quotient[20]) begin
+      v_value = negative ? -22'sd1048576 : 22'sd1048576;
+    end else if (negative) begin
+      v_value = ~{1'b0, quotient};
+    end else begin
+      v_value = {1'b0, quotient};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (near_end) begin
+      v_far <= v_value;
+    end
+  end
+
+  // window base L of the row
+  logic signed [21:0] v_lowest;
+  logic signed [22:0] v_margin;
+  logic signed [16:0] tile_low;
+  logic [7:0] grid_height;
+  logic [6:0] grid_last;
+  logic [6:0] low_bound;
+  logic [6:0] window;
+  logic [6:0] window_next;
+
+  assign v_lowest = (v_value < v_far) ? v_value : v_far;
+  assign v_margin = 23'(v_lowest) - $signed({10'd0, active.depth_margin});
+  assign tile_low = v_margin[22:6];
+  assign grid_height = 8'((14'(active.src_height) + 14'd63) >> 6);
+  assign grid_last = (grid_height > 8'd3) ? 7'(grid_height - 8'd3) : 7'd0;
+
+  always_comb begin
+    if (tile_low < 0) begin
+      low_bound = '0;
+    end else if (tile_low > 17'(grid_last)) begin
+      low_bound = grid_last;
+    end else begin
+      low_bound = 7'(tile_low);
+    end
+    window_next = low_bound;
+    if (!first_row) begin
+      if (low_bound > window + 7'd1) begin
+        window_next = window + 7'd1;
+      end
+      if (low_bound < window) begin
+        window_next = window;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (running & (step == 7'(STEP_WINDOW))) begin
+      window <= window_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_row <= 1'b0;
+      first_window_valid <= 1'b0;
+    end else begin
+      first_window_valid <= running & (step == 7'(STEP_WINDOW)) & first_row;
+      if (pixel.frame_start) begin
+        first_row <= 1'b1;
+      end else if (running & (step == 7'(STEP_WINDOW))) begin
+        first_row <= 1'b0;
+      end
+    end
+  end
+
+  assign row_window = window[5:0];
+  assign first_window = window[5:0];
+
+endmodule
