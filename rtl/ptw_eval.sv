@@ -12,13 +12,10 @@ module ptw_eval
   output ray_t ray
 );
 
-  // accumulator order
+  // accumulator order in the row data
   localparam int NU = 0;
-  localparam int NV = 1;
   localparam int ND = 2;
   localparam int BU = 3;
-  localparam int BV = 4;
-  localparam int BD = 5;
 
   // R0 = floor(2^19 / (513 + 2i))
   function automatic logic [255:0][9:0] reciprocal_table();
@@ -31,24 +28,12 @@ module ptw_eval
 
   localparam logic [255:0][9:0] RECIPROCAL = reciprocal_table();
 
-  function automatic logic signed [25:0] saturate26(input logic signed [57:0] value);
-    if (value > 58'sd33554431) begin
-      return 26'sh1FFFFFF;
-    end
-    if (value < -58'sd33554432) begin
-      return 26'sh2000000;
-    end
-    return value[25:0];
+  function automatic logic [47:0] pixel_step(input logic [47:0] sum, input logic [31:0] step);
+    return sum + {{16{step[31]}}, step};
   endfunction
 
-  function automatic logic signed [26:0] saturate27(input logic signed [40:0] value);
-    if (value > 41'sd67108863) begin
-      return 27'sh3FFFFFF;
-    end
-    if (value < -41'sd67108864) begin
-      return 27'sh4000000;
-    end
-    return value[26:0];
+  function automatic logic [47:0] tile_step(input logic [47:0] tile, input logic [31:0] step);
+    return tile + {{10{step[31]}}, step, 6'd0};
   endfunction
 
   function automatic logic signed [19:0] saturate20(input logic signed [23:0] value);
@@ -61,114 +46,123 @@ module ptw_eval
     return value[19:0];
   endfunction
 
+  function automatic logic signed [26:0] saturate27(input logic signed [40:0] value);
+    if (value > 41'sd67108863) begin
+      return 27'sh3FFFFFF;
+    end
+    if (value < -41'sd67108864) begin
+      return 27'sh4000000;
+    end
+    return value[26:0];
+  endfunction
+
+  // Xn = sat26(X * 2^10 >>> k), which covers both shift directions
+  function automatic logic signed [25:0] scale(input logic [47:0] value, input logic [5:0] exponent);
+    logic signed [57:0] shifted;
+    shifted = $signed({value, 10'd0}) >>> exponent;
+    if (shifted > 58'sd33554431) begin
+      return 26'sh1FFFFFF;
+    end
+    if (shifted < -58'sd33554432) begin
+      return 26'sh2000000;
+    end
+    return shifted[25:0];
+  endfunction
+
   // markers travelling with the pixel, indexed by the edge that loads them
   logic valid [2:16];
   logic line_start [2:16];
   logic frame_start [2:16];
-  logic behind [4:16];
+  logic tile_start [2:9];
+  logic behind [3:16];
   logic [5:0] window [2:16];
+  logic [5:0] exponent [3:9];
 
-  // edge 2: accumulate, reload at row and tile starts
-  logic [5:0][31:0] step;
-  logic [5:0][47:0] tile;
-  logic [5:0][47:0] sum;
-  logic [5:0][47:0] tile_next;
-  logic [5:0][47:0] sum_next;
-  logic tile_start;
-
-  assign tile_start = pixel.x[5:0] == 6'd0;
-
-  always_comb begin
-    for (int a = 0; a < 6; a++) begin
-      tile_next[a] = tile[a] + {{10{step[a][31]}}, step[a], 6'd0};
-      if (pixel.line_start) begin
-        sum_next[a] = row_base[a];
-      end else if (tile_start) begin
-        sum_next[a] = tile_next[a];
-      end else begin
-        sum_next[a] = sum[a] + {{16{step[a][31]}}, step[a]};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int e = 2; e <= 16; e++) begin
+        valid[e] <= 1'b0;
+        line_start[e] <= 1'b0;
+        frame_start[e] <= 1'b0;
+      end
+    end else begin
+      valid[2] <= pixel.valid;
+      line_start[2] <= pixel.valid & pixel.line_start;
+      frame_start[2] <= pixel.frame_start;
+      for (int e = 3; e <= 16; e++) begin
+        valid[e] <= valid[e - 1];
+        line_start[e] <= line_start[e - 1];
+        frame_start[e] <= frame_start[e - 1];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    tile_start[2] <= pixel.x[5:0] == 6'd0;
+    for (int e = 3; e <= 9; e++) begin
+      tile_start[e] <= tile_start[e - 1];
+    end
+    if (pixel.valid & pixel.line_start) begin
+      window[2] <= row_window;
+    end
+    for (int e = 3; e <= 16; e++) begin
+      window[e] <= window[e - 1];
+    end
+  end
+
+  // edge 2: ND accumulator, reloaded at row and tile starts
+  logic [31:0] depth_step;
+  logic [47:0] depth_tile;
+  logic [47:0] depth_sum;
 
   always_ff @(posedge clk) begin
     if (pixel.valid) begin
-      sum <= sum_next;
       if (pixel.line_start) begin
-        step <= row_step;
-        tile <= row_base;
-      end else if (tile_start) begin
-        tile <= tile_next;
+        depth_step <= row_step[ND];
+        depth_tile <= row_base[ND];
+        depth_sum <= row_base[ND];
+      end else if (pixel.x[5:0] == 6'd0) begin
+        depth_tile <= tile_step(depth_tile, depth_step);
+        depth_sum <= tile_step(depth_tile, depth_step);
+      end else begin
+        depth_sum <= pixel_step(depth_sum, depth_step);
       end
     end
   end
 
-  // edge 3: leading one of ND
-  logic [5:0][47:0] sum3;
-  logic [5:0] exponent;
-  logic [5:0] exponent3;
+  // edge 3: leading one of ND, and behind when ND <= 0
+  logic [5:0] leading_one;
+  logic [46:0] depth_sum3;
 
   always_comb begin
-    exponent = 6'd0;
+    leading_one = 6'd0;
     for (int i = 0; i < 47; i++) begin
-      if (sum[ND][i]) begin
-        exponent = 6'(i);
+      if (depth_sum[i]) begin
+        leading_one = 6'(i);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    sum3 <= sum;
-    exponent3 <= exponent;
+    exponent[3] <= leading_one;
+    behind[3] <= depth_sum[47] | (depth_sum == 48'd0);
+    depth_sum3 <= depth_sum[46:0];
+    for (int e = 4; e <= 9; e++) begin
+      exponent[e] <= exponent[e - 1];
+    end
+    for (int e = 4; e <= 16; e++) begin
+      behind[e] <= behind[e - 1];
+    end
   end
 
-  // edge 4: normalise ND to M and scale the other sums by the same exponent
+  // edge 4: normalise ND to 2^23 <= M < 2^24
   logic [69:0] mantissa_wide;
   logic [23:0] mantissa4;
-  logic signed [57:0] scaled [5];
-  logic signed [25:0] scaled4 [5];
 
-  assign mantissa_wide = {sum3[ND][46:0], 23'd0} >> exponent3;
-
-  always_comb begin
-    scaled[0] = $signed({sum3[NU], 10'd0}) >>> exponent3;
-    scaled[1] = $signed({sum3[NV], 10'd0}) >>> exponent3;
-    scaled[2] = $signed({sum3[BU], 10'd0}) >>> exponent3;
-    scaled[3] = $signed({sum3[BV], 10'd0}) >>> exponent3;
-    scaled[4] = $signed({sum3[BD], 10'd0}) >>> exponent3;
-  end
+  assign mantissa_wide = {depth_sum3, 23'd0} >> exponent[3];
 
   always_ff @(posedge clk) begin
     mantissa4 <= mantissa_wide[23:0];
-    for (int n = 0; n < 5; n++) begin
-      scaled4[n] <= saturate26(scaled[n]);
-    end
-  end
-
-  // scaled sums carried down the pipeline
-  logic signed [25:0] nu_scaled [5:9];
-  logic signed [25:0] nv_scaled [5:9];
-  logic signed [25:0] bu_scaled [5:13];
-  logic signed [25:0] bv_scaled [5:13];
-  logic signed [25:0] bd_scaled [5:11];
-
-  always_ff @(posedge clk) begin
-    nu_scaled[5] <= scaled4[0];
-    nv_scaled[5] <= scaled4[1];
-    bu_scaled[5] <= scaled4[2];
-    bv_scaled[5] <= scaled4[3];
-    bd_scaled[5] <= scaled4[4];
-    for (int e = 6; e <= 9; e++) begin
-      nu_scaled[e] <= nu_scaled[e - 1];
-      nv_scaled[e] <= nv_scaled[e - 1];
-    end
-    for (int e = 6; e <= 13; e++) begin
-      bu_scaled[e] <= bu_scaled[e - 1];
-      bv_scaled[e] <= bv_scaled[e - 1];
-    end
-    for (int e = 6; e <= 11; e++) begin
-      bd_scaled[e] <= bd_scaled[e - 1];
-    end
   end
 
   // edge 5: reciprocal table
@@ -203,61 +197,130 @@ module ptw_eval
     newton_q <= ~product_p[33:15] + 19'(product_p[14:0] == 15'd0);
   end
 
-  // edge 8: R0 * Q in two halves
+  // edge 7: NU and NV accumulators, a copy of the exponent for each
+  logic [1:0][31:0] position_step;
+  logic [1:0][47:0] position_tile;
+  logic [1:0][47:0] position_sum;
+  logic [1:0][5:0] position_exponent;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 2; n++) begin
+      position_exponent[n] <= exponent[6];
+      if (valid[6]) begin
+        if (line_start[6]) begin
+          position_step[n] <= row_step[NU + n];
+          position_tile[n] <= row_base[NU + n];
+          position_sum[n] <= row_base[NU + n];
+        end else if (tile_start[6]) begin
+          position_tile[n] <= tile_step(position_tile[n], position_step[n]);
+          position_sum[n] <= tile_step(position_tile[n], position_step[n]);
+        end else begin
+          position_sum[n] <= pixel_step(position_sum[n], position_step[n]);
+        end
+      end
+    end
+  end
+
+  // edge 8: R0 * Q in two halves, and NUn, NVn
   logic [19:0] rq_low;
   logic [18:0] rq_high;
+  logic signed [25:0] position_scaled [2][8:9];
 
   always_ff @(posedge clk) begin
     rq_low <= r0[7] * newton_q[9:0];
     rq_high <= r0[7] * newton_q[18:10];
+    for (int n = 0; n < 2; n++) begin
+      position_scaled[n][8] <= scale(position_sum[n], position_exponent[n]);
+      position_scaled[n][9] <= position_scaled[n][8];
+    end
   end
 
-  // edge 9: R1 = (R0 * Q) >> 8, below 2^20 for every mantissa
+  // edge 9: R1 = (R0 * Q) >> 8, below 2^20 for every mantissa, one copy for each product
   logic [28:0] product_rq;
-  logic [19:0] r1 [9:14];
+  logic [1:0][19:0] position_r1;
+  logic [19:0] r1 [10:13];
 
   assign product_rq = {9'd0, rq_low} + {rq_high, 10'd0};
 
   always_ff @(posedge clk) begin
-    r1[9] <= product_rq[27:8];
-    for (int e = 10; e <= 14; e++) begin
+    position_r1[0] <= product_rq[27:8];
+    position_r1[1] <= product_rq[27:8];
+    r1[10] <= position_r1[0];
+    for (int e = 11; e <= 13; e++) begin
       r1[e] <= r1[e - 1];
     end
   end
 
   // edge 10: NUn * R1 and NVn * R1 in two halves
-  logic signed [35:0] nu_low;
-  logic signed [35:0] nu_high;
-  logic signed [35:0] nv_low;
-  logic signed [35:0] nv_high;
+  logic signed [1:0][35:0] position_low;
+  logic signed [1:0][35:0] position_high;
 
   always_ff @(posedge clk) begin
-    nu_low <= nu_scaled[9] * $signed({1'b0, r1[9][9:0]});
-    nu_high <= nu_scaled[9] * $signed({1'b0, r1[9][19:10]});
-    nv_low <= nv_scaled[9] * $signed({1'b0, r1[9][9:0]});
-    nv_high <= nv_scaled[9] * $signed({1'b0, r1[9][19:10]});
+    for (int n = 0; n < 2; n++) begin
+      position_low[n] <= position_scaled[n][9] * $signed({1'b0, position_r1[n][9:0]});
+      position_high[n] <= position_scaled[n][9] * $signed({1'b0, position_r1[n][19:10]});
+    end
+  end
+
+  // edge 10: BU, BV and BD accumulators, a copy of the exponent for each
+  logic [2:0][31:0] direction_step;
+  logic [2:0][47:0] direction_tile;
+  logic [2:0][47:0] direction_sum;
+  logic [2:0][5:0] direction_exponent;
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < 3; n++) begin
+      direction_exponent[n] <= exponent[9];
+      if (valid[9]) begin
+        if (line_start[9]) begin
+          direction_step[n] <= row_step[BU + n];
+          direction_tile[n] <= row_base[BU + n];
+          direction_sum[n] <= row_base[BU + n];
+        end else if (tile_start[9]) begin
+          direction_tile[n] <= tile_step(direction_tile[n], direction_step[n]);
+          direction_sum[n] <= tile_step(direction_tile[n], direction_step[n]);
+        end else begin
+          direction_sum[n] <= pixel_step(direction_sum[n], direction_step[n]);
+        end
+      end
+    end
   end
 
   // edge 11: U0 and V0
-  logic signed [45:0] nu_product;
-  logic signed [45:0] nv_product;
+  logic signed [45:0] position_product [2];
+  logic signed [21:0] position_shifted [2];
   logic signed [19:0] u0 [11:16];
   logic signed [19:0] v0 [11:16];
 
-  logic signed [21:0] nu_shifted;
-  logic signed [21:0] nv_shifted;
-
-  assign nu_product = 46'(nu_low) + (46'(nu_high) <<< 10);
-  assign nv_product = 46'(nv_low) + (46'(nv_high) <<< 10);
-  assign nu_shifted = nu_product[45:24];
-  assign nv_shifted = nv_product[45:24];
+  always_comb begin
+    for (int n = 0; n < 2; n++) begin
+      position_product[n] = 46'($signed(position_low[n])) + (46'($signed(position_high[n])) <<< 10);
+      position_shifted[n] = position_product[n][45:24];
+    end
+  end
 
   always_ff @(posedge clk) begin
-    u0[11] <= saturate20(24'(nu_shifted));
-    v0[11] <= saturate20(24'(nv_shifted));
+    u0[11] <= saturate20(24'(position_shifted[0]));
+    v0[11] <= saturate20(24'(position_shifted[1]));
     for (int e = 12; e <= 16; e++) begin
       u0[e] <= u0[e - 1];
       v0[e] <= v0[e - 1];
+    end
+  end
+
+  // edge 11: BUn, BVn, and BDn once for each product
+  logic signed [25:0] bu_scaled [11:13];
+  logic signed [25:0] bv_scaled [11:13];
+  logic signed [1:0][25:0] bd_scaled;
+
+  always_ff @(posedge clk) begin
+    bu_scaled[11] <= scale(direction_sum[0], direction_exponent[0]);
+    bv_scaled[11] <= scale(direction_sum[1], direction_exponent[1]);
+    bd_scaled[0] <= scale(direction_sum[2], direction_exponent[2]);
+    bd_scaled[1] <= scale(direction_sum[2], direction_exponent[2]);
+    for (int e = 12; e <= 13; e++) begin
+      bu_scaled[e] <= bu_scaled[e - 1];
+      bv_scaled[e] <= bv_scaled[e - 1];
     end
   end
 
@@ -268,10 +331,10 @@ module ptw_eval
   logic signed [32:0] vd_high;
 
   always_ff @(posedge clk) begin
-    ud_low <= u0[11] * $signed({1'b0, bd_scaled[11][12:0]});
-    ud_high <= u0[11] * $signed(bd_scaled[11][25:13]);
-    vd_low <= v0[11] * $signed({1'b0, bd_scaled[11][12:0]});
-    vd_high <= v0[11] * $signed(bd_scaled[11][25:13]);
+    ud_low <= u0[11] * $signed({1'b0, bd_scaled[0][12:0]});
+    ud_high <= u0[11] * $signed(bd_scaled[0][25:13]);
+    vd_low <= v0[11] * $signed({1'b0, bd_scaled[1][12:0]});
+    vd_high <= v0[11] * $signed(bd_scaled[1][25:13]);
   end
 
   // edge 13: (P0 * BDn) >>> 6
@@ -288,13 +351,16 @@ module ptw_eval
     vd_shifted <= vd_product[45:6];
   end
 
-  // edge 14: T = sat27(Xn - shifted product)
+  // edge 14: T = sat27(Xn - shifted product), a copy of R1 for each product
   logic signed [26:0] tu;
   logic signed [26:0] tv;
+  logic [1:0][19:0] direction_r1;
 
   always_ff @(posedge clk) begin
     tu <= saturate27(41'(bu_scaled[13]) - 41'(ud_shifted));
     tv <= saturate27(41'(bv_scaled[13]) - 41'(vd_shifted));
+    direction_r1[0] <= r1[13];
+    direction_r1[1] <= r1[13];
   end
 
   // edge 15: T * R1 in two halves
@@ -304,20 +370,19 @@ module ptw_eval
   logic signed [36:0] tv_high;
 
   always_ff @(posedge clk) begin
-    tu_low <= tu * $signed({1'b0, r1[14][9:0]});
-    tu_high <= tu * $signed({1'b0, r1[14][19:10]});
-    tv_low <= tv * $signed({1'b0, r1[14][9:0]});
-    tv_high <= tv * $signed({1'b0, r1[14][19:10]});
+    tu_low <= tu * $signed({1'b0, direction_r1[0][9:0]});
+    tu_high <= tu * $signed({1'b0, direction_r1[0][19:10]});
+    tv_low <= tv * $signed({1'b0, direction_r1[1][9:0]});
+    tv_high <= tv * $signed({1'b0, direction_r1[1][19:10]});
   end
 
-  // edge 16: epipolar direction and the ray register
+  // edge 16: epipolar direction
   logic signed [46:0] tu_product;
   logic signed [46:0] tv_product;
-  logic signed [19:0] eu;
-  logic signed [19:0] ev;
-
   logic signed [22:0] tu_shifted;
   logic signed [22:0] tv_shifted;
+  logic signed [19:0] eu;
+  logic signed [19:0] ev;
 
   assign tu_product = 47'(tu_low) + (47'(tu_high) <<< 10);
   assign tv_product = 47'(tv_low) + (47'(tv_high) <<< 10);
@@ -327,39 +392,6 @@ module ptw_eval
   always_ff @(posedge clk) begin
     eu <= saturate20(24'(tu_shifted));
     ev <= saturate20(24'(tv_shifted));
-  end
-
-  // markers, and the row's window taken with its first pixel
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int e = 2; e <= 16; e++) begin
-        valid[e] <= 1'b0;
-        line_start[e] <= 1'b0;
-        frame_start[e] <= 1'b0;
-      end
-    end else begin
-      valid[2] <= pixel.valid;
-      line_start[2] <= pixel.valid & pixel.line_start;
-      frame_start[2] <= pixel.frame_start;
-      for (int e = 3; e <= 16; e++) begin
-        valid[e] <= valid[e - 1];
-        line_start[e] <= line_start[e - 1];
-        frame_start[e] <= frame_start[e - 1];
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (pixel.valid & pixel.line_start) begin
-      window[2] <= row_window;
-    end
-    for (int e = 3; e <= 16; e++) begin
-      window[e] <= window[e - 1];
-    end
-    behind[4] <= sum3[ND][47] | (sum3[ND] == 48'd0);
-    for (int e = 5; e <= 16; e++) begin
-      behind[e] <= behind[e - 1];
-    end
   end
 
   // ray of the first iteration

@@ -15,18 +15,19 @@ module ptw_setup
   output logic busy
 );
 
-  // schedule, in cycles from the row start; a result can be read three steps after its issue
+  // schedule in cycles from the row start; a result can be read four steps after its issue
   localparam int STEP_T = 0;
-  localparam int STEP_B = 3;
-  localparam int STEP_A = 12;
-  localparam int STEP_H = 21;
-  localparam int STEP_KB = 30;
-  localparam int STEP_K0 = 33;
-  localparam int STEP_FAR_NV = 37;
-  localparam int STEP_FAR_ND = 38;
-  localparam int STEP_FAR_DIVIDE = 41;
-  localparam int STEP_NEAR_DIVIDE = 63;
-  localparam int STEP_WINDOW = 85;
+  localparam int STEP_A = 4;
+  localparam int STEP_B = 13;
+  localparam int STEP_H = 22;
+  localparam int STEP_KB = 31;
+  localparam int STEP_K0 = 34;
+  localparam int STEP_FAR_NV = 39;
+  localparam int STEP_FAR_ND = 40;
+  localparam int STEP_FAR_DIVIDE = 44;
+  localparam int STEP_NEAR_DIVIDE = 66;
+  localparam int STEP_LOW = 88;
+  localparam int STEP_WINDOW = 89;
 
   // destinations
   typedef enum logic [2:0] {
@@ -62,6 +63,19 @@ module ptw_setup
     ADD_B,
     ADD_BASE
   } addend_source_t;
+
+  // one multiply-add
+  typedef struct packed {
+    destination_t destination;
+    logic [3:0] index;
+    a_source_t a_source;
+    b_source_t b_source;
+    addend_source_t addend_source;
+    logic [1:0] shift;
+    logic [4:0] start_index;
+    logic [3:0] operand_index;
+    logic [3:0] addend_index;
+  } command_t;
 
   // sequencer
   logic running;
@@ -101,108 +115,105 @@ module ptw_setup
   logic [47:0] numerator;
   logic [47:0] divisor;
 
+  // The evaluator takes H_0 and H_3 at edge 7 of the row's first pixel and the B values at edge 10. A_0 overwrites
+  // H_0 at edge 10, and B is computed after A, so that it holds until edge 19.
   assign row_step = {interpolated_b[6], interpolated_b[3], interpolated_b[0], homography[6], homography[3], homography[0]};
 
-  // decode the step into one multiply-add
-  destination_t issue_destination;
-  logic [3:0] issue_index;
-  a_source_t a_source;
-  b_source_t b_source;
-  addend_source_t addend_source;
-  logic [1:0] issue_shift;
-  logic [4:0] start_index;
-  logic [3:0] operand_index;
-  logic [3:0] addend_index;
+  // decode the step
+  command_t decoded;
 
   always_comb begin
-    issue_destination = TO_NONE;
-    issue_index = '0;
-    a_source = A_ROW;
-    b_source = B_ROW;
-    addend_source = ADD_ZERO;
-    issue_shift = 2'd0;
-    start_index = '0;
-    operand_index = '0;
-    addend_index = '0;
+    decoded = '0;
     if (running) begin
       if (step == 7'(STEP_T)) begin
-        issue_destination = TO_T;
-        b_source = B_ROW_STEP;
-      end else if (step >= 7'(STEP_B) && step < 7'(STEP_B + 9)) begin
-        issue_destination = TO_B;
-        issue_index = 4'(step - 7'(STEP_B));
-        a_source = A_DIFFERENCE;
-        b_source = B_T;
-        addend_source = ADD_START;
-        issue_shift = 2'd2;
-        start_index = 5'(step - 7'(STEP_B)) + 5'd9;
+        decoded.destination = TO_T;
+        decoded.b_source = B_ROW_STEP;
       end else if (step >= 7'(STEP_A) && step < 7'(STEP_A + 9)) begin
-        issue_destination = TO_AH;
-        issue_index = 4'(step - 7'(STEP_A));
-        a_source = A_DIFFERENCE;
-        b_source = B_T;
-        addend_source = ADD_START;
-        issue_shift = 2'd2;
-        start_index = 5'(step - 7'(STEP_A));
+        decoded.destination = TO_AH;
+        decoded.index = 4'(step - 7'(STEP_A));
+        decoded.a_source = A_DIFFERENCE;
+        decoded.b_source = B_T;
+        decoded.addend_source = ADD_START;
+        decoded.shift = 2'd2;
+        decoded.start_index = 5'(step - 7'(STEP_A));
+      end else if (step >= 7'(STEP_B) && step < 7'(STEP_B + 9)) begin
+        decoded.destination = TO_B;
+        decoded.index = 4'(step - 7'(STEP_B));
+        decoded.a_source = A_DIFFERENCE;
+        decoded.b_source = B_T;
+        decoded.addend_source = ADD_START;
+        decoded.shift = 2'd2;
+        decoded.start_index = 5'(step - 7'(STEP_B)) + 5'd9;
       end else if (step >= 7'(STEP_H) && step < 7'(STEP_H + 9)) begin
-        issue_destination = TO_AH;
-        issue_index = 4'(step - 7'(STEP_H));
-        a_source = A_B;
-        b_source = B_W0;
-        addend_source = ADD_AH;
-        issue_shift = 2'd1;
-        operand_index = 4'(step - 7'(STEP_H));
-        addend_index = 4'(step - 7'(STEP_H));
+        decoded.destination = TO_AH;
+        decoded.index = 4'(step - 7'(STEP_H));
+        decoded.a_source = A_B;
+        decoded.b_source = B_W0;
+        decoded.addend_source = ADD_AH;
+        decoded.shift = 2'd1;
+        decoded.operand_index = 4'(step - 7'(STEP_H));
+        decoded.addend_index = 4'(step - 7'(STEP_H));
       end else if (step >= 7'(STEP_KB) && step < 7'(STEP_KB + 3)) begin
-        issue_destination = TO_BASE;
-        issue_index = 4'(step - 7'(STEP_KB)) + 4'd3;
-        a_source = A_B;
-        addend_source = ADD_B;
-        operand_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd1;
-        addend_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd2;
+        decoded.destination = TO_BASE;
+        decoded.index = 4'(step - 7'(STEP_KB)) + 4'd3;
+        decoded.a_source = A_B;
+        decoded.b_source = B_ROW;
+        decoded.addend_source = ADD_B;
+        decoded.operand_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd1;
+        decoded.addend_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd2;
       end else if (step >= 7'(STEP_K0) && step < 7'(STEP_K0 + 3)) begin
-        issue_destination = TO_BASE;
-        issue_index = 4'(step - 7'(STEP_K0));
-        a_source = A_AH;
-        addend_source = ADD_AH;
-        operand_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd1;
-        addend_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd2;
+        decoded.destination = TO_BASE;
+        decoded.index = 4'(step - 7'(STEP_K0));
+        decoded.a_source = A_AH;
+        decoded.b_source = B_ROW;
+        decoded.addend_source = ADD_AH;
+        decoded.operand_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd1;
+        decoded.addend_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd2;
       end else if (step == 7'(STEP_FAR_NV)) begin
-        issue_destination = TO_NUMERATOR;
-        a_source = A_AH;
-        b_source = B_LAST_COLUMN;
-        addend_source = ADD_BASE;
-        operand_index = 4'd3;
-        addend_index = 4'd1;
+        decoded.destination = TO_NUMERATOR;
+        decoded.a_source = A_AH;
+        decoded.b_source = B_LAST_COLUMN;
+        decoded.addend_source = ADD_BASE;
+        decoded.operand_index = 4'd3;
+        decoded.addend_index = 4'd1;
       end else if (step == 7'(STEP_FAR_ND)) begin
-        issue_destination = TO_DIVISOR;
-        a_source = A_AH;
-        b_source = B_LAST_COLUMN;
-        addend_source = ADD_BASE;
-        operand_index = 4'd6;
-        addend_index = 4'd2;
+        decoded.destination = TO_DIVISOR;
+        decoded.a_source = A_AH;
+        decoded.b_source = B_LAST_COLUMN;
+        decoded.addend_source = ADD_BASE;
+        decoded.operand_index = 4'd6;
+        decoded.addend_index = 4'd2;
       end
+    end
+  end
+
+  command_t command;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else begin
+      command <= decoded;
     end
   end
 
   // select the operands
   logic signed [31:0] start_value;
   logic signed [31:0] end_value;
-  logic signed [32:0] issue_a;
-  logic [24:0] issue_b;
-  logic signed [47:0] issue_addend;
-
   logic signed [31:0] b_operand;
   logic signed [31:0] ah_operand;
   logic signed [31:0] b_addend;
   logic signed [31:0] ah_addend;
   logic [47:0] base_addend;
+  logic signed [32:0] selected_a;
+  logic [24:0] selected_b;
+  logic signed [47:0] selected_addend;
 
   always_comb begin
     start_value = '0;
     end_value = '0;
     for (int n = 0; n < 18; n++) begin
-      if (start_index == 5'(n)) begin
+      if (command.start_index == 5'(n)) begin
         start_value = active.coef[n];
         end_value = active.coef[n + 18];
       end
@@ -212,110 +223,107 @@ module ptw_setup
     b_addend = '0;
     ah_addend = '0;
     for (int n = 0; n < 9; n++) begin
-      if (operand_index == 4'(n)) begin
+      if (command.operand_index == 4'(n)) begin
         b_operand = interpolated_b[n];
         ah_operand = homography[n];
       end
-      if (addend_index == 4'(n)) begin
+      if (command.addend_index == 4'(n)) begin
         b_addend = interpolated_b[n];
         ah_addend = homography[n];
       end
     end
-    base_addend = addend_index[0] ? row_base[1] : row_base[2];
+    base_addend = command.addend_index[0] ? row_base[1] : row_base[2];
   end
 
   always_comb begin
-    case (a_source)
-      A_ROW: issue_a = 33'(row);
-      A_DIFFERENCE: issue_a = 33'(end_value) - 33'(start_value);
-      A_B: issue_a = 33'(b_operand);
-      default: issue_a = 33'(ah_operand);
+    case (command.a_source)
+      A_ROW: selected_a = 33'(row);
+      A_DIFFERENCE: selected_a = 33'(end_value) - 33'(start_value);
+      A_B: selected_a = 33'(b_operand);
+      default: selected_a = 33'(ah_operand);
     endcase
-    case (b_source)
-      B_ROW_STEP: issue_b = active.row_step;
-      B_T: issue_b = t;
-      B_W0: issue_b = 25'(active.w0);
-      B_LAST_COLUMN: issue_b = 25'(active.out_width - 13'd1);
-      default: issue_b = 25'(row);
+    case (command.b_source)
+      B_ROW_STEP: selected_b = active.row_step;
+      B_T: selected_b = t;
+      B_W0: selected_b = 25'(active.w0);
+      B_LAST_COLUMN: selected_b = 25'(active.out_width - 13'd1);
+      default: selected_b = 25'(row);
     endcase
-    case (addend_source)
-      ADD_START: issue_addend = 48'(start_value);
-      ADD_AH: issue_addend = 48'(ah_addend);
-      ADD_B: issue_addend = 48'(b_addend);
-      ADD_BASE: issue_addend = base_addend;
-      default: issue_addend = '0;
+    case (command.addend_source)
+      ADD_START: selected_addend = 48'(start_value);
+      ADD_AH: selected_addend = 48'(ah_addend);
+      ADD_B: selected_addend = 48'(b_addend);
+      ADD_BASE: selected_addend = base_addend;
+      default: selected_addend = '0;
     endcase
   end
 
-  // multiplier: operands, then two partial products, then shift and add
+  // multiplier: operands, three partial products, then their sum with the addend shifted up
   destination_t operand_destination;
-  logic [3:0] operand_destination_index;
+  logic [3:0] operand_index;
   logic signed [32:0] operand_a;
   logic [24:0] operand_b;
   logic signed [47:0] operand_addend;
   logic [1:0] operand_shift;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      operand_destination <= TO_NONE;
-    end else begin
-      operand_destination <= issue_destination;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    operand_destination_index <= issue_index;
-    operand_a <= issue_a;
-    operand_b <= issue_b;
-    operand_addend <= issue_addend;
-    operand_shift <= issue_shift;
-  end
-
   destination_t partial_destination;
-  logic [3:0] partial_destination_index;
-  logic signed [45:0] partial_low;
-  logic signed [44:0] partial_high;
+  logic [3:0] partial_index;
+  logic signed [42:0] partial_low;
+  logic signed [41:0] partial_middle;
+  logic signed [41:0] partial_high;
   logic signed [47:0] partial_addend;
   logic [1:0] partial_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      operand_destination <= TO_NONE;
       partial_destination <= TO_NONE;
     end else begin
+      operand_destination <= command.destination;
       partial_destination <= operand_destination;
     end
   end
 
   always_ff @(posedge clk) begin
-    partial_destination_index <= operand_destination_index;
-    partial_low <= operand_a * $signed({1'b0, operand_b[12:0]});
-    partial_high <= operand_a * $signed({1'b0, operand_b[24:13]});
+    operand_index <= command.index;
+    operand_a <= selected_a;
+    operand_b <= selected_b;
+    operand_addend <= selected_addend;
+    operand_shift <= command.shift;
+    partial_index <= operand_index;
+    partial_low <= operand_a * $signed({1'b0, operand_b[8:0]});
+    partial_middle <= operand_a * $signed({1'b0, operand_b[16:9]});
+    partial_high <= operand_a * $signed({1'b0, operand_b[24:17]});
     partial_addend <= operand_addend;
     partial_shift <= operand_shift;
   end
 
-  logic signed [57:0] product;
-  logic signed [57:0] product_shifted;
+  // addend + (product >>> shift) equals (product + (addend << shift)) >>> shift, with one carry chain
+  logic signed [71:0] sum;
   logic [47:0] result;
 
-  assign product = 58'(partial_low) + (58'(partial_high) <<< 13);
+  logic signed [71:0] shifted_addend;
 
   always_comb begin
     case (partial_shift)
-      2'd1: product_shifted = product >>> 16;
-      2'd2: product_shifted = product >>> 24;
-      default: product_shifted = product;
+      2'd1: shifted_addend = 72'(partial_addend) <<< 16;
+      2'd2: shifted_addend = 72'(partial_addend) <<< 24;
+      default: shifted_addend = 72'(partial_addend);
     endcase
-    result = partial_addend + product_shifted[47:0];
+    sum = 72'(partial_low) + (72'(partial_middle) <<< 9) + (72'(partial_high) <<< 17) + shifted_addend;
+    case (partial_shift)
+      2'd1: result = sum[63:16];
+      2'd2: result = sum[71:24];
+      default: result = sum[47:0];
+    endcase
   end
 
   // write the result
   always_ff @(posedge clk) begin
     case (partial_destination)
-      TO_T: t <= (product >= 58'sd16777216) ? 25'd16777216 : product[24:0];
-      TO_B: interpolated_b[partial_destination_index] <= result[31:0];
-      TO_AH: homography[partial_destination_index] <= result[31:0];
-      TO_BASE: row_base[partial_destination_index] <= result;
+      TO_T: t <= (sum >= 72'sd16777216) ? 25'd16777216 : sum[24:0];
+      TO_B: interpolated_b[partial_index] <= result[31:0];
+      TO_AH: homography[partial_index] <= result[31:0];
+      TO_BASE: row_base[partial_index] <= result;
       TO_NUMERATOR: numerator <= result;
       TO_DIVISOR: divisor <= result;
       default: ;
@@ -380,21 +388,31 @@ module ptw_setup
     end
   end
 
-  // window base L of the row
+  // lowest tile row of the row at w0, less the margin
   logic signed [21:0] v_lowest;
   logic signed [22:0] v_margin;
   logic signed [16:0] tile_low;
+
+  assign v_lowest = (v_value < v_far) ? v_value : v_far;
+  assign v_margin = 23'(v_lowest) - $signed({10'd0, active.depth_margin});
+
+  always_ff @(posedge clk) begin
+    if (step == 7'(STEP_LOW)) begin
+      tile_low <= v_margin[22:6];
+    end
+  end
+
+  // window base L, rising by at most one tile row a row
   logic [7:0] grid_height;
   logic [6:0] grid_last;
   logic [6:0] low_bound;
   logic [6:0] window;
   logic [6:0] window_next;
+  logic window_done;
 
-  assign v_lowest = (v_value < v_far) ? v_value : v_far;
-  assign v_margin = 23'(v_lowest) - $signed({10'd0, active.depth_margin});
-  assign tile_low = v_margin[22:6];
   assign grid_height = 8'((14'(active.src_height) + 14'd63) >> 6);
   assign grid_last = (grid_height > 8'd3) ? 7'(grid_height - 8'd3) : 7'd0;
+  assign window_done = running & (step == 7'(STEP_WINDOW));
 
   always_comb begin
     if (tile_low < 0) begin
@@ -416,7 +434,7 @@ module ptw_setup
   end
 
   always_ff @(posedge clk) begin
-    if (running & (step == 7'(STEP_WINDOW))) begin
+    if (window_done) begin
       window <= window_next;
     end
   end
@@ -426,10 +444,10 @@ module ptw_setup
       first_row <= 1'b0;
       first_window_valid <= 1'b0;
     end else begin
-      first_window_valid <= running & (step == 7'(STEP_WINDOW)) & first_row;
+      first_window_valid <= window_done & first_row;
       if (pixel.frame_start) begin
         first_row <= 1'b1;
-      end else if (running & (step == 7'(STEP_WINDOW))) begin
+      end else if (window_done) begin
         first_row <= 1'b0;
       end
     end
