@@ -138,10 +138,8 @@ module ptw
                   || loader_busy
                   || cache_busy;
 
-  // Open the unit gates for work, for an enabled frame and during reset
+  // Open the unit gates for an enabled frame, for work in flight and during reset
   assign unit_enable = active_enable
-                     || pixel.valid
-                     || pixel.frame_start
                      || work_busy
                      || !core_rst_n;
 
