@@ -42,8 +42,8 @@ proc write_stage_reports {stage {congestion 0}} {
     set folder $::reports_dir/$stage
     file mkdir $folder
     puts "reports: $folder"
-    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $folder/timing_setup.rpt
-    report_checks -path_delay max -group_path_count 200 -format end > $folder/timing_endpoints.rpt
+    report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 > $folder/timing_setup.rpt
+    report_checks -path_delay max -group_path_count 200 -sort_by_slack -format end > $folder/timing_endpoints.rpt
     report_wns > $folder/wns.rpt
     report_tns > $folder/tns.rpt
     report_wns

@@ -8,10 +8,10 @@ foreach lef $lef_files {
 }
 read_def $results_dir/4_place.def
 
-# Hide the straps above the rails
-# The M5 to M9 straps would cover the cells.
+# Hide the metal layers
+# Rails, pins and straps would cover the cells at this scale.
 set hidden {}
-foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 

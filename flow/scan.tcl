@@ -99,6 +99,32 @@ proc scan_cluster {items limit} {
         [scan_cluster [lrange $sorted $half end] $limit]]
 }
 
+# Remove the tie cells and buffers that drove a scan output before stitching
+proc scan_remove_unloaded {net} {
+    if {[llength [$net getBTerms]] > 0} return
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} return
+        lappend drivers [$iterm getInst]
+    }
+    set inputs {}
+    foreach inst $drivers {
+        if {![string match TIE* [[$inst getMaster] getName]] && ![scan_is_repeater [$inst getMaster]]} return
+        if {[scan_is_repeater [$inst getMaster]]} {
+            lappend inputs [[$inst findITerm A] getNet]
+        }
+    }
+    foreach inst $drivers {
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        if {$input ne "NULL"} {
+            scan_remove_unloaded $input
+        }
+    }
+}
+
 # Stitch the chains by location
 # Flops are ordered by clock, then in stripes running north and back south, and the order is cut into
 # equal chains. A chain that runs from one clock into the next gets a lockup latch on the first clock,
@@ -170,39 +196,55 @@ proc scan_stitch_chains {} {
             set previous $flop
         }
 
-        # Move the scan output off its tie cell onto the last flop
+        # Move the scan output onto the last flop
         set port [$block findBTerm "scan_out\[$chain\]"]
-        set tie_net [$port getNet]
+        set constant [$port getNet]
         $port disconnect
         $port connect $net
-        if {[llength [$tie_net getBTerms]] == 0} {
-            foreach iterm [$tie_net getITerms] {
-                set inst [$iterm getInst]
-                if {[string match TIE* [[$inst getMaster] getName]] && [llength [$tie_net getITerms]] == 1} {
-                    odb::dbInst_destroy $inst
-                }
-            }
-            if {[llength [$tie_net getITerms]] == 0} {
-                odb::dbNet_destroy $tie_net
-            }
-        }
+        scan_remove_unloaded $constant
         puts "scan: chain $chain has [expr {$last - $first + 1}] flops and $lockups lockup latches"
     }
 }
 
-# Buffer scan_en as a tree
-# The functional constraints hold scan_en at 0, so timing repair never buffers it.
+# Gather the pins behind the repeaters on a net, and remove the repeaters
+proc scan_strip_repeaters {net inverted ends_name} {
+    upvar $ends_name ends
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[scan_is_repeater [$inst getMaster]]} {
+            set output [[$inst findITerm Y] getNet]
+            set inverting [string match *INV* [[$inst getMaster] getName]]
+            scan_strip_repeaters $output [expr {$inverted ^ $inverting}] ends
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        } elseif {$inverted} {
+            error "scan: [$inst getName] takes scan_en inverted"
+        } else {
+            lappend ends $iterm
+        }
+    }
+}
+
+# Buffer scan_en as a tree by location
+# The functional constraints hold scan_en at 0, so repair would leave it unbuffered, or chain it as it
+# pleases. Any earlier buffering is taken out, and the tree's nets are kept from later repair.
 proc scan_buffer_enable {} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set buffer_master [$db findMaster $::scan_enable_buffer]
     set root [[$block findBTerm scan_en] getNet]
+    set ends {}
+    scan_strip_repeaters $root 0 ends
     set items {}
-    foreach iterm [$root getITerms] {
+    foreach iterm $ends {
+        $iterm disconnect
+        $iterm connect $root
         lappend items [list $iterm {*}[scan_center [$iterm getInst]]]
     }
     puts "scan: scan_en drives [llength $items] pins"
+    set tree_nets [list [$root getName]]
     set level 0
     set limit $::scan_enable_leaf_fanout
     while {[llength $items] > $::scan_enable_fanout} {
@@ -213,6 +255,7 @@ proc scan_buffer_enable {} {
             set name "scan_enable_${level}_$index"
             set buffer [odb::dbInst_create $block $buffer_master $name]
             set net [odb::dbNet_create $block $name]
+            lappend tree_nets $name
             [$buffer findITerm A] connect $root
             [$buffer findITerm Y] connect $net
             set x 0.0
@@ -235,4 +278,5 @@ proc scan_buffer_enable {} {
         set limit $::scan_enable_fanout
         incr level
     }
+    set_dont_touch [get_nets $tree_nets]
 }
