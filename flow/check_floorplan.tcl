@@ -115,15 +115,6 @@ foreach inst $macros {
 }
 
 # Check the bank row
-proc macros_of {master} {
-    set found {}
-    foreach inst $::macros {
-        if {[[$inst getMaster] getName] eq $master} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
-}
 set banks [macros_of $bank_master]
 figure "texel banks" [llength $banks] [expr {[llength $banks] == 4}]
 set bank_boxes [lmap bank $banks {$bank getBBox}]

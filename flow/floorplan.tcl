@@ -5,20 +5,6 @@ source $flow_dir/scan.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the instances of one macro in name order
-proc macros_of {master} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] eq $master} {
-            lappend found [list [$inst getName] $inst]
-        }
-    }
-    if {$found eq {}} {
-        error "no instance of $master in the netlist"
-    }
-    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
-}
-
 # Measure the cell and macro area
 set cell_area 0.0
 set macro_area 0.0
@@ -66,6 +52,11 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Place the texel banks
+foreach master [list $bank_master $lead_master $depth_master] {
+    if {[macros_of $master] eq {}} {
+        error "no instance of $master in the netlist"
+    }
+}
 set banks [macros_of $bank_master]
 set bank_width [expr {double([[[lindex $banks 0] getMaster] getWidth]) / $dbu}]
 set bank_height [expr {double([[[lindex $banks 0] getMaster] getHeight]) / $dbu}]

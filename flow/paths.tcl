@@ -14,3 +14,14 @@ set lef_dir $platform_dir/lef
 set lef_files [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/$bank_master.lef $lef_dir/$depth_master.lef \
     $lef_dir/$lead_master.lef]
+
+# Find the instances of one macro in name order
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}
