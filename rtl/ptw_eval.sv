@@ -57,14 +57,21 @@ module ptw_eval
   endfunction
 
   // Xn = sat26(X * 2^10 >>> k), which covers both shift directions
+  // X * 2^10 >>> k overflows 26 bits exactly when X needs more than 16 + k bits, so only 26 bits are shifted.
   function automatic logic signed [25:0] scale(input logic [47:0] value, input logic [5:0] exponent);
     logic signed [57:0] shifted;
+    logic [46:0] differs;
+    logic [6:0] width;
     shifted = $signed({value, 10'd0}) >>> exponent;
-    if (shifted > 58'sd33554431) begin
-      return 26'sh1FFFFFF;
+    differs = value[46:0] ^ value[47:1];
+    width = 7'd0;
+    for (int i = 0; i < 47; i++) begin
+      if (differs[i]) begin
+        width = 7'(i + 2);
+      end
     end
-    if (shifted < -58'sd33554432) begin
-      return 26'sh2000000;
+    if (width > 7'(exponent) + 7'd16) begin
+      return value[47] ? 26'sh2000000 : 26'sh1FFFFFF;
     end
     return shifted[25:0];
   endfunction
@@ -73,7 +80,15 @@ module ptw_eval
   logic valid [2:16];
   logic line_start [2:16];
   logic frame_start [2:16];
-  logic tile_start [2:9];
+  logic tile_start [2:8];
+
+  // one copy of the markers for each accumulator at edges 7 and 10
+  logic [1:0] position_valid;
+  logic [1:0] position_line_start;
+  logic [1:0] position_tile_start;
+  logic [2:0] direction_valid;
+  logic [2:0] direction_line_start;
+  logic [2:0] direction_tile_start;
   logic behind [3:16];
   logic [5:0] window [2:16];
   logic [5:0] exponent [3:9];
@@ -85,7 +100,11 @@ module ptw_eval
         line_start[e] <= 1'b0;
         frame_start[e] <= 1'b0;
       end
+      position_valid <= '0;
+      direction_valid <= '0;
     end else begin
+      position_valid <= {2{valid[5]}};
+      direction_valid <= {3{valid[8]}};
       valid[2] <= pixel.valid;
       line_start[2] <= pixel.valid & pixel.line_start;
       frame_start[2] <= pixel.frame_start;
@@ -99,9 +118,13 @@ module ptw_eval
 
   always_ff @(posedge clk) begin
     tile_start[2] <= pixel.x[5:0] == 6'd0;
-    for (int e = 3; e <= 9; e++) begin
+    for (int e = 3; e <= 8; e++) begin
       tile_start[e] <= tile_start[e - 1];
     end
+    position_line_start <= {2{line_start[5]}};
+    position_tile_start <= {2{tile_start[5]}};
+    direction_line_start <= {3{line_start[8]}};
+    direction_tile_start <= {3{tile_start[8]}};
     if (pixel.valid & pixel.line_start) begin
       window[2] <= row_window;
     end
@@ -197,7 +220,7 @@ module ptw_eval
     newton_q <= ~product_p[33:15] + 19'(product_p[14:0] == 15'd0);
   end
 
-  // edge 7: NU and NV accumulators, a copy of the exponent for each
+  // edge 7: NU and NV accumulators, each with its own copy of the exponent
   logic [1:0][31:0] position_step;
   logic [1:0][47:0] position_tile;
   logic [1:0][47:0] position_sum;
@@ -206,12 +229,12 @@ module ptw_eval
   always_ff @(posedge clk) begin
     for (int n = 0; n < 2; n++) begin
       position_exponent[n] <= exponent[6];
-      if (valid[6]) begin
-        if (line_start[6]) begin
+      if (position_valid[n]) begin
+        if (position_line_start[n]) begin
           position_step[n] <= row_step[NU + n];
           position_tile[n] <= row_base[NU + n];
           position_sum[n] <= row_base[NU + n];
-        end else if (tile_start[6]) begin
+        end else if (position_tile_start[n]) begin
           position_tile[n] <= tile_step(position_tile[n], position_step[n]);
           position_sum[n] <= tile_step(position_tile[n], position_step[n]);
         end else begin
@@ -262,7 +285,7 @@ module ptw_eval
     end
   end
 
-  // edge 10: BU, BV and BD accumulators, a copy of the exponent for each
+  // edge 10: BU, BV and BD accumulators, each with its own copy of the exponent
   logic [2:0][31:0] direction_step;
   logic [2:0][47:0] direction_tile;
   logic [2:0][47:0] direction_sum;
@@ -271,12 +294,12 @@ module ptw_eval
   always_ff @(posedge clk) begin
     for (int n = 0; n < 3; n++) begin
       direction_exponent[n] <= exponent[9];
-      if (valid[9]) begin
-        if (line_start[9]) begin
+      if (direction_valid[n]) begin
+        if (direction_line_start[n]) begin
           direction_step[n] <= row_step[BU + n];
           direction_tile[n] <= row_base[BU + n];
           direction_sum[n] <= row_base[BU + n];
-        end else if (tile_start[9]) begin
+        end else if (direction_tile_start[n]) begin
           direction_tile[n] <= tile_step(direction_tile[n], direction_step[n]);
           direction_sum[n] <= tile_step(direction_tile[n], direction_step[n]);
         end else begin
