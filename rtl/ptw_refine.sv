@@ -34,6 +34,35 @@ module ptw_refine
     logic signed [19:0] ev;
   } carry_t;
 
+  // radix-4 Booth digit of a multiplier, one-hot but for the sign
+  typedef struct packed {
+    logic negative;
+    logic once;
+    logic twice;
+  } digit_t;
+
+  // recode bits 2k+1, 2k and 2k-1 into one digit
+  function automatic digit_t booth_digit(logic [2:0] bits);
+    digit_t digit;
+    digit.negative = bits[2];
+    digit.once = bits[1] ^ bits[0];
+    digit.twice = (bits == 3'b100) || (bits == 3'b011);
+    return digit;
+  endfunction
+
+  // One's complement for a negative digit, the missing one is added as its own term.
+  function automatic logic signed [25:0] booth_row(digit_t digit, logic [23:0] value);
+    logic signed [25:0] magnitude;
+    if (digit.twice) begin
+      magnitude = {1'b0, value, 1'b0};
+    end else if (digit.once) begin
+      magnitude = {2'b00, value};
+    end else begin
+      magnitude = 26'sd0;
+    end
+    return digit.negative ? ~magnitude : magnitude;
+  endfunction
+
   marks_t marks_1;
   marks_t marks_2;
   marks_t marks_3;
@@ -185,8 +214,7 @@ module ptw_refine
   logic [8:0] weight_right_top;
   logic [8:0] weight_left_bottom;
   logic [8:0] weight_right_bottom;
-  logic [8:0] weight_upper_2;
-  logic [8:0] weight_lower_2;
+  logic [7:0] fraction_v_2;
 
   // form both weights of each axis, one register set for each product
   always_ff @(posedge clk) begin
@@ -194,25 +222,40 @@ module ptw_refine
     weight_right_top <= {1'b0, fraction_u_1};
     weight_left_bottom <= 9'd256 - {1'b0, fraction_u_1};
     weight_right_bottom <= {1'b0, fraction_u_1};
-    weight_upper_2 <= 9'd256 - {1'b0, fraction_v_1};
-    weight_lower_2 <= {1'b0, fraction_v_1};
+    fraction_v_2 <= fraction_v_1;
     carry_2 <= carry_1;
     carry_2.depth_error <= carry_1.depth_error || !slot_ready;
   end
 
   // Stage 3: blend along the row
 
-  logic [23:0] top_3;
-  logic [23:0] bottom_3;
-  logic [8:0]  weight_upper_3;
-  logic [8:0]  weight_lower_3;
+  logic [23:0]  top_3;
+  logic [23:0]  bottom_3;
 
   always_ff @(posedge clk) begin
     top_3 <= quad[15:0] * weight_left_top + quad[31:16] * weight_right_top;
     bottom_3 <= quad[47:32] * weight_left_bottom + quad[63:48] * weight_right_bottom;
-    weight_upper_3 <= weight_upper_2;
-    weight_lower_3 <= weight_lower_2;
     carry_3 <= carry_2;
+  end
+
+  logic [10:0]      upper_bits;
+  logic [10:0]      lower_bits;
+  digit_t [4:0]     upper_digits_3;
+  digit_t [4:0]     lower_digits_3;
+  digit_t [4:0]     upper_digits_high_3;
+  digit_t [4:0]     lower_digits_high_3;
+
+  assign upper_bits = {1'b0, 9'd256 - {1'b0, fraction_v_2}, 1'b0};
+  assign lower_bits = {2'b00, fraction_v_2, 1'b0};
+
+  // recode the row weights here, off the path of the second blend, one copy for each half of a row
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 5; k++) begin
+      upper_digits_3[k] <= booth_digit(upper_bits[2*k +: 3]);
+      lower_digits_3[k] <= booth_digit(lower_bits[2*k +: 3]);
+      upper_digits_high_3[k] <= booth_digit(upper_bits[2*k +: 3]);
+      lower_digits_high_3[k] <= booth_digit(lower_bits[2*k +: 3]);
+    end
   end
 
   // Stage 4: blend the two rows and subtract W0
@@ -226,15 +269,27 @@ module ptw_refine
     end
   end
 
-  logic [31:0]        blend;
-  logic signed [32:0] delta;
+  logic signed [25:0] upper_row;
+  logic signed [25:0] lower_row;
+  logic signed [33:0] delta;
+
+  // W0 enters the sum as one more row, so D comes straight from the shift
+  always_comb begin
+    delta = -signed'({2'b00, reference_depth, 16'd0});
+    for (int k = 0; k < 5; k++) begin
+      upper_row = booth_row(upper_digits_3[k], top_3);
+      upper_row[25:13] = booth_row(upper_digits_high_3[k], top_3)[25:13];
+      lower_row = booth_row(lower_digits_3[k], bottom_3);
+      lower_row[25:13] = booth_row(lower_digits_high_3[k], bottom_3)[25:13];
+      delta = delta + (34'(upper_row) <<< (2 * k));
+      delta = delta + signed'(34'(upper_digits_3[k].negative) << (2 * k));
+      delta = delta + (34'(lower_row) <<< (2 * k));
+      delta = delta + signed'(34'(lower_digits_3[k].negative) << (2 * k));
+    end
+  end
+
   logic signed [16:0] delta_u_4;
   logic signed [16:0] delta_v_4;
-
-  always_comb begin
-    blend = top_3 * weight_upper_3 + bottom_3 * weight_lower_3;
-    delta = signed'({1'b0, blend}) - signed'({1'b0, reference_depth, 16'd0});
-  end
 
   // keep one copy for each axis to halve the fan-out
   always_ff @(posedge clk) begin
