@@ -49,7 +49,9 @@ module ptw_frame
   logic commit;
   logic commit_held;
 
+  // COMMIT clears at the copy edge itself when that is a cfg_clk edge, so a COMMIT written there stays set.
   assign commit = frame_start_in & ctrl_commit;
+  assign commit_taken = commit | commit_held;
 
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
@@ -66,10 +68,8 @@ module ptw_frame
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       commit_held <= 1'b0;
-      commit_taken <= 1'b0;
     end else begin
       commit_held <= commit;
-      commit_taken <= commit | commit_held;
     end
   end
 
