@@ -12,12 +12,12 @@ module ptw_eval
   output ray_t ray
 );
 
-  // accumulator order in the row data
+  // index the accumulators in the row data
   localparam int NU = 0;
   localparam int ND = 2;
   localparam int BU = 3;
 
-  // R0 = floor(2^19 / (513 + 2i))
+  // build the table R0 = floor(2^19 / (513 + 2i))
   function automatic logic [255:0][9:0] reciprocal_table();
     logic [255:0][9:0] table_value;
     for (int i = 0; i < 256; i++) begin
@@ -56,7 +56,7 @@ module ptw_eval
     return value[26:0];
   endfunction
 
-  // Xn = sat26(X * 2^10 >>> k), which covers both shift directions
+  // scale by the exponent as Xn = sat26(X * 2^10 >>> k), in both directions
   // X * 2^10 >>> k overflows 26 bits exactly when X needs more than 16 + k bits, so only 26 bits are shifted.
   function automatic logic signed [25:0] scale(input logic [47:0] value, input logic [5:0] exponent);
     logic signed [57:0] shifted;
@@ -76,13 +76,13 @@ module ptw_eval
     return shifted[25:0];
   endfunction
 
-  // markers travelling with the pixel, indexed by the edge that loads them
+  // carry the markers with the pixel, indexed by the edge that loads them
   logic valid [2:16];
   logic line_start [2:16];
   logic frame_start [2:16];
   logic tile_start [2:8];
 
-  // one copy of the markers for each accumulator at edges 7 and 10
+  // copy the markers for each accumulator at edges 7 and 10
   logic [1:0] position_valid;
   logic [1:0] position_line_start;
   logic [1:0] position_tile_start;
@@ -133,7 +133,7 @@ module ptw_eval
     end
   end
 
-  // edge 2: ND accumulator, reloaded at row and tile starts
+  // accumulate ND at edge 2, reloading at row and tile starts
   logic [31:0] depth_step;
   logic [47:0] depth_tile;
   logic [47:0] depth_sum;
@@ -153,7 +153,7 @@ module ptw_eval
     end
   end
 
-  // edge 3: leading one of ND, and behind when ND <= 0
+  // find the leading one of ND at edge 3, and mark ND <= 0 as behind
   logic [5:0] leading_one;
   logic [46:0] depth_sum3;
 
@@ -178,7 +178,7 @@ module ptw_eval
     end
   end
 
-  // edge 4: normalise ND to 2^23 <= M < 2^24
+  // normalise ND to 2^23 <= M < 2^24 at edge 4
   logic [69:0] mantissa_wide;
   logic [23:0] mantissa4;
 
@@ -188,7 +188,7 @@ module ptw_eval
     mantissa4 <= mantissa_wide[23:0];
   end
 
-  // edge 5: reciprocal table
+  // look up R0 at edge 5
   logic [23:0] mantissa5;
   logic [9:0] r0 [5:7];
 
@@ -200,7 +200,7 @@ module ptw_eval
     end
   end
 
-  // edge 6: M * R0 in two halves
+  // multiply M by R0 in two halves at edge 6
   logic [28:0] mr_low;
   logic [28:0] mr_high;
 
@@ -209,7 +209,7 @@ module ptw_eval
     mr_high <= mantissa5 * r0[5][9:5];
   end
 
-  // edge 7: P, then Q = (2^34 - P) >> 15
+  // form P and Q = (2^34 - P) >> 15 at edge 7
   logic [33:0] product_p;
   logic [18:0] newton_q;
 
@@ -220,7 +220,7 @@ module ptw_eval
     newton_q <= ~product_p[33:15] + 19'(product_p[14:0] == 15'd0);
   end
 
-  // edge 7: NU and NV accumulators, each with its own copy of the exponent
+  // accumulate NU and NV at edge 7, each with its own copy of the exponent
   logic [1:0][31:0] position_step;
   logic [1:0][47:0] position_tile;
   logic [1:0][47:0] position_sum;
@@ -244,7 +244,7 @@ module ptw_eval
     end
   end
 
-  // edge 8: R0 * Q in two halves, and NUn, NVn
+  // multiply R0 by Q in two halves and scale NU and NV at edge 8
   logic [19:0] rq_low;
   logic [18:0] rq_high;
   logic signed [25:0] position_scaled [2][8:9];
@@ -258,7 +258,8 @@ module ptw_eval
     end
   end
 
-  // edge 9: R1 = (R0 * Q) >> 8, below 2^20 for every mantissa, one copy for each product
+  // form R1 = (R0 * Q) >> 8 at edge 9, one copy for each product
+  // R1 stays below 2^20 for every mantissa, so 20 bits hold it.
   logic [28:0] product_rq;
   logic [1:0][19:0] position_r1;
   logic [19:0] r1 [10:13];
@@ -274,7 +275,7 @@ module ptw_eval
     end
   end
 
-  // edge 10: NUn * R1 and NVn * R1 in two halves
+  // multiply NUn and NVn by R1 in two halves at edge 10
   logic signed [1:0][35:0] position_low;
   logic signed [1:0][35:0] position_high;
 
@@ -285,7 +286,7 @@ module ptw_eval
     end
   end
 
-  // edge 10: BU, BV and BD accumulators, each with its own copy of the exponent
+  // accumulate BU, BV and BD at edge 10, each with its own copy of the exponent
   logic [2:0][31:0] direction_step;
   logic [2:0][47:0] direction_tile;
   logic [2:0][47:0] direction_sum;
@@ -309,7 +310,7 @@ module ptw_eval
     end
   end
 
-  // edge 11: U0 and V0
+  // saturate U0 and V0 at edge 11
   logic signed [45:0] position_product [2];
   logic signed [21:0] position_shifted [2];
   logic signed [19:0] u0 [11:16];
@@ -331,7 +332,7 @@ module ptw_eval
     end
   end
 
-  // edge 11: BUn, BVn, and BDn once for each product
+  // scale BU, BV and BD at edge 11, BD once for each product
   logic signed [25:0] bu_scaled [11:13];
   logic signed [25:0] bv_scaled [11:13];
   logic signed [1:0][25:0] bd_scaled;
@@ -347,7 +348,7 @@ module ptw_eval
     end
   end
 
-  // edge 12: U0 * BDn and V0 * BDn in two halves
+  // multiply U0 and V0 by BDn in two halves at edge 12
   logic signed [32:0] ud_low;
   logic signed [32:0] ud_high;
   logic signed [32:0] vd_low;
@@ -360,7 +361,7 @@ module ptw_eval
     vd_high <= v0[11] * $signed(bd_scaled[1][25:13]);
   end
 
-  // edge 13: (P0 * BDn) >>> 6
+  // add the halves and shift by 6 at edge 13
   logic signed [45:0] ud_product;
   logic signed [45:0] vd_product;
   logic signed [39:0] ud_shifted;
@@ -374,7 +375,7 @@ module ptw_eval
     vd_shifted <= vd_product[45:6];
   end
 
-  // edge 14: T = sat27(Xn - shifted product), a copy of R1 for each product
+  // subtract from Xn and saturate T at edge 14, copying R1 for each product
   logic signed [26:0] tu;
   logic signed [26:0] tv;
   logic [1:0][19:0] direction_r1;
@@ -386,7 +387,7 @@ module ptw_eval
     direction_r1[1] <= r1[13];
   end
 
-  // edge 15: T * R1 in two halves
+  // multiply T by R1 in two halves at edge 15
   logic signed [36:0] tu_low;
   logic signed [36:0] tu_high;
   logic signed [36:0] tv_low;
@@ -399,7 +400,7 @@ module ptw_eval
     tv_high <= tv * $signed({1'b0, direction_r1[1][19:10]});
   end
 
-  // edge 16: epipolar direction
+  // saturate the epipolar direction at edge 16
   logic signed [46:0] tu_product;
   logic signed [46:0] tv_product;
   logic signed [22:0] tu_shifted;
@@ -417,7 +418,7 @@ module ptw_eval
     ev <= saturate20(24'(tv_shifted));
   end
 
-  // ray of the first iteration
+  // drive the ray of the first iteration
   always_comb begin
     ray.valid = valid[16];
     ray.line_start = line_start[16];

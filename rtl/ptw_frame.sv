@@ -18,10 +18,10 @@ module ptw_frame
   output logic input_error
 );
 
-  // shortest distance between line starts that row setup can follow
+  // give row setup this many cycles between line starts
   localparam int ROW_CYCLES = 128;
 
-  // timing generator inputs
+  // register the timing generator inputs
   logic valid_in;
   logic line_start_in;
   logic frame_start_in;
@@ -38,7 +38,7 @@ module ptw_frame
     end
   end
 
-  // a frame start drops the pixel beside it, a line start needs a pixel
+  // drop a pixel beside a frame start and a line start without a pixel
   logic accepted;
   logic row_begins;
 
@@ -73,7 +73,7 @@ module ptw_frame
     end
   end
 
-  // row and column counters
+  // count rows and columns
   logic [12:0] column;
   logic [12:0] row;
   logic [12:0] pixel_column;
@@ -104,7 +104,7 @@ module ptw_frame
     end
   end
 
-  // pixel register
+  // register the pixel
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       pixel.valid <= 1'b0;
@@ -122,7 +122,7 @@ module ptw_frame
     pixel.y <= pixel_row[11:0];
   end
 
-  // consecutive valid cycles, up to nine
+  // count consecutive valid cycles up to eight
   logic [3:0] valid_run;
 
   always_ff @(posedge clk_port) begin
@@ -135,7 +135,7 @@ module ptw_frame
     end
   end
 
-  // cycles since row setup was last started, up to ROW_CYCLES
+  // time row setup from its last start
   logic [7:0] setup_age;
   logic setup_ready;
 
@@ -151,7 +151,7 @@ module ptw_frame
     end
   end
 
-  // broken timing generator rules
+  // flag broken timing generator rules
   logic ninth_valid;
   logic frame_start_with_pixel;
   logic line_start_without_pixel;

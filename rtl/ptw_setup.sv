@@ -15,7 +15,7 @@ module ptw_setup
   output logic busy
 );
 
-  // schedule in cycles from the row start; a result can be read four steps after its issue
+  // schedule the steps from the row start, each result readable four steps after its issue
   localparam int STEP_T = 0;
   localparam int STEP_A = 4;
   localparam int STEP_B = 13;
@@ -29,7 +29,7 @@ module ptw_setup
   localparam int STEP_LOW = 88;
   localparam int STEP_WINDOW = 89;
 
-  // destinations
+  // name the result destinations
   typedef enum logic [2:0] {
     TO_NONE,
     TO_T,
@@ -40,7 +40,7 @@ module ptw_setup
     TO_DIVISOR
   } destination_t;
 
-  // operand sources
+  // name the operand sources
   typedef enum logic [1:0] {
     A_ROW,
     A_DIFFERENCE,
@@ -64,7 +64,7 @@ module ptw_setup
     ADD_BASE
   } addend_source_t;
 
-  // one multiply-add
+  // hold one multiply-add
   typedef struct packed {
     destination_t destination;
     logic [3:0] index;
@@ -77,7 +77,7 @@ module ptw_setup
     logic [3:0] addend_index;
   } command_t;
 
-  // sequencer
+  // sequence the rows
   logic running;
   logic [6:0] step;
   logic [11:0] row;
@@ -108,7 +108,7 @@ module ptw_setup
     end
   end
 
-  // working registers
+  // keep the row's working values
   logic [24:0] t;
   logic [8:0][31:0] interpolated_b;
   logic [8:0][31:0] homography;
@@ -258,7 +258,7 @@ module ptw_setup
     endcase
   end
 
-  // multiplier: operands, three partial products, then their sum with the addend shifted up
+  // multiply in three partial products, then add them to the shifted addend
   destination_t operand_destination;
   logic [3:0] operand_index;
   logic signed [32:0] operand_a;
@@ -297,7 +297,7 @@ module ptw_setup
     partial_shift <= operand_shift;
   end
 
-  // addend + (product >>> shift) equals (product + (addend << shift)) >>> shift, with one carry chain
+  // Adding the addend above the shift equals adding it after the shift, and saves one carry chain.
   logic signed [71:0] sum;
   logic [47:0] result;
 
@@ -330,7 +330,7 @@ module ptw_setup
     endcase
   end
 
-  // v at a row end: floor(NV / ND) clamped to 2^20, one quotient bit a cycle
+  // divide NV by ND at a row end, one quotient bit a cycle
   logic divide_load;
   logic near_end;
   logic [47:0] load_numerator;
@@ -388,7 +388,7 @@ module ptw_setup
     end
   end
 
-  // lowest tile row of the row at w0, less the margin
+  // find the lowest tile row at w0, less the margin
   logic signed [21:0] v_lowest;
   logic signed [22:0] v_margin;
   logic signed [16:0] tile_low;
@@ -402,7 +402,7 @@ module ptw_setup
     end
   end
 
-  // window base L, rising by at most one tile row a row
+  // raise the window base L by at most one tile row
   logic [7:0] grid_height;
   logic [6:0] grid_last;
   logic [6:0] low_bound;
