@@ -56,7 +56,7 @@ module ptw_depth_loader
   logic       release_beat;
 
   assign start = frame_passed && window_known && !in_flight;
-  assign advance = tracking && last_ray.valid && last_ray.line_start && (last_ray.window == window + 6'd1);
+  assign advance = tracking && last_ray.valid && last_ray.line_start && (last_ray.window > window);
   assign issue = tracking && !start && (next_row <= wanted_row) && (credits >= 5'(BURST_BEATS))
                  && (!req_valid || req_ready);
 
@@ -91,14 +91,14 @@ module ptw_depth_loader
     end
   end
 
-  // follow the window, one tile row for each step of L
+  // Follow the window. L rises by one row at a time, but a larger step still asks for every row up to L+3.
   always_ff @(posedge clk) begin
     if (start) begin
       window <= known_window;
       wanted_row <= {1'b0, known_window} + 7'd3;
     end else if (advance) begin
-      window <= window + 6'd1;
-      wanted_row <= wanted_row + 7'd1;
+      window <= last_ray.window;
+      wanted_row <= {1'b0, last_ray.window} + 7'd3;
     end
   end
 

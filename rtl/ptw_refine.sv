@@ -305,7 +305,7 @@ module ptw_refine
   logic signed [26:0] move_v_low_5;
   logic signed [26:0] move_v_high_5;
 
-  // split each direction in two halves, which the last stage adds
+  // Split each product at bit 10 of the direction and let the last stage add the halves, to balance the two stages.
   always_ff @(posedge clk) begin
     move_u_low_5 <= delta_u_4 * signed'({1'b0, carry_4.eu[9:0]});
     move_u_high_5 <= delta_u_4 * signed'(carry_4.eu[19:10]) + signed'({carry_4.u0, 6'd0});
