@@ -88,41 +88,72 @@ module ptw_axi_read
   logic [4:0] record_read_q;
   logic [5:0] record_count_q;
 
-  // Choose the next burst, texel lines first
-  logic ar_free;
-  logic ar_room;
-  logic ar_load;
+  // Take the next burst, texel lines first. A skid register catches a
+  // burst taken while the AR register waits, so that arready only steers
+  // the two registers and never the queue.
+  logic skid_valid_q;
+  logic [39:7] skid_address_q;
+  logic [3:0] skid_cache_q;
+  logic [2:0] skid_prot_q;
+  logic skid_depth_q;
+  logic [7:0] skid_line_q;
+  logic take;
   logic take_queue;
   logic take_depth;
+  logic ar_free;
   logic ar_handshake;
+  logic [39:7] take_address;
+  logic [3:0] take_cache;
+  logic [2:0] take_prot;
+  logic [7:0] take_line;
 
+  assign take = !skid_valid_q
+    && ((7'(record_count_q) + 7'(ar_valid_q)) < 7'(OUTSTANDING))
+    && ((queue_used_q != '0) || depth_hold_q);
+  assign take_queue = take && (queue_used_q != '0);
+  assign take_depth = take && (queue_used_q == '0);
+  assign take_address = take_queue ? queue_address[queue_read_q] : depth_address_q;
+  assign take_cache = take_queue ? queue_cache[queue_read_q] : frame_cache;
+  assign take_prot = take_queue ? queue_prot[queue_read_q] : frame_prot;
+  assign take_line = queue_line[queue_read_q];
   assign ar_free = !ar_valid_q || m_axi_arready;
-  assign ar_room = ({1'b0, record_count_q} + {6'd0, ar_valid_q}) < 7'(OUTSTANDING);
-  assign ar_load = ar_free && ar_room && ((queue_used_q != '0) || depth_hold_q);
-  assign take_queue = ar_load && (queue_used_q != '0);
-  assign take_depth = ar_load && (queue_used_q == '0);
   assign ar_handshake = ar_valid_q && m_axi_arready;
 
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       ar_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
     end else if (ar_free) begin
-      ar_valid_q <= ar_load;
+      ar_valid_q <= skid_valid_q || take;
+      skid_valid_q <= 1'b0;
+    end else if (take) begin
+      skid_valid_q <= 1'b1;
     end
   end
 
   always_ff @(posedge clk_port) begin
-    if (take_queue) begin
-      ar_address_q <= queue_address[queue_read_q];
-      ar_cache_q <= queue_cache[queue_read_q];
-      ar_prot_q <= queue_prot[queue_read_q];
-      ar_depth_q <= 1'b0;
-      ar_line_q <= queue_line[queue_read_q];
-    end else if (take_depth) begin
-      ar_address_q <= depth_address_q;
-      ar_cache_q <= frame_cache;
-      ar_prot_q <= frame_prot;
-      ar_depth_q <= 1'b1;
+    if (ar_free && skid_valid_q) begin
+      ar_address_q <= skid_address_q;
+      ar_cache_q <= skid_cache_q;
+      ar_prot_q <= skid_prot_q;
+      ar_depth_q <= skid_depth_q;
+      ar_line_q <= skid_line_q;
+    end else if (ar_free && take) begin
+      ar_address_q <= take_address;
+      ar_cache_q <= take_cache;
+      ar_prot_q <= take_prot;
+      ar_depth_q <= take_depth;
+      ar_line_q <= take_line;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (!ar_free && take) begin
+      skid_address_q <= take_address;
+      skid_cache_q <= take_cache;
+      skid_prot_q <= take_prot;
+      skid_depth_q <= take_depth;
+      skid_line_q <= take_line;
     end
   end
 
@@ -428,6 +459,7 @@ module ptw_axi_read
     && (free_count[later_parity] == 2'd0);
   assign rready_next = !block_next && !block_later;
 
-  assign busy = (queue_used_q != '0) || depth_hold_q || ar_valid_q || (record_count_q != 6'd0) || (|buffer_busy_q);
+  assign busy = (queue_used_q != '0) || depth_hold_q || ar_valid_q || skid_valid_q || (record_count_q != 6'd0)
+    || (|buffer_busy_q);
 
 endmodule

@@ -102,8 +102,12 @@ module ptw_cache_tags
   endfunction
 
   // Frame parameters, each taken as the marker passes its stage
-  logic [12:0] src_width_q;
-  logic [12:0] src_height_q;
+  logic signed [13:0] width_q;
+  logic signed [13:0] width_less_one_q;
+  logic signed [13:0] width_less_two_q;
+  logic signed [13:0] height_q;
+  logic signed [13:0] height_less_one_q;
+  logic signed [13:0] height_less_two_q;
   logic [19:7] pitch_q;
   logic [39:7] base_q;
   logic [3:0] cache_q;
@@ -125,31 +129,52 @@ module ptw_cache_tags
     end
   end
 
-  // Round to 5 fraction bits and form the footprint
-  logic [19:0] round_u;
-  logic [19:0] round_v;
-  logic [14:0] x0;
-  logic [14:0] y0;
-  logic [15:0] x1;
-  logic [15:0] y1;
+  // Round half up to 5 fraction bits. The texel coordinate (PU + 1) >>> 6
+  // is PU[19:6] plus a carry, so the inside tests compare PU[19:6] with
+  // limits taken at the frame marker, in parallel with the increments.
+  logic carry_u;
+  logic carry_v;
+  logic signed [13:0] whole_u;
+  logic signed [13:0] whole_v;
+  logic [11:0] x0;
+  logic [11:0] x1;
+  logic [11:0] y0;
+  logic [11:0] y1;
+  logic [4:0] fraction_u;
+  logic [4:0] fraction_v;
+
+  assign carry_u = &ray.pu[5:0];
+  assign carry_v = &ray.pv[5:0];
+  assign whole_u = ray.pu[19:6];
+  assign whole_v = ray.pv[19:6];
+  assign x0 = 12'(whole_u) + 12'(carry_u);
+  assign x1 = 12'(whole_u) + 12'(carry_u) + 12'd1;
+  assign y0 = 12'(whole_v) + 12'(carry_v);
+  assign y1 = 12'(whole_v) + 12'(carry_v) + 12'd1;
+  assign fraction_u = 5'(({1'b0, ray.pu[5:0]} + 7'd1) >> 1);
+  assign fraction_v = 5'(({1'b0, ray.pv[5:0]} + 7'd1) >> 1);
+
+  // Inside tests of whole + 0, 1 and 2
+  logic [2:0] inside_u;
+  logic [2:0] inside_v;
   logic inside_x0;
   logic inside_x1;
   logic inside_y0;
   logic inside_y1;
 
-  assign round_u = 20'(({ray.pu[19], ray.pu} + 21'd1) >> 1);
-  assign round_v = 20'(({ray.pv[19], ray.pv} + 21'd1) >> 1);
-  assign x0 = round_u[19:5];
-  assign y0 = round_v[19:5];
-  assign x1 = {x0[14], x0} + 16'd1;
-  assign y1 = {y0[14], y0} + 16'd1;
-  assign inside_x0 = !x0[14] && (x0[13:0] < {1'b0, src_width_q});
-  assign inside_x1 = !x1[15] && (x1[14:0] < {2'b0, src_width_q});
-  assign inside_y0 = !y0[14] && (y0[13:0] < {1'b0, src_height_q});
-  assign inside_y1 = !y1[15] && (y1[14:0] < {2'b0, src_height_q});
+  assign inside_u[0] = (whole_u >= 14'sd0) && (whole_u < width_q);
+  assign inside_u[1] = (whole_u >= -14'sd1) && (whole_u < width_less_one_q);
+  assign inside_u[2] = (whole_u >= -14'sd2) && (whole_u < width_less_two_q);
+  assign inside_v[0] = (whole_v >= 14'sd0) && (whole_v < height_q);
+  assign inside_v[1] = (whole_v >= -14'sd1) && (whole_v < height_less_one_q);
+  assign inside_v[2] = (whole_v >= -14'sd2) && (whole_v < height_less_two_q);
+  assign inside_x0 = carry_u ? inside_u[1] : inside_u[0];
+  assign inside_x1 = carry_u ? inside_u[2] : inside_u[1];
+  assign inside_y0 = carry_v ? inside_v[1] : inside_v[0];
+  assign inside_y1 = carry_v ? inside_v[2] : inside_v[1];
 
   // Route each row and column to its quadrant
-  logic [1:0][12:0] row_y;
+  logic [1:0][11:0] row_y;
   logic [1:0] row_inside;
   logic [3:0] quadrant_enable;
   logic [3:0][11:0] quadrant_x;
@@ -157,10 +182,10 @@ module ptw_cache_tags
   always_comb begin
     for (int parity = 0; parity < 2; parity++) begin
       if (y0[0] == parity[0]) begin
-        row_y[parity] = y0[12:0];
+        row_y[parity] = y0;
         row_inside[parity] = inside_y0;
       end else begin
-        row_y[parity] = y1[12:0];
+        row_y[parity] = y1;
         row_inside[parity] = inside_y1;
       end
     end
@@ -171,9 +196,9 @@ module ptw_cache_tags
       use1 = inside_x1 && (x1[5] == quadrant[0]);
       quadrant_enable[quadrant] = ray.valid && !ray.behind && row_inside[quadrant / 2] && (use0 || use1);
       if (use0) begin
-        quadrant_x[quadrant] = x0[11:0];
+        quadrant_x[quadrant] = x0;
       end else begin
-        quadrant_x[quadrant] = x1[11:0];
+        quadrant_x[quadrant] = x1;
       end
     end
   end
@@ -192,7 +217,7 @@ module ptw_cache_tags
   logic [3:0][5:0] fp_index;
   logic [3:0][10:0] fp_tag;
   logic [3:0][6:0] fp_line_x;
-  logic [1:0][12:0] fp_row_y;
+  logic [1:0][11:0] fp_row_y;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,16 +225,24 @@ module ptw_cache_tags
       fp_line_start <= 1'b0;
       fp_frame_start <= 1'b0;
       fp_enable <= '0;
-      src_width_q <= '0;
-      src_height_q <= '0;
+      width_q <= '0;
+      width_less_one_q <= '0;
+      width_less_two_q <= '0;
+      height_q <= '0;
+      height_less_one_q <= '0;
+      height_less_two_q <= '0;
     end else begin
       fp_valid <= ray.valid;
       fp_line_start <= ray.line_start;
       fp_frame_start <= ray.frame_start;
       fp_enable <= quadrant_enable;
       if (ray.frame_start) begin
-        src_width_q <= active.src_width;
-        src_height_q <= active.src_height;
+        width_q <= 14'(active.src_width);
+        width_less_one_q <= 14'(active.src_width) - 14'sd1;
+        width_less_two_q <= 14'(active.src_width) - 14'sd2;
+        height_q <= 14'(active.src_height);
+        height_less_one_q <= 14'(active.src_height) - 14'sd1;
+        height_less_two_q <= 14'(active.src_height) - 14'sd2;
       end
     end
   end
@@ -217,8 +250,8 @@ module ptw_cache_tags
   always_ff @(posedge clk) begin
     fp_behind <= ray.behind;
     fp_inside <= {inside_y1 && inside_x1, inside_y1 && inside_x0, inside_y0 && inside_x1, inside_y0 && inside_x0};
-    fp_fx <= round_u[4:0];
-    fp_fy <= round_v[4:0];
+    fp_fx <= fraction_u;
+    fp_fy <= fraction_v;
     fp_column <= x0[10:0];
     fp_row <= y0[1:0];
     fp_row_y <= row_y;
@@ -238,6 +271,28 @@ module ptw_cache_tags
   logic [3:0][5:0] look_index;
   logic [3:0][10:0] look_tag;
 
+  // Take the fill and error updates a cycle late, which only delays a
+  // line becoming filled and keeps the filter's bubble out of this path
+  logic [1:0] fill_done_q;
+  logic [1:0][7:0] fill_line_q;
+  logic error_done_q;
+  logic [7:0] error_line_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_done_q <= '0;
+      error_done_q <= 1'b0;
+    end else begin
+      fill_done_q <= fill_done;
+      error_done_q <= error_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_line_q <= fill_line;
+    error_line_q <= error_line;
+  end
+
   // Decode the fill, error and sweep updates for every line
   logic [3:0][63:0] fill_select;
   logic [3:0][63:0] error_select;
@@ -246,14 +301,14 @@ module ptw_cache_tags
   always_comb begin
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       for (int index = 0; index < 64; index++) begin
-        fill_select[quadrant][index] = fill_done[quadrant / 2]
-          && (fill_line[quadrant / 2][7] == quadrant[1])
-          && (fill_line[quadrant / 2][0] == quadrant[0])
-          && (fill_line[quadrant / 2][6:1] == index[5:0]);
-        error_select[quadrant][index] = error_done
-          && (error_line[7] == quadrant[1])
-          && (error_line[0] == quadrant[0])
-          && (error_line[6:1] == index[5:0]);
+        fill_select[quadrant][index] = fill_done_q[quadrant / 2]
+          && (fill_line_q[quadrant / 2][7] == quadrant[1])
+          && (fill_line_q[quadrant / 2][0] == quadrant[0])
+          && (fill_line_q[quadrant / 2][6:1] == index[5:0]);
+        error_select[quadrant][index] = error_done_q
+          && (error_line_q[7] == quadrant[1])
+          && (error_line_q[0] == quadrant[0])
+          && (error_line_q[6:1] == index[5:0]);
         sweep_select[quadrant][index] = (sweep_line[7] == quadrant[1])
           && (sweep_line[0] == quadrant[0])
           && (sweep_line[6:1] == index[5:0]);
@@ -299,9 +354,9 @@ module ptw_cache_tags
         write_allocate[quadrant] && (look_index[quadrant] == fp_index[quadrant]),
         look_tag[quadrant],
         epoch,
-        fill_select[quadrant][fp_index[quadrant]],
-        error_select[quadrant][fp_index[quadrant]],
-        sweep_select[quadrant][fp_index[quadrant]],
+        fill_done_q[quadrant / 2] && (fill_line_q[quadrant / 2] == {quadrant[1], fp_index[quadrant], quadrant[0]}),
+        error_done_q && (error_line_q == {quadrant[1], fp_index[quadrant], quadrant[0]}),
+        sweep_line == {quadrant[1], fp_index[quadrant], quadrant[0]},
         fp_frame_start);
     end
   end
@@ -318,7 +373,8 @@ module ptw_cache_tags
   logic [1:0] look_row;
   logic [3:0] look_enable;
   logic [3:0][6:0] look_line_x;
-  logic [1:0][25:0] look_product;
+  logic [1:0][18:0] look_product_high;
+  logic [1:0][17:0] look_product_low;
   line_t [3:0] look_state;
 
   always_ff @(posedge clk) begin
@@ -351,7 +407,8 @@ module ptw_cache_tags
     look_line_x <= fp_line_x;
     look_state <= read_state;
     for (int parity = 0; parity < 2; parity++) begin
-      look_product[parity] <= fp_row_y[parity] * pitch_q;
+      look_product_high[parity] <= fp_row_y[parity] * pitch_q[19:13];
+      look_product_low[parity] <= fp_row_y[parity] * pitch_q[12:7];
     end
   end
 
@@ -390,12 +447,13 @@ module ptw_cache_tags
     end
   end
 
-  // Line addresses in units of 128 bytes
+  // Line addresses in units of 128 bytes, the row product in two halves
   logic [3:0][39:7] line_address;
 
   always_comb begin
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
-      line_address[quadrant] = base_q + {7'b0, look_product[quadrant / 2]} + {26'b0, look_line_x[quadrant]};
+      line_address[quadrant] = base_q + {8'b0, look_product_high[quadrant / 2], 6'b0}
+        + {15'b0, look_product_low[quadrant / 2]} + {26'b0, look_line_x[quadrant]};
     end
   end
 
