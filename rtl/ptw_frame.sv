@@ -18,8 +18,9 @@ module ptw_frame
   output logic input_error
 );
 
-  // give row setup this many cycles between line starts
-  localparam int ROW_CYCLES = 128;
+  // least cycles from a frame start to its first pixel, and between line starts
+  localparam int FRAME_LEAD = 1024;
+  localparam int LINE_SPACING = 128;
 
   // register the timing generator inputs
   logic valid_in;
@@ -135,40 +136,68 @@ module ptw_frame
     end
   end
 
-  // time row setup from its last start
-  logic [7:0] setup_age;
-  logic setup_ready;
+  // time the first pixel from its frame start
+  logic [10:0] frame_age;
+  logic first_pixel_pending;
+  logic frame_lead_met;
 
-  assign setup_ready = setup_age[7];
+  assign frame_lead_met = frame_age[10];
 
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
-      setup_age <= 8'(ROW_CYCLES);
-    end else if (frame_start_in | row_begins) begin
-      setup_age <= 8'd1;
-    end else if (!setup_ready) begin
-      setup_age <= setup_age + 8'd1;
+      frame_age <= 11'(FRAME_LEAD);
+      first_pixel_pending <= 1'b0;
+    end else if (frame_start_in) begin
+      frame_age <= 11'd1;
+      first_pixel_pending <= 1'b1;
+    end else begin
+      if (!frame_lead_met) begin
+        frame_age <= frame_age + 11'd1;
+      end
+      if (accepted) begin
+        first_pixel_pending <= 1'b0;
+      end
     end
   end
 
-  // flag broken timing generator rules
+  // time each line start from the one before, which row setup needs
+  logic [7:0] line_age;
+  logic line_spacing_met;
+
+  assign line_spacing_met = line_age[7];
+
+  always_ff @(posedge clk_port) begin
+    if (!rst_n) begin
+      line_age <= 8'(LINE_SPACING);
+    end else if (row_begins) begin
+      line_age <= 8'd1;
+    end else if (!line_spacing_met) begin
+      line_age <= line_age + 8'd1;
+    end
+  end
+
+  // flag broken timing generator rules while the block is enabled
   logic ninth_valid;
-  logic frame_start_with_pixel;
+  logic early_pixel;
   logic line_start_without_pixel;
   logic outside_frame;
-  logic setup_late;
+  logic early_line_start;
+  logic frame_start_with_pixel;
 
   assign ninth_valid = valid_in & (valid_run == 4'd8);
+  assign early_pixel = accepted & first_pixel_pending & ~frame_lead_met;
+  assign line_start_without_pixel = line_start_in & ~valid_in & ~frame_start_in;
+  assign outside_frame = accepted & ((pixel_column >= active.out_width) | (pixel_row >= active.out_height));
+  assign early_line_start = row_begins & ~line_spacing_met;
   assign frame_start_with_pixel = frame_start_in & valid_in;
-  assign line_start_without_pixel = line_start_in & ~valid_in;
-  assign outside_frame = accepted & (~(row_open | line_start_in) | (pixel_column >= active.out_width) | (pixel_row >= active.out_height));
-  assign setup_late = row_begins & ~setup_ready;
 
+  // A frame start judges its own pixel by the enable that it takes.
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       input_error <= 1'b0;
     end else begin
-      input_error <= ninth_valid | frame_start_with_pixel | line_start_without_pixel | (active_enable & (outside_frame | setup_late));
+      input_error <= (active_enable & (ninth_valid | early_pixel | line_start_without_pixel | outside_frame | early_line_start))
+                   | (ctrl_enable & frame_start_with_pixel);
     end
   end
 
