@@ -81,6 +81,9 @@ module ptw_eval
   logic line_start [2:16];
   logic frame_start [2:16];
   logic tile_start [2:8];
+  logic behind [3:16];
+  logic [5:0] window [2:16];
+  logic [5:0] exponent [3:9];
 
   // copy the markers for each accumulator at edges 7 and 10
   logic [1:0] position_valid;
@@ -89,9 +92,6 @@ module ptw_eval
   logic [2:0] direction_valid;
   logic [2:0] direction_line_start;
   logic [2:0] direction_tile_start;
-  logic behind [3:16];
-  logic [5:0] window [2:16];
-  logic [5:0] exponent [3:9];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
