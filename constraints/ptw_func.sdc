@@ -45,6 +45,7 @@ set_output_delay {*}$core_outside -max 465 $axi_outputs
 set_output_delay {*}$core_outside -min 0 $axi_outputs
 
 # AXI4-Lite register port
+# The response outputs are constant, because every access is answered with OKAY.
 set axil_inputs [get_ports {s_axil_awvalid s_axil_awaddr* s_axil_wvalid s_axil_wdata* s_axil_wstrb* s_axil_bready s_axil_arvalid s_axil_araddr* s_axil_rready}]
 set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bvalid s_axil_bresp* s_axil_arready s_axil_rvalid s_axil_rdata* s_axil_rresp*}]
 set_input_delay {*}$cfg_outside -max 930 $axil_inputs

@@ -1,13 +1,13 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
-# Layout stage that the layout checks read
+# DEF that the layout checks read
 [vars]
-layout = "6_final"
+layout = "build/ptw/6_final.def"
 
 [files]
 synth = "build/ptw/1_synth.v"
-def = "build/ptw/$layout.def"
+def = "$layout"
 gds = "build/ptw/6_final.gds"
 
 [[mode]]
@@ -40,3 +40,8 @@ reason = "scan flops are swapped after the floorplan and the chains are stitched
 what = "constant_output"
 names = ["m_axi_arlen", "m_axi_arsize", "m_axi_arburst"]
 reason = "the read master issues only 8-beat INCR bursts of 16 bytes, so length, size and burst type are fixed"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "the register port answers every access with OKAY, unmapped addresses included"
