@@ -49,9 +49,21 @@ read_rtl -top ptw {*}$sources
 # Time the functional mode
 read_sdc -read_dir /opt/signoff constraints/ptw_func.sdc
 
+# Gate register enables with ICGx1
+# Port registers keep their enable muxes, because they must stay on ungated branches near the mean clock arrival.
+set port_registers {
+    u_frame.*_in
+    u_cache.u_axi_read.ar_* u_cache.u_axi_read.skid_* u_cache.u_axi_read.r_* u_cache.u_axi_read.rready_q
+    u_cache.u_axi_read.record_*
+    u_cache.u_filter.px_*
+    u_regs.s_axil_* u_regs.read_* u_regs.write_*
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_R -except $port_registers
+
 # Synthesize
 set_thread_count 8
-synthesize -stages $out_dir/synth_stages
+synthesize -stages $out_dir/synth_hints
+write_hints $out_dir/synth_hints
 
 # Write the netlist and reports
 write_netlist $out_dir/1_synth.v
