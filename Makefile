@@ -6,6 +6,9 @@ SIGNOFF_JOBS := 4
 
 include tools/tools.mk
 
+# Layout scripts read and write the stages here
+export RESULTS_DIR := $(abspath $(BUILD))
+
 RTL_LIST := rtl/files.f
 RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
@@ -61,7 +64,7 @@ $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 ci-flow: place early layout-check
 
 layout-check: $(BUILD)/4_place.odb
-	signoff run signoff/ptw.toml --only macros,grid -D layout=4_place -j $(SIGNOFF_JOBS) --out build/signoff-layout
+	signoff run signoff/ptw.toml --only macros,grid -D layout=$(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-layout
 
 early: $(BUILD)/4_place.odb
 	signoff run signoff/ptw.toml --early $(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
@@ -77,7 +80,7 @@ eqcheck: $(BUILD)/4_place.odb
 	@echo "equivalence: placed netlist"
 	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQCHECK)/placed.v,$(EQCHECK)/export.log)
 	@$(call drop_scan_out,$(EQCHECK)/placed.v,$(EQCHECK)/in/netlist.v)
-	@rm -rf $(EQCHECK)/in/synth_stages && cp -r $(BUILD)/synth_stages $(EQCHECK)/in/
+	@rm -rf $(EQCHECK)/in/synth_hints && cp -r $(BUILD)/synth_hints $(EQCHECK)/in/
 	@$(call eqcheck_job,$(EQCHECK)/job.yaml)
 	@echo "equivalence: proving"
 	@$(call equivalence,$(realpath $(dir $(EQCHECK)))/$(notdir $(EQCHECK)))
