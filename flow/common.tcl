@@ -34,8 +34,9 @@ read_sdc $sdc_file
 source $platform_dir/setRC.tcl
 
 # Bar cells that the layout must not add
-# DFFHQx4 has no scan twin, and the scan cells are placed only by the swap.
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# DFFHQx4 has no scan twin. Scan flops stay free, so repair can size those that drive long wires,
+# and clock gates are left to the tree builder.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
 # Write a stage's timing, area and congestion figures
 proc write_stage_reports {stage {congestion 0}} {
@@ -52,6 +53,6 @@ proc write_stage_reports {stage {congestion 0}} {
     report_design_area > $folder/utilization.rpt
     report_cell_usage > $folder/cells.rpt
     if {$congestion} {
-        global_route -allow_congestion -congestion_report_file $folder/congestion.rpt -verbose
+        tee -file $folder/congestion.rpt {global_route -allow_congestion -verbose}
     }
 }

@@ -4,7 +4,7 @@
 # The outline is fixed at RTL freeze from the first synthesized cell area, so later netlists keep it.
 set core_utilization 53.0
 set core_aspect 1.6
-set first_synthesis_cell_area 0.0
+set first_synthesis_cell_area 16456.4
 set core_margin 1.08
 set site_name asap7sc7p5t
 
