@@ -271,8 +271,9 @@ module ptw_cache_tags
   logic [3:0][5:0] look_index;
   logic [3:0][10:0] look_tag;
 
-  // Take the fill and error updates a cycle late, which only delays a
-  // line becoming filled and keeps the filter's bubble out of this path
+  // Register the fill and error updates. A line then counts as filled
+  // once its second word is in the bank, and the filter's bubble stays
+  // out of the lookup path.
   logic [1:0] fill_done_q;
   logic [1:0][7:0] fill_line_q;
   logic error_done_q;
