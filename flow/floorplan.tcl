@@ -138,8 +138,9 @@ place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -co
 # Keep signals below the chip grid
 set_routing_layers -signal [join $signal_layers -]
 
-# Swap the flops for scan flops
+# Swap the flops for scan flops and open the clock gates in shift
 scan_swap_flops
+scan_enable_gates
 
 # Write the floorplan
 write_db $results_dir/2_floorplan.odb

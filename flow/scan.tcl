@@ -34,6 +34,26 @@ proc scan_swap_flops {} {
     puts "scan: $swapped flops swapped, $plain sequential cells left out"
 }
 
+# Put every clock gate's test enable on scan_en
+# Synthesis ties the test enable of the gates that it infers low, which would stop their clocks in shift.
+proc scan_enable_gates {} {
+    set block [ord::get_db_block]
+    set enable [[$block findBTerm scan_en] getNet]
+    set moved 0
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        incr gates
+        set test [$inst findITerm SE]
+        if {[$test getNet] ne $enable} {
+            $test disconnect
+            $test connect $enable
+            incr moved
+        }
+    }
+    puts "scan: $moved of $gates clock gates moved onto scan_en"
+}
+
 # Tell whether a cell is a buffer or an inverter, the only cells with just A and Y
 proc scan_is_repeater {master} {
     set pins {}
@@ -83,9 +103,9 @@ proc scan_center {inst} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Split located items into groups of at most limit by halving the longer side
-proc scan_cluster {items limit} {
-    if {[llength $items] <= $limit} {
+# Split located items into a number of groups along the longer side, recursively
+proc scan_cluster {items groups} {
+    if {$groups <= 1} {
         return [list $items]
     }
     set xs [lmap item $items {lindex $item 1}]
@@ -94,9 +114,10 @@ proc scan_cluster {items limit} {
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set axis [expr {$width >= $height ? 1 : 2}]
     set sorted [lsort -real -index $axis $items]
-    set half [expr {[llength $sorted] / 2}]
-    return [concat [scan_cluster [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-        [scan_cluster [lrange $sorted $half end] $limit]]
+    set first_groups [expr {$groups / 2}]
+    set split [expr {round(double([llength $sorted]) * $first_groups / $groups)}]
+    return [concat [scan_cluster [lrange $sorted 0 [expr {$split - 1}]] $first_groups] \
+        [scan_cluster [lrange $sorted $split end] [expr {$groups - $first_groups}]]]
 }
 
 # Remove the tie cells and buffers that drove a scan output before stitching
@@ -248,7 +269,7 @@ proc scan_buffer_enable {} {
     set level 0
     set limit $::scan_enable_leaf_fanout
     while {[llength $items] > $::scan_enable_fanout} {
-        set groups [scan_cluster $items $limit]
+        set groups [scan_cluster $items [expr {int(ceil(double([llength $items]) / $limit))}]]
         set items {}
         set index 0
         foreach group $groups {
