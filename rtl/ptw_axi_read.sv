@@ -242,8 +242,6 @@ module ptw_axi_read
   logic [7:0] head_line;
   logic beat_error;
 
-  assign head_depth = record_depth[record_read_q];
-  assign head_line = record_line[record_read_q];
   assign record_pop = r_valid_q && r_last_q;
   assign beat_error = (r_resp_q == 2'b10) || (r_resp_q == 2'b11);
 
@@ -263,6 +261,25 @@ module ptw_axi_read
     if (ar_handshake) begin
       record_depth[record_write_q] <= ar_depth_q;
       record_line[record_write_q] <= ar_line_q;
+    end
+  end
+
+  // Keep the oldest record in registers, because it steers the line
+  // buffer writes of every beat. While the record is empty it follows
+  // the AR register, whose burst is the next to be recorded.
+  logic [4:0] read_next;
+  logic [5:0] count_after_pop;
+
+  assign read_next = record_read_q + 5'(record_pop);
+  assign count_after_pop = record_count_q - 6'(record_pop);
+
+  always_ff @(posedge clk) begin
+    if (count_after_pop == 6'd0) begin
+      head_depth <= ar_depth_q;
+      head_line <= ar_line_q;
+    end else begin
+      head_depth <= record_depth[read_next];
+      head_line <= record_line[read_next];
     end
   end
 
