@@ -428,6 +428,10 @@ module ptw_cache_tags
 
   assign look_order = {look_row[0], look_column[5]};
 
+  // Grants are made by step and then mapped back to quadrants, so that no
+  // vector is written at a computed index, which would be a false loop.
+  logic [3:0] step_grant;
+
   always_comb begin
     logic [2:0] granted;
     granted = '0;
@@ -437,10 +441,11 @@ module ptw_cache_tags
         && !look_state[quadrant].referenced && !look_state[quadrant].in_flight;
     end
     for (int step = 0; step < 4; step++) begin
-      logic [1:0] quadrant;
-      quadrant = step[1:0] ^ look_order;
-      write_allocate[quadrant] = wanted[quadrant] && (COUNT_BITS'(granted) < queue_free);
-      granted = granted + 3'(write_allocate[quadrant]);
+      step_grant[step] = wanted[step[1:0] ^ look_order] && (COUNT_BITS'(granted) < queue_free);
+      granted = granted + 3'(step_grant[step]);
+    end
+    for (int quadrant = 0; quadrant < 4; quadrant++) begin
+      write_allocate[quadrant] = wanted[quadrant] && step_grant[quadrant[1:0] ^ look_order];
     end
     for (int quadrant = 0; quadrant < 4; quadrant++) begin
       write_lookup[quadrant] = look_enable[quadrant] && (hit[quadrant] || write_allocate[quadrant]);
