@@ -295,7 +295,12 @@ idle cycle. A bank word holds texel n of its parity in bits 30n+29 to 30n,
 and bits 255:240 are zero. The line is *filled* once both words are written.
 A burst with ``rresp`` SLVERR or DECERR leaves its line invalid and
 unfilled, and counts one AXI error. ``m_axi_rready`` falls while no line
-buffer of the arriving line's parity is free.
+buffer of the arriving line's parity is free, or while a depth beat is next
+and the depth loader has no room for it, so texel beats behind it wait. The
+loader holds one burst and keeps up to eight bursts outstanding only for the
+initial load of a frame, before its first pixel arrives, and asks for a
+reload burst only when the whole burst fits, so a reload never holds up
+the fills.
 
 Lead FIFO and filter
 --------------------

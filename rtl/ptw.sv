@@ -96,6 +96,7 @@ module ptw
   logic [39:7] depth_req_addr;
   logic        depth_req_ready;
   beat_t       depth_beat;
+  logic        depth_beat_ready;
   logic        late_event;
   logic        refused_event;
   logic        axi_error_event;
@@ -281,6 +282,7 @@ module ptw
     .req_addr          (depth_req_addr),
     .req_ready         (depth_req_ready),
     .beat              (depth_beat),
+    .beat_ready        (depth_beat_ready),
     .load_valid        (load_valid),
     .load_addr         (load_addr),
     .load_data         (load_data),
@@ -304,6 +306,7 @@ module ptw
     .depth_req_addr (depth_req_addr),
     .depth_req_ready(depth_req_ready),
     .depth_beat     (depth_beat),
+    .depth_beat_ready(depth_beat_ready),
     .m_axi_arvalid  (m_axi_arvalid),
     .m_axi_arready  (m_axi_arready),
     .m_axi_araddr   (m_axi_araddr),

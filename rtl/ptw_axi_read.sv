@@ -26,6 +26,7 @@ module ptw_axi_read
   input  logic [39:7] depth_req_addr,
   output logic depth_req_ready,
   output beat_t depth_beat,
+  input  logic depth_beat_ready,
 
   // AXI4 read port
   output logic m_axi_arvalid,
@@ -428,8 +429,9 @@ module ptw_axi_read
   end
 
   // Hold rready low when the next burst to start may find no free
-  // buffer. The two beats that can still arrive before the register
-  // acts are both covered, because rready is a port register.
+  // buffer, or when a depth beat may arrive while the loader has no
+  // room. The two beats that can still arrive before the register acts
+  // are both covered, because rready is a port register.
   logic [5:0] record_after;
   logic [4:0] head_after;
   logic [2:0] beats_after;
@@ -442,6 +444,7 @@ module ptw_axi_read
   logic later_parity;
   logic block_next;
   logic block_later;
+  logic block_depth;
 
   assign record_after = record_count_q - 6'(record_pop);
   assign head_after = record_read_q + 5'(record_pop);
@@ -474,7 +477,9 @@ module ptw_axi_read
   assign block_next = (beats_after == 3'd0) && next_exists && !next_depth && (free_count[next_parity] == 2'd0);
   assign block_later = (beats_after == 3'd7) && rready_q && later_exists && !later_depth
     && (free_count[later_parity] == 2'd0);
-  assign rready_next = !block_next && !block_later;
+  assign block_depth = !depth_beat_ready && ((next_exists && next_depth)
+    || ((beats_after == 3'd7) && rready_q && later_exists && later_depth));
+  assign rready_next = !block_next && !block_later && !block_depth;
 
   assign busy = (queue_used_q != '0) || depth_hold_q || ar_valid_q || skid_valid_q || (record_count_q != 6'd0)
     || (|buffer_busy_q);

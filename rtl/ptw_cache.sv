@@ -16,6 +16,7 @@ module ptw_cache
   input  logic [39:7] depth_req_addr,
   output logic depth_req_ready,
   output beat_t depth_beat,
+  input  logic depth_beat_ready,
 
   // AXI4 read port
   output logic m_axi_arvalid,
@@ -138,6 +139,7 @@ module ptw_cache
     .depth_req_addr  (depth_req_addr),
     .depth_req_ready (depth_req_ready),
     .depth_beat      (depth_beat),
+    .depth_beat_ready(depth_beat_ready),
     .m_axi_arvalid   (m_axi_arvalid),
     .m_axi_arready   (m_axi_arready),
     .m_axi_araddr    (m_axi_araddr),

@@ -15,6 +15,7 @@ module ptw_depth_loader
   output logic [39:7]                         req_addr,
   input  logic                                req_ready,
   input  beat_t                               beat,
+  output logic                                beat_ready,
   output logic [ITERATIONS-1:0]               load_valid,
   output logic [ITERATIONS-1:0][7:0]          load_addr,
   output logic [ITERATIONS-1:0][63:0]         load_data,
@@ -25,9 +26,11 @@ module ptw_depth_loader
   output logic                                busy
 );
 
-  // Two bursts of beats can be held, so two bursts are outstanding at most.
-  localparam int BEATS = 16;
+  // The buffer holds one burst. The initial load of a frame keeps up to eight bursts outstanding and relies on
+  // back-pressure on the read channel, and a reload asks for a burst only when all of it fits.
+  localparam int BEATS = 8;
   localparam int BURST_BEATS = 8;
+  localparam int INITIAL_BURSTS = 8;
 
   typedef struct packed {
     logic [7:0]  addr;
@@ -52,13 +55,17 @@ module ptw_depth_loader
   logic       start;
   logic       advance;
   logic       issue;
-  logic [4:0] credits;
+  logic       initial_load;
+  logic       room;
+  logic [6:0] pending;
+  logic [3:0] beat_count;
   logic       release_beat;
 
   assign start = frame_passed && window_known && !in_flight;
   assign advance = tracking && last_ray.valid && last_ray.line_start && (last_ray.window > window);
-  assign issue = tracking && !start && (next_row <= wanted_row) && (credits >= 5'(BURST_BEATS))
-                 && (!req_valid || req_ready);
+  assign room = initial_load ? (pending <= 7'((INITIAL_BURSTS - 1) * BURST_BEATS))
+                             : (pending == 7'd0 && beat_count == 4'd0);
+  assign issue = tracking && !start && (next_row <= wanted_row) && room && (!req_valid || req_ready);
 
   // wait for both the frame marker and L(0)
   always_ff @(posedge clk) begin
@@ -88,6 +95,16 @@ module ptw_depth_loader
   always_ff @(posedge clk) begin
     if (first_window_valid) begin
       known_window <= first_window;
+    end
+  end
+
+  // End the initial load at the first pixel of the frame, because a depth beat held up from then on also holds up
+  // the fills behind it
+  always_ff @(posedge clk) begin
+    if (start) begin
+      initial_load <= 1'b1;
+    end else if (last_ray.valid) begin
+      initial_load <= 1'b0;
     end
   end
 
@@ -135,12 +152,12 @@ module ptw_depth_loader
     end
   end
 
-  // reserve room for a whole burst before asking for it
+  // count the beats asked for and not yet received
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 5'(BEATS);
+      pending <= 7'd0;
     end else begin
-      credits <= credits - (issue ? 5'(BURST_BEATS) : 5'd0) + (release_beat ? 5'd1 : 5'd0);
+      pending <= pending + (issue ? 7'(BURST_BEATS) : 7'd0) - (beat.valid ? 7'd1 : 7'd0);
     end
   end
 
@@ -148,16 +165,19 @@ module ptw_depth_loader
 
   logic [BEATS-1:0][127:0] beat_data;
   logic [BEATS-1:0]        beat_error;
-  logic [3:0]              write_index;
-  logic [3:0]              read_index;
+  logic [2:0]              write_index;
+  logic [2:0]              read_index;
   logic                    read_high;
-  logic [4:0]              beat_count;
   logic                    broadcast;
   logic [ITERATIONS-1:0]   queue_full;
   logic [ITERATIONS-1:0]   queue_empty;
 
-  assign broadcast = (beat_count != 5'd0) && !(|queue_full);
+  assign broadcast = (beat_count != 4'd0) && !(|queue_full);
   assign release_beat = broadcast && read_high;
+
+  // Leave room for the two beats that can still arrive after beat_ready falls, because rready is a port register.
+  // A burst that fits whole never waits.
+  assign beat_ready = (7'(beat_count) + pending <= 7'(BEATS)) || (beat_count <= 4'(BEATS - 3));
 
   always_ff @(posedge clk) begin
     if (beat.valid) begin
@@ -168,21 +188,21 @@ module ptw_depth_loader
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_index <= 4'd0;
-      read_index <= 4'd0;
+      write_index <= 3'd0;
+      read_index <= 3'd0;
       read_high <= 1'b0;
-      beat_count <= 5'd0;
+      beat_count <= 4'd0;
     end else begin
       if (beat.valid) begin
-        write_index <= write_index + 4'd1;
+        write_index <= write_index + 3'd1;
       end
       if (broadcast) begin
         read_high <= !read_high;
       end
       if (release_beat) begin
-        read_index <= read_index + 4'd1;
+        read_index <= read_index + 3'd1;
       end
-      beat_count <= beat_count + (beat.valid ? 5'd1 : 5'd0) - (release_beat ? 5'd1 : 5'd0);
+      beat_count <= beat_count + (beat.valid ? 4'd1 : 4'd0) - (release_beat ? 4'd1 : 4'd0);
     end
   end
 
@@ -277,7 +297,7 @@ module ptw_depth_loader
 
   // Status
 
-  assign in_flight = req_valid || (credits != 5'(BEATS)) || !(&queue_empty);
+  assign in_flight = (pending != 7'd0) || (beat_count != 4'd0) || !(&queue_empty);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
