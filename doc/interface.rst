@@ -57,6 +57,11 @@ port                   dir    width   clock      meaning
 ``scan_out``           out    16                 scan chain outputs, low before stitching
 =====================  =====  ======  =========  =========================================
 
+``m_axi_rready`` falls while the line buffers of the arriving texel line's
+row parity are full, and while the next beat belongs to a depth burst that
+the depth loader has no room for. Both happen only while the interconnect
+delivers faster than the block writes its SRAMs.
+
 ``m_axi_arlen``, ``m_axi_arsize`` and ``m_axi_arburst`` are constant outputs,
 because the read master issues only 8-beat INCR bursts of 16 bytes. The read
 port has no ID signals: it uses one ID and expects in-order responses.

@@ -209,8 +209,13 @@ At frame start the loader fetches tile rows L(0) to L(0)+3 into all three
 copies. While row y streams, the fourth slot holds tile row L(y)+3. When the
 row marker of row y+1 passes the last iteration and L(y+1) = L(y)+1, slot
 ``L(y) mod 4`` is reloaded with tile row L(y)+4. Loading a tile row takes
-four 128-byte bursts and 64 idle cycles in each copy, and a row has about
-440 idle cycles. A read of a slot that does not hold its tile row, or holds
+four 128-byte bursts and 64 idle cycles in each copy. The initial load keeps
+up to eight bursts outstanding and slows the read channel while its buffer
+is full, which is safe because no pixel of the new frame is in flight. A
+reload asks for one burst at a time, only when its buffer is empty, so it
+never holds up a texel fill. It takes about four read latencies plus 64 idle
+cycles, 1,300 cycles at 200 cycles of latency, against about 3,960 cycles
+for a full-width row. A read of a slot that does not hold its tile row, or holds
 it only in part, reads the stale word and counts a depth-window error.
 
 Footprint and tags
