@@ -1,0 +1,19 @@
+# Fan-out exemptions
+
+# Each entry gives name patterns of registers whose outputs are control, not data, and the reason.
+set fanout_exempt {
+    {{*valid*}
+        "a valid bit enables every register of the stage it travels with"}
+    {{*line_start* *frame_start* *tile_start* *.marks_*}
+        "row, tile and frame markers reload the accumulators and take the new parameter set"}
+    {{u_frame.pixel?2[456]?*}
+        "bits 26 to 24 of the frame unit's pixel are its valid bit and its row and frame markers"}
+    {{u_setup.running* u_setup.command* u_setup.partial_shift*}
+        "state of the setup sequencer and the shift it selects for the shared multiplier"}
+    {{*.sweep_q* *.queue_write_q* *.record_read_q* *.drain_q* *.depth_hold_q*}
+        "counters, queue pointers and fill state of the texel cache"}
+    {{*.drive_buffer_q* *.drive_word_q* *.dec_order* *.row_swap_y* *.data_swap_x*}
+        "selects that steer whole words between line buffers, banks and blend rows"}
+    {{u_regs.write_strobe* u_regs.s_axil_*ready*}
+        "byte enables and handshakes of the register port"}
+}

@@ -1,0 +1,6 @@
+# Target checks, bad case exemptions
+
+set fanout_exempt {
+    {{*valid*}
+        "the valid bit enables its stage"}
+}
