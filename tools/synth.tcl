@@ -49,16 +49,14 @@ read_rtl -top ptw {*}$sources
 # Time the functional mode
 read_sdc -read_dir /opt/signoff constraints/ptw_func.sdc
 
-# Gate register enables with ICGx1
-# Port registers keep their enable muxes, because they must stay on ungated branches near the mean clock arrival.
+# Gate the parameter registers with ICGx1
+# Only the registers that clock on while the block idles are gated, because gating every enable cost 50 to
+# 90 ps of placed slack. Port registers keep their multiplexers to stay on ungated branches.
 set port_registers {
     u_frame.*_in
-    u_cache.u_axi_read.ar_* u_cache.u_axi_read.skid_* u_cache.u_axi_read.r_* u_cache.u_axi_read.rready_q
-    u_cache.u_axi_read.record_*
-    u_cache.u_filter.px_*
     u_regs.s_axil_* u_regs.read_* u_regs.write_*
 }
-set_clock_gating -cells ICGx1_ASAP7_75t_R -except $port_registers
+set_clock_gating -cells ICGx1_ASAP7_75t_R -except $port_registers {u_frame.* u_regs.*}
 
 # Synthesize
 set_thread_count 8

@@ -11,7 +11,8 @@ SLOW_LIBS := $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
              $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeregfile_128x64.lib
 
 # Synthesis: $(call synthesize,FILE_LIST,BUILD,LOG)
-synthesize = gatesyn tools/synth.tcl $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+SYNTH_SCRIPT := tools/synth.tcl
+synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # Fail on a constraint that synthesis could not apply, or a port or register left untimed
 check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
