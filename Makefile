@@ -30,7 +30,7 @@ final: $(BUILD)/6_final.def
 stamp = mkdir -p $(@D) $(LOGS) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 $(BUILD)/1_synth.stamp: FORCE
-	@$(call stamp,$(RTL_LIST) $(RTL) $(FUNC_SDC) tools/synth.tcl)
+	@$(call stamp,$(RTL_LIST) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@echo "synthesis: $(words $(RTL)) sources"
