@@ -17,6 +17,9 @@ synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); e
 # Fail on a constraint that synthesis could not apply, or a port or register left untimed
 check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
 
+# Print cells, registers, area and the slack estimated for the layout
+report_synth = grep -E '^(cells|registers|area)' $(1)/reports/synth_results.txt; grep -oE 'the clock of .*ps' $(1)/logs/1_synth.log
+
 # Place and route: $(call layout,SCRIPT,LOG)
 LAYOUT_THREADS := 8
 layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
@@ -28,8 +31,7 @@ check_layout_log = ! grep -E 'STA-0?3[0-9][0-9].*not found' $(1)
 reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
             --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 export_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/eqcheck_netlist.tcl > /dev/null
-drop_scan_out = sed -e '/^module ptw/,/;/ { s/,[[:space:]]*scan_out\b//; s/\bscan_out[[:space:]]*,[[:space:]]*// }' \
-                    -e 's/^\([[:space:]]*\)output \(\[[0-9]*:0\] \)\?scan_out;/\1wire \2scan_out;/' $(1) > $(2)
+drop_scan_out = perl -0pe 's{(module\s+ptw\s*\(.*?\);)}{$$1 =~ s/\s*,\s*scan_out\b//r =~ s/\bscan_out\s*,\s*//r}se; s/\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) > $(2)
 eqcheck_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml.in > $(1)
 equivalence = cd $(1) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status; }
 
