@@ -12,7 +12,6 @@ export RESULTS_DIR := $(abspath $(BUILD))
 RTL_LIST := rtl/files.f
 RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
-SHIFT_SDC := constraints/ptw_shift.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl)
 
 .PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench floorplan-check test signoff clean FORCE
@@ -36,13 +35,13 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@echo "synthesis: $(words $(RTL)) sources"
 	@$(call synthesize,$(RTL_LIST),$(BUILD),$(LOGS)/1_synth.log)
 	@$(call check_synth_log,$(LOGS)/1_synth.log)
-	@grep -E '^(cells|registers|area|worst slack)' $(BUILD)/reports/synth_results.txt
+	@$(call report_synth,$(BUILD))
 
 # Layout stages
 # $(call layout_stage,NAME,SCRIPT,PREVIOUS)
 define layout_stage
 $(BUILD)/$(1).stamp: $(3) FORCE
-	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl))
+	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "layout: $(1)"
