@@ -4,6 +4,7 @@ empty :=
 space := $(empty) $(empty)
 comma := ,
 
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 NLDM := $(PLATFORM)/lib/NLDM
 SLOW_LIBS := $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
