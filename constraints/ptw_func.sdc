@@ -1,12 +1,12 @@
 # ptw functional mode
 
-# Clocks
+# Create the clocks
 create_clock -name core_clk -period 925.926 [get_ports core_clk]
 create_clock -name cfg_clk -period 1851.852 -waveform {0 925.926} [get_ports cfg_clk]
 set_clock_uncertainty -setup 28 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
@@ -18,7 +18,7 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # Functional mode runs with scan_en low, so the scan muxes and the clock gates' test pins stay idle.
 set_case_analysis 0 [get_ports scan_en]
 
-# Drivers and loads
+# Drive and load every port
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
