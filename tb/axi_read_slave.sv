@@ -1,0 +1,182 @@
+`timescale 1ns/1ps
+
+// AXI4 read slave serving the eye buffer and depth grid
+
+module axi_read_slave
+  import ptw_bench_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [39:0]  araddr,
+  input  logic [7:0]   arlen,
+  input  logic [2:0]   arsize,
+  input  logic [1:0]   arburst,
+  input  logic [3:0]   arcache,
+  input  logic [2:0]   arprot,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [127:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  localparam int MAX_OUTSTANDING = 32;
+
+  typedef struct {
+    logic [39:0] address;
+    longint due;
+    logic [1:0] response;
+  } burst_t;
+
+  // settings
+  int latency = 20;
+  int ar_stall_percent = 0;
+  int r_gap_percent = 0;
+  int unsigned random_state = 32'h1357_9BDF;
+
+  // state
+  burst_t bursts[$];
+  int beat = 0;
+  longint cycle = 0;
+  bit started = 0;
+  bit reset_previous = 0;
+  bit ar_waiting = 0;
+  logic [39:0] ar_waiting_address;
+
+  // outputs for the next cycle
+  logic next_arready = 0;
+  logic next_rvalid = 0;
+  logic [127:0] next_rdata = '0;
+  logic [1:0] next_rresp = '0;
+  logic next_rlast = 0;
+
+  // statistics
+  int accepted = 0;
+  int texel_bursts = 0;
+  int depth_bursts = 0;
+  int error_bursts = 0;
+  int max_outstanding = 0;
+
+  initial begin
+    arready = 0;
+    rvalid = 0;
+    rdata = '0;
+    rresp = 0;
+    rlast = 0;
+  end
+
+  function automatic int outstanding();
+    return bursts.size();
+  endfunction
+
+  function automatic void check_request();
+    bit attr_ok;
+    int kind;
+    if (arlen !== 8'd7 || arsize !== 3'd4 || arburst !== 2'd1)
+      bench_error($sformatf("cycle %0d: AR %h has len %0d size %0d burst %0d", cycle, araddr, arlen, arsize, arburst));
+    if (araddr[6:0] !== 7'd0)
+      bench_error($sformatf("cycle %0d: AR %h is not 128-byte aligned", cycle, araddr));
+    kind = region_kind(araddr, {arprot, arcache}, attr_ok);
+    if (kind < 0)
+      bench_error($sformatf("cycle %0d: AR %h lies outside the eye buffer and the depth grid", cycle, araddr));
+    else if (!attr_ok)
+      bench_error($sformatf("cycle %0d: AR %h has arcache %h arprot %h, not the frame's AXI_ATTR", cycle, araddr,
+                            arcache, arprot));
+    if (kind == 1)
+      depth_bursts++;
+    else
+      texel_bursts++;
+  endfunction
+
+  // Sample at the falling edge, where every value is the one the next rising
+  // edge takes, and drive the next cycle's outputs just after that edge.
+  always @(negedge clk) begin
+    burst_t burst;
+    bit r_taken;
+    cycle++;
+
+    // outputs launched at an edge that sampled the reset must be low
+    if (reset_previous && (arvalid !== 1'b0 || rready !== 1'b0))
+      bench_error($sformatf("cycle %0d: arvalid %b rready %b during core reset", cycle, arvalid, rready));
+
+    if (!rst_n) begin
+      // the interconnect shares the reset, so a transfer at this edge is void
+      started = 1;
+      bursts.delete();
+      beat = 0;
+      ar_waiting = 0;
+      error_bursts = 0;
+      next_arready = 0;
+      next_rvalid = 0;
+      next_rlast = 0;
+    end else if (started) begin
+      // AR stays stable until accepted
+      if (ar_waiting && (arvalid !== 1'b1 || araddr !== ar_waiting_address))
+        bench_error($sformatf("cycle %0d: AR %h withdrawn or changed before arready", cycle, ar_waiting_address));
+      ar_waiting = (arvalid === 1'b1) && !arready;
+      ar_waiting_address = araddr;
+
+      // R beat taken at the next edge
+      r_taken = rvalid && rready === 1'b1;
+      if (r_taken) begin
+        if (beat == 7) begin
+          burst = bursts.pop_front();
+          if (burst.response != 2'b00)
+            error_bursts++;
+          beat = 0;
+        end else begin
+          beat++;
+        end
+      end
+
+      // AR taken at the next edge
+      if (arvalid === 1'b1 && arready) begin
+        check_request();
+        burst.address = araddr;
+        burst.due = cycle + latency;
+        burst.response = 2'b00;
+        if (error_response.exists(araddr)) begin
+          burst.response = error_response[araddr];
+          error_response.delete(araddr);
+        end
+        bursts.push_back(burst);
+        accepted++;
+        if (bursts.size() > max_outstanding)
+          max_outstanding = bursts.size();
+        if (bursts.size() > MAX_OUTSTANDING)
+          bench_error($sformatf("cycle %0d: %0d bursts outstanding, more than %0d", cycle, bursts.size(), MAX_OUTSTANDING));
+      end
+      next_arready = !random_percent(random_state, ar_stall_percent);
+
+      // next R beat, held until taken
+      if (!rvalid || r_taken) begin
+        if (bursts.size() > 0 && bursts[0].due <= cycle && !random_percent(random_state, r_gap_percent)) begin
+          next_rvalid = 1;
+          next_rlast = (beat == 7);
+          next_rresp = bursts[0].response;
+          if (bursts[0].response == 2'b00)
+            next_rdata = memory_beat(bursts[0].address + 40'(16 * beat));
+          else
+            next_rdata = {next_random(random_state), next_random(random_state), next_random(random_state),
+                          next_random(random_state)};
+        end else begin
+          next_rvalid = 0;
+          next_rlast = 0;
+        end
+      end
+    end
+    reset_previous = !rst_n;
+  end
+
+  always @(posedge clk) begin
+    #(DRIVE_DELAY);
+    arready = next_arready;
+    rvalid = next_rvalid;
+    rdata = next_rdata;
+    rresp = next_rresp;
+    rlast = next_rlast;
+  end
+
+endmodule

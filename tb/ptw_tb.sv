@@ -1,0 +1,1149 @@
+`timescale 1ns/1ps
+
+// Fatsia-PTW top-level testbench
+
+module ptw_tb;
+
+  import ptw_pkg::*;
+  import ptw_model_pkg::*;
+  import ptw_bench_pkg::*;
+
+  // The design is built with its default of three refinement iterations, and
+  // design.json gives the same number to the bench.
+`ifdef PTW_ITERATIONS
+  localparam int ITERATIONS = `PTW_ITERATIONS;
+`else
+  localparam int ITERATIONS = 3;
+`endif
+
+  localparam logic [39:0] TEX_BASE_A = 40'h12_3400_0000;
+  localparam logic [39:0] TEX_BASE_B = 40'h13_5600_0080;
+  localparam logic [39:0] DEPTH_BASE_A = 40'h0A_0000_0000;
+  localparam logic [39:0] DEPTH_BASE_B = 40'h0B_0001_0000;
+
+  localparam longint WATCHDOG_CYCLES = 120000;
+  localparam int DRAIN_CYCLES = 6000;
+
+  // clocks and resets
+  real period_ns = 0.925926;
+  logic core_clk = 0;
+  logic cfg_clk = 0;
+  logic core_rst_n = 0;
+  logic cfg_rst_n = 0;
+
+  // ports
+  logic         tg_valid;
+  logic         tg_line_start;
+  logic         tg_frame_start;
+  logic         px_valid;
+  logic [29:0]  px_rgb;
+  logic         px_line_start;
+  logic         px_frame_start;
+  logic         m_axi_arvalid;
+  logic         m_axi_arready;
+  logic [39:0]  m_axi_araddr;
+  logic [7:0]   m_axi_arlen;
+  logic [2:0]   m_axi_arsize;
+  logic [1:0]   m_axi_arburst;
+  logic [3:0]   m_axi_arcache;
+  logic [2:0]   m_axi_arprot;
+  logic         m_axi_rvalid;
+  logic         m_axi_rready;
+  logic [127:0] m_axi_rdata;
+  logic [1:0]   m_axi_rresp;
+  logic         m_axi_rlast;
+  logic         s_axil_awvalid;
+  logic         s_axil_awready;
+  logic [11:0]  s_axil_awaddr;
+  logic         s_axil_wvalid;
+  logic         s_axil_wready;
+  logic [31:0]  s_axil_wdata;
+  logic [3:0]   s_axil_wstrb;
+  logic         s_axil_bvalid;
+  logic         s_axil_bready;
+  logic [1:0]   s_axil_bresp;
+  logic         s_axil_arvalid;
+  logic         s_axil_arready;
+  logic [11:0]  s_axil_araddr;
+  logic         s_axil_rvalid;
+  logic         s_axil_rready;
+  logic [31:0]  s_axil_rdata;
+  logic [1:0]   s_axil_rresp;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned test_state = 1;
+  longint cycle = 0;
+  longint test_start = 0;
+
+  ptw dut (
+    .core_clk(core_clk),
+    .cfg_clk(cfg_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .tg_valid(tg_valid),
+    .tg_line_start(tg_line_start),
+    .tg_frame_start(tg_frame_start),
+    .px_valid(px_valid),
+    .px_rgb(px_rgb),
+    .px_line_start(px_line_start),
+    .px_frame_start(px_frame_start),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .m_axi_arlen(m_axi_arlen),
+    .m_axi_arsize(m_axi_arsize),
+    .m_axi_arburst(m_axi_arburst),
+    .m_axi_arcache(m_axi_arcache),
+    .m_axi_arprot(m_axi_arprot),
+    .m_axi_rvalid(m_axi_rvalid),
+    .m_axi_rready(m_axi_rready),
+    .m_axi_rdata(m_axi_rdata),
+    .m_axi_rresp(m_axi_rresp),
+    .m_axi_rlast(m_axi_rlast),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  tg_driver tg (
+    .clk(core_clk),
+    .tg_valid(tg_valid),
+    .tg_line_start(tg_line_start),
+    .tg_frame_start(tg_frame_start)
+  );
+
+  axil_master axil (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .awaddr(s_axil_awaddr),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .bresp(s_axil_bresp),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .araddr(s_axil_araddr),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp)
+  );
+
+  axi_read_slave slave (
+    .clk(core_clk),
+    .rst_n(core_rst_n),
+    .arvalid(m_axi_arvalid),
+    .arready(m_axi_arready),
+    .araddr(m_axi_araddr),
+    .arlen(m_axi_arlen),
+    .arsize(m_axi_arsize),
+    .arburst(m_axi_arburst),
+    .arcache(m_axi_arcache),
+    .arprot(m_axi_arprot),
+    .rvalid(m_axi_rvalid),
+    .rready(m_axi_rready),
+    .rdata(m_axi_rdata),
+    .rresp(m_axi_rresp),
+    .rlast(m_axi_rlast)
+  );
+
+  ptw_scoreboard #(
+    .ITERATIONS(ITERATIONS)
+  ) sb (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .tg_valid(tg_valid),
+    .tg_line_start(tg_line_start),
+    .tg_frame_start(tg_frame_start),
+    .px_valid(px_valid),
+    .px_rgb(px_rgb),
+    .px_line_start(px_line_start),
+    .px_frame_start(px_frame_start),
+    .m_axi_arvalid(m_axi_arvalid),
+    .m_axi_arready(m_axi_arready),
+    .m_axi_araddr(m_axi_araddr),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp)
+  );
+
+  // Both clocks come from this one process, so that every rising edge of
+  // cfg_clk falls in the same time step as a rising edge of core_clk.
+  initial begin
+    real half;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.925926;
+    half = period_ns / 2.0;
+    #(half);
+    forever begin
+      core_clk = 1;
+      cfg_clk = 1;
+      #(half);
+      core_clk = 0;
+      #(half);
+      core_clk = 1;
+      cfg_clk = 0;
+      #(half);
+      core_clk = 0;
+      #(half);
+    end
+  end
+
+  // watchdog
+  always @(posedge core_clk) begin
+    cycle++;
+    if (cycle > WATCHDOG_CYCLES) begin
+      bench_error($sformatf("watchdog: %s still running after %0d cycles", test_name, cycle));
+      finish();
+    end
+  end
+
+  // register access through the master's queues
+  task automatic wait_write(input int id, output bit done);
+    while (axil.writes_finished <= id)
+      @(posedge cfg_clk);
+    done = axil.write_done[id];
+  endtask
+
+  task automatic wait_read(input int id, output logic [31:0] data, output bit done);
+    while (axil.reads_finished <= id)
+      @(posedge cfg_clk);
+    done = axil.read_done[id];
+    data = axil.read_value[id];
+  endtask
+
+  task automatic reg_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    bit done;
+    int id;
+    id = axil.submit_write(address, data, strobe, random_range(test_state, 0, 2));
+    wait_write(id, done);
+    if (!done)
+      bench_error($sformatf("[%0d] write of %h to %h not completed", cycle, data, address));
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    int id;
+    id = axil.submit_read(address);
+    wait_read(id, data, done);
+    if (!done)
+      bench_error($sformatf("[%0d] read of %h not completed", cycle, address));
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] want, input string label);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== want)
+      bench_error($sformatf("[%0d] %s: register %h reads %h, expected %h", cycle, label, address, data, want));
+  endtask
+
+  task automatic write_params(params_t p);
+    for (logic [11:0] address = REG_OUT_SIZE; address <= REG_DEPTH_MARGIN; address += 4)
+      reg_write(address, registers::param_word(p, address));
+    for (int j = 0; j < 36; j++)
+      reg_write(REG_COEF + 12'(4 * j), p.coef[j]);
+  endtask
+
+  task automatic control(bit enable, bit commit);
+    reg_write(REG_CTRL, {30'b0, commit, enable});
+  endtask
+
+  task automatic wait_cycles(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_row(int frame, int row_index, int column_index = 0);
+    longint limit;
+    limit = cycle + 40000;
+    while (!(sb.frame_number > frame || (sb.frame_number == frame && (sb.row > row_index
+             || (sb.row == row_index && sb.column >= column_index))))) begin
+      @(negedge core_clk);
+      if (cycle > limit) begin
+        bench_error($sformatf("[%0d] frame %0d row %0d never came", cycle, frame, row_index));
+        return;
+      end
+    end
+  endtask
+
+  // wait until no pixel, marker or burst is in flight, then check STATUS
+  task automatic drain(string label);
+    longint limit;
+    logic [31:0] status;
+    logic [31:0] want;
+    limit = cycle + DRAIN_CYCLES;
+    while (sb.expected.size() > 0 || sb.markers.size() > 0 || slave.outstanding() > 0 || m_axi_arvalid === 1'b1) begin
+      @(negedge core_clk);
+      if (cycle > limit) begin
+        bench_error($sformatf("[%0d] %s: not drained, %0d pixels and %0d bursts in flight", cycle, label,
+                              sb.expected.size(), slave.outstanding()));
+        return;
+      end
+    end
+    wait_cycles(32);
+    reg_read(REG_STATUS, status);
+    want = {29'b0, sb.shadow_word(REG_CTRL)[1], 1'b0, sb.active_enable};
+    if (status[2:0] !== want[2:0])
+      bench_error($sformatf("[%0d] %s: STATUS %b after the drain, expected %b", cycle, label, status[2:0], want[2:0]));
+    $display("[%0d] %s: drained, %0d pixels out, %0d checked, %0d bursts", cycle, label, sb.pixels_out,
+             sb.pixels_checked, slave.accepted);
+  endtask
+
+  // Compare the error counters with the pixels seen. A pixel that may be late
+  // or refused is counted once, so the late and refused counters together equal
+  // the border pixels that differ from the model.
+  task automatic check_counters(string label, bit input_only = 0);
+    logic [31:0] late;
+    logic [31:0] refused;
+    logic [31:0] depth;
+    logic [31:0] axi;
+    logic [31:0] input_rules;
+    int border_pixels;
+    int total;
+
+    reg_read(REG_ERR_LATE, late);
+    reg_read(REG_ERR_REFUSED, refused);
+    reg_read(REG_ERR_DEPTH, depth);
+    reg_read(REG_ERR_AXI, axi);
+    reg_read(REG_ERR_INPUT, input_rules);
+    $display("[%0d] %s: ERR_LATE %0d ERR_REFUSED %0d ERR_DEPTH %0d ERR_AXI %0d ERR_INPUT %0d", cycle, label,
+             late, refused, depth, axi, input_rules);
+    $display("[%0d] %s: expected refusals %0d, tolerant border pixels %0d of %0d tolerant, depth %0d, AXI %0d, input %0d",
+             cycle, label, sb.refusals, sb.late_border, sb.tolerant_pixels, sb.depth_errors, slave.error_bursts,
+             sb.input_errors);
+
+    if (int'(input_rules) != sb.input_errors)
+      bench_error($sformatf("%s: ERR_INPUT %0d, expected %0d", label, input_rules, sb.input_errors));
+    if (int'(axi) != slave.error_bursts)
+      bench_error($sformatf("%s: ERR_AXI %0d, expected %0d error bursts", label, axi, slave.error_bursts));
+    if (!input_only) begin
+      if (int'(depth) != sb.depth_errors)
+        bench_error($sformatf("%s: ERR_DEPTH %0d, model %0d", label, depth, sb.depth_errors));
+      border_pixels = sb.refusals + sb.late_border;
+      total = int'(late) + int'(refused);
+      if (int'(refused) < sb.refusals)
+        bench_error($sformatf("%s: ERR_REFUSED %0d, below the %0d certain refusals", label, refused, sb.refusals));
+      if (total < border_pixels || total > border_pixels + sb.hidden_late)
+        bench_error($sformatf("%s: ERR_LATE + ERR_REFUSED = %0d, border pixels differing from the model %0d (%0d more hidden)",
+                              label, total, border_pixels, sb.hidden_late));
+      if (sb.tolerant_pixels == 0 && late != 0)
+        bench_error($sformatf("%s: ERR_LATE %0d where no late fill can occur", label, late));
+    end
+
+    // clear the counters
+    reg_write(REG_ERR_LATE, 32'h1);
+    reg_write(REG_ERR_REFUSED, 32'h1);
+    reg_write(REG_ERR_DEPTH, 32'h1);
+    reg_write(REG_ERR_AXI, 32'h1);
+    reg_write(REG_ERR_INPUT, 32'h1);
+    sb.clear_phase();
+    slave.error_bursts = 0;
+    reg_expect(REG_ERR_LATE, 32'h0, "cleared ERR_LATE");
+    reg_expect(REG_ERR_INPUT, 32'h0, "cleared ERR_INPUT");
+  endtask
+
+  task automatic set_latency(int latency, int ar_stall_percent, int r_gap_percent);
+    slave.latency = latency;
+    slave.ar_stall_percent = ar_stall_percent;
+    slave.r_gap_percent = r_gap_percent;
+    sb.fill_margin = latency + 300;
+    sb.model.fill_margin = latency + 300;
+  endtask
+
+  task automatic tg_wait();
+    while (!tg.done())
+      @(negedge core_clk);
+  endtask
+
+  task automatic frame(int rows, int width);
+    tg.frame_start();
+    repeat (rows)
+      tg.row(width);
+    tg_wait();
+  endtask
+
+  // a core reset that starts exactly where an R or AR transfer completes
+  task automatic core_reset_at_transfer(output bit collided);
+    int waited;
+    collided = 0;
+    waited = 0;
+    while (!collided && waited < 4000) begin
+      @(posedge core_clk);
+      #(2 * DRIVE_DELAY);
+      waited++;
+      if ((m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) || (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1))
+        collided = 1;
+    end
+    tg.stop = 1;
+    core_rst_n = 0;
+    $display("[%0d] core reset asserted with %s", cycle,
+             !collided ? "no transfer" : (m_axi_rvalid === 1'b1 && m_axi_rready === 1'b1) ? "an R beat at the edge" : "an AR at the edge");
+    if (!collided)
+      bench_error("no AXI4 transfer to meet the core reset edge");
+  endtask
+
+  task automatic release_core_reset_with_frame_start();
+    tg.stop = 0;
+    @(negedge core_clk);
+    tg.frame_start();
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 1;
+    $display("[%0d] core reset released with a frame start in the first cycle", cycle);
+  endtask
+
+  task automatic core_reset_pulse(int cycles);
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    core_rst_n = 0;
+    wait_cycles(cycles);
+    #(DRIVE_DELAY);
+    core_rst_n = 1;
+    @(posedge core_clk);
+    tainted_line.delete();
+  endtask
+
+  // the register file after a cfg reset and every writable field
+  task automatic check_register_file();
+    logic [31:0] data;
+    logic [31:0] mask;
+    logic [11:0] unlisted [6];
+    logic [31:0] old_value;
+    bit write_done;
+    bit read_done;
+    logic [31:0] read_data;
+    int write_id;
+    int read_id;
+
+    $display("[%0d] register file checks", cycle);
+    reg_expect(REG_ID, BLOCK_ID, "ID");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, BLOCK_ID, "ID after a write");
+
+    // each field of the pending set
+    for (logic [11:0] address = REG_OUT_SIZE; address <= REG_LAST; address += 4) begin
+      mask = registers::register_mask(address);
+      if (mask == 0)
+        continue;
+      reg_write(address, 32'hFFFF_FFFF);
+      reg_expect(address, mask, "all ones");
+      reg_write(address, 32'h0);
+      reg_write(address, 32'hA5C3_5A3C, 4'b0101);
+      reg_expect(address, 32'h00C3_003C & mask, "byte strobes");
+    end
+
+    // addresses with no register
+    unlisted[0] = 12'h00C;
+    unlisted[1] = 12'h044;
+    unlisted[2] = 12'h07C;
+    unlisted[3] = 12'h094;
+    unlisted[4] = 12'h190;
+    unlisted[5] = 12'hFFC;
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+
+    // a read and a write of one register started together
+    reg_read(REG_BORDER, old_value);
+    write_id = axil.submit_write(REG_BORDER, 32'h1555_2AAA, 4'hF, 0);
+    read_id = axil.submit_read(REG_BORDER);
+    wait_write(write_id, write_done);
+    wait_read(read_id, read_data, read_done);
+    if (axil.ar_edge >= axil.aw_edge && axil.ar_edge >= axil.w_edge) begin
+      if (read_data !== 32'h1555_2AAA)
+        bench_error($sformatf("read in the cycle of a write returned %h, not the written value", read_data));
+    end else if (read_data !== old_value) begin
+      bench_error($sformatf("read ahead of a write returned %h, not %h", read_data, old_value));
+    end
+    $display("[%0d] read and write together: read at cfg edge %0d, write at %0d and %0d", cycle, axil.ar_edge,
+             axil.aw_edge, axil.w_edge);
+
+    // COMMIT shows as pending
+    reg_write(REG_CTRL, 32'h2);
+    reg_expect(REG_STATUS, {29'b0, 1'b1, 1'b0, sb.active_enable}, "STATUS with COMMIT pending");
+    reg_write(REG_CTRL, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // R1, fill budget: a full-width level warp at unit scale at 8 valid in 9
+  // with no late fill. R3, tag bypass, and R5, reference aliasing at the
+  // 2,300-cycle reuse distance: every line is requested exactly as often as
+  // the model misses, and nothing is refused.
+  task automatic test_workload();
+    params_t p;
+    real pixels_per_kcycle;
+    set_latency(80, 10, 5);
+    depth_low = 16'h7000;
+    depth_high = 16'h9000;
+    p = geometry::frame_params(3520, 4, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.375, 0.0, 1.0, 1000.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.625, 0.0, 1.0, 1000.5);
+    geometry::set_parallax(p, B_START, 2.0, 2.0);
+    geometry::set_parallax(p, B_END, 2.0, 2.0);
+    p.depth_margin = 4;
+    write_params(p);
+    control(1, 1);
+    sb.start_stream();
+    $display("[%0d] workload: 4 rows of 3520 pixels at 8 valid in 9", cycle);
+    frame(4, 3520);
+    drain("workload");
+    check_counters("workload");
+    sb.check_requests(1, "workload");
+    if (sb.stream_pixels > 1) begin
+      pixels_per_kcycle = 1000.0 * real'(sb.stream_pixels) / real'(sb.last_out_edge - sb.first_out_edge + 1);
+      $display("FIGURE pixels_per_kcycle %0.1f", pixels_per_kcycle);
+    end else begin
+      bench_error("workload: no output stream to measure");
+    end
+  endtask
+
+  // Clocks run with ENABLE = 0 after a frame start, for the idle power.
+  task automatic test_idle();
+    params_t p;
+    int accepted;
+    realtime from_time;
+    set_latency(40, 0, 0);
+    p = geometry::frame_params(512, 4, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    write_params(p);
+    control(0, 1);
+    accepted = slave.accepted;
+    from_time = $realtime;
+    $display("[%0d] idle: frame start with ENABLE = 0, then rows that must be dropped", cycle);
+    frame(4, 512);
+    tg.idle(1000);
+    tg_wait();
+    if (slave.accepted != accepted)
+      bench_error($sformatf("idle: %0d bursts requested while disabled", slave.accepted - accepted));
+    if (sb.pixels_out != 0)
+      bench_error($sformatf("idle: %0d pixels left the disabled block", sb.pixels_out));
+    reg_expect(REG_STATUS, 32'h0, "STATUS while idle");
+    $display("FIGURE idle_from_ns %0.1f", from_time);
+    $display("FIGURE idle_to_ns %0.1f", $realtime);
+  endtask
+
+  // R12, ready held at the reset edge, on the read port: a core reset alone in
+  // mid-traffic, with an R or AR transfer at the edge that first samples it,
+  // then a frame start in the first cycle after it. The counters clear and the
+  // next frame is exact.
+  task automatic test_core_reset();
+    params_t p;
+    bit collided;
+    int first;
+    set_latency(40, 5, 10);
+    p = geometry::frame_params(512, 6, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 1.0, 100.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 1.0, 100.5);
+    inject_error(texel_address(p, 64, 100), 2'b10);
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    fork
+      frame(6, 512);
+      begin
+        wait_row(first, 1);
+        reg_expect(REG_ERR_AXI, 32'h1, "ERR_AXI before the core reset");
+        wait_row(first, 2, 200);
+        core_reset_at_transfer(collided);
+        wait_cycles(4);
+        control(1, 1);
+        reg_expect(REG_ERR_AXI, 32'h0, "ERR_AXI during the core reset");
+      end
+    join
+    tainted_line.delete();
+    wait_cycles(8);
+    release_core_reset_with_frame_start();
+    repeat (4)
+      tg.row(512);
+    tg_wait();
+    drain("core_reset");
+    check_counters("core_reset");
+    sb.check_requests(1, "core_reset");
+  endtask
+
+  // R12 on the register port: a cfg reset alone in mid-traffic, with an
+  // AXI4-Lite transfer at its edge and a write in the first cycle after it.
+  // The frame in flight finishes with its active set and the error counters
+  // keep their values.
+  task automatic test_cfg_reset();
+    params_t p;
+    bit done;
+    int waited;
+    int first;
+    int write_id;
+    set_latency(30, 0, 0);
+    p = geometry::frame_params(512, 6, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.75, 0.0, 1.0, 200.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.75, 0.0, 1.0, 200.25);
+    inject_error(texel_address(p, 128, 201), 2'b11);
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    fork
+      frame(6, 512);
+      begin
+        wait_row(first, 1, 300);
+        reg_expect(REG_ERR_AXI, 32'h1, "ERR_AXI before the cfg reset");
+        wait_row(first, 2);
+
+        // reset where the write's handshake completes
+        write_id = axil.submit_write(REG_BORDER, 32'h0123_4567, 4'hF, 0);
+        waited = 0;
+        do begin
+          @(posedge cfg_clk);
+          #(2 * DRIVE_DELAY);
+          waited++;
+        end while (!((s_axil_awvalid && s_axil_awready === 1'b1) || (s_axil_wvalid && s_axil_wready === 1'b1)) && waited < 50);
+        cfg_rst_n = 0;
+        wait_write(write_id, done);
+        @(posedge cfg_clk);
+        if (!axil.reset_collision)
+          bench_error("no AXI4-Lite transfer at the cfg reset edge");
+        $display("[%0d] cfg reset asserted, transfer at the edge %b, write completed %b", cycle, axil.reset_collision, done);
+        repeat (3)
+          @(posedge cfg_clk);
+
+        // a write in the first cycle after the reset
+        // submitted between edges, so that it is presented at the releasing edge
+        @(negedge cfg_clk);
+        write_id = axil.submit_write(REG_W0, 32'h0000_4321, 4'hF, 0);
+        @(posedge cfg_clk);
+        #(DRIVE_DELAY);
+        cfg_rst_n = 1;
+        wait_write(write_id, done);
+        if (!done)
+          bench_error("write in the first cycle after the cfg reset was not completed");
+        $display("[%0d] cfg reset released with a write in the first cycle", cycle);
+
+        // reset values
+        reg_expect(REG_ID, BLOCK_ID, "ID after cfg reset");
+        reg_expect(REG_CTRL, 32'h0, "CTRL after cfg reset");
+        reg_expect(REG_BORDER, 32'h0, "BORDER after a write voided by the reset");
+        reg_expect(REG_OUT_SIZE, 32'h0, "OUT_SIZE after cfg reset");
+        reg_expect(REG_AXI_ATTR, RESET_AXI_ATTR, "AXI_ATTR after cfg reset");
+        reg_expect(REG_W0, 32'h0000_4321, "W0 written in the first cycle");
+        reg_expect(REG_ERR_AXI, 32'h1, "ERR_AXI kept through the cfg reset");
+        reg_expect(REG_STATUS, 32'h3, "STATUS with the frame in flight");
+      end
+    join
+    drain("cfg_reset frame in flight");
+    check_counters("cfg_reset frame in flight");
+
+    // registers, then a frame start that takes ENABLE = 0
+    check_register_file();
+    $display("[%0d] frame start with the register reset values", cycle);
+    frame(2, 512);
+    drain("cfg_reset disabled frame");
+
+    // a normal frame
+    p = geometry::frame_params(512, 4, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.125, 0.0, 1.0, 600.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.125, 0.0, 1.0, 600.5);
+    write_params(p);
+    control(1, 1);
+    frame(4, 512);
+    drain("cfg_reset");
+    check_counters("cfg_reset");
+    sb.check_requests(0, "cfg_reset");
+  endtask
+
+  // R6, frame start on an undrained pipeline: the next frame starts one cycle
+  // after the last pixel, with new parameters committed mid-frame, and then a
+  // frame start disables the block with bursts outstanding. R7, reset behind
+  // closed gates: a core reset while disabled, then enable.
+  task automatic test_frame_edges();
+    params_t a;
+    params_t b;
+    params_t d;
+    int first;
+    set_latency(120, 10, 0);
+    a = geometry::frame_params(512, 3, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(a, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 10.5);
+    geometry::set_affine(a, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 10.5);
+    b = geometry::frame_params(480, 3, 1024, 1024, TEX_BASE_B, DEPTH_BASE_B);
+    geometry::set_affine(b, A_START, 0.95, 0.0, 7.25, 0.01, 1.0, 300.75);
+    geometry::set_affine(b, A_END, 0.95, 0.0, 7.75, 0.01, 1.0, 301.0);
+    b.border = {10'd171, 10'd823, 10'd291};
+    b.arcache = 4'hF;
+    b.arprot = 3'h1;
+    b.w0 = 16'h6000;
+    write_params(a);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    fork
+      begin
+        tg.frame_start();
+        tg.row(512);
+        tg.row(512);
+        tg.row(512, -1, 0);
+        tg.frame_start();
+        tg.row(480);
+        tg.row(480);
+        tg.row(480, -1, 0);
+        tg.frame_start();
+        tg.row(512);
+        tg.row(512);
+        tg_wait();
+      end
+      begin
+        wait_row(first, 0);
+        $display("[%0d] writing the next frame's parameters and COMMIT mid-frame", cycle);
+        write_params(b);
+        control(1, 1);
+        if (sb.frame_number != first)
+          bench_error("the second parameter set was not committed within the first frame");
+        wait_row(first + 1, 1);
+        $display("[%0d] committing ENABLE = 0 mid-frame", cycle);
+        control(0, 1);
+        if (sb.frame_number != first + 1)
+          bench_error("ENABLE = 0 was not committed within the second frame");
+      end
+    join
+    drain("frame_edges");
+    check_counters("frame_edges");
+    sb.check_requests(0, "frame_edges");
+
+    // reset while disabled, then enable
+    $display("[%0d] core reset while disabled", cycle);
+    core_reset_pulse(10);
+    d = a;
+    geometry::set_affine(d, A_START, 1.0, 0.0, 0.25, 0.0, 1.0, 700.5);
+    geometry::set_affine(d, A_END, 1.0, 0.0, 0.25, 0.0, 1.0, 700.5);
+    d.out_height = 2;
+    write_params(d);
+    control(1, 1);
+    frame(2, 512);
+    drain("frame_edges after reset");
+    check_counters("frame_edges after reset");
+    sb.check_requests(1, "frame_edges after reset");
+  endtask
+
+  // R4, late fill into a reallocated line: read latency beyond the lead with a
+  // conflicting stream. R14, errors on lines still referenced: SLVERR and
+  // DECERR on the same stream. Every pixel is the model's value or the border
+  // colour, never another line's texels, and the counters match.
+  task automatic test_late_fill();
+    params_t p;
+    set_latency(400, 0, 0);
+    sb.allow_late = 1;
+    p = geometry::frame_params(128, 6, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 4.0, 20.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 4.0, 20.5);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: read latency 400 cycles", cycle);
+    frame(6, 128);
+    drain("late_fill slow memory");
+    if (sb.late_border + sb.refusals == 0)
+      bench_error("late_fill: no late fill or refusal was provoked");
+    check_counters("late_fill slow memory");
+    sb.allow_late = 0;
+
+    // error responses
+    set_latency(20, 0, 0);
+    p = geometry::frame_params(128, 6, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 4.0, 120.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 4.0, 120.5);
+    inject_error(texel_address(p, 32, 120), 2'b10);
+    inject_error(texel_address(p, 64, 125), 2'b11);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: SLVERR and DECERR", cycle);
+    frame(6, 128);
+    drain("late_fill error responses");
+    if (slave.error_bursts != 2)
+      bench_error($sformatf("late_fill: %0d error bursts delivered, not 2", slave.error_bursts));
+    check_counters("late_fill error responses");
+
+    // recovery
+    p = geometry::frame_params(128, 3, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 300.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 300.5);
+    write_params(p);
+    control(1, 1);
+    frame(3, 128);
+    drain("late_fill recovery");
+    check_counters("late_fill recovery");
+  endtask
+
+  // R1 at the edges of the operating range: vertical slope 1/32 with no late
+  // fill, then slope 5/64, above 1/16, where late fills are counted.
+  task automatic test_slope();
+    params_t p;
+    set_latency(80, 0, 0);
+    p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 1.0 / 32.0, 1.0, 500.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 1.0 / 32.0, 1.0, 500.5);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] slope 1/32", cycle);
+    frame(2, 3520);
+    drain("slope 1/32");
+    check_counters("slope 1/32");
+    sb.check_requests(1, "slope 1/32");
+
+    sb.allow_late = 1;
+    p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 5.0 / 64.0, 1.0, 1500.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 5.0 / 64.0, 1.0, 1500.5);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] slope 5/64", cycle);
+    frame(2, 3520);
+    drain("slope 5/64");
+    $display("slope 5/64: %0d late or refused border pixels, %0d certain refusals", sb.late_border, sb.refusals);
+    check_counters("slope 5/64");
+    sb.allow_late = 0;
+  endtask
+
+  // R5, reference aliasing, and R13, the referenced bit cleared too early.
+  // A level warp over rows wider than 2,048 pixels reuses each line slot after
+  // about 2,300 cycles with no refusal. Then one line slot is reused by another
+  // tag 300 cycles after its last reference, which must be refused because the
+  // bit stays set for 513 cycles, and after 1,200, 2,060 and 3,090 cycles,
+  // which must be allocated at every wrap of the two-bit epoch.
+  task automatic test_reuse();
+    params_t p;
+    int gaps [4];
+    set_latency(60, 5, 0);
+    p = geometry::frame_params(2560, 2, 2560, 2048, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] reuse: level warp over 2560-pixel rows", cycle);
+    frame(2, 2560);
+    drain("reuse level warp");
+    check_counters("reuse level warp");
+    sb.check_requests(1, "reuse level warp");
+
+    // R3, tag bypass: 16 close pixels share each line, one request for it
+    p = geometry::frame_params(16, 2, 64, 2048, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 4.25, 0.0, 4.0, 2001.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 4.25, 0.0, 4.0, 2001.25);
+    write_params(p);
+    control(1, 1);
+    gaps[0] = 300;
+    gaps[1] = 1200;
+    gaps[2] = 2060;
+    gaps[3] = 3090;
+    foreach (gaps[i]) begin
+      $display("[%0d] reuse: line slot taken by another tag %0d cycles after its last reference", cycle, gaps[i]);
+      tg.idle(200);
+      tg.frame_start();
+      tg.row(16);
+      tg.idle(gaps[i] - 1);
+      tg.row(16);
+    end
+    tg_wait();
+    drain("reuse directed");
+    if (sb.refusals != 16)
+      bench_error($sformatf("reuse: %0d certain refusals predicted, not 16", sb.refusals));
+    check_counters("reuse directed");
+    sb.check_requests(1, "reuse directed");
+  endtask
+
+  // R8, depth window placed by output rows, and R15, reload of a slot still
+  // read: a 128-row vertical shift with the window advancing through the frame,
+  // then 1.8 degrees of roll across full-width rows, both with parallax.
+  task automatic test_depth_window();
+    params_t p;
+    real s;
+    real c;
+    set_latency(40, 0, 0);
+    depth_low = 16'h4000;
+    depth_high = 16'hC000;
+    p = geometry::frame_params(256, 16, 512, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 8.0, 128.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 8.0, 128.5);
+    geometry::set_parallax(p, B_START, 8.0, 8.0);
+    geometry::set_parallax(p, B_END, 8.0, 8.0);
+    p.depth_margin = 8;
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] depth_window: 128-row shift, window advancing every 8 rows", cycle);
+    frame(16, 256);
+    drain("depth_window shift");
+    if (sb.depth_errors != 0)
+      bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the shift", sb.depth_errors));
+    check_counters("depth_window shift");
+
+    s = 0.0314108;
+    c = 0.9995066;
+    p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, c, -s, 10.0, s, c, 1385.0);
+    geometry::set_affine(p, A_END, c, -s, 10.0, s, c, 1385.0);
+    geometry::set_parallax(p, B_START, 4.0, 4.0);
+    geometry::set_parallax(p, B_END, 4.0, 4.0);
+    p.depth_margin = 4;
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] depth_window: 1.8 degrees of roll", cycle);
+    frame(2, 3520);
+    drain("depth_window roll");
+    if (sb.depth_errors != 0)
+      bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the roll", sb.depth_errors));
+    check_counters("depth_window roll");
+    sb.check_requests(0, "depth_window");
+  endtask
+
+  // R9, rounding to a weight of 32: position fractions of 1/64, 62/64 and 63/64
+  // on both axes, positions outside the eye buffer, pixels behind the eye,
+  // tile starts and rows that cross source tile rows.
+  task automatic test_rounding();
+    params_t p;
+    int wanted [3];
+    set_latency(30, 0, 0);
+    depth_low = 16'h7800;
+    depth_high = 16'h8800;
+    p = geometry::frame_params(256, 6, 200, 100, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, 65.0 / 64.0, 0.0, -40.0, 17.0 / 64.0, 1.0, 5.3, 0.0, 0.0, 1.0);
+    geometry::set_matrix(p, A_END, 1.0, 0.0, -40.0, 0.0, 1.0, 5.0, -1.0 / 128.0, 0.0, 1.0);
+    geometry::set_parallax(p, B_START, 1.0, 1.0);
+    geometry::set_parallax(p, B_END, 1.0, 1.0);
+    p.depth_margin = 2;
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: scaled rows, then rows turning away behind the eye", cycle);
+    frame(6, 256);
+    drain("rounding");
+    check_counters("rounding");
+    sb.check_requests(0, "rounding");
+
+    wanted[0] = 1;
+    wanted[1] = 62;
+    wanted[2] = 63;
+    foreach (wanted[i]) begin
+      $display("rounding: fraction %0d/64 reached by %0d pixels in u and %0d in v", wanted[i],
+               sb.fraction_u[wanted[i]], sb.fraction_v[wanted[i]]);
+      if (sb.fraction_u[wanted[i]] == 0 || sb.fraction_v[wanted[i]] == 0)
+        bench_error($sformatf("rounding: fraction %0d/64 not reached on both axes", wanted[i]));
+    end
+    $display("rounding: %0d behind, %0d partly outside, %0d wholly outside, %0d tile starts", sb.behind_pixels,
+             sb.outside_pixels, sb.border_only_pixels, sb.tile_starts);
+    if (sb.behind_pixels == 0 || sb.outside_pixels == 0 || sb.border_only_pixels == 0 || sb.tile_starts == 0)
+      bench_error("rounding: a directed case was not reached");
+  endtask
+
+  // Each broken timing-generator rule counts once in ERR_INPUT, and the block
+  // goes on: after a core reset the next frame is exact.
+  task automatic expect_input_errors(string rule);
+    logic [31:0] count;
+    wait_cycles(40);
+    reg_read(REG_ERR_INPUT, count);
+    $display("[%0d] input_rules: after %s, ERR_INPUT %0d, expected %0d", cycle, rule, count, sb.input_errors);
+    if (int'(count) != sb.input_errors)
+      bench_error($sformatf("input_rules: ERR_INPUT %0d after %s, expected %0d", count, rule, sb.input_errors));
+  endtask
+
+  task automatic test_input_rules();
+    params_t p;
+    set_latency(20, 0, 0);
+    p = geometry::frame_params(128, 4, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 50.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 50.5);
+    write_params(p);
+    control(1, 1);
+
+    // frame start too close to the first pixel
+    tg.set_frame_lead(600);
+    tg.frame_start();
+    tg.row(128);
+    tg.set_frame_lead(1024);
+    tg_wait();
+    expect_input_errors("a first pixel 600 cycles after the frame start");
+
+    // nine valid cycles in a row
+    tg.row(128, 8);
+    tg_wait();
+    expect_input_errors("nine valid cycles");
+
+    // line start without tg_valid
+    tg.idle(140);
+    tg.lone_line_start();
+    tg.idle(140);
+    tg_wait();
+    expect_input_errors("a line start without tg_valid");
+
+    // line starts 100 cycles apart
+    tg.set_line_spacing(100);
+    tg.row(64);
+    tg.row(64);
+    tg.set_line_spacing(128);
+    tg_wait();
+    expect_input_errors("line starts 100 cycles apart");
+
+    // frame start with tg_valid, a pixel beyond OUT_WIDTH, a row beyond OUT_HEIGHT
+    tg.idle(200);
+    tg.frame_start(1);
+    tg_wait();
+    expect_input_errors("a frame start with tg_valid");
+    tg.row(129);
+    tg_wait();
+    expect_input_errors("a pixel beyond OUT_WIDTH");
+    tg.row(128);
+    tg.row(128);
+    tg.row(128);
+    tg.row(1);
+    tg_wait();
+    expect_input_errors("a row beyond OUT_HEIGHT");
+    drain("input_rules broken frames");
+    check_counters("input_rules broken frames", 1);
+
+    // the counters clear on a core reset, and the block still works
+    tg.idle(20);
+    tg_wait();
+    core_reset_pulse(10);
+    reg_expect(REG_ERR_INPUT, 32'h0, "ERR_INPUT after a core reset");
+    control(1, 1);
+    frame(4, 128);
+    drain("input_rules clean frame");
+    check_counters("input_rules clean frame");
+    sb.check_requests(1, "input_rules clean frame");
+  endtask
+
+  // Random poses, parallax, memory timing and pixel gaps from a fixed seed.
+  task automatic test_random();
+    params_t p;
+    real angle;
+    real scale;
+    real turn;
+    real u_offset;
+    real v_offset;
+    int width;
+    int latency;
+    logic [39:0] tex_base;
+    for (int n = 0; n < 3; n++) begin
+      latency = random_range(test_state, 5, 150);
+      set_latency(latency, random_range(test_state, 0, 20), random_range(test_state, 0, 20));
+      tg.gap_percent = random_range(test_state, 0, 10);
+      width = random_range(test_state, 64, 600);
+      tex_base = TEX_BASE_A + {random_range(test_state, 0, 255), 16'h0};
+      p = geometry::frame_params(width, 3, 1024, 1024, tex_base, DEPTH_BASE_A);
+      p.w0 = 16'(random_range(test_state, 16'h4000, 16'hC000));
+      depth_low = int'(p.w0) - 16'h2000;
+      depth_high = int'(p.w0) + 16'h2000;
+      angle = random_real(test_state, -0.012, 0.012);
+      turn = random_real(test_state, -0.003, 0.003);
+      scale = random_real(test_state, 0.95, 1.05);
+      u_offset = random_real(test_state, 20.0, 300.0);
+      v_offset = random_real(test_state, 20.0, 900.0);
+      geometry::set_matrix(p, A_START, scale, -angle, u_offset, angle, scale, v_offset,
+                 random_real(test_state, -0.00001, 0.00001), 0.0, 1.0);
+      geometry::set_matrix(p, A_END, scale, -(angle + turn), u_offset + random_real(test_state, -2.0, 2.0),
+                 angle + turn, scale, v_offset + random_real(test_state, -2.0, 2.0), 0.0, 0.0, 1.0);
+      geometry::set_parallax(p, B_START, random_real(test_state, -6.0, 6.0), random_real(test_state, -6.0, 6.0));
+      geometry::set_parallax(p, B_END, random_real(test_state, -6.0, 6.0), random_real(test_state, -6.0, 6.0));
+      p.depth_margin = 4;
+      p.border = 30'(next_random(test_state));
+      p.arcache = 4'(next_random(test_state));
+      p.arprot = 3'(next_random(test_state));
+      write_params(p);
+      control(1, 1);
+      $display("[%0d] random frame %0d: width %0d, latency %0d, angle %0.4f, scale %0.4f", cycle, n, width, latency,
+               angle, scale);
+      tg.frame_start();
+      repeat (3) begin
+        tg.row(width);
+        tg.idle(random_range(test_state, 0, 300));
+      end
+      tg_wait();
+      drain("random");
+      check_counters("random");
+    end
+    tg.gap_percent = 0;
+    sb.check_requests(0, "random");
+  endtask
+
+  // closing lines
+  task automatic finish();
+    $display("summary: %0d pixels in, %0d out, %0d checked, %0d wrong, %0d bursts, at most %0d outstanding",
+             sb.pixels_in, sb.pixels_out, sb.pixels_checked, sb.mismatches, slave.accepted, slave.max_outstanding);
+    if (sb.pixels_out > 0) begin
+      if (sb.request_latency_samples == 0)
+        bench_error("no frame's first miss gave a request latency");
+      else
+        $display("FIGURE latency_request_cycles %0d", sb.request_latency_max);
+      $display("FIGURE latency_out_cycles %0d", sb.out_latency_max);
+    end
+    $display("FIGURE cycles %0d", cycle - test_start);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    test_state = seed * 32'h9E37_79B1 + 32'h1234_5;
+    image_seed = image_seed ^ {32'h0, seed};
+    $display("ptw_tb: test %s, seed %0d, core_clk period %0.6f ns, %0d refinement iterations", test_name, seed,
+             period_ns, ITERATIONS);
+
+    // both resets from the start
+    repeat (8)
+      @(posedge cfg_clk);
+    #(DRIVE_DELAY);
+    cfg_rst_n = 1;
+    core_rst_n = 1;
+    wait_cycles(8);
+    test_start = cycle;
+
+    case (test_name)
+      "workload": test_workload();
+      "idle": test_idle();
+      "core_reset": test_core_reset();
+      "cfg_reset": test_cfg_reset();
+      "frame_edges": test_frame_edges();
+      "late_fill": test_late_fill();
+      "slope": test_slope();
+      "reuse": test_reuse();
+      "depth_window": test_depth_window();
+      "rounding": test_rounding();
+      "input_rules": test_input_rules();
+      "random": test_random();
+      default: bench_error($sformatf("unknown test %s", test_name));
+    endcase
+    finish();
+  end
+
+endmodule
