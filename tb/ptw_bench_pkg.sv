@@ -402,11 +402,15 @@ package ptw_bench_pkg;
       return word[29:0];
     endfunction
 
-    // A frame marker clears every valid bit at the tags, while the referenced
-    // bits and their ages stay.
+    // A frame marker clears every valid bit at the tags. The frame's first
+    // pixel comes at least 1,024 cycles later, when every referenced bit has
+    // cleared and every fill has landed, so no line stays unknown.
     function void invalidate();
-      for (int i = 0; i < CACHE_LINES; i++)
+      for (int i = 0; i < CACHE_LINES; i++) begin
         cache_valid[i] = 0;
+        if (fill_margin <= 1024)
+          unknown_line[i] = 0;
+      end
     endfunction
 
     // every line becomes unknown, after pixels the model does not define

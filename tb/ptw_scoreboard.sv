@@ -332,20 +332,24 @@ module ptw_scoreboard
           first_miss_pending = 0;
       end
 
-      // positions reached
+      // positions reached by pixels that are checked exactly
       last = ITERATIONS - 1;
-      if (e.result.behind) begin
-        behind_pixels++;
-      end else begin
-        fraction_u[int'(e.result.pu[last]) & 63]++;
-        fraction_v[int'(e.result.pv[last]) & 63]++;
-        if (!(e.result.texel_inside[0] && e.result.texel_inside[1] && e.result.texel_inside[2] && e.result.texel_inside[3]))
-          outside_pixels++;
-        if (!(e.result.texel_inside[0] || e.result.texel_inside[1] || e.result.texel_inside[2] || e.result.texel_inside[3]))
-          border_only_pixels++;
+      if (!e.refused && !e.tolerant) begin
+        if (e.result.behind) begin
+          behind_pixels++;
+        end else begin
+          fraction_u[int'(e.result.pu[last]) & 63]++;
+          fraction_v[int'(e.result.pv[last]) & 63]++;
+          if (!(e.result.texel_inside[0] && e.result.texel_inside[1] && e.result.texel_inside[2]
+                && e.result.texel_inside[3]))
+            outside_pixels++;
+          if (!(e.result.texel_inside[0] || e.result.texel_inside[1] || e.result.texel_inside[2]
+                || e.result.texel_inside[3]))
+            border_only_pixels++;
+        end
+        if (column > 0 && column % 64 == 0)
+          tile_starts++;
       end
-      if (column > 0 && column % 64 == 0)
-        tile_starts++;
     end
     expected.push_back(e);
     column++;
@@ -539,6 +543,7 @@ module ptw_scoreboard
         $display("%s: line requests not checked, some lines were in an unknown state", label);
       model.requests.delete();
       requested.delete();
+      model.unknown_seen = 0;
       return;
     end
     foreach (model.requests[i]) begin
@@ -565,6 +570,7 @@ module ptw_scoreboard
     $display("%s: %0d texel line requests checked against the model, %0d differ", label, lines, differences);
     model.requests.delete();
     requested.delete();
+    model.unknown_seen = 0;
   endfunction
 
   // Localise a wrong pixel: print the model's values, then look for a rounded

@@ -663,6 +663,7 @@ module ptw_tb;
     join
     drain("cfg_reset frame in flight");
     check_counters("cfg_reset frame in flight");
+    sb.check_requests(0, "cfg_reset frame in flight");
 
     // registers, then a frame start that takes ENABLE = 0
     check_register_file();
@@ -679,7 +680,7 @@ module ptw_tb;
     frame(4, 512);
     drain("cfg_reset");
     check_counters("cfg_reset");
-    sb.check_requests(0, "cfg_reset");
+    sb.check_requests(1, "cfg_reset");
   endtask
 
   // R6, frame start on an undrained pipeline: the next frame starts one cycle
@@ -780,7 +781,7 @@ module ptw_tb;
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 4.0, 120.5);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 4.0, 120.5);
     inject_error(texel_address(p, 32, 120), 2'b10);
-    inject_error(texel_address(p, 64, 125), 2'b11);
+    inject_error(texel_address(p, 64, 121), 2'b11);
     write_params(p);
     control(1, 1);
     $display("[%0d] late_fill: SLVERR and DECERR", cycle);
@@ -817,6 +818,7 @@ module ptw_tb;
     check_counters("slope 1/32");
     sb.check_requests(1, "slope 1/32");
 
+    set_latency(150, 0, 0);
     sb.allow_late = 1;
     p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 5.0 / 64.0, 1.0, 1500.5);
@@ -841,13 +843,21 @@ module ptw_tb;
     params_t p;
     int gaps [4];
     set_latency(60, 5, 0);
-    p = geometry::frame_params(2560, 2, 2560, 2048, TEX_BASE_A, DEPTH_BASE_A);
+    p = geometry::frame_params(2560, 3, 2560, 2048, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
     write_params(p);
     control(1, 1);
+    // Rows of 2,560 pixels reuse a slot of the row before about 580 cycles
+    // later, where the referenced bit may or may not have cleared, so the rows
+    // are 600 cycles apart as with a horizontal blank.
     $display("[%0d] reuse: level warp over 2560-pixel rows", cycle);
-    frame(2, 2560);
+    tg.frame_start();
+    repeat (3) begin
+      tg.row(2560);
+      tg.idle(600);
+    end
+    tg_wait();
     drain("reuse level warp");
     check_counters("reuse level warp");
     sb.check_requests(1, "reuse level warp");
@@ -888,20 +898,24 @@ module ptw_tb;
     set_latency(40, 0, 0);
     depth_low = 16'h4000;
     depth_high = 16'hC000;
-    p = geometry::frame_params(256, 16, 512, 1024, TEX_BASE_A, DEPTH_BASE_A);
-    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 8.0, 128.5);
-    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 8.0, 128.5);
-    geometry::set_parallax(p, B_START, 8.0, 8.0);
-    geometry::set_parallax(p, B_END, 8.0, 8.0);
+    // Ten source rows for each output row advance the window by a tile row
+    // every six or seven rows, and keep each row's lines apart from the last
+    // row's, which a step of four or eight rows would not.
+    p = geometry::frame_params(512, 14, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 10.0, 128.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 10.0, 128.5);
+    geometry::set_parallax(p, B_START, 8.0, 2.0);
+    geometry::set_parallax(p, B_END, 8.0, 2.0);
     p.depth_margin = 8;
     write_params(p);
     control(1, 1);
-    $display("[%0d] depth_window: 128-row shift, window advancing every 8 rows", cycle);
-    frame(16, 256);
+    $display("[%0d] depth_window: 128-row shift, window advancing through the frame", cycle);
+    frame(14, 512);
     drain("depth_window shift");
     if (sb.depth_errors != 0)
       bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the shift", sb.depth_errors));
     check_counters("depth_window shift");
+    sb.check_requests(1, "depth_window shift");
 
     s = 0.0314108;
     c = 0.9995066;
@@ -919,7 +933,7 @@ module ptw_tb;
     if (sb.depth_errors != 0)
       bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the roll", sb.depth_errors));
     check_counters("depth_window roll");
-    sb.check_requests(0, "depth_window");
+    sb.check_requests(1, "depth_window roll");
   endtask
 
   // R9, rounding to a weight of 32: position fractions of 1/64, 62/64 and 63/64
@@ -932,7 +946,7 @@ module ptw_tb;
     depth_low = 16'h7800;
     depth_high = 16'h8800;
     p = geometry::frame_params(256, 6, 200, 100, TEX_BASE_A, DEPTH_BASE_A);
-    geometry::set_matrix(p, A_START, 65.0 / 64.0, 0.0, -40.0, 17.0 / 64.0, 1.0, 5.3, 0.0, 0.0, 1.0);
+    geometry::set_matrix(p, A_START, 65.0 / 64.0, 0.0, -40.0, 1.0 / 64.0, 1.0, 5.3, 0.0, 0.0, 1.0);
     geometry::set_matrix(p, A_END, 1.0, 0.0, -40.0, 0.0, 1.0, 5.0, -1.0 / 128.0, 0.0, 1.0);
     geometry::set_parallax(p, B_START, 1.0, 1.0);
     geometry::set_parallax(p, B_END, 1.0, 1.0);
