@@ -19,9 +19,10 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 
-# Legalize
+# Legalize and tie the new cells to the supplies
 detailed_placement
 check_placement -verbose
+global_connect
 
 # Write the placement
 estimate_parasitics -placement
