@@ -22,7 +22,7 @@ check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
 report_synth = grep -E '^(cells|registers|area)' $(1)/reports/synth_results.txt; grep -oE 'the clock of .*ps' $(1)/logs/1_synth.log
 
 # Place and route: $(call layout,SCRIPT,LOG)
-LAYOUT_THREADS := 8
+LAYOUT_THREADS ?= 8
 layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
 
 # Fail on a constraint that the timer found no object for
