@@ -159,8 +159,8 @@ module axi_read_slave
           if (bursts[0].response == 2'b00)
             next_rdata = memory_beat(bursts[0].address + 40'(16 * beat));
           else
-            next_rdata = {next_random(random_state), next_random(random_state), next_random(random_state),
-                          next_random(random_state)};
+            for (int word = 0; word < 4; word++)
+              next_rdata[32 * word +: 32] = next_random(random_state);
         end else begin
           next_rvalid = 0;
           next_rlast = 0;

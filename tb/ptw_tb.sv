@@ -1059,12 +1059,21 @@ module ptw_tb;
     real turn;
     real u_offset;
     real v_offset;
+    real perspective;
+    real u_shift;
+    real v_shift;
+    real parallax_u;
+    real parallax_v;
     int width;
     int latency;
+    int stall;
+    int gap;
     logic [39:0] tex_base;
     for (int n = 0; n < 3; n++) begin
       latency = random_range(test_state, 5, 150);
-      set_latency(latency, random_range(test_state, 0, 20), random_range(test_state, 0, 20));
+      stall = random_range(test_state, 0, 20);
+      gap = random_range(test_state, 0, 20);
+      set_latency(latency, stall, gap);
       tg.gap_percent = random_range(test_state, 0, 10);
       width = random_range(test_state, 64, 600);
       tex_base = TEX_BASE_A + {random_range(test_state, 0, 255), 16'h0};
@@ -1077,12 +1086,20 @@ module ptw_tb;
       scale = random_real(test_state, 0.95, 1.05);
       u_offset = random_real(test_state, 20.0, 300.0);
       v_offset = random_real(test_state, 20.0, 900.0);
-      geometry::set_matrix(p, A_START, scale, -angle, u_offset, angle, scale, v_offset,
-                 random_real(test_state, -0.00001, 0.00001), 0.0, 1.0);
-      geometry::set_matrix(p, A_END, scale, -(angle + turn), u_offset + random_real(test_state, -2.0, 2.0),
-                 angle + turn, scale, v_offset + random_real(test_state, -2.0, 2.0), 0.0, 0.0, 1.0);
-      geometry::set_parallax(p, B_START, random_real(test_state, -6.0, 6.0), random_real(test_state, -6.0, 6.0));
-      geometry::set_parallax(p, B_END, random_real(test_state, -6.0, 6.0), random_real(test_state, -6.0, 6.0));
+      perspective = random_real(test_state, -0.00001, 0.00001);
+      u_shift = random_real(test_state, -2.0, 2.0);
+      v_shift = random_real(test_state, -2.0, 2.0);
+      geometry::set_matrix(p, A_START, scale, -angle, u_offset, angle, scale, v_offset, perspective, 0.0, 1.0);
+      geometry::set_matrix(p, A_END, scale, -(angle + turn), u_offset + u_shift, angle + turn, scale,
+                           v_offset + v_shift, 0.0, 0.0, 1.0);
+
+      // one random draw for each statement, so that every simulator draws alike
+      parallax_u = random_real(test_state, -6.0, 6.0);
+      parallax_v = random_real(test_state, -6.0, 6.0);
+      geometry::set_parallax(p, B_START, parallax_u, parallax_v);
+      parallax_u = random_real(test_state, -6.0, 6.0);
+      parallax_v = random_real(test_state, -6.0, 6.0);
+      geometry::set_parallax(p, B_END, parallax_u, parallax_v);
       p.depth_margin = 4;
       p.border = 30'(next_random(test_state));
       p.arcache = 4'(next_random(test_state));
