@@ -97,12 +97,17 @@ module axi_read_slave
     bit r_taken;
     cycle++;
 
-    // outputs launched at an edge that sampled the reset must be low
+    // check the constant outputs, then that outputs are low after an edge
+    // that sampled the reset
+    if (started && (arlen !== 8'd7 || arsize !== 3'd4 || arburst !== 2'd1))
+      bench_error($sformatf("cycle %0d: constant AR outputs read len %0d size %0d burst %0d", cycle, arlen, arsize,
+                            arburst));
     if (reset_previous && (arvalid !== 1'b0 || rready !== 1'b0))
       bench_error($sformatf("cycle %0d: arvalid %b rready %b during core reset", cycle, arvalid, rready));
 
     if (!rst_n) begin
-      // the interconnect shares the reset, so a transfer at this edge is void
+      // Drop everything, because the interconnect shares the reset and a
+      // transfer at this edge is void.
       started = 1;
       bursts.delete();
       beat = 0;
@@ -112,13 +117,13 @@ module axi_read_slave
       next_rvalid = 0;
       next_rlast = 0;
     end else if (started) begin
-      // AR stays stable until accepted
+      // check that AR stays stable until accepted
       if (ar_waiting && (arvalid !== 1'b1 || araddr !== ar_waiting_address))
         bench_error($sformatf("cycle %0d: AR %h withdrawn or changed before arready", cycle, ar_waiting_address));
       ar_waiting = (arvalid === 1'b1) && !arready;
       ar_waiting_address = araddr;
 
-      // R beat taken at the next edge
+      // count the R beat the next edge takes
       r_taken = rvalid && rready === 1'b1;
       if (r_taken) begin
         if (beat == 7) begin
@@ -131,7 +136,8 @@ module axi_read_slave
         end
       end
 
-      // AR taken at the next edge
+      // R2, a line as one aligned burst in a row-linear image: check every
+      // address the next edge takes, and queue its burst
       if (arvalid === 1'b1 && arready) begin
         check_request();
         burst.address = araddr;
@@ -150,7 +156,7 @@ module axi_read_slave
       end
       next_arready = !random_percent(random_state, ar_stall_percent);
 
-      // next R beat, held until taken
+      // present the next R beat, held until taken
       if (!rvalid || r_taken) begin
         if (bursts.size() > 0 && bursts[0].due <= cycle && !random_percent(random_state, r_gap_percent)) begin
           next_rvalid = 1;

@@ -63,7 +63,7 @@ module axil_master (
     rready = 0;
   end
 
-  // Checks at the falling edge, on the values that the next rising edge takes
+  // Check at the falling edge, on the values that the next rising edge takes.
   always @(negedge clk) begin
     bit aw_taken;
     bit w_taken;
@@ -186,7 +186,7 @@ module axil_master (
       bready = 1;
 
       forever begin
-        // what the next edge takes
+        // note what the next edge takes
         @(negedge clk);
         aw_taken = awvalid && awready === 1'b1;
         w_taken = wvalid && wready === 1'b1;

@@ -461,7 +461,7 @@ package ptw_bench_pkg;
         end
       end
 
-      // the model's own lookup when nothing is refused or unknown
+      // use the model's own lookup when nothing is refused or unknown
       clean = !refused && !unknown;
       new_misses = 0;
       if (clean) begin

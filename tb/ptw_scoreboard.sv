@@ -321,7 +321,7 @@ module ptw_scoreboard
       if (e.result.depth_error)
         depth_errors++;
 
-      // the frame's first miss, for the request latency
+      // note the frame's first miss for the request latency
       if (first_miss_pending && needs_lines(e.result)) begin
         if (new_misses > 0 && !refused && !unknown) begin
           request_pending = 1;
@@ -332,7 +332,7 @@ module ptw_scoreboard
           first_miss_pending = 0;
       end
 
-      // positions reached by pixels that are checked exactly
+      // count the positions reached by pixels that are checked exactly
       last = ITERATIONS - 1;
       if (!e.refused && !e.tolerant) begin
         if (e.result.behind) begin
@@ -372,7 +372,7 @@ module ptw_scoreboard
         take_pixel(sampled, tg_line_start === 1'b1);
     end
 
-    // at most eight valid in nine
+    // count a ninth valid cycle in a row
     if (tg_valid === 1'b1) begin
       valid_run++;
       if (valid_run > MAX_RUN && active_enable) begin
@@ -430,7 +430,7 @@ module ptw_scoreboard
     expected_t e;
     longint marker;
 
-    // pixel
+    // check the pixel
     if (px_valid === 1'b1) begin
       if (expected.size() == 0) begin
         bench_error($sformatf("[%0d] px_valid with no pixel in flight", edge_count));
@@ -451,7 +451,7 @@ module ptw_scoreboard
       end
     end
 
-    // frame marker
+    // check the frame marker
     if (px_frame_start === 1'b1) begin
       if (markers.size() == 0) begin
         bench_error($sformatf("[%0d] px_frame_start without a frame start", edge_count));
@@ -476,7 +476,7 @@ module ptw_scoreboard
     int latency;
     kind = region_kind(m_axi_araddr, 7'h0, attr_ok);
 
-    // a newly presented address
+    // time a newly presented address
     if (m_axi_arvalid === 1'b1 && !ar_waiting) begin
       if (request_pending && kind != 0)
         queue_busy = 1;
@@ -510,7 +510,7 @@ module ptw_scoreboard
     edge_count++;
     launch = edge_count;
 
-    // outputs launched at an edge that sampled the reset
+    // check the outputs launched at an edge that sampled the reset
     if (reset_previous && started) begin
       if (px_valid !== 1'b0 || px_frame_start !== 1'b0)
         bench_error($sformatf("[%0d] px_valid %b px_frame_start %b during core reset", edge_count, px_valid, px_frame_start));
@@ -641,7 +641,7 @@ module ptw_scoreboard
       return;
     end
 
-    // nearby positions
+    // try nearby positions
     found = 0;
     best_distance = 0;
     best_u = 0;
@@ -666,7 +666,7 @@ module ptw_scoreboard
       return;
     end
 
-    // texels taken as outside
+    // try texels taken as outside
     for (int subset = 1; subset < 16; subset++) begin
       m = r;
       for (int n = 0; n < 4; n++)
@@ -679,7 +679,7 @@ module ptw_scoreboard
       end
     end
 
-    // channels
+    // compare the channels
     for (int channel = 0; channel < 3; channel++)
       if (got[10 * channel +: 10] != r.rgb[10 * channel +: 10])
         $display("  channel %0d differs: %0d against %0d", channel, got[10 * channel +: 10], r.rgb[10 * channel +: 10]);

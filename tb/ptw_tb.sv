@@ -203,7 +203,9 @@ module ptw_tb;
   );
 
   // Both clocks come from this one process, so that every rising edge of
-  // cfg_clk falls in the same time step as a rising edge of core_clk.
+  // cfg_clk falls in the same time step as a rising edge of core_clk. R10,
+  // port registers on gated branches, and R11, rows too narrow for taps, are
+  // matters of the layout, which a simulation cannot see.
   initial begin
     real half;
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -224,7 +226,7 @@ module ptw_tb;
     end
   end
 
-  // watchdog
+  // stop a run that hangs
   always @(posedge core_clk) begin
     cycle++;
     if (cycle > WATCHDOG_CYCLES) begin
@@ -233,7 +235,7 @@ module ptw_tb;
     end
   end
 
-  // register access through the master's queues
+  // access registers through the master's queues
   task automatic wait_write(input int id, output bit done);
     while (axil.writes_finished <= id)
       @(posedge cfg_clk);
@@ -397,7 +399,7 @@ module ptw_tb;
     tg_wait();
   endtask
 
-  // a core reset that starts exactly where an R or AR transfer completes
+  // start a core reset exactly where an R or AR transfer completes
   task automatic core_reset_at_transfer(output bit collided);
     int waited;
     collided = 0;
@@ -438,7 +440,7 @@ module ptw_tb;
     tainted_line.delete();
   endtask
 
-  // the register file after a cfg reset and every writable field
+  // check the register file after a cfg reset, field by field
   task automatic check_register_file();
     logic [31:0] data;
     logic [31:0] mask;
@@ -455,7 +457,7 @@ module ptw_tb;
     reg_write(REG_ID, 32'h0);
     reg_expect(REG_ID, BLOCK_ID, "ID after a write");
 
-    // each field of the pending set
+    // write and read back each field
     for (logic [11:0] address = REG_OUT_SIZE; address <= REG_LAST; address += 4) begin
       mask = registers::register_mask(address);
       if (mask == 0)
@@ -467,7 +469,7 @@ module ptw_tb;
       reg_expect(address, 32'h00C3_003C & mask, "byte strobes");
     end
 
-    // addresses with no register
+    // write and read addresses with no register
     unlisted[0] = 12'h00C;
     unlisted[1] = 12'h044;
     unlisted[2] = 12'h07C;
@@ -479,7 +481,7 @@ module ptw_tb;
       reg_expect(unlisted[i], 32'h0, "unlisted address");
     end
 
-    // a read and a write of one register started together
+    // start a read and a write of one register together
     reg_read(REG_BORDER, old_value);
     write_id = axil.submit_write(REG_BORDER, 32'h1555_2AAA, 4'hF, 0);
     read_id = axil.submit_read(REG_BORDER);
@@ -494,13 +496,12 @@ module ptw_tb;
     $display("[%0d] read and write together: read at cfg edge %0d, write at %0d and %0d", cycle, axil.ar_edge,
              axil.aw_edge, axil.w_edge);
 
-    // COMMIT shows as pending
+    // check that COMMIT shows as pending
     reg_write(REG_CTRL, 32'h2);
     reg_expect(REG_STATUS, {29'b0, 1'b1, 1'b0, sb.active_enable}, "STATUS with COMMIT pending");
     reg_write(REG_CTRL, 32'h0);
   endtask
 
-  // ---------------------------------------------------------------------
   // R1, fill budget: a full-width level warp at unit scale at 8 valid in 9
   // with no late fill. R3, tag bypass, and R5, reference aliasing at the
   // 2,300-cycle reuse distance: every line is requested exactly as often as
@@ -621,7 +622,7 @@ module ptw_tb;
         reg_expect(REG_ERR_AXI, 32'h1, "ERR_AXI before the cfg reset");
         wait_row(first, 2);
 
-        // reset where the write's handshake completes
+        // assert the reset where the write's handshake completes
         write_id = axil.submit_write(REG_BORDER, 32'h0123_4567, 4'hF, 0);
         waited = 0;
         do begin
@@ -638,8 +639,8 @@ module ptw_tb;
         repeat (3)
           @(posedge cfg_clk);
 
-        // a write in the first cycle after the reset
-        // submitted between edges, so that it is presented at the releasing edge
+        // Submit a write between edges, so that it is presented at the edge
+        // that releases the reset.
         @(negedge cfg_clk);
         write_id = axil.submit_write(REG_W0, 32'h0000_4321, 4'hF, 0);
         @(posedge cfg_clk);
@@ -650,7 +651,7 @@ module ptw_tb;
           bench_error("write in the first cycle after the cfg reset was not completed");
         $display("[%0d] cfg reset released with a write in the first cycle", cycle);
 
-        // reset values
+        // check the reset values
         reg_expect(REG_ID, BLOCK_ID, "ID after cfg reset");
         reg_expect(REG_CTRL, 32'h0, "CTRL after cfg reset");
         reg_expect(REG_BORDER, 32'h0, "BORDER after a write voided by the reset");
@@ -665,13 +666,13 @@ module ptw_tb;
     check_counters("cfg_reset frame in flight");
     sb.check_requests(0, "cfg_reset frame in flight");
 
-    // registers, then a frame start that takes ENABLE = 0
+    // check the registers, then start a frame that takes ENABLE = 0
     check_register_file();
     $display("[%0d] frame start with the register reset values", cycle);
     frame(2, 512);
     drain("cfg_reset disabled frame");
 
-    // a normal frame
+    // run a normal frame
     p = geometry::frame_params(512, 4, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.125, 0.0, 1.0, 600.5);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.125, 0.0, 1.0, 600.5);
@@ -775,7 +776,7 @@ module ptw_tb;
     check_counters("late_fill slow memory");
     sb.allow_late = 0;
 
-    // error responses
+    // inject SLVERR and DECERR
     set_latency(20, 0, 0);
     p = geometry::frame_params(128, 6, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 4.0, 120.5);
@@ -791,7 +792,7 @@ module ptw_tb;
       bench_error($sformatf("late_fill: %0d error bursts delivered, not 2", slave.error_bursts));
     check_counters("late_fill error responses");
 
-    // recovery
+    // recover on fresh lines
     p = geometry::frame_params(128, 3, 512, 512, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 300.5);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 300.5);
@@ -994,7 +995,7 @@ module ptw_tb;
     write_params(p);
     control(1, 1);
 
-    // frame start too close to the first pixel
+    // send the first pixel 600 cycles after the frame start
     tg.set_frame_lead(600);
     tg.frame_start();
     tg.row(128);
@@ -1002,19 +1003,19 @@ module ptw_tb;
     tg_wait();
     expect_input_errors("a first pixel 600 cycles after the frame start");
 
-    // nine valid cycles in a row
+    // send nine valid cycles in a row
     tg.row(128, 8);
     tg_wait();
     expect_input_errors("nine valid cycles");
 
-    // line start without tg_valid
+    // raise a line start without tg_valid
     tg.idle(140);
     tg.lone_line_start();
     tg.idle(140);
     tg_wait();
     expect_input_errors("a line start without tg_valid");
 
-    // line starts 100 cycles apart
+    // start two rows 100 cycles apart
     tg.set_line_spacing(100);
     tg.row(64);
     tg.row(64);
@@ -1022,7 +1023,7 @@ module ptw_tb;
     tg_wait();
     expect_input_errors("line starts 100 cycles apart");
 
-    // frame start with tg_valid, a pixel beyond OUT_WIDTH, a row beyond OUT_HEIGHT
+    // break the frame start, OUT_WIDTH and OUT_HEIGHT rules
     tg.idle(200);
     tg.frame_start(1);
     tg_wait();
@@ -1039,7 +1040,7 @@ module ptw_tb;
     drain("input_rules broken frames");
     check_counters("input_rules broken frames", 1);
 
-    // the counters clear on a core reset, and the block still works
+    // clear the counters by a core reset, then run a clean frame
     tg.idle(20);
     tg_wait();
     core_reset_pulse(10);
@@ -1121,7 +1122,7 @@ module ptw_tb;
     sb.check_requests(0, "random");
   endtask
 
-  // closing lines
+  // print the figures and the verdict
   task automatic finish();
     $display("summary: %0d pixels in, %0d out, %0d checked, %0d wrong, %0d bursts, at most %0d outstanding",
              sb.pixels_in, sb.pixels_out, sb.pixels_checked, sb.mismatches, slave.accepted, slave.max_outstanding);
@@ -1150,7 +1151,7 @@ module ptw_tb;
     $display("ptw_tb: test %s, seed %0d, core_clk period %0.6f ns, %0d refinement iterations", test_name, seed,
              period_ns, ITERATIONS);
 
-    // both resets from the start
+    // hold both resets for eight cfg cycles
     repeat (8)
       @(posedge cfg_clk);
     #(DRIVE_DELAY);
