@@ -729,11 +729,26 @@ module ptw_tb;
         control(1, 1);
         if (sb.frame_number != first)
           bench_error("the second parameter set was not committed within the first frame");
+
+        // see that bursts are outstanding when the next frame starts
+        while (sb.frame_number < first + 1)
+          @(negedge core_clk);
+        $display("[%0d] frame start one cycle after the last pixel, %0d bursts outstanding", cycle,
+                 slave.outstanding());
+        if (slave.outstanding() == 0)
+          bench_error("no burst was outstanding at the back-to-back frame start");
         wait_row(first + 1, 1);
         $display("[%0d] committing ENABLE = 0 mid-frame", cycle);
         control(0, 1);
         if (sb.frame_number != first + 1)
           bench_error("ENABLE = 0 was not committed within the second frame");
+
+        // see that bursts are outstanding when the block is disabled
+        while (sb.frame_number < first + 2)
+          @(negedge core_clk);
+        $display("[%0d] frame start with ENABLE = 0 and %0d bursts outstanding", cycle, slave.outstanding());
+        if (slave.outstanding() == 0)
+          bench_error("no burst was outstanding at the frame start that disables the block");
       end
     join
     drain("frame_edges");
