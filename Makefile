@@ -90,6 +90,7 @@ bench:
 
 floorplan-check: $(BUILD)/4_place.odb
 	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
+	@tail -n 1 $(LOGS)/check_floorplan.log
 
 # Run every step, then fail if any step failed
 test:
