@@ -33,7 +33,7 @@ reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port
             --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 export_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/eqcheck_netlist.tcl > /dev/null
 drop_scan_out = perl -0pe 's{(module\s+ptw\s*\(.*?\);)}{$$1 =~ s/\s*,\s*scan_out\b//r =~ s/\bscan_out\s*,\s*//r}se; s/\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) > $(2)
-eqcheck_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml.in > $(1)
+equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml.in > $(1)
 equivalence = cd $(1) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status; }
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
