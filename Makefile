@@ -70,19 +70,19 @@ early: $(BUILD)/4_place.odb
 
 # Equivalence of the placed netlist with the RTL
 # The check refuses inputs in its own folder and paths through links, so it runs in the real folder with inputs one level down.
-EQCHECK := $(BUILD)/eqcheck
+EQUIVALENCE := $(BUILD)/equivalence
 
 eqcheck: $(BUILD)/4_place.odb
-	@mkdir -p $(EQCHECK)/in
+	@mkdir -p $(EQUIVALENCE)/in
 	@echo "equivalence: reference from the RTL"
-	@$(call reference,$(RTL),$(EQCHECK)/in,$(EQCHECK)/reference.log)
+	@$(call reference,$(RTL),$(EQUIVALENCE)/in,$(EQUIVALENCE)/reference.log)
 	@echo "equivalence: placed netlist"
-	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQCHECK)/placed.v,$(EQCHECK)/export.log)
-	@$(call drop_scan_out,$(EQCHECK)/placed.v,$(EQCHECK)/in/netlist.v)
-	@rm -rf $(EQCHECK)/in/synth_hints && cp -r $(BUILD)/synth_hints $(EQCHECK)/in/
-	@$(call eqcheck_job,$(EQCHECK)/job.yaml)
+	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/export.log)
+	@$(call drop_scan_out,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/in/netlist.v)
+	@rm -rf $(EQUIVALENCE)/in/synth_hints && cp -r $(BUILD)/synth_hints $(EQUIVALENCE)/in/
+	@$(call equivalence_job,$(EQUIVALENCE)/job.yaml)
 	@echo "equivalence: proving"
-	@$(call equivalence,$(realpath $(dir $(EQCHECK)))/$(notdir $(EQCHECK)))
+	@$(call equivalence,$(realpath $(dir $(EQUIVALENCE)))/$(notdir $(EQUIVALENCE)))
 
 # Tests
 bench:
