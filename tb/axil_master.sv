@@ -38,6 +38,17 @@ module axil_master (
   bit started = 0;
   bit reset_previous = 0;
 
+  // responses are taken after up to this many cycles
+  int response_delay = 2;
+  int unsigned random_state = 32'h7A11_C0DE;
+
+  // response payload of the last cycle, held while not taken
+  logic held_bvalid = 0;
+  logic [1:0] held_bresp;
+  logic held_rvalid = 0;
+  logic [31:0] held_rdata;
+  logic [1:0] held_rresp;
+
   // handshakes, for the protocol checks and the read and write order
   int writes_addressed = 0;
   int writes_with_data = 0;
@@ -80,12 +91,25 @@ module axil_master (
       if (!reset_previous && started)
         reset_collision = aw_taken || w_taken || ar_taken;
       started = 1;
+      held_bvalid = 0;
+      held_rvalid = 0;
       writes_addressed = 0;
       writes_with_data = 0;
       writes_answered = 0;
       reads_addressed = 0;
       reads_answered = 0;
     end else if (started) begin
+      // a response stays, unchanged, until it is taken
+      if (held_bvalid && (bvalid !== 1'b1 || bresp !== held_bresp))
+        bench_error($sformatf("cfg cycle %0d: write response withdrawn or changed before bready", cycle));
+      if (held_rvalid && (rvalid !== 1'b1 || rdata !== held_rdata || rresp !== held_rresp))
+        bench_error($sformatf("cfg cycle %0d: read data withdrawn or changed before rready", cycle));
+      held_bvalid = bvalid === 1'b1 && !bready;
+      held_bresp = bresp;
+      held_rvalid = rvalid === 1'b1 && !rready;
+      held_rdata = rdata;
+      held_rresp = rresp;
+
       if (bvalid === 1'b1 && (writes_addressed == writes_answered || writes_with_data == writes_answered))
         bench_error($sformatf("cfg cycle %0d: bvalid without a complete write", cycle));
       if (rvalid === 1'b1 && reads_addressed == reads_answered)
@@ -162,6 +186,7 @@ module axil_master (
     bit in_reset;
     bit done;
     int waited;
+    int response_wait;
     forever begin
       @(posedge clk);
       #(DRIVE_DELAY);
@@ -172,6 +197,7 @@ module axil_master (
       address_sent = 0;
       data_sent = 0;
       waited = 0;
+      response_wait = random_range(random_state, 0, response_delay);
 
       // present the first half
       if (request.order != DATA_FIRST) begin
@@ -183,7 +209,6 @@ module axil_master (
         wdata = request.data;
         wstrb = request.strobe;
       end
-      bready = 1;
 
       forever begin
         // note what the next edge takes
@@ -208,6 +233,12 @@ module axil_master (
         if (w_taken) begin
           data_sent = 1;
           wvalid = 0;
+        end
+        if (address_sent && data_sent && !b_taken) begin
+          if (response_wait == 0)
+            bready = 1;
+          else
+            response_wait--;
         end
 
         // The second half follows two cycles later, never waiting for the
@@ -252,7 +283,9 @@ module axil_master (
     bit ar_taken;
     bit in_reset;
     bit done;
+    bit address_sent;
     int waited;
+    int response_wait;
     logic [31:0] data;
     logic [1:0] response;
     forever begin
@@ -264,9 +297,10 @@ module axil_master (
       done = 0;
       data = '0;
       waited = 0;
+      address_sent = 0;
+      response_wait = random_range(random_state, 0, response_delay);
       arvalid = 1;
       araddr = request.address;
-      rready = 1;
 
       forever begin
         @(negedge clk);
@@ -283,8 +317,16 @@ module axil_master (
           rready = 0;
           break;
         end
-        if (ar_taken)
+        if (ar_taken) begin
+          address_sent = 1;
           arvalid = 0;
+        end
+        if (address_sent && !r_taken) begin
+          if (response_wait == 0)
+            rready = 1;
+          else
+            response_wait--;
+        end
         if (r_taken) begin
           if (response !== 2'b00)
             bench_error($sformatf("cfg cycle %0d: read of %h answered %b", cycle, request.address, response));

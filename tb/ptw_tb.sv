@@ -509,6 +509,7 @@ module ptw_tb;
   task automatic test_workload();
     params_t p;
     real pixels_per_kcycle;
+    int first;
     set_latency(80, 10, 5);
     depth_low = 16'h7000;
     depth_high = 16'h9000;
@@ -522,7 +523,14 @@ module ptw_tb;
     control(1, 1);
     sb.start_stream();
     $display("[%0d] workload: 4 rows of 3520 pixels at 8 valid in 9", cycle);
-    frame(4, 3520);
+    first = sb.frame_number + 1;
+    fork
+      frame(4, 3520);
+      begin
+        wait_row(first, 1);
+        reg_expect(REG_STATUS, 32'h3, "STATUS in mid-frame");
+      end
+    join
     drain("workload");
     check_counters("workload");
     sb.check_requests(1, "workload");
@@ -819,10 +827,11 @@ module ptw_tb;
   endtask
 
   // R1 at the edges of the operating range: vertical slope 1/32 with no late
-  // fill, then slope 5/64, above 1/16, where late fills are counted.
+  // fill at a read latency of 180 cycles and stalled addresses, then slope
+  // 5/64, above 1/16, where late fills are counted.
   task automatic test_slope();
     params_t p;
-    set_latency(80, 0, 0);
+    set_latency(180, 30, 0);
     p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 1.0 / 32.0, 1.0, 500.5);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 1.0 / 32.0, 1.0, 500.5);
@@ -911,7 +920,7 @@ module ptw_tb;
     params_t p;
     real s;
     real c;
-    set_latency(40, 0, 0);
+    set_latency(150, 30, 0);
     depth_low = 16'h4000;
     depth_high = 16'hC000;
     // Ten source rows for each output row advance the window by a tile row
@@ -936,11 +945,12 @@ module ptw_tb;
     s = 0.0314108;
     c = 0.9995066;
     p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    set_latency(60, 10, 5);
     geometry::set_affine(p, A_START, c, -s, 10.0, s, c, 1385.0);
     geometry::set_affine(p, A_END, c, -s, 10.0, s, c, 1385.0);
-    geometry::set_parallax(p, B_START, 4.0, 4.0);
-    geometry::set_parallax(p, B_END, 4.0, 4.0);
-    p.depth_margin = 4;
+    geometry::set_parallax(p, B_START, 24.0, 2.0);
+    geometry::set_parallax(p, B_END, 24.0, 2.0);
+    p.depth_margin = 2;
     write_params(p);
     control(1, 1);
     $display("[%0d] depth_window: 1.8 degrees of roll", cycle);
@@ -988,6 +998,18 @@ module ptw_tb;
              sb.outside_pixels, sb.border_only_pixels, sb.tile_starts);
     if (sb.behind_pixels == 0 || sb.outside_pixels == 0 || sb.border_only_pixels == 0 || sb.tile_starts == 0)
       bench_error("rounding: a directed case was not reached");
+
+    // Run a full row whose denominator d = 2x + 1 grows past 2^12, so that
+    // the window's division and the normalisation see their widest inputs.
+    p = geometry::frame_params(3520, 1, 200, 400, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 2.0, 0.0, 1.0);
+    geometry::set_matrix(p, A_END, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 2.0, 0.0, 1.0);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: one row with a steep denominator", cycle);
+    frame(1, 3520);
+    drain("rounding steep denominator");
+    check_counters("rounding steep denominator");
   endtask
 
   // Each broken timing-generator rule counts once in ERR_INPUT, and the block
@@ -1080,14 +1102,16 @@ module ptw_tb;
     real v_shift;
     real parallax_u;
     real parallax_v;
+    real parallax_d;
+    real weight;
     int width;
     int latency;
     int stall;
     int gap;
     logic [39:0] tex_base;
     for (int n = 0; n < 3; n++) begin
-      latency = random_range(test_state, 5, 150);
-      stall = random_range(test_state, 0, 20);
+      latency = random_range(test_state, 5, 200);
+      stall = random_range(test_state, 0, 40);
       gap = random_range(test_state, 0, 20);
       set_latency(latency, stall, gap);
       tg.gap_percent = random_range(test_state, 0, 10);
@@ -1095,28 +1119,37 @@ module ptw_tb;
       tex_base = TEX_BASE_A + {random_range(test_state, 0, 255), 16'h0};
       p = geometry::frame_params(width, 3, 1024, 1024, tex_base, DEPTH_BASE_A);
       p.w0 = 16'(random_range(test_state, 16'h4000, 16'hC000));
-      depth_low = int'(p.w0) - 16'h2000;
-      depth_high = int'(p.w0) + 16'h2000;
+      depth_low = int'(p.w0) - 16'h3000;
+      depth_high = int'(p.w0) + 16'h3000;
       angle = random_real(test_state, -0.012, 0.012);
       turn = random_real(test_state, -0.003, 0.003);
       scale = random_real(test_state, 0.95, 1.05);
       u_offset = random_real(test_state, 20.0, 300.0);
-      v_offset = random_real(test_state, 20.0, 900.0);
-      perspective = random_real(test_state, -0.00001, 0.00001);
+      v_offset = random_real(test_state, 20.0, 300.0);
+      perspective = random_real(test_state, -0.00002, 0.00002);
       u_shift = random_real(test_state, -2.0, 2.0);
       v_shift = random_real(test_state, -2.0, 2.0);
-      geometry::set_matrix(p, A_START, scale, -angle, u_offset, angle, scale, v_offset, perspective, 0.0, 1.0);
-      geometry::set_matrix(p, A_END, scale, -(angle + turn), u_offset + u_shift, angle + turn, scale,
-                           v_offset + v_shift, 0.0, 0.0, 1.0);
+
+      // Scale both matrices by one factor, which leaves every position alone
+      // but moves the denominator across its whole range of exponents.
+      weight = (n == 0) ? 0.015625 : (n == 1) ? 1.0 : 4.0;
+      geometry::set_matrix(p, A_START, weight * scale, -weight * angle, weight * u_offset, weight * angle,
+                           weight * scale, weight * v_offset, weight * perspective, 0.0, weight);
+      geometry::set_matrix(p, A_END, weight * scale, -weight * (angle + turn), weight * (u_offset + u_shift),
+                           weight * (angle + turn), weight * scale, weight * (v_offset + v_shift), 0.0, 0.0, weight);
 
       // one random draw for each statement, so that every simulator draws alike
-      parallax_u = random_real(test_state, -6.0, 6.0);
-      parallax_v = random_real(test_state, -6.0, 6.0);
-      geometry::set_parallax(p, B_START, parallax_u, parallax_v);
-      parallax_u = random_real(test_state, -6.0, 6.0);
-      parallax_v = random_real(test_state, -6.0, 6.0);
-      geometry::set_parallax(p, B_END, parallax_u, parallax_v);
-      p.depth_margin = 4;
+      parallax_u = random_real(test_state, -40.0, 40.0);
+      parallax_v = random_real(test_state, -1.0, 1.0);
+      parallax_d = random_real(test_state, -0.005, 0.005);
+      geometry::set_matrix(p, B_START, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v, 0.0, 0.0,
+                           weight * parallax_d);
+      parallax_u = random_real(test_state, -40.0, 40.0);
+      parallax_v = random_real(test_state, -1.0, 1.0);
+      parallax_d = random_real(test_state, -0.005, 0.005);
+      geometry::set_matrix(p, B_END, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v, 0.0, 0.0,
+                           weight * parallax_d);
+      p.depth_margin = 12;
       p.border = 30'(next_random(test_state));
       p.arcache = 4'(next_random(test_state));
       p.arprot = 3'(next_random(test_state));
@@ -1125,9 +1158,12 @@ module ptw_tb;
       $display("[%0d] random frame %0d: width %0d, latency %0d, angle %0.4f, scale %0.4f", cycle, n, width, latency,
                angle, scale);
       tg.frame_start();
+      // Leave a horizontal blank of over 1,100 cycles between rows, so that a
+      // line of the row before is never replaced while the referenced bit may
+      // or may not have cleared.
       repeat (3) begin
         tg.row(width);
-        tg.idle(random_range(test_state, 0, 300));
+        tg.idle(random_range(test_state, 1100, 1300));
       end
       tg_wait();
       drain("random");
