@@ -60,7 +60,7 @@
     "data": [],
     "seconds": 6,
     "defines": [
-      "PTW_ITERATIONS=3"
+      "PTW_ITERATIONS=2"
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/settings.tcl",
     "sdc": [
       "constraints/ptw_func.sdc"
     ]

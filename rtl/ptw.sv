@@ -3,7 +3,7 @@
 module ptw
   import ptw_pkg::*;
 #(
-  parameter int ITERATIONS = 3
+  parameter int ITERATIONS = 2
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,
