@@ -12,7 +12,7 @@ export RESULTS_DIR := $(abspath $(BUILD))
 RTL_LIST := rtl/files.f
 RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
-FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl)
+FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
 .PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench floorplan-check test signoff clean FORCE
 

@@ -162,7 +162,7 @@ foreach lead [macros_of $lead_master] {
 
 # Check the depth row
 set depths [macros_of $depth_master]
-figure "depth copies" [llength $depths] [expr {[llength $depths] == 3}]
+figure "depth copies" [llength $depths] [expr {[llength $depths] == $depth_copies}]
 foreach depth $depths {
     set box [$depth getBBox]
     figure "[$depth getName] orientation and pins" "[$depth getOrient], pins [pin_side $depth]" \

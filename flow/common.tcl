@@ -12,9 +12,10 @@ if {![info exists stage_input]} {
 }
 
 # Read the slow corner
-# SLVT stays out, as in synthesis, because the specification caps it at a quarter of the cells.
+# Synthesis maps to LVT and RVT only. SLVT is read here so that timing repair can swap the few cells
+# on the longest paths, and its share is checked against the quarter of the cells that the specification allows.
 set nldm_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT} {
+foreach vt {LVT RVT SLVT} {
     foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
         read_liberty $library
     }

@@ -12,8 +12,8 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 
 set lef_dir $platform_dir/lef
 set lef_files [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef \
-    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/$bank_master.lef $lef_dir/$depth_master.lef \
-    $lef_dir/$lead_master.lef]
+    $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $lef_dir/$bank_master.lef $lef_dir/$depth_master.lef $lef_dir/$lead_master.lef]
 
 # Find the instances of one macro in name order
 proc macros_of {master} {

@@ -28,8 +28,10 @@ set lead_orientation MY
 set lead_lift 4.0
 
 # Depth copies
-# The row is flush with the north edge, iteration 0 in the west, each with its logic in the gap east of it.
+# One copy for each refinement iteration (ITERATIONS of the RTL). The row is flush with the north edge,
+# iteration 0 in the west, each with its logic in the gap east of it.
 set depth_master fakeram_256x64
+set depth_copies 2
 set depth_orientation MY
 set depth_channel 20.0
 set depth_west_offset 30.0
