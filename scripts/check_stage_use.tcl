@@ -217,10 +217,18 @@ foreach path_end $path_ends {
 }
 
 # Judge each stage
+# The SRAM read spans two stages: the one in which the macro takes its address, and the one that starts
+# at its output. Both are set aside, as the specification's rule says.
 set registers [dict create]
+set read_stage [dict create]
 dict for {unit names} $unit_cells {
     foreach name $names {
-        if {[info exists stage_of($name)] && ![dict get $is_memory $name]} {
+        if {![info exists stage_of($name)]} {
+            continue
+        }
+        if {[dict get $is_memory $name]} {
+            dict set read_stage "$unit $stage_of($name)" 1
+        } else {
             dict incr registers "$unit $stage_of($name)"
         }
     }
@@ -238,7 +246,7 @@ foreach key [lsort -dictionary [dict keys $registers]] {
     }
     lassign $longest($key) delay start from_memory end
     set share [expr {100.0 * $delay / $period}]
-    if {$from_memory} {
+    if {$from_memory || [dict exists $read_stage $key]} {
         set verdict exempt
         incr exempt
     } elseif {$delay >= $use_limit} {
@@ -257,7 +265,7 @@ set stages [dict size $registers]
 if {$stages == 0} {
     error "no stage was found"
 }
-puts "stage use: $stages stages, $exempt after an SRAM read, $failed under [expr {round(100 * $stage_use_min)}]% of the period"
+puts "stage use: $stages stages, $exempt in an SRAM read, $failed under [expr {round(100 * $stage_use_min)}]% of the period"
 if {$failed > 0} {
     puts "stage use: FAIL"
     exit 1
