@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench floorplan-check test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench clock-report floorplan-check test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -38,10 +38,10 @@ $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
 	@$(call report_synth,$(BUILD))
 
 # Layout stages
-# $(call layout_stage,NAME,SCRIPT,PREVIOUS)
+# $(call layout_stage,NAME,SCRIPT,PREVIOUS[,MORE_SCRIPTS])
 define layout_stage
 $(BUILD)/$(1).stamp: $(3) FORCE
-	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl))
+	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl) $(4))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	@echo "layout: $(1)"
@@ -53,9 +53,9 @@ endef
 $(eval $(call layout_stage,2_floorplan,flow/floorplan.tcl,$(BUILD)/1_synth.v))
 $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD)/3_pdn.odb))
-$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(BUILD)/4_place.odb))
-$(eval $(call layout_stage,6_route,flow/route.tcl,$(BUILD)/5_cts.odb))
-$(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb))
+$(eval $(call layout_stage,5_cts,flow/cts.tcl,$(BUILD)/4_place.odb,flow/corners.tcl))
+$(eval $(call layout_stage,6_route,flow/route.tcl,$(BUILD)/5_cts.odb,flow/corners.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb,flow/corners.tcl))
 
 $(BUILD)/6_final.def: $(BUILD)/6_final.odb
 
@@ -87,6 +87,11 @@ eqcheck: $(BUILD)/4_place.odb
 # Tests
 bench:
 	signoff run signoff/ptw.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+# Clock tree insertion delay, skew at the port registers and the difference between the trees
+clock-report: $(BUILD)/5_cts.odb
+	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
+	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
 
 floorplan-check: $(BUILD)/4_place.odb
 	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)

@@ -1,0 +1,168 @@
+# Clock tree
+
+set stage_input 4_place.odb
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Price clock wires on M5
+# The platform's clock estimate is about 51 ohm/um, M5 has 19, and the trunks are routed on M4 and above.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# Read a flag of a master from Liberty, such as is_buffer or is_clock_gate
+proc master_is {master flag} {
+    set name [$master getName]
+    if {![info exists ::master_flags($name,$flag)]} {
+        set cells [get_lib_cells -quiet */$name]
+        set ::master_flags($name,$flag) [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] $flag]}]
+    }
+    return $::master_flags($name,$flag)
+}
+
+# Take the SRAM clock pins off their nets
+# Left on, they get a macro tree of their own, which clocks them well ahead of their registers.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || ![get_property $pin is_register_clock]} continue
+        lappend sram_clocks [list $iterm $net]
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
+
+# Swap the clock gates to LVT
+# A unit gate sits a third of the way down its tree, so its enable has that much less of the cycle
+# than a register. The LVT gate needs about 40 ps less setup, which the enable from core_rst_n needs.
+set gate_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![master_is $master is_clock_gate] || ![regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} continue
+    $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+    incr gate_count
+}
+puts "clock tree: $gate_count clock gates swapped to LVT"
+
+# Build the trees
+# A bounded skew keeps every register, the port registers on the ungated branches included, within
+# the sign-off window around the mean arrival, and the gated subtrees are balanced against the rest.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew_limit 40
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
+
+# Hang each SRAM on the nearest leaf of its own register tree
+# The walk follows buffers only from the net that the pin was on, so the macro keeps its clock gate.
+foreach pair $sram_clocks {
+    lassign $pair iterm root
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best $root
+    set best_distance inf
+    set nets [list $root]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set leaf 0
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} continue
+            set inst [$load getInst]
+            if {[master_is [$inst getMaster] is_buffer]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                set leaf 1
+            }
+        }
+        if {!$leaf} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal]} continue
+            lassign [$driver getAvgXY] found x y
+            set distance [expr {hypot($x - $pin_x, $y - $pin_y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    $iterm connect $best
+    puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / $dbu}]]
+}
+
+# Let the port budgets follow the tree
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Delay the earlier trees to the latest one
+# The register file crosses between the clocks at every frame start, so matching the mean arrivals
+# at the slow corner spares hold buffers on those paths. A buffer chain at the port scales with the
+# tree across corners.
+set balance_buffer BUFx4f_ASAP7_75t_L
+set balance_limit 60
+set means {}
+foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] ss]
+}
+set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+set core_box [$block getCoreArea]
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq $latest} continue
+    set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
+    set box [$port getBBox]
+    set x [expr {max([$core_box xMin], min([$core_box xMax], ([$box xMin] + [$box xMax]) / 2)) / double($dbu)}]
+    set y [expr {max([$core_box yMin], min([$core_box yMax], ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    set gap [expr {[dict get $means $latest] - [dict get $means $name]}]
+    set step 0.0
+    set count 0
+    while {$gap > $step / 2 && $count < $balance_limit} {
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_buffer -location [list $x $y] \
+            -buffer_name ${name}_balance -net_name ${name}_balance
+        incr count
+        estimate_parasitics -placement
+        set mean [mean_clock_arrival $name ss]
+        set step [expr {$mean - [dict get $means $name]}]
+        set gap [expr {[dict get $means $latest] - $mean}]
+        dict set means $name $mean
+    }
+    puts [format "clock tree: %s delayed by %d buffers, %.1f ps behind %s at ss" $name $count $gap $latest]
+}
+
+# Take the reference pins again after the balance
+estimate_parasitics -placement
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+
+# Repair slew, load and setup at the slow corner
+repair_design
+repair_timing -setup
+
+# Repair hold at both corners
+# The fakeram inputs need about 50 ps of hold, which the margin comes on top of.
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalize and tie the new cells to the supplies
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Write the tree
+estimate_parasitics -placement
+write_db $results_dir/5_cts.odb
+write_def $results_dir/5_cts.def
+write_stage_reports cts
+report_corner_slack $reports_dir/cts/corners.rpt
+report_clock_latency > $reports_dir/cts/clock_latency.rpt
+report_clock_skew > $reports_dir/cts/clock_skew.rpt
