@@ -28,6 +28,14 @@ layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $
 # Fail on a constraint that the timer found no object for
 check_layout_log = ! grep -E 'STA-0?3[0-9][0-9].*not found' $(1)
 
+# GDS merge: $(call merge_gds,DEF,GDS,WORK_FOLDER,LOG)
+# The fakeram and fakeregfile macros ship no GDS and stay empty cells.
+merge_gds = klayout -zz -rd design_def=$(1) -rd output_gds=$(2) -rd work_dir=$(3) \
+            -rd technology=$(PLATFORM)/KLayout/asap7.lyt -rd technology_lef=$(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            -rd cell_lefs='$(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef' \
+            -rd cell_gds='$(PLATFORM)/gds/asap7sc7p5t_28_*_220121a.gds' -rd allow_empty='fake.*' \
+            -r flow/merge_gds.py > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
 # Equivalence: reference from the RTL, the placed netlist without scan outputs, and the job
 reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
             --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
