@@ -22,7 +22,7 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
-final: $(BUILD)/6_final.def
+final: $(BUILD)/6_final.gds
 
 # Stamp each stage's inputs by content
 # A stamp is rewritten only when a hash differs, so a stage reruns on a real change and never on a touched file.
@@ -57,7 +57,12 @@ $(eval $(call layout_stage,5_cts,flow/cts.tcl,$(BUILD)/4_place.odb,flow/corners.
 $(eval $(call layout_stage,6_route,flow/route.tcl,$(BUILD)/5_cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb,flow/corners.tcl))
 
-$(BUILD)/6_final.def: $(BUILD)/6_final.odb
+$(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
+
+# Merge the cells' GDS into the final layout
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
+	@echo "layout: 6_final.gds"
+	@$(call merge_gds,$(BUILD)/6_final.def,$@,$(BUILD)/gds,$(LOGS)/6_final_gds.log)
 
 # Placed design against the sign-off rules
 ci-flow: place early layout-check

@@ -23,6 +23,15 @@ define_scene ff -liberty $fast_libraries
 define_scene ss -liberty $slow_libraries
 set corners {ss ff}
 
+# Extract the routes and hand them to the timer at each corner
+proc time_extracted_routes {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $spef
+    foreach corner $::corners {
+        read_spef -corner $corner $spef
+    }
+}
+
 # Print setup and hold slack at each corner
 proc report_corner_slack {{file ""}} {
     set lines {}

@@ -50,6 +50,12 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    close [file tempfile spef_file clock_report.spef]
+    write_spef $spef_file
+    foreach scene [sta::scenes] {
+        read_spef -corner [$scene name] $spef_file
+    }
+    file delete $spef_file
     puts "check: parasitics extracted from the routes"
 } else {
     estimate_parasitics -placement
