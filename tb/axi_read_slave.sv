@@ -34,6 +34,10 @@ module axi_read_slave
   int latency = 20;
   int ar_stall_percent = 0;
   int r_gap_percent = 0;
+
+  // with a batch period, responses wait for its next multiple and then come
+  // back to back, as from an interconnect that gathers them
+  int batch = 0;
   int unsigned random_state = 32'h1357_9BDF;
 
   // state
@@ -58,6 +62,7 @@ module axi_read_slave
   int depth_bursts = 0;
   int error_bursts = 0;
   int max_outstanding = 0;
+  int ready_cycles = 0;
 
   initial begin
     arready = 0;
@@ -91,98 +96,106 @@ module axi_read_slave
   endfunction
 
   // Sample at the falling edge, where every value is the one the next rising
-  // edge takes, and drive the next cycle's outputs just after that edge.
-  always @(negedge clk) begin
+  // edge takes, and drive the next cycle's outputs just after that edge. Both
+  // steps stay in one process, because the simulator lost values passed from
+  // a falling-edge block to a delayed rising-edge block.
+  initial begin
     burst_t burst;
     bit r_taken;
-    cycle++;
+    forever begin
+      @(negedge clk);
+      cycle++;
+      if (arready)
+        ready_cycles++;
 
-    // check the constant outputs, then that outputs are low after an edge
-    // that sampled the reset
-    if (started && (arlen !== 8'd7 || arsize !== 3'd4 || arburst !== 2'd1))
-      bench_error($sformatf("cycle %0d: constant AR outputs read len %0d size %0d burst %0d", cycle, arlen, arsize,
-                            arburst));
-    if (reset_previous && (arvalid !== 1'b0 || rready !== 1'b0))
-      bench_error($sformatf("cycle %0d: arvalid %b rready %b during core reset", cycle, arvalid, rready));
+      // check the constant outputs, then that outputs are low after an edge
+      // that sampled the reset
+      if (started && (arlen !== 8'd7 || arsize !== 3'd4 || arburst !== 2'd1))
+        bench_error($sformatf("cycle %0d: constant AR outputs read len %0d size %0d burst %0d", cycle, arlen, arsize,
+                              arburst));
+      if (reset_previous && (arvalid !== 1'b0 || rready !== 1'b0))
+        bench_error($sformatf("cycle %0d: arvalid %b rready %b during core reset", cycle, arvalid, rready));
 
-    if (!rst_n) begin
-      // Drop everything, because the interconnect shares the reset and a
-      // transfer at this edge is void.
-      started = 1;
-      bursts.delete();
-      beat = 0;
-      ar_waiting = 0;
-      error_bursts = 0;
-      next_arready = 0;
-      next_rvalid = 0;
-      next_rlast = 0;
-    end else if (started) begin
-      // check that AR stays stable until accepted
-      if (ar_waiting && (arvalid !== 1'b1 || araddr !== ar_waiting_address))
-        bench_error($sformatf("cycle %0d: AR %h withdrawn or changed before arready", cycle, ar_waiting_address));
-      ar_waiting = (arvalid === 1'b1) && !arready;
-      ar_waiting_address = araddr;
+      if (!rst_n) begin
+        // Drop everything, because the interconnect shares the reset and a
+        // transfer at this edge is void.
+        started = 1;
+        bursts.delete();
+        beat = 0;
+        ar_waiting = 0;
+        error_bursts = 0;
+        next_arready = 0;
+        next_rvalid = 0;
+        next_rlast = 0;
+      end else if (started) begin
+        // check that AR stays stable until accepted
+        if (ar_waiting && (arvalid !== 1'b1 || araddr !== ar_waiting_address))
+          bench_error($sformatf("cycle %0d: AR %h withdrawn or changed before arready", cycle, ar_waiting_address));
+        ar_waiting = (arvalid === 1'b1) && !arready;
+        ar_waiting_address = araddr;
 
-      // count the R beat the next edge takes
-      r_taken = rvalid && rready === 1'b1;
-      if (r_taken) begin
-        if (beat == 7) begin
-          burst = bursts.pop_front();
-          if (burst.response != 2'b00)
-            error_bursts++;
-          beat = 0;
-        end else begin
-          beat++;
+        // count the R beat the next edge takes
+        r_taken = rvalid && rready === 1'b1;
+        if (r_taken) begin
+          if (beat == 7) begin
+            burst = bursts.pop_front();
+            if (burst.response != 2'b00)
+              error_bursts++;
+            beat = 0;
+          end else begin
+            beat++;
+          end
+        end
+
+        // R2, a line as one aligned burst in a row-linear image: check every
+        // address the next edge takes, and queue its burst
+        if (arvalid === 1'b1 && arready) begin
+          check_request();
+          burst.address = araddr;
+          burst.due = cycle + latency;
+          if (batch > 1)
+            burst.due = ((burst.due + batch - 1) / batch) * batch;
+          burst.response = 2'b00;
+          if (error_response.exists(araddr)) begin
+            burst.response = error_response[araddr];
+            error_response.delete(araddr);
+          end
+          bursts.push_back(burst);
+          accepted++;
+          if (bursts.size() > max_outstanding)
+            max_outstanding = bursts.size();
+          if (bursts.size() > MAX_OUTSTANDING)
+            bench_error($sformatf("cycle %0d: %0d bursts outstanding, more than %0d", cycle, bursts.size(), MAX_OUTSTANDING));
+        end
+        next_arready = !random_percent(random_state, ar_stall_percent);
+
+        // present the next R beat, held until taken
+        if (!rvalid || r_taken) begin
+          if (bursts.size() > 0 && bursts[0].due <= cycle && !random_percent(random_state, r_gap_percent)) begin
+            next_rvalid = 1;
+            next_rlast = (beat == 7);
+            next_rresp = bursts[0].response;
+            if (bursts[0].response == 2'b00)
+              next_rdata = memory_beat(bursts[0].address + 40'(16 * beat));
+            else
+              for (int word = 0; word < 4; word++)
+                next_rdata[32 * word +: 32] = next_random(random_state);
+          end else begin
+            next_rvalid = 0;
+            next_rlast = 0;
+          end
         end
       end
+      reset_previous = !rst_n;
 
-      // R2, a line as one aligned burst in a row-linear image: check every
-      // address the next edge takes, and queue its burst
-      if (arvalid === 1'b1 && arready) begin
-        check_request();
-        burst.address = araddr;
-        burst.due = cycle + latency;
-        burst.response = 2'b00;
-        if (error_response.exists(araddr)) begin
-          burst.response = error_response[araddr];
-          error_response.delete(araddr);
-        end
-        bursts.push_back(burst);
-        accepted++;
-        if (bursts.size() > max_outstanding)
-          max_outstanding = bursts.size();
-        if (bursts.size() > MAX_OUTSTANDING)
-          bench_error($sformatf("cycle %0d: %0d bursts outstanding, more than %0d", cycle, bursts.size(), MAX_OUTSTANDING));
-      end
-      next_arready = !random_percent(random_state, ar_stall_percent);
-
-      // present the next R beat, held until taken
-      if (!rvalid || r_taken) begin
-        if (bursts.size() > 0 && bursts[0].due <= cycle && !random_percent(random_state, r_gap_percent)) begin
-          next_rvalid = 1;
-          next_rlast = (beat == 7);
-          next_rresp = bursts[0].response;
-          if (bursts[0].response == 2'b00)
-            next_rdata = memory_beat(bursts[0].address + 40'(16 * beat));
-          else
-            for (int word = 0; word < 4; word++)
-              next_rdata[32 * word +: 32] = next_random(random_state);
-        end else begin
-          next_rvalid = 0;
-          next_rlast = 0;
-        end
-      end
+      @(posedge clk);
+      #(DRIVE_DELAY);
+      arready = next_arready;
+      rvalid = next_rvalid;
+      rdata = next_rdata;
+      rresp = next_rresp;
+      rlast = next_rlast;
     end
-    reset_previous = !rst_n;
-  end
-
-  always @(posedge clk) begin
-    #(DRIVE_DELAY);
-    arready = next_arready;
-    rvalid = next_rvalid;
-    rdata = next_rdata;
-    rresp = next_rresp;
-    rlast = next_rlast;
   end
 
 endmodule

@@ -38,8 +38,9 @@ module axil_master (
   bit started = 0;
   bit reset_previous = 0;
 
-  // responses are taken after up to this many cycles
+  // responses are taken after a number of cycles in this range
   int response_delay = 2;
+  int response_minimum = 0;
   int unsigned random_state = 32'h7A11_C0DE;
 
   // response payload of the last cycle, held while not taken
@@ -197,7 +198,7 @@ module axil_master (
       address_sent = 0;
       data_sent = 0;
       waited = 0;
-      response_wait = random_range(random_state, 0, response_delay);
+      response_wait = random_range(random_state, response_minimum, response_delay);
 
       // present the first half
       if (request.order != DATA_FIRST) begin
@@ -298,7 +299,7 @@ module axil_master (
       data = '0;
       waited = 0;
       address_sent = 0;
-      response_wait = random_range(random_state, 0, response_delay);
+      response_wait = random_range(random_state, response_minimum, response_delay);
       arvalid = 1;
       araddr = request.address;
 

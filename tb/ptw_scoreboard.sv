@@ -47,6 +47,7 @@ module ptw_scoreboard
     bit check;
     bit tolerant;
     bit refused;
+    bit stale_depth;
     bit line_start;
     pixel_result_t result;
   } expected_t;
@@ -61,6 +62,9 @@ module ptw_scoreboard
 
   // settings of the test
   bit allow_late = 0;
+
+  // depth cells whose burst returned an error, by tile row and column
+  bit spoiled_cell [int];
   longint fill_margin = 500;
   bit verbose_rows = 1;
 
@@ -229,6 +233,20 @@ module ptw_scoreboard
     model.forget_lines();
   endfunction
 
+  function automatic void spoil_depth_burst(int tile_row, int burst);
+    for (int cell_x = 16 * burst; cell_x < 16 * burst + 16; cell_x++)
+      spoiled_cell[64 * tile_row + cell_x] = 1;
+  endfunction
+
+  function automatic bit reads_spoiled_cell(pixel_result_t r);
+    if (r.behind)
+      return 0;
+    for (int i = 0; i < ITERATIONS; i++)
+      if (spoiled_cell.exists(64 * r.cell_y[i] + r.cell_x[i]))
+        return 1;
+    return 0;
+  endfunction
+
   function automatic bit needs_lines(pixel_result_t r);
     if (r.behind)
       return 0;
@@ -309,6 +327,7 @@ module ptw_scoreboard
     e.check = frame_defined;
     e.tolerant = 0;
     e.refused = 0;
+    e.stale_depth = 0;
     if (frame_defined) begin
       e.result = model.pixel(column);
       new_misses = model.lookup(e.result, sampled, refused, unknown);
@@ -318,7 +337,15 @@ module ptw_scoreboard
         refusals++;
       if (e.tolerant)
         tolerant_pixels++;
-      if (e.result.depth_error)
+      // A pixel that reads a depth word whose burst failed takes whatever the
+      // word holds, so only its error count is checked, and its lookups leave
+      // every line in an unknown state.
+      e.stale_depth = reads_spoiled_cell(e.result);
+      if (e.stale_depth) begin
+        e.tolerant = 1;
+        model.forget_lines();
+      end
+      if (e.result.depth_error || e.stale_depth)
         depth_errors++;
 
       // note the frame's first miss for the request latency
@@ -406,6 +433,8 @@ module ptw_scoreboard
     pixels_checked++;
     if (px_line_start !== e.line_start)
       bench_error($sformatf("[%0d] %s has px_line_start %b, not %b", edge_count, where(e), px_line_start, e.line_start));
+    if (e.stale_depth)
+      return;
     border = frame_params[e.frame].border;
     want = e.refused ? border : e.result.rgb;
     if (px_rgb === want) begin

@@ -496,6 +496,19 @@ module ptw_tb;
     $display("[%0d] read and write together: read at cfg edge %0d, write at %0d and %0d", cycle, axil.ar_edge,
              axil.aw_edge, axil.w_edge);
 
+    // hold a read response while a write to the same register lands
+    axil.response_minimum = 8;
+    axil.response_delay = 8;
+    read_id = axil.submit_read(REG_W0);
+    repeat (2)
+      @(posedge cfg_clk);
+    write_id = axil.submit_write(REG_W0, 32'h0000_1357, 4'hF, 0);
+    wait_read(read_id, read_data, read_done);
+    wait_write(write_id, write_done);
+    axil.response_minimum = 0;
+    axil.response_delay = 2;
+    reg_expect(REG_W0, 32'h0000_1357, "W0 written while a read of it was held");
+
     // check that COMMIT shows as pending
     reg_write(REG_CTRL, 32'h2);
     reg_expect(REG_STATUS, {29'b0, 1'b1, 1'b0, sb.active_enable}, "STATUS with COMMIT pending");
@@ -781,7 +794,8 @@ module ptw_tb;
   // R4, late fill into a reallocated line: read latency beyond the lead with a
   // conflicting stream. R14, errors on lines still referenced: SLVERR and
   // DECERR on the same stream. Every pixel is the model's value or the border
-  // colour, never another line's texels, and the counters match.
+  // colour, never another line's texels, and the counters match. Last, an
+  // error on a depth burst.
   task automatic test_late_fill();
     params_t p;
     set_latency(400, 0, 0);
@@ -824,6 +838,26 @@ module ptw_tb;
     frame(3, 128);
     drain("late_fill recovery");
     check_counters("late_fill recovery");
+
+    // Spoil the one depth burst that every pixel reads, so that each pixel
+    // counts one depth-window error whether the slot is judged by burst or as
+    // a whole. The pixels' values are then not defined.
+    p = geometry::frame_params(512, 3, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 300.25, 0.0, 1.0, 100.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 300.25, 0.0, 1.0, 100.5);
+    geometry::set_parallax(p, B_START, 8.0, 1.0);
+    geometry::set_parallax(p, B_END, 8.0, 1.0);
+    inject_error(depth_address(p, 0, 1), 2'b11);
+    sb.spoil_depth_burst(1, 0);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: DECERR on a depth burst", cycle);
+    frame(3, 512);
+    drain("late_fill depth error");
+    if (sb.depth_errors != 3 * 512)
+      bench_error($sformatf("late_fill: %0d pixels read the spoiled depth burst, not all 1536", sb.depth_errors));
+    check_counters("late_fill depth error");
+    sb.spoiled_cell.delete();
   endtask
 
   // R1 at the edges of the operating range: vertical slope 1/32 with no late
@@ -867,7 +901,9 @@ module ptw_tb;
   task automatic test_reuse();
     params_t p;
     int gaps [4];
-    set_latency(60, 5, 0);
+    // Three address cycles in four are stalled, so that requests queue behind
+    // the port.
+    set_latency(60, 75, 0);
     p = geometry::frame_params(2560, 3, 2560, 2048, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
     geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 1500.25);
@@ -920,7 +956,10 @@ module ptw_tb;
     params_t p;
     real s;
     real c;
-    set_latency(150, 30, 0);
+    // Reads come back in batches every 64 cycles while tile rows reload, so
+    // that depth and texel bursts meet full line buffers.
+    set_latency(100, 30, 0);
+    slave.batch = 64;
     depth_low = 16'h4000;
     depth_high = 16'hC000;
     // Ten source rows for each output row advance the window by a tile row
@@ -946,6 +985,7 @@ module ptw_tb;
     c = 0.9995066;
     p = geometry::frame_params(3520, 2, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
     set_latency(60, 10, 5);
+    slave.batch = 0;
     geometry::set_affine(p, A_START, c, -s, 10.0, s, c, 1385.0);
     geometry::set_affine(p, A_END, c, -s, 10.0, s, c, 1385.0);
     geometry::set_parallax(p, B_START, 24.0, 2.0);
@@ -998,6 +1038,28 @@ module ptw_tb;
              sb.outside_pixels, sb.border_only_pixels, sb.tile_starts);
     if (sb.behind_pixels == 0 || sb.outside_pixels == 0 || sb.border_only_pixels == 0 || sb.tile_starts == 0)
       bench_error("rounding: a directed case was not reached");
+
+    // Run a row whose denominator reaches exactly 2^12 at its last pixel, and
+    // one whose denominator is 0 at its first, the two ends from which setup
+    // places the depth window.
+    p = geometry::frame_params(2048, 1, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, 2.0, 0.0, 20.0, 500.0, 0.0, 500.0, 2.0, 0.0, 2.0);
+    geometry::set_matrix(p, A_END, 2.0, 0.0, 20.0, 500.0, 0.0, 500.0, 2.0, 0.0, 2.0);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: a denominator of 4096 at the row end", cycle);
+    frame(1, 2048);
+    drain("rounding denominator 4096");
+    check_counters("rounding denominator 4096");
+    p = geometry::frame_params(256, 1, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, 1.0, 0.0, 0.0, 250.0 / 64.0, 0.0, 0.0, 1.0 / 64.0, 0.0, 0.0);
+    geometry::set_matrix(p, A_END, 1.0, 0.0, 0.0, 250.0 / 64.0, 0.0, 0.0, 1.0 / 64.0, 0.0, 0.0);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: a denominator of 0 at the row start", cycle);
+    frame(1, 256);
+    drain("rounding denominator 0");
+    check_counters("rounding denominator 0");
 
     // Run a full row whose denominator d = 2x + 1 grows past 2^12, so that
     // the window's division and the normalisation see their widest inputs.
@@ -1175,8 +1237,9 @@ module ptw_tb;
 
   // print the figures and the verdict
   task automatic finish();
-    $display("summary: %0d pixels in, %0d out, %0d checked, %0d wrong, %0d bursts, at most %0d outstanding",
-             sb.pixels_in, sb.pixels_out, sb.pixels_checked, sb.mismatches, slave.accepted, slave.max_outstanding);
+    $display("summary: %0d pixels in, %0d out, %0d checked, %0d wrong, %0d bursts, at most %0d outstanding, arready %0d%% of cycles",
+             sb.pixels_in, sb.pixels_out, sb.pixels_checked, sb.mismatches, slave.accepted, slave.max_outstanding,
+             slave.cycle > 0 ? 100 * slave.ready_cycles / slave.cycle : 0);
     if (sb.pixels_out > 0) begin
       if (sb.request_latency_samples == 0)
         bench_error("no frame's first miss gave a request latency");
