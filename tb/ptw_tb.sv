@@ -8,12 +8,12 @@ module ptw_tb;
   import ptw_model_pkg::*;
   import ptw_bench_pkg::*;
 
-  // The design is built with its default of three refinement iterations, and
+  // The design is built with its default of two refinement iterations, and
   // design.json gives the same number to the bench.
 `ifdef PTW_ITERATIONS
   localparam int ITERATIONS = `PTW_ITERATIONS;
 `else
-  localparam int ITERATIONS = 3;
+  localparam int ITERATIONS = 2;
 `endif
 
   localparam logic [39:0] TEX_BASE_A = 40'h12_3400_0000;
