@@ -317,8 +317,16 @@ module ptw_tb;
         return;
       end
     end
-    wait_cycles(32);
-    reg_read(REG_STATUS, status);
+    // Poll until the block is idle, because depth loads for rows ahead can
+    // still be on their way after the last pixel.
+    do begin
+      wait_cycles(16);
+      reg_read(REG_STATUS, status);
+      if (cycle > limit) begin
+        bench_error($sformatf("[%0d] %s: STATUS stays busy, %0d bursts in flight", cycle, label, slave.outstanding()));
+        break;
+      end
+    end while (status[1] !== 1'b0 || slave.outstanding() > 0);
     want = {29'b0, sb.shadow_word(REG_CTRL)[1], 1'b0, sb.active_enable};
     if (status[2:0] !== want[2:0])
       bench_error($sformatf("[%0d] %s: STATUS %b after the drain, expected %b", cycle, label, status[2:0], want[2:0]));
@@ -789,6 +797,39 @@ module ptw_tb;
     drain("frame_edges after reset");
     check_counters("frame_edges after reset");
     sb.check_requests(1, "frame_edges after reset");
+
+    // Disable right after a frame whose last rows hit in the cache, so that
+    // pixels fill the lead FIFO while no burst is outstanding.
+    set_latency(20, 0, 0);
+    d.out_height = 3;
+    geometry::set_affine(d, A_START, 1.0, 0.0, 0.75, 0.0, 0.0, 900.5);
+    geometry::set_affine(d, A_END, 1.0, 0.0, 0.75, 0.0, 0.0, 900.5);
+    write_params(d);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    fork
+      begin
+        tg.frame_start();
+        tg.row(512);
+        tg.row(512);
+        tg.row(512, -1, 0);
+        tg.frame_start();
+        tg.row(512);
+        tg_wait();
+      end
+      begin
+        wait_row(first, 1);
+        control(0, 1);
+        while (sb.frame_number < first + 1)
+          @(negedge core_clk);
+        $display("[%0d] frame start with ENABLE = 0, %0d pixels and %0d bursts in flight", cycle,
+                 sb.expected.size(), slave.outstanding());
+        if (slave.outstanding() != 0 || sb.expected.size() == 0)
+          bench_error("the disabling frame start did not meet pixels in flight with no burst outstanding");
+      end
+    join
+    drain("frame_edges disabled with pixels in flight");
+    check_counters("frame_edges disabled with pixels in flight");
   endtask
 
   // R4, late fill into a reallocated line: read latency beyond the lead with a
@@ -811,6 +852,19 @@ module ptw_tb;
     if (sb.late_border + sb.refusals == 0)
       bench_error("late_fill: no late fill or refusal was provoked");
     check_counters("late_fill slow memory");
+
+    // Minify by two across and step ten source rows a row, so that 32 bursts
+    // are outstanding while tile rows reload behind the texel fills.
+    p = geometry::frame_params(1024, 6, 2048, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 2.0, 0.0, 0.25, 0.0, 10.0, 300.5);
+    geometry::set_affine(p, A_END, 2.0, 0.0, 0.25, 0.0, 10.0, 300.5);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: 32 bursts outstanding", cycle);
+    frame(6, 1024);
+    $display("late_fill: at most %0d bursts outstanding", slave.max_outstanding);
+    drain("late_fill full port");
+    check_counters("late_fill full port");
     sb.allow_late = 0;
 
     // inject SLVERR and DECERR
@@ -1171,7 +1225,7 @@ module ptw_tb;
     int stall;
     int gap;
     logic [39:0] tex_base;
-    for (int n = 0; n < 3; n++) begin
+    for (int n = 0; n < 4; n++) begin
       latency = random_range(test_state, 5, 200);
       stall = random_range(test_state, 0, 40);
       gap = random_range(test_state, 0, 20);
@@ -1194,7 +1248,7 @@ module ptw_tb;
 
       // Scale both matrices by one factor, which leaves every position alone
       // but moves the denominator across its whole range of exponents.
-      weight = (n == 0) ? 0.015625 : (n == 1) ? 1.0 : 4.0;
+      weight = (n == 0) ? 0.015625 : (n == 2) ? 4.0 : 1.0;
       geometry::set_matrix(p, A_START, weight * scale, -weight * angle, weight * u_offset, weight * angle,
                            weight * scale, weight * v_offset, weight * perspective, 0.0, weight);
       geometry::set_matrix(p, A_END, weight * scale, -weight * (angle + turn), weight * (u_offset + u_shift),
@@ -1212,6 +1266,21 @@ module ptw_tb;
       geometry::set_matrix(p, B_END, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v, 0.0, 0.0,
                            weight * parallax_d);
       p.depth_margin = 12;
+
+      // The last frame starts from w0 = 0 with a parallax of up to 1,000
+      // pixels for a change of 1.0 in w and a depth term in the denominator,
+      // over depths below 1/32, for the widest products of the refinement.
+      if (n == 3) begin
+        p.w0 = 16'h0000;
+        depth_low = 0;
+        depth_high = 16'h0800;
+        parallax_u = random_real(test_state, 600.0, 1000.0);
+        geometry::set_matrix(p, B_START, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * 8.0, 0.0, 0.0,
+                             weight * 0.5);
+        geometry::set_matrix(p, B_END, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * 8.0, 0.0, 0.0,
+                             weight * 0.5);
+        p.depth_margin = 4;
+      end
       p.border = 30'(next_random(test_state));
       p.arcache = 4'(next_random(test_state));
       p.arprot = 3'(next_random(test_state));
