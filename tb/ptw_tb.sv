@@ -1016,19 +1016,26 @@ module ptw_tb;
     slave.batch = 64;
     depth_low = 16'h4000;
     depth_high = 16'hC000;
-    // Ten source rows for each output row advance the window by a tile row
-    // every six or seven rows, and keep each row's lines apart from the last
-    // row's, which a step of four or eight rows would not.
-    p = geometry::frame_params(512, 14, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
-    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 10.0, 128.5);
-    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 10.0, 128.5);
-    geometry::set_parallax(p, B_START, 8.0, 2.0);
-    geometry::set_parallax(p, B_END, 8.0, 2.0);
-    p.depth_margin = 8;
+    // Twenty-two source rows for each output row advance the window by a
+    // tile row about every third row, so that rows from the ninth on read tile
+    // rows that were reloaded during the frame. The step keeps each row's
+    // lines apart from the last row's, and a blank of 700 cycles keeps every
+    // line outcome certain.
+    p = geometry::frame_params(384, 12, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 22.0, 128.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 22.0, 128.5);
+    geometry::set_parallax(p, B_START, 8.0, 0.5);
+    geometry::set_parallax(p, B_END, 8.0, 0.5);
+    p.depth_margin = 4;
     write_params(p);
     control(1, 1);
     $display("[%0d] depth_window: 128-row shift, window advancing through the frame", cycle);
-    frame(14, 512);
+    tg.frame_start();
+    repeat (12) begin
+      tg.row(384);
+      tg.idle(700);
+    end
+    tg_wait();
     drain("depth_window shift");
     if (sb.depth_errors != 0)
       bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the shift", sb.depth_errors));
