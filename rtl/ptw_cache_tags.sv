@@ -108,7 +108,7 @@ module ptw_cache_tags
   logic signed [13:0] height_q;
   logic signed [13:0] height_less_one_q;
   logic signed [13:0] height_less_two_q;
-  logic [19:7] pitch_q;
+  logic [1:0][19:7] pitch_q;
   logic [39:7] base_q;
   logic [3:0] cache_q;
   logic [2:0] prot_q;
@@ -391,7 +391,7 @@ module ptw_cache_tags
       look_frame_start <= fp_frame_start;
       look_enable <= fp_enable;
       if (fp_frame_start) begin
-        pitch_q <= active.tex_pitch;
+        pitch_q <= {2{active.tex_pitch}};
       end
     end
   end
@@ -408,8 +408,8 @@ module ptw_cache_tags
     look_line_x <= fp_line_x;
     look_state <= read_state;
     for (int parity = 0; parity < 2; parity++) begin
-      look_product_high[parity] <= fp_row_y[parity] * pitch_q[19:13];
-      look_product_low[parity] <= fp_row_y[parity] * pitch_q[12:7];
+      look_product_high[parity] <= fp_row_y[parity] * pitch_q[parity][19:13];
+      look_product_low[parity] <= fp_row_y[parity] * pitch_q[parity][12:7];
     end
   end
 

@@ -197,6 +197,17 @@ module ptw_setup
     end
   end
 
+  // take W0 with the frame marker
+  // The multiplier operand selects W0 from this copy. Loaded straight from the active set, the operand
+  // was left uncopied by synthesis, with 34 readers on one bit.
+  logic [15:0] reference_depth;
+
+  always_ff @(posedge clk) begin
+    if (pixel.frame_start) begin
+      reference_depth <= active.w0;
+    end
+  end
+
   // select the operands
   logic signed [31:0] start_value;
   logic signed [31:0] end_value;
@@ -245,7 +256,7 @@ module ptw_setup
     case (command.b_source)
       B_ROW_STEP: selected_b = active.row_step;
       B_T: selected_b = t;
-      B_W0: selected_b = 25'(active.w0);
+      B_W0: selected_b = 25'(reference_depth);
       B_LAST_COLUMN: selected_b = 25'(active.out_width - 13'd1);
       default: selected_b = 25'(row);
     endcase
