@@ -8,6 +8,8 @@ set fanout_exempt {
         "row, tile and frame markers reload the accumulators and take the new parameter set"}
     {{u_frame.pixel?2[456]?*}
         "bits 26 to 24 of the frame unit's pixel are its valid bit and its row and frame markers"}
+    {{u_cache.u_lead_fifo.read_entry?31?*}
+        "bit 31 of the lead FIFO's output is the filter's valid bit, which steers every bank between reads and fills"}
     {{u_setup.running* u_setup.command* u_setup.partial_shift*}
         "state of the setup sequencer and the shift it selects for the shared multiplier"}
     {{*.sweep_q* *.queue_write_q* *.record_read_q* *.drain_q* *.depth_hold_q*}
