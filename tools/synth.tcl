@@ -29,11 +29,22 @@ read_lef $lef/fakeregfile_128x64.lef
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN for the swap to SDFH after the floorplan.
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF*}
 
+# Bar the cells that take one net on two inputs
+# In this kit AO32 is smaller than AO22, so the mapper builds AND-OR gates from AO32 and its kin with two inputs
+# tied. Each tie doubles a register's loads after its copies are counted, and copies reached 35 pins.
+set_dont_use {AO32x* AO33x* AO331x* AO332x* OA33x* OA331x* OA332x*}
+
 # Keep every register of the RTL
 # The sign-off RTL check pairs registers by name, so none may be dropped, joined or inverted.
-set_register_policy keep
+# Most datapath registers have no reset, and -unreset lets them be copied. Their power-up values then count as
+# unknown, so the equivalence check proves the copies in jobs of their own.
+set_register_policy -unreset keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Copy registers that drive many sinks
+# The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
+set_register_copies -max_fanout 22
 
 # Read the RTL
 set sources {}

@@ -41,8 +41,21 @@ reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port
             --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 export_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/eqcheck_netlist.tcl > /dev/null
 drop_scan_out = perl -0pe 's{(module\s+ptw\s*\(.*?\);)}{$$1 =~ s/\s*,\s*scan_out\b//r =~ s/\bscan_out\s*,\s*//r}se; s/\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) > $(2)
-equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' tools/eqcheck.yaml.in > $(1)
-equivalence = cd $(1) && { eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -3 eqcheck.out; exit $$status; }
+
+# Register copies are proved through the synthesized netlist without them, in two jobs that must both end in a proof:
+#   rtl    the reference against that netlist
+#   alike  the placed netlist against it, with each copy starting like its source
+# A job from the resets alone cannot hold, because registers without a reset that load only now and then
+# (u_eval.depth_step, say) keep their power-up values through the reset, and their copies may differ.
+uncopied_netlist = $(1)/synth_hints/copies/single.v
+EQUIVALENCE_JOBS := rtl alike
+
+# Timing repair in the layout may place SLVT cells, so the jobs read that library as well
+EQUIVALENCE_LIBS := $(SLOW_LIBS) $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_SLVT_SS_nldm_2*.lib*))
+
+# $(call equivalence_job,FOLDER,JOB) and $(call equivalence,FOLDER,JOB)
+equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBS)))|' tools/eqcheck_$(2).yaml.in > $(1)/$(2).yaml
+equivalence = cd $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$?; tail -3 $(2).out; exit $$status; }
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
