@@ -75,19 +75,23 @@ early: $(BUILD)/4_place.odb
 
 # Equivalence of the placed netlist with the RTL
 # The check refuses inputs in its own folder and paths through links, so it runs in the real folder with inputs one level down.
+# Register copies are proved through the synthesized netlist without them, and every job must end in a proof.
 EQUIVALENCE := $(BUILD)/equivalence
 
 eqcheck: $(BUILD)/4_place.odb
 	@mkdir -p $(EQUIVALENCE)/in
 	@echo "equivalence: reference from the RTL"
 	@$(call reference,$(RTL),$(EQUIVALENCE)/in,$(EQUIVALENCE)/reference.log)
-	@echo "equivalence: placed netlist"
+	@echo "equivalence: placed netlist and synthesized netlist without copies"
 	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/export.log)
 	@$(call drop_scan_out,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/in/netlist.v)
+	@$(call drop_scan_out,$(call uncopied_netlist,$(BUILD)),$(EQUIVALENCE)/in/single.v)
 	@rm -rf $(EQUIVALENCE)/in/synth_hints && cp -r $(BUILD)/synth_hints $(EQUIVALENCE)/in/
-	@$(call equivalence_job,$(EQUIVALENCE)/job.yaml)
-	@echo "equivalence: proving"
-	@$(call equivalence,$(realpath $(dir $(EQUIVALENCE)))/$(notdir $(EQUIVALENCE)))
+	@set -e; for job in $(EQUIVALENCE_JOBS); do \
+	    echo "equivalence: proving $$job"; \
+	    $(call equivalence_job,$(EQUIVALENCE),$$job); \
+	    ( $(call equivalence,$(realpath $(dir $(EQUIVALENCE)))/$(notdir $(EQUIVALENCE)),$$job) ); \
+	done
 
 # Tests
 bench:
