@@ -215,8 +215,9 @@ is full, which is safe because no pixel of the new frame is in flight. A
 reload asks for one burst at a time, only when its buffer is empty, so it
 never holds up a texel fill. It takes about four read latencies plus 64 idle
 cycles, 1,300 cycles at 200 cycles of latency, against about 3,960 cycles
-for a full-width row. A read of a slot that does not hold its tile row, or holds
-it only in part, reads the stale word and counts a depth-window error.
+for a full-width row. A read of a slot that does not hold its tile row completely,
+or whose load ended in an error response, uses whatever word the slot holds
+and counts a depth-window error.
 
 Footprint and tags
 ------------------
@@ -409,7 +410,16 @@ slope above 3/32                 allocations refused  rows four apart share a li
 ===============================  ===================  ==============================
 
 A source scale of 1 is assumed. Minification by s multiplies the line count
-by about s. The lead of about 250 cycles allows an interconnect read latency
+by about s.
+
+A line slot can be given to a new tag only once its referenced bit has
+cleared, at least 513 cycles after its last reference, and certainly 1,024
+cycles after it. In a level warp a slot is used again when a row's texels
+at x and x + 2,048 share it, or when source rows four apart do. The row
+period (cycles from one line start to the next) must therefore be at least
+1,024 + 9/8 x 2,048, about 3,330 cycles, for rows wider than 2,048 pixels,
+and at least 342 cycles for narrower rows. The panel's row period of 3,960
+cycles meets it. Shorter row periods give refused allocations. The lead of about 250 cycles allows an interconnect read latency
 of about 200 cycles. Outside this range late fills and refusals are counted
 and show the border colour, and the block never stalls.
 

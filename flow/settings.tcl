@@ -1,10 +1,11 @@
 # Layout settings
 
 # Outline
-# The outline is fixed at RTL freeze from the first synthesized cell area, so later netlists keep it.
+# The outline is fixed at RTL freeze from the synthesized cell area, so later netlists keep it. The area is that
+# of the netlist with two refinement iterations and register copies.
 set core_utilization 53.0
 set core_aspect 1.6
-set first_synthesis_cell_area 16456.4
+set first_synthesis_cell_area 16093.2
 set core_margin 1.08
 set site_name asap7sc7p5t
 

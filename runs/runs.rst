@@ -1,0 +1,72 @@
+Runs
+====
+
+Every layout run that decided something is listed here, newest last. Times
+are at SS (0.63 V, 100 C) in mode ``func`` with wire parasitics estimated
+from the placement and ideal clocks, unless the row says otherwise. Hold is
+given once a clock tree exists. Overflow is that of the global route made at
+the end of placement for the congestion report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - area with macros (um2)
+   * - :doc:`place-1`
+     - 706d8c4
+     - placement, three iterations, no clock gates
+     - -46.7
+     - -747
+     - n/a
+     - 0
+     - n/a
+     - 123,079
+     - 32,802
+   * - :doc:`place-2`
+     - 5f9917a
+     - placement, three iterations, register-file gates
+     - -47.5
+     - -1,908
+     - n/a
+     - 0
+     - n/a
+     - 116,849
+     - 32,013
+   * - :doc:`place-3`
+     - 9f58f75
+     - placement, three iterations, SLVT free for repair
+     - -23.9
+     - -489
+     - n/a
+     - 17 tracks
+     - n/a
+     - 116,618
+     - 30,203
+   * - :doc:`place-4`
+     - 9a1a43d
+     - placement, two iterations, register copies
+     - -26.0
+     - -146
+     - n/a
+     - 0
+     - n/a
+     - 114,162
+     - 31,569
+   * - :doc:`place-5`
+     - this record's commit
+     - placement, outline from the current netlist
+     - -5.3
+     - -18
+     - n/a
+     - 0
+     - n/a
+     - 114,439
+     - 31,593
