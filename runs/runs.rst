@@ -61,7 +61,7 @@ the end of placement for the congestion report.
      - 114,162
      - 31,569
    * - :doc:`place-5`
-     - this record's commit
+     - a5aebea
      - placement, outline from the current netlist
      - -5.3
      - -18
