@@ -21,6 +21,16 @@ proc master_is {master flag} {
     return $::master_flags($name,$flag)
 }
 
+# Give the place of a port, pulled into the core
+proc port_site {port} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$port getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set x [expr {max([$core xMin], min([$core xMax], ([$box xMin] + [$box xMax]) / 2)) / double($dbu)}]
+    set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
+    return [list $x $y]
+}
+
 # Take the SRAM clock pins off their nets
 # Left on, they get a macro tree of their own, which clocks them well ahead of their registers.
 set sram_clocks {}
@@ -115,19 +125,15 @@ foreach clock [all_clocks] {
     dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] ss]
 }
 set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-set core_box [$block getCoreArea]
 foreach clock [all_clocks] {
     set name [get_name $clock]
     if {$name eq $latest} continue
     set port [$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]]
-    set box [$port getBBox]
-    set x [expr {max([$core_box xMin], min([$core_box xMax], ([$box xMin] + [$box xMax]) / 2)) / double($dbu)}]
-    set y [expr {max([$core_box yMin], min([$core_box yMax], ([$box yMin] + [$box yMax]) / 2)) / double($dbu)}]
     set gap [expr {[dict get $means $latest] - [dict get $means $name]}]
     set step 0.0
     set count 0
     while {$gap > $step / 2 && $count < $balance_limit} {
-        insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_buffer -location [list $x $y] \
+        insert_buffer -net [[$port getNet] getName] -buffer_cell $balance_buffer -location [port_site $port] \
             -buffer_name ${name}_balance -net_name ${name}_balance
         incr count
         estimate_parasitics -placement
@@ -143,6 +149,20 @@ foreach clock [all_clocks] {
 estimate_parasitics -placement
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
+
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and its logic. An input under case analysis
+# gets none from buffer_ports, so scan_en, whose own tree starts at the port, gets a strong one here.
+set port_buffer BUFx12f_ASAP7_75t_L
+buffer_ports
+foreach port [$block getBTerms] {
+    set net [$port getNet]
+    if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [llength [$net getITerms]] <= 1} continue
+    unset_dont_touch [get_nets [$net getName]]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [port_site $port] \
+        -buffer_name [$port getName]_port -net_name [$port getName]_port
+    puts "clock tree: [$port getName] buffered by hand"
+}
 
 # Repair slew, load and setup at the slow corner
 repair_design
