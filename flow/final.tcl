@@ -3,7 +3,6 @@
 set stage_input 6_route.odb
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
-set block [ord::get_db_block]
 file mkdir $reports_dir/final
 
 # Write the final database, DEF and netlist

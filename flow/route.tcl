@@ -60,6 +60,17 @@ global_connect
 detailed_route -output_drc $reports_dir/route/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
     -top_routing_layer [lindex $signal_layers 1] -verbose 1
 global_connect
+
+# Stop on any marker the router leaves
+set report [open $reports_dir/route/drc.rpt]
+set markers [regexp -all -line {^violation type:} [read $report]]
+close $report
+puts "route: $markers router violations"
+if {$markers > 0} {
+    error "route: the router left $markers violations, listed in $reports_dir/route/drc.rpt"
+}
+
+# Check the antennas again on the final wires
 set antennas [check_antennas -report_file $reports_dir/route/antenna.rpt]
 puts "route: $antennas antenna violations after detailed routing"
 
