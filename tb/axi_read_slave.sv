@@ -28,6 +28,9 @@ module axi_read_slave
     logic [39:0] address;
     longint due;
     logic [1:0] response;
+    int error_beat;
+    bit depth;
+    bit reload;
   } burst_t;
 
   // settings
@@ -48,6 +51,7 @@ module axi_read_slave
   bit reset_previous = 0;
   bit ar_waiting = 0;
   logic [39:0] ar_waiting_address;
+  bit expect_ready = 0;
 
   // outputs for the next cycle
   logic next_arready = 0;
@@ -76,7 +80,7 @@ module axi_read_slave
     return bursts.size();
   endfunction
 
-  function automatic void check_request();
+  function automatic int check_request();
     bit attr_ok;
     int kind;
     if (arlen !== 8'd7 || arsize !== 3'd4 || arburst !== 2'd1)
@@ -93,6 +97,23 @@ module axi_read_slave
       depth_bursts++;
     else
       texel_bursts++;
+    return kind;
+  endfunction
+
+  // The block lowers rready only for a texel line with no free line buffer
+  // or a depth burst with no room in the loader, and rready is a port
+  // register, so it follows the cycle before. Take what the cycle before
+  // leaves outstanding, and expect rready high where neither cause can apply.
+  function automatic bit ready_required();
+    if (bursts.size() == 0)
+      return arvalid !== 1'b1;
+    if (bursts[0].reload && beat < 7)
+      return 1;
+    if (beat == 7 && (!bursts[0].depth || bursts[0].reload) && bursts.size() == 1)
+      return arvalid !== 1'b1;
+    if (beat == 7 && !bursts[0].depth && bursts.size() > 1 && bursts[1].reload)
+      return 1;
+    return 0;
   endfunction
 
   // Sample at the falling edge, where every value is the one the next rising
@@ -102,11 +123,18 @@ module axi_read_slave
   initial begin
     burst_t burst;
     bit r_taken;
+    int kind;
     forever begin
       @(negedge clk);
       cycle++;
       if (arready)
         ready_cycles++;
+
+      // check rready against what the cycle before left outstanding
+      if (expect_ready && rst_n && rready !== 1'b1)
+        bench_error($sformatf("cycle %0d: rready low with %0d bursts outstanding, none of them waiting for room", cycle,
+                              bursts.size()));
+      expect_ready = rst_n && started && !reset_previous && ready_required();
 
       // check the constant outputs, then that outputs are low after an edge
       // that sampled the reset
@@ -150,14 +178,22 @@ module axi_read_slave
         // R2, a line as one aligned burst in a row-linear image: check every
         // address the next edge takes, and queue its burst
         if (arvalid === 1'b1 && arready) begin
-          check_request();
+          kind = check_request();
           burst.address = araddr;
+          burst.depth = kind == 1;
+          burst.reload = kind == 1 && longint'(araddr) >= reload_low && longint'(araddr) < reload_high;
           burst.due = cycle + latency;
+          if (extra_latency.exists(araddr)) begin
+            burst.due += extra_latency[araddr];
+            extra_latency.delete(araddr);
+          end
           if (batch > 1)
             burst.due = ((burst.due + batch - 1) / batch) * batch;
           burst.response = 2'b00;
+          burst.error_beat = -1;
           if (error_response.exists(araddr)) begin
             burst.response = error_response[araddr];
+            burst.error_beat = error_beat[araddr];
             error_response.delete(araddr);
           end
           bursts.push_back(burst);
@@ -175,7 +211,9 @@ module axi_read_slave
             next_rvalid = 1;
             next_rlast = (beat == 7);
             next_rresp = bursts[0].response;
-            if (bursts[0].response == 2'b00)
+            if (bursts[0].error_beat >= 0 && bursts[0].error_beat != beat)
+              next_rresp = 2'b00;
+            if (next_rresp == 2'b00)
               next_rdata = memory_beat(bursts[0].address + 40'(16 * beat));
             else
               for (int word = 0; word < 4; word++)

@@ -288,12 +288,24 @@ package ptw_bench_pkg;
 
   // injected error responses by burst address, and the lines they spoil
   logic [1:0] error_response [logic [39:0]];
+  int error_beat [logic [39:0]];
   bit tainted_line [logic [39:0]];
 
-  function automatic void inject_error(logic [39:0] address, logic [1:0] response);
+  // A beat from 0 to 7 carries the error alone, and the other beats of the
+  // burst answer OKAY. AXI4 gives each beat its own response.
+  function automatic void inject_error(logic [39:0] address, logic [1:0] response, int beat = -1);
     error_response[address] = response;
+    error_beat[address] = beat;
     tainted_line[address] = 1;
   endfunction
+
+  // extra read latency of one burst, which holds every later burst behind it
+  int extra_latency [logic [39:0]];
+
+  // Depth bursts in this address range are reloads, which the loader always
+  // has room for, so rready must stay high while one of them is next.
+  longint reload_low = -1;
+  longint reload_high = -1;
 
   class geometry;
 

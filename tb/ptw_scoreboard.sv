@@ -63,6 +63,11 @@ module ptw_scoreboard
   // settings of the test
   bit allow_late = 0;
 
+  // A test sets loose_marker before a frame start whose ENABLE it reads back
+  // from STATUS, and then calls settle_loose_frame.
+  bit loose_marker = 0;
+  longint loose_edge = 0;
+
   // depth cells whose burst returned an error, by tile row and column
   bit spoiled_cell [int];
   longint fill_margin = 500;
@@ -92,6 +97,7 @@ module ptw_scoreboard
   int late_border = 0;
   int hidden_late = 0;
   int tolerant_pixels = 0;
+  int stale_pixels = 0;
 
   // run totals
   int pixels_in = 0;
@@ -195,6 +201,7 @@ module ptw_scoreboard
     late_border = 0;
     hidden_late = 0;
     tolerant_pixels = 0;
+    stale_pixels = 0;
   endfunction
 
   function automatic void start_stream();
@@ -223,7 +230,10 @@ module ptw_scoreboard
 
   function automatic void input_error(string rule);
     input_errors++;
-    $display("[%0d] input rule broken: %s", edge_count, rule);
+    if (input_errors <= 16)
+      $display("[%0d] input rule broken: %s", edge_count, rule);
+    else if (input_errors == 17)
+      $display("[%0d] further broken rules are counted but not printed", edge_count);
   endfunction
 
   function automatic void undefine();
@@ -257,9 +267,35 @@ module ptw_scoreboard
     return $sformatf("frame %0d pixel (%0d, %0d)", e.frame, e.result.x, e.result.y);
   endfunction
 
+  // Take the frame start whose outcome the test reads back. COMMIT is set
+  // before it, so the copy happens whichever way the write falls.
+  function automatic void take_loose_frame_start(longint sampled);
+    loose_marker = 0;
+    loose_edge = sampled;
+    active = registers::params_from_words(shadow);
+    active_enable = 0;
+    frame_start_edge = sampled;
+    first_pixel_seen = 1;
+    row = -1;
+    column = 0;
+    frame_defined = 0;
+    $display("[%0d] frame %0d starts with a register write close by", sampled, frame_number);
+  endfunction
+
+  function automatic void settle_loose_frame(bit enable_taken, bit commit_pending);
+    active_enable = enable_taken;
+    shadow[REG_CTRL >> 2][1] = commit_pending;
+    if (enable_taken)
+      markers.push_back(loose_edge);
+  endfunction
+
   // inputs
   function automatic void take_frame_start(longint sampled, bit with_valid);
     frame_number++;
+    if (loose_marker) begin
+      take_loose_frame_start(sampled);
+      return;
+    end
     if (shadow[REG_CTRL >> 2][1]) begin
       active = registers::params_from_words(shadow);
       shadow[REG_CTRL >> 2][1] = 1'b0;
@@ -267,6 +303,8 @@ module ptw_scoreboard
     active_enable = shadow[REG_CTRL >> 2][0];
     frame_start_edge = sampled;
     first_pixel_seen = 0;
+    reload_low = -1;
+    reload_high = -1;
     row = -1;
     column = 0;
     frame_defined = 1;
@@ -330,6 +368,12 @@ module ptw_scoreboard
     e.stale_depth = 0;
     if (frame_defined) begin
       e.result = model.pixel(column);
+
+      // mark the depth rows past the initial load of L(0) to L(0) + 3
+      if (row == 0 && column == 0) begin
+        reload_low = longint'(depth_address(active, 0, e.result.window_base + 4));
+        reload_high = longint'(depth_address(active, 0, 4096));
+      end
       new_misses = model.lookup(e.result, sampled, refused, unknown);
       e.refused = refused;
       e.tolerant = unknown || (allow_late && needs_lines(e.result));
@@ -433,8 +477,12 @@ module ptw_scoreboard
     pixels_checked++;
     if (px_line_start !== e.line_start)
       bench_error($sformatf("[%0d] %s has px_line_start %b, not %b", edge_count, where(e), px_line_start, e.line_start));
-    if (e.stale_depth)
+    // A pixel that read a stale depth word has an undefined position, so it
+    // may or may not count a late fill.
+    if (e.stale_depth) begin
+      stale_pixels++;
       return;
+    end
     border = frame_params[e.frame].border;
     want = e.refused ? border : e.result.rgb;
     if (px_rgb === want) begin

@@ -235,6 +235,70 @@ module ptw_tb;
     end
   end
 
+  // Check the control outputs in every cycle from the first edge that samples
+  // each reset, and the payload outputs with their valid. Only a four-state
+  // simulator can see an unknown value.
+  bit core_reset_sampled = 0;
+  bit cfg_reset_sampled = 0;
+  int unknown_reports = 0;
+
+  task automatic unknown_output(string name);
+    if (unknown_reports < 10)
+      bench_error($sformatf("[%0d] %s is unknown", cycle, name));
+    unknown_reports++;
+  endtask
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b0)
+      core_reset_sampled = 1;
+    if (core_reset_sampled) begin
+      if ($isunknown({px_valid, px_line_start, px_frame_start}))
+        unknown_output("a pixel output");
+      if (px_valid === 1'b1 && $isunknown(px_rgb))
+        unknown_output("px_rgb");
+      if ($isunknown({m_axi_arvalid, m_axi_rready, m_axi_arlen, m_axi_arsize, m_axi_arburst}))
+        unknown_output("an AXI4 read control output");
+      if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arcache, m_axi_arprot}))
+        unknown_output("the AR payload");
+      if ($isunknown(scan_out))
+        unknown_output("scan_out");
+    end
+  end
+
+  always @(negedge cfg_clk) begin
+    if (cfg_rst_n === 1'b0)
+      cfg_reset_sampled = 1;
+    if (cfg_reset_sampled) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+        unknown_output("an AXI4-Lite control output");
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+        unknown_output("s_axil_bresp");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rdata, s_axil_rresp}))
+        unknown_output("the AXI4-Lite read payload");
+    end
+  end
+
+  // Note the core edges that take a register write, a frame start and a line
+  // start without a pixel. A cfg_clk edge follows a core_clk falling edge at
+  // which cfg_clk is low.
+  longint write_edge = -1;
+  longint frame_start_edge = -1;
+  longint lone_line_start_edge = -1;
+
+  always @(negedge core_clk) begin
+    if (tg_frame_start === 1'b1)
+      frame_start_edge = cycle + 1;
+    if (tg_line_start === 1'b1 && tg_valid !== 1'b1)
+      lone_line_start_edge = cycle + 1;
+    if (cfg_clk === 1'b0 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_wvalid === 1'b1
+        && s_axil_wready === 1'b1)
+      write_edge = cycle + 1;
+  end
+
+  function automatic int saturated(int count);
+    return (count > 65535) ? 65535 : count;
+  endfunction
+
   // access registers through the master's queues
   task automatic wait_write(input int id, output bit done);
     while (axil.writes_finished <= id)
@@ -357,20 +421,20 @@ module ptw_tb;
              cycle, label, sb.refusals, sb.late_border, sb.tolerant_pixels, sb.depth_errors, slave.error_bursts,
              sb.input_errors);
 
-    if (int'(input_rules) != sb.input_errors)
-      bench_error($sformatf("%s: ERR_INPUT %0d, expected %0d", label, input_rules, sb.input_errors));
-    if (int'(axi) != slave.error_bursts)
+    if (int'(input_rules) != saturated(sb.input_errors))
+      bench_error($sformatf("%s: ERR_INPUT %0d, expected %0d", label, input_rules, saturated(sb.input_errors)));
+    if (int'(axi) != saturated(slave.error_bursts))
       bench_error($sformatf("%s: ERR_AXI %0d, expected %0d error bursts", label, axi, slave.error_bursts));
     if (!input_only) begin
-      if (int'(depth) != sb.depth_errors)
+      if (int'(depth) != saturated(sb.depth_errors))
         bench_error($sformatf("%s: ERR_DEPTH %0d, model %0d", label, depth, sb.depth_errors));
       border_pixels = sb.refusals + sb.late_border;
       total = int'(late) + int'(refused);
       if (int'(refused) < sb.refusals)
         bench_error($sformatf("%s: ERR_REFUSED %0d, below the %0d certain refusals", label, refused, sb.refusals));
-      if (total < border_pixels || total > border_pixels + sb.hidden_late)
-        bench_error($sformatf("%s: ERR_LATE + ERR_REFUSED = %0d, border pixels differing from the model %0d (%0d more hidden)",
-                              label, total, border_pixels, sb.hidden_late));
+      if (total < border_pixels || total > border_pixels + sb.hidden_late + sb.stale_pixels)
+        bench_error($sformatf("%s: ERR_LATE + ERR_REFUSED = %0d, border pixels differing from the model %0d (%0d more hidden, %0d stale)",
+                              label, total, border_pixels, sb.hidden_late, sb.stale_pixels));
       if (sb.tolerant_pixels == 0 && late != 0)
         bench_error($sformatf("%s: ERR_LATE %0d where no late fill can occur", label, late));
     end
@@ -446,6 +510,73 @@ module ptw_tb;
     core_rst_n = 1;
     @(posedge core_clk);
     tainted_line.delete();
+  endtask
+
+  // Send a frame start, or a line start without a pixel, that the core samples
+  // offset edges after the edge that takes a register write. From a cfg_clk
+  // edge the write is taken twelve core edges later, and the input offset + 12.
+  task automatic write_against_input(int offset, bit frame_event, logic [11:0] address, logic [31:0] data,
+                                     output int measured);
+    bit done;
+    int id;
+    tg_wait();
+    @(posedge cfg_clk);
+    #(2 * DRIVE_DELAY);
+    tg.idle(offset + 10);
+    if (frame_event)
+      tg.frame_start();
+    else
+      tg.lone_line_start();
+    repeat (4)
+      @(posedge cfg_clk);
+    #(2 * DRIVE_DELAY);
+    id = axil.submit_write(address, data, 4'hF, 0);
+    wait_write(id, done);
+    tg_wait();
+    wait_cycles(8);
+    measured = int'((frame_event ? frame_start_edge : lone_line_start_edge) - write_edge);
+    if (!done || measured != offset)
+      bench_error($sformatf("[%0d] input sampled %0d edges after the write to %h, not %0d", cycle, measured, address,
+                            offset));
+  endtask
+
+  // Write ENABLE and COMMIT close to a frame start, with COMMIT already set
+  // and ENABLE clear. The copy takes the values before a write at its own
+  // edge, and a COMMIT written there stays set, so after the frame start
+  // exactly one of active ENABLE and pending COMMIT is set, and the written
+  // ENABLE is taken only by frame starts after the write.
+  task automatic frame_start_against_writes();
+    int offsets [9];
+    logic [31:0] status;
+    int measured;
+    bit taken_before;
+    offsets = '{-3, -2, -1, 0, 1, 2, 3, 4, 16};
+    taken_before = 0;
+    foreach (offsets[i]) begin
+      control(0, 1);
+      tg.frame_start();
+      tg_wait();
+      wait_cycles(8);
+      control(0, 1);
+      sb.loose_marker = 1;
+      write_against_input(offsets[i], 1, REG_CTRL, 32'h3, measured);
+      reg_read(REG_STATUS, status);
+      sb.settle_loose_frame(status[0], status[2]);
+      $display("[%0d] frame start %0d edges after a CTRL write: active ENABLE %b, COMMIT pending %b", cycle,
+               measured, status[0], status[2]);
+      if (status[0] === status[2])
+        bench_error($sformatf("frame start %0d edges after a CTRL write: active ENABLE and pending COMMIT both %b",
+                              measured, status[0]));
+      if (offsets[i] <= 0 && status[0] !== 1'b0)
+        bench_error($sformatf("frame start %0d edges after a CTRL write took the written ENABLE", measured));
+      if (taken_before && status[0] !== 1'b1)
+        bench_error($sformatf("frame start %0d edges after a CTRL write missed it, though an earlier one took it",
+                              measured));
+      if (status[0] === 1'b1)
+        taken_before = 1;
+    end
+    if (!taken_before)
+      bench_error("no frame start after a CTRL write took the written ENABLE");
   endtask
 
   // check the register file after a cfg reset, field by field
@@ -636,6 +767,7 @@ module ptw_tb;
     int waited;
     int first;
     int write_id;
+    int measured;
     set_latency(30, 0, 0);
     p = geometry::frame_params(512, 6, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.75, 0.0, 1.0, 200.25);
@@ -711,6 +843,30 @@ module ptw_tb;
     drain("cfg_reset");
     check_counters("cfg_reset");
     sb.check_requests(1, "cfg_reset");
+
+    // write CTRL at frame starts close by
+    $display("[%0d] CTRL writes around the frame-start copy", cycle);
+    frame_start_against_writes();
+    drain("cfg_reset CTRL writes");
+
+    // Write BORDER at the edge of a frame start that copies a set, whose
+    // first half-row lies left of the source image. The frame keeps the
+    // border colour it copied, and the next frame start copies nothing.
+    p = geometry::frame_params(128, 2, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, -64.25, 0.0, 1.0, 400.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, -64.25, 0.0, 1.0, 400.5);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] BORDER written at the edge of the frame-start copy", cycle);
+    write_against_input(0, 1, REG_BORDER, 32'h0ABC_DEF0, measured);
+    repeat (2)
+      tg.row(128);
+    tg_wait();
+    drain("cfg_reset BORDER at the copy");
+    reg_expect(REG_STATUS, 32'h1, "STATUS after a frame start with a BORDER write");
+    frame(1, 128);
+    drain("cfg_reset BORDER kept");
+    check_counters("cfg_reset BORDER");
   endtask
 
   // R6, frame start on an undrained pipeline: the next frame starts one cycle
@@ -912,6 +1068,50 @@ module ptw_tb;
       bench_error($sformatf("late_fill: %0d pixels read the spoiled depth burst, not all 1536", sb.depth_errors));
     check_counters("late_fill depth error");
     sb.spoiled_cell.delete();
+
+    // Answer SLVERR on one beat alone, the sixth, of the same burst. The
+    // error still spoils the whole tile row.
+    inject_error(depth_address(p, 0, 1), 2'b10, 5);
+    for (int burst = 0; burst < 4; burst++)
+      sb.spoil_depth_burst(1, burst);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: SLVERR on one beat of a depth burst", cycle);
+    frame(3, 512);
+    drain("late_fill depth beat error");
+    if (sb.depth_errors != 3 * 512)
+      bench_error($sformatf("late_fill: %0d pixels read the spoiled tile row, not all 1536", sb.depth_errors));
+    check_counters("late_fill depth beat error");
+    sb.spoiled_cell.delete();
+
+    // Hold the last burst of tile row L(0) + 2 until the frame has passed, so
+    // that every pixel reads tile row L(0) + 1 in its first iteration and the
+    // incomplete row L(0) + 2 in its second. The texel fills wait behind the
+    // held burst and come late.
+    set_latency(40, 0, 0);
+    sb.allow_late = 1;
+    depth_low = 16'h8000;
+    depth_high = 16'hC000;
+    p = geometry::frame_params(256, 1, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 100.25, 0.0, 0.0, 317.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 100.25, 0.0, 0.0, 317.5);
+    geometry::set_parallax(p, B_START, 0.0, 8.0);
+    geometry::set_parallax(p, B_END, 0.0, 8.0);
+    p.w0 = 16'h0000;
+    p.depth_margin = 70;
+    extra_latency[depth_address(p, 48, 5)] = 4000;
+    for (int burst = 0; burst < 4; burst++)
+      sb.spoil_depth_burst(5, burst);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] late_fill: a tile row still loading in the second iteration", cycle);
+    frame(1, 256);
+    drain("late_fill incomplete tile row");
+    if (sb.depth_errors != 256)
+      bench_error($sformatf("late_fill: %0d pixels read the incomplete tile row, not all 256", sb.depth_errors));
+    check_counters("late_fill incomplete tile row");
+    sb.spoiled_cell.delete();
+    sb.allow_late = 0;
   endtask
 
   // R1 at the edges of the operating range: vertical slope 1/32 with no late
@@ -1133,6 +1333,39 @@ module ptw_tb;
     frame(1, 3520);
     drain("rounding steep denominator");
     check_counters("rounding steep denominator");
+
+    // Run a row just above the source image, whose footprints reach only
+    // source row 0, with a depth term in the parallax, so that the epipolar
+    // direction depends on a negative V0.
+    depth_low = 16'h7000;
+    depth_high = 16'h9000;
+    p = geometry::frame_params(256, 1, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 0.0, -0.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 0.0, -0.5);
+    geometry::set_matrix(p, B_START, 0.0, 0.0, 0.0, 0.0, 0.0, 0.5, 0.0, 0.0, 0.003);
+    geometry::set_matrix(p, B_END, 0.0, 0.0, 0.0, 0.0, 0.0, 0.5, 0.0, 0.0, 0.003);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: a row above the source image", cycle);
+    frame(1, 256);
+    drain("rounding top edge");
+    check_counters("rounding top edge");
+
+    // Run a frame with its own texture base and AXI attributes, whose first
+    // footprint straddles two lines in each row, so that its first miss asks
+    // for four lines at once and the later ones for two.
+    p = geometry::frame_params(256, 1, 400, 400, TEX_BASE_B, DEPTH_BASE_B);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 31.5, 0.0, 0.0, 100.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 31.5, 0.0, 0.0, 100.25);
+    p.arcache = 4'hA;
+    p.arprot = 3'h5;
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: four misses at once, with new AXI attributes", cycle);
+    frame(1, 256);
+    drain("rounding new attributes");
+    check_counters("rounding new attributes");
+    sb.check_requests(0, "rounding new attributes");
   endtask
 
   // Each broken timing-generator rule counts once in ERR_INPUT, and the block
@@ -1141,9 +1374,9 @@ module ptw_tb;
     logic [31:0] count;
     wait_cycles(40);
     reg_read(REG_ERR_INPUT, count);
-    $display("[%0d] input_rules: after %s, ERR_INPUT %0d, expected %0d", cycle, rule, count, sb.input_errors);
-    if (int'(count) != sb.input_errors)
-      bench_error($sformatf("input_rules: ERR_INPUT %0d after %s, expected %0d", count, rule, sb.input_errors));
+    $display("[%0d] input_rules: after %s, ERR_INPUT %0d, expected %0d", cycle, rule, count, saturated(sb.input_errors));
+    if (int'(count) != saturated(sb.input_errors))
+      bench_error($sformatf("input_rules: ERR_INPUT %0d after %s, expected %0d", count, rule, saturated(sb.input_errors)));
   endtask
 
   task automatic test_input_rules();
@@ -1210,6 +1443,48 @@ module ptw_tb;
     drain("input_rules clean frame");
     check_counters("input_rules clean frame");
     sb.check_requests(1, "input_rules clean frame");
+
+    // clear ERR_INPUT close to events
+    counter_clear_against_events();
+
+    // Break a rule in 65,600 cycles in a row, past the 16-bit limit.
+    $display("[%0d] input_rules: 65600 line starts without a pixel", cycle);
+    tg.lone_line_start(65600);
+    tg_wait();
+    expect_input_errors("65600 line starts without a pixel");
+    reg_write(REG_ERR_INPUT, 32'h1);
+    sb.input_errors = 0;
+    reg_expect(REG_ERR_INPUT, 32'h0, "ERR_INPUT cleared from saturation");
+  endtask
+
+  // Clear ERR_INPUT close to a line start without a pixel. An event at the
+  // edge of the write is lost and one before it is cleared, so the counter
+  // holds the event only when it comes after the write.
+  task automatic counter_clear_against_events();
+    int offsets [9];
+    logic [31:0] count;
+    int measured;
+    bit kept_before;
+    offsets = '{-2, -1, 0, 1, 2, 3, 4, 5, 16};
+    kept_before = 0;
+    foreach (offsets[i]) begin
+      tg.lone_line_start(3);
+      write_against_input(offsets[i], 0, REG_ERR_INPUT, 32'h1, measured);
+      reg_read(REG_ERR_INPUT, count);
+      sb.input_errors = int'(count);
+      $display("[%0d] input_rules: event %0d edges after an ERR_INPUT write leaves %0d", cycle, measured, count);
+      if (count > 1)
+        bench_error($sformatf("input_rules: ERR_INPUT %0d after a clear and one event", count));
+      if (offsets[i] <= 0 && count != 0)
+        bench_error($sformatf("input_rules: an event %0d edges after the clearing write was kept", measured));
+      if (kept_before && count != 1)
+        bench_error($sformatf("input_rules: an event %0d edges after the clearing write was lost, a nearer one kept",
+                              measured));
+      if (count == 1)
+        kept_before = 1;
+    end
+    if (!kept_before)
+      bench_error("input_rules: no event after a clearing write was kept");
   endtask
 
   // Random poses, parallax, memory timing and pixel gaps from a fixed seed.

@@ -74,9 +74,9 @@ module tg_driver (
     push(ROW, width, break_nine, end_idle);
   endfunction
 
-  // a line start without tg_valid breaks the rules
-  function automatic void lone_line_start();
-    push(LONE_LINE_START, 0, -1, 0);
+  // a line start without tg_valid breaks the rules, once in each cycle
+  function automatic void lone_line_start(int cycles = 1);
+    push(LONE_LINE_START, cycles, -1, 0);
   endfunction
 
   function automatic void set_frame_lead(int cycles);
@@ -157,7 +157,10 @@ module tg_driver (
           drive(command.flag, 0, 1);
         end
         ROW: send_row(command.value, command.break_nine, command.flag);
-        LONE_LINE_START: drive(0, 1, 0);
+        LONE_LINE_START: begin
+          repeat (command.value)
+            drive(0, 1, 0);
+        end
         FRAME_LEAD: frame_lead = command.value;
         LINE_SPACING: line_spacing = command.value;
         default: bench_error($sformatf("timing generator: unknown command %0d", command.kind));
