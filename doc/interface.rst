@@ -154,7 +154,9 @@ AXI4-Lite read and write in the same cycle             the write is accepted fir
 AXI4-Lite write whose address and data arrive apart    held until both are there, then one write
 register write at the same edge as the frame-start     the copy takes the values before the write; a
 copy                                                   ``COMMIT`` written at that edge stays set
-error counter write at the same edge as an event       the counter clears, and the event is lost
+error counter write at the same edge as an event       the counter clears, and the event is lost; the
+                                                       clear lasts one cfg_clk cycle, so an event at
+                                                       the next core edge is lost too
 two misses to one line by close pixels                 one request; the later lookup hits by the bypass
 a fill and a read of one bank word in one cycle        cannot happen: fills are written only in idle
                                                        cycles, in which no pixel reads
