@@ -139,3 +139,23 @@ review.
        iteration, and each row reads only the three tile rows L to L+2, so
        the fourth slot is free to load.
      - ``depth_window``
+   * - R16
+     - The depth loader buffered two bursts and asked for one only when it
+       fitted, so at 200 cycles of read latency the first three tile rows
+       took 1,327 cycles to load, beyond the 1,024-cycle frame lead.
+     - high
+     - The initial load keeps up to eight bursts outstanding and slows the
+       read channel while its one-burst buffer is full; reloads while rows
+       stream ask for one burst at a time and never stall the channel.
+       Three tile rows now load in 480 cycles at 200 cycles of latency.
+     - ``late_fill`` and ``depth_window`` (reloads with batched responses,
+       an error beat, a depth burst held past its frame)
+   * - R17
+     - Rows wider than 2,048 pixels with a short row period reuse a line
+       slot 513 to 1,023 cycles after its last reference, and narrow rows
+       reuse slots of source rows four apart, so allocations are refused.
+     - medium
+     - No logic change: the specification states the row periods at which
+       a level warp reuses slots safely (3,330 cycles above 2,048 pixels,
+       342 below); the panel's 3,960 meets it.
+     - ``reuse`` (2,560-pixel rows, refusals predicted and counted)
