@@ -72,8 +72,17 @@ foreach bank $banks orientation $bank_orientations index {0 1 2 3} {
 set leads [macros_of $lead_master]
 set lead_width [expr {double([[[lindex $leads 0] getMaster] getWidth]) / $dbu}]
 set lead_bottom [expr {$core_bottom + $bank_height + $lead_lift}]
+# The lead macro's M4 obstruction stops 0.1 um short of its pins, so the router reaches a pin only by a via
+# from an M5 track that crosses it, and the macro's M5 supply straps must lie on tracks too. Each macro is
+# moved by less than one M5 pitch so that its first strap lies on a track, which also puts a track across
+# its 24 nm pins. Routes at other offsets left up to 100 spacing errors at the pins.
+set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
+set m5_offset [expr {double([lindex $m5_grid 0]) / $dbu}]
+set m5_pitch [expr {double([lindex $m5_grid 1] - [lindex $m5_grid 0]) / $dbu}]
 foreach lead $leads index {1 2} {
     set x [expr {[lindex $bank_x $index] + ($bank_width - $lead_width) / 2}]
+    set strap [expr {$x + $sram_strap_offset}]
+    set x [expr {$x + round(($strap - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset - $strap}]
     place_macro -macro_name [$lead getName] -location [list $x $lead_bottom] -orientation $lead_orientation
 }
 

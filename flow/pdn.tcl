@@ -36,7 +36,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8m9_cut_pitch
 # M5 straps cross the macros' M4 supply rails, which run the full width of every SRAM.
 define_pdn_grid -name sram -macro -cells [list $bank_master $depth_master $lead_master] -grid_over_pg_pins \
     -halo [expr {$macro_halo / 2}] -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 

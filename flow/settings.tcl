@@ -63,6 +63,7 @@ set chip_grid_pitch 50.0
 set chip_strap_width 1.6
 set m7_strap_width 0.544
 set m7_strap_pitch 21.6
+set sram_strap_offset 1.0
 set m6m7_cut_pitch 0.078
 set m8m9_cut_pitch 0.114
 
