@@ -59,3 +59,41 @@ equivalence = cd $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$
 
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
+
+# Gate-level checks: scan shift, control outputs after reset, idle-to-full power
+# GATE_NETLIST names the netlist, and the power check reads the layout of the same name (.def).
+# The simulator runs in four states from an unknown start, without cell delays, and gives activity
+# from a start time in picoseconds.
+GATE_NETLIST ?= $(BUILD)/6_final.v
+GATE_THREADS ?= 4
+GATE_CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
+gate_commands = FLOW_HOME=$(FLOW_HOME) \
+    GATE_SIMULATE='poppy sim -nospecify --threads $(GATE_THREADS) --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))' \
+    GATE_ACTIVITY='--activity' GATE_ACTIVITY_SCOPE='--activity-scope' GATE_ACTIVITY_FROM='--activity-from' \
+    GATE_TIMER='openroad -exit -no_init -no_splash -threads $(GATE_THREADS)'
+
+.PHONY: gate-checks gate-scan gate-unknown gate-power gate-bad
+
+gate-checks:
+	@failed=; \
+	for check in scan unknown power; do \
+	    $(MAKE) --no-print-directory gate-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "gate: failed:$$failed"; exit 1; fi; \
+	echo "gate: passed"
+
+gate-scan:
+	@$(gate_commands) scripts/gate_scan.sh $(GATE_NETLIST)
+
+gate-unknown:
+	@$(gate_commands) scripts/gate_unknown.sh $(GATE_NETLIST)
+
+gate-power:
+	@$(gate_commands) scripts/gate_power.sh $(GATE_NETLIST)
+
+# Each check must fail on a faulty copy of the netlist
+gate-bad:
+	@$(gate_commands) scripts/gate_bad_inputs.sh $(GATE_NETLIST)
+
+# Leave the default goal to the Makefile, which includes this file before its first rule
+.DEFAULT_GOAL :=
