@@ -273,8 +273,9 @@ proc scan_buffer_enable {} {
         set items {}
         set index 0
         foreach group $groups {
+            # Buffer and net take different names, because a netlist reader refuses a cell named like a wire.
             set name "scan_enable_${level}_$index"
-            set buffer [odb::dbInst_create $block $buffer_master $name]
+            set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
             set net [odb::dbNet_create $block $name]
             lappend tree_nets $name
             [$buffer findITerm A] connect $root
