@@ -54,7 +54,7 @@ port                   dir    width   clock      meaning
 ``s_axil_rresp``       out    2       cfg_clk
 ``scan_en``            in     1                  scan shift enable, 0 in functional mode
 ``scan_in``            in     16                 scan chain inputs
-``scan_out``           out    16                 scan chain outputs, low before stitching
+``scan_out``           out    16                 scan chain outputs, undefined in functional mode
 =====================  =====  ======  =========  =========================================
 
 ``m_axi_rready`` falls while the line buffers of the arriving texel line's

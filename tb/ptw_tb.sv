@@ -260,8 +260,6 @@ module ptw_tb;
         unknown_output("an AXI4 read control output");
       if (m_axi_arvalid === 1'b1 && $isunknown({m_axi_araddr, m_axi_arcache, m_axi_arprot}))
         unknown_output("the AR payload");
-      if ($isunknown(scan_out))
-        unknown_output("scan_out");
     end
   end
 
