@@ -70,3 +70,13 @@ the end of placement for the congestion report.
      - n/a
      - 114,439
      - 31,593
+   * - :doc:`route-1`
+     - 7a40313
+     - routed, final database and GDS
+     - +18.4 (extracted)
+     - 0
+     - +21.8 SS, +8.8 FF
+     - 0
+     - 0
+     - 114,439 placed
+     - 32,530
