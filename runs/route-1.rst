@@ -29,7 +29,8 @@ Two tries failed first, and each gave a fix:
 The first global routes overflowed 1,950 tracks on 1,691 gcell edges, which
 the router resolved. Cell area with macros is 32,530 um2, 59 % of the core.
 
-The gate-level checks on this netlist: 16 scan chains of 1,482 flops shift
+The gate-level checks, on the netlist of the same layout before the rename
+(commit 865bb6a): 16 scan chains of 1,482 flops shift
 1,882 bits each with no error, no control output is unknown after reset in
 four-state runs of workload, core_reset and cfg_reset, and idle standard-cell
 power is 4.953 mW against 46.054 mW at full load (10.76 %, at TT with
