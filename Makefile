@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench clock-report floorplan-check test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench clock-report floorplan-check targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -117,9 +117,26 @@ test:
 	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
 	echo "test: passed"
 
-# Whole sign-off
+# Targets that sign-off does not measure, on the final layout
+targets: $(BUILD)/6_final.odb
+	@failed=; \
+	for check in check_fanout check_stage_use check_vt_share; do \
+	    echo "targets: $$check"; \
+	    CHECK_DESIGN=$(BUILD)/6_final.odb $(call layout,scripts/$$check.tcl,$(LOGS)/$$check.log) || failed="$$failed $$check"; \
+	    grep -E '^(stage use|fan-out|SLVT share):' $(LOGS)/$$check.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "targets: failed:$$failed"; exit 1; fi
+
+# Whole sign-off, then the project's own checks; every step runs, and any failure fails the target
 signoff: final
-	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS)
+	@failed=; \
+	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS) || failed=" signoff"; \
+	for step in targets clock-report gate-checks; do \
+	    echo "signoff: $$step"; \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: passed"
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench
