@@ -70,6 +70,16 @@ the end of placement for the congestion report.
      - n/a
      - 114,439
      - 31,593
+   * - :doc:`route-0`
+     - 25af7ab
+     - routed, three iterations (trial of the back-end stages)
+     - +14.3 (extracted)
+     - 0
+     - +16.6 SS, +5.0 FF
+     - 0
+     - 0
+     - n/a
+     - 58 % of the core
    * - :doc:`route-1`
      - 7a40313
      - routed, final database and GDS
