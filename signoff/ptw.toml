@@ -45,3 +45,23 @@ reason = "the read master issues only 8-beat INCR bursts of 16 bytes, so length,
 what = "constant_output"
 names = ["s_axil_bresp", "s_axil_rresp"]
 reason = "the register port answers every access with OKAY, unmapped addresses included"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]", "m_axi_araddr[6]"]
+reason = "every burst is aligned to 128 bytes, so the seven low address bits are always zero"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rresp[0]"]
+reason = "only SLVERR and DECERR count as errors, and bit 1 alone tells them from OKAY and EXOKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded; wstrb selects bytes"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latch between the cfg_clk and core_clk parts of a scan chain, as the test plan requires"
