@@ -94,9 +94,9 @@ eqcheck: $(BUILD)/4_place.odb
 	done
 
 # Tests
-# The bench passes, so its mutants run at every landing too.
+# The bench passes, so its mutants run at every landing too, and coverage from RTL freeze on.
 bench:
-	signoff run signoff/ptw.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
+	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
 # Clock tree insertion delay, skew at the port registers and the difference between the trees
 clock-report: $(BUILD)/5_cts.odb

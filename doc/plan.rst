@@ -472,6 +472,16 @@ so that with ``ENABLE`` = 0 only the trunk, the port registers and the
 register file toggle. Port registers lie on ungated branches within about
 30 um of their pins, and the gated subtrees are balanced against them.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit e6d00e5, whose last RTL change is 77a5a32.
+Every later change to ``rtl/`` names its reason (a report, a review finding
+or a failing test) in its commit message. The outline is frozen with it:
+a core of 297.108 x 185.760 um in a die of 299.268 x 187.920 um, sized from
+16,093.2 um2 of standard cells and 13,138.3 um2 of macros at 53 %
+utilization and an aspect of 1.6.
+
 Test
 ----
 

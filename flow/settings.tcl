@@ -1,7 +1,7 @@
 # Layout settings
 
 # Outline
-# The outline is fixed at RTL freeze from the synthesized cell area, so later netlists keep it. The area is that
+# The outline is frozen with the RTL, from the synthesized cell area, so later netlists keep it. The area is that
 # of the netlist with two refinement iterations and register copies.
 set core_utilization 53.0
 set core_aspect 1.6
