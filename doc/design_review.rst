@@ -98,7 +98,8 @@ review.
      - medium
      - Port registers on ungated branches; gated subtrees balanced against
        them; the difference between the two trees measured.
-     - clock-tree stage and sign-off ``clocks`` check (not yet run)
+     - sign-off ``clocks`` check on run route-0 (port-register skew 10.9 ps
+       against 46.3 ps) and the clock report (trees 0.4 ps apart at SS)
    * - R11
      - 16 um bank channels with 2 um halos leave 12 um rows, which get no
        taps.
