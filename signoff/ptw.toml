@@ -1,6 +1,10 @@
 include = "signoff/ptw.limits.toml"
 design = "design.json"
 
+# cfg_clk is divided outside from the source of core_clk with rising edges aligned, and the SDC times the two
+# as one synchronous pair, so paths between them are timed paths, not crossings.
+related_clocks = [["core_clk", "cfg_clk"]]
+
 # DEF that the layout checks read
 [vars]
 layout = "build/ptw/6_final.def"
