@@ -16,27 +16,49 @@ corner, the lead FIFO above them, the two depth copies on the north edge.
 
 ## Status
 
-The block is **not signed off**. The RTL, the testbench and the flow through
-placement are complete at full size; clock tree, routing and the whole
-sign-off run are in progress. What is open stands in `signoff/pending` and in
-the table below.
+The block is **not signed off**. The RTL, the testbench and the flow to a
+routed layout and GDS are complete at full size. The first whole sign-off run
+on that layout is recorded below; what it left open stands in
+`signoff/pending`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | bench `workload`, commit a5aebea |
-| request latency | at most 48 cycles | 34 for every pixel | bench, every run |
-| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | bench, every run |
-| setup at SS with OCV, `func` | WNS at least 0 | -5.3 ps at placement, ideal clocks | run place-5 |
-| setup and hold in every mode, SS and FF | met | not measured on a routed layout | open |
-| datapath register fan-out | at most 24 sinks | 23 at placement | run place-5, `scripts/check_fanout.tcl` |
-| stage use, evaluator and iterations | at least 55 % of the period | lowest stage 63.8 % at placement | run place-5, `scripts/check_stage_use.tcl` |
-| SLVT share | at most 25 % of cells | 3.3 % | run place-5, `scripts/check_vt_share.tcl` |
-| idle power | at most 15 % of full load | not measured | open |
-| static IR drop | at most 2 % per rail | not measured | open |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | bench `workload`, commit 9b02eb3 |
+| request latency | at most 48 cycles | 34 for every pixel | bench, every run, commit 9b02eb3 |
+| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | bench, every run, commit 9b02eb3 |
+| setup at SS with OCV, `func` | met | +18.4 ps, flow's extraction | run route-1 |
+| hold at SS and FF | met | +21.8 ps and +8.8 ps, flow's extraction | run route-1 |
+| datapath register fan-out | at most 24 sinks | 24 after routing | run route-1, `scripts/check_fanout.tcl` |
+| stage use, evaluator and iterations | at least 55 % of the period | every stage passes after routing | run route-1, `scripts/check_stage_use.tcl` |
+| SLVT share | at most 25 % of cells | 5.3 % | run route-1, `scripts/check_vt_share.tcl` |
+| idle power | at most 15 % of full load | 10.8 % (4.95 of 46.05 mW, TT, placement wires) | run route-1 netlist before the scan rename, `make gate-power` |
+| scan | 16 chains, every flop | 16 chains of 1,482 flops, shifted without error | run route-1 netlist before the scan rename, `make gate-scan` |
+| control outputs after reset | never unknown | never unknown in three four-state runs | same, `make gate-unknown` |
+| static IR drop | at most 2 % per rail | **5.30 % VDD, 4.34 % VSS (open)** | sign-off `ir`, run route-1 |
 | size | about 50,000 placed cells | 114,439 placed standard cells | run place-5 |
 | outline | near 1.6:1 at 53 % | 297.108 x 185.760 um core, 53.0 % | run place-5 |
-| coverage | 90 % of lines and branches | 98.8 % and 97.5 % | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | sign-off `mutants` |
+| coverage | 90 % of lines and branches | 99.3 % and 98.6 % | sign-off `coverage`, commit ccb2187 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, commit ccb2187 |
+| equivalence | placed netlist equal to the RTL | proved | `make eqcheck`, commit 975ec64 |
+
+## Sign-off run
+
+One whole run of `signoff run signoff/ptw.toml` was started on the layout of
+run route-1 (commit 7a40313, configuration of commit 8bb5a05). It had not
+finished when these figures were taken, so its verdict is not known. Of its
+checks:
+
+| check | result |
+|---|---|
+| lock, design, size, placement, grid, lvs, bench, equiv, electrical, parasitics, slack, corners, power, macros | pass (slack 36 of 36 items, in both modes at every corner) |
+| structure | failed on the lockup latch, `m_axi_araddr[6:0]` and four unread address bits; with the reasons listed (commit e6d00e5) it passes 7 of 7 on the same layout |
+| crossings | failed on 3,029 paths between the two edge-aligned clocks; with `related_clocks` (commit 2957295) it passes 2 of 2 on the same layout |
+| ir | **fails**: 5.30 % on VDD and 4.34 % on VSS, against 2 %, worst at the lead FIFO macros; listed in `signoff/pending` |
+| drc, routing, rtl, gatesim, clocks, sdc, constrained, exceptions, goals, record | still running, not judged here |
+| antenna, rebuilt, frozen | not applicable: the kit has no antenna rules, no view is listed for rebuild, nothing is frozen |
+
+The slack, clocks and electrical checks had passed on the earlier trial
+layout route-0 (port-register skew 10.9 ps against 46.3 ps).
 
 The size misses the plan's estimate because the cache tag array, the double
 line buffers and the two copies of the parameter set are registers; the run
