@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check eqcheck early bench clock-report floorplan-check targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -78,7 +78,7 @@ early: $(BUILD)/4_place.odb
 # Register copies are proved through the synthesized netlist without them, and every job must end in a proof.
 EQUIVALENCE := $(BUILD)/equivalence
 
-eqcheck: $(BUILD)/4_place.odb
+equivalence: $(BUILD)/4_place.odb
 	@mkdir -p $(EQUIVALENCE)/in
 	@echo "equivalence: reference from the RTL"
 	@$(call reference,$(RTL),$(EQUIVALENCE)/in,$(EQUIVALENCE)/reference.log)
@@ -110,7 +110,7 @@ floorplan-check: $(BUILD)/4_place.odb
 # Run every step, then fail if any step failed
 test:
 	@failed=; \
-	for step in bench ci-flow eqcheck floorplan-check; do \
+	for step in bench ci-flow equivalence floorplan-check; do \
 	    echo "test: $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \

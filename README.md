@@ -39,7 +39,7 @@ on that layout is recorded below; what it left open stands in
 | outline | near 1.6:1 at 53 % | 297.108 x 185.760 um core, 53.0 % | run place-5 |
 | coverage | 90 % of lines and branches | 99.3 % and 98.6 % | sign-off `coverage`, commit ccb2187 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, commit ccb2187 |
-| equivalence | placed netlist equal to the RTL | proved | `make eqcheck`, commit 975ec64 |
+| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit 975ec64 |
 
 ## Sign-off run
 
