@@ -50,11 +50,12 @@ checks:
 
 | check | result |
 |---|---|
-| lock, design, size, placement, grid, lvs, bench, equiv, electrical, parasitics, slack, corners, power, macros | pass (slack 36 of 36 items, in both modes at every corner) |
+| lock, design, size, placement, grid, lvs, bench, equiv, electrical, parasitics, slack, corners, power, macros, clocks, sdc, coverage | pass (slack 36 of 36 items, in both modes at every corner; clocks 16 of 16) |
 | structure | failed on the lockup latch, `m_axi_araddr[6:0]` and four unread address bits; with the reasons listed (commit e6d00e5) it passes 7 of 7 on the same layout |
 | crossings | failed on 3,029 paths between the two edge-aligned clocks; with `related_clocks` (commit 2957295) it passes 2 of 2 on the same layout |
 | ir | **fails**: 5.30 % on VDD and 4.34 % on VSS, against 2 %, worst at the lead FIFO macros; listed in `signoff/pending` |
-| drc, routing, rtl, gatesim, clocks, sdc, constrained, exceptions, goals, record | still running, not judged here |
+| rtl | **fails**: 14,678 of 18,529 registers and 965 macro inputs differ from the RTL; the project's own two-step proof passes, and the register copies without a reset are the likely cause; listed in `signoff/pending` |
+| drc, routing, gatesim, constrained, exceptions, goals, record | still running when these figures were taken, not judged here |
 | antenna, rebuilt, frozen | not applicable: the kit has no antenna rules, no view is listed for rebuild, nothing is frozen |
 
 The slack, clocks and electrical checks had passed on the earlier trial
