@@ -107,15 +107,20 @@ floorplan-check: $(BUILD)/4_place.odb
 	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@tail -n 1 $(LOGS)/check_floorplan.log
 
-# Run every step, then fail if any step failed
-test:
+# Run every step, then fail if any step failed: $(call run_steps,NAME,STEPS[,FIRST_COMMAND])
+define run_steps
 	@failed=; \
-	for step in bench ci-flow equivalence floorplan-check; do \
-	    echo "test: $$step"; \
+	$(if $(3),$(3) || failed=" $(firstword $(3))";) \
+	for step in $(2); do \
+	    echo "$(1): $$step"; \
 	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
-	if [ -n "$$failed" ]; then echo "test: failed:$$failed"; exit 1; fi; \
-	echo "test: passed"
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi; \
+	echo "$(1): passed"
+endef
+
+test:
+	$(call run_steps,test,bench ci-flow equivalence floorplan-check)
 
 # Targets that sign-off does not measure, on the final layout
 targets: $(BUILD)/6_final.odb
@@ -129,14 +134,7 @@ targets: $(BUILD)/6_final.odb
 
 # Whole sign-off, then the project's own checks; every step runs, and any failure fails the target
 signoff: final
-	@failed=; \
-	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS) || failed=" signoff"; \
-	for step in targets clock-report gate-checks; do \
-	    echo "signoff: $$step"; \
-	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: passed"
+	$(call run_steps,signoff,targets clock-report gate-checks,signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS))
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench
