@@ -138,7 +138,9 @@ address       name               access  reset  fields
 RW1 means that any write clears the whole counter. ``OUT_WIDTH``,
 ``OUT_HEIGHT``, ``SRC_WIDTH`` and ``SRC_HEIGHT`` must lie from 1 to 4,096;
 other values give pixels that the model does not define. The 36
-coefficients are ``params_t.coef[n]`` for the register at 0x100 + 4n. The registers from
+coefficients are ``params_t.coef[n]`` for the register at 0x100 + 4n. Coefficients 6
+and 7 of each matrix, the d row's x and y, hold 4,096 times their value (32
+fraction bits), as the specification's number formats give. The registers from
 ``OUT_SIZE`` to ``B_END`` are the pending parameter set. The core copies all
 of them into its active set at a frame start while ``COMMIT`` is set.
 
@@ -168,8 +170,9 @@ Resets
 
 ``core_rst_n`` alone clears the pixel pipeline, the cache tags, the lead FIFO
 pointers, the AXI4 read master and the active parameter set, with active
-``ENABLE`` = 0. The register file keeps its values, and the pipeline stays
-idle until the next ``tg_frame_start``. The unit clock gates are held open
+``ENABLE`` = 0. The register file keeps its values. The pipeline stays idle
+until a ``tg_frame_start`` finds ``COMMIT`` set, so software must write
+``COMMIT`` again after a core reset. The unit clock gates are held open
 during the reset. From the first edge that samples ``core_rst_n`` low,
 ``m_axi_arvalid`` and ``m_axi_rready`` are low and ``px_valid`` is low. The
 read port's interconnect shares this reset, as the AXI4 reset rule

@@ -51,9 +51,12 @@ Number formats
 quantity                 format      notes
 =======================  ==========  ===========================================
 pose coefficient         s11.20      32-bit two's complement
+d-row x, y coefficient   s-1.32      the same 32-bit register, read with 32
+                                     fraction bits (4,096 times the value)
 row step of t(r)         u1.24       25 bits, at most 2^24
 inverse depth            u0.16       16 bits, larger is nearer
 accumulator value        s27.20      48 bits, wraps modulo 2^48
+d accumulator value      s27.32      60 bits, wraps modulo 2^60
 source coordinate        s13.6       20 bits, saturates
 epipolar direction       s13.6       pixels for a change of 1.0 in w, saturates
 rounded coordinate       s14.5       20 bits
@@ -81,8 +84,10 @@ parameter set:
    t       = min(y * ROW_STEP, 2^24)                      u1.24
    C_j(y)  = S_j + (((E_j - S_j) * t) >>> 24)             for the 18 coefficients of A and B
    H_j(y)  = A_j(y) + ((B_j(y) * W0) >>> 16)              the homography at w0, 32 bits
-   K0_r(y) = H_{3r+1}(y) * y + H_{3r+2}(y)                48 bits, r = 0, 1, 2
+   K0_r(y) = H_{3r+1}(y) * y + H_{3r+2}(y)                48 bits, r = 0, 1
    KB_r(y) = B_{3r+1}(y) * y + B_{3r+2}(y)                48 bits
+   K0_2(y) = H_7(y) * y + (H_8(y) << 12)                  60 bits
+   KB_2(y) = B_7(y) * y + (B_8(y) << 12)                  60 bits
 
 ``E_j - S_j`` is 33 bits wide and the interpolated value lies between the two
 ends, so it fits 32 bits. ``H_j`` wraps to 32 bits. The six accumulator values
@@ -90,14 +95,24 @@ at output pixel (x, y) are then
 
 .. code-block:: text
 
-   NU = H_0 * x + K0_0      NV = H_3 * x + K0_1      ND = H_6 * x + K0_2
-   BU = B_0 * x + KB_0      BV = B_3 * x + KB_1      BD = B_6 * x + KB_2
+   NU = H_0 * x + K0_0      NV = H_3 * x + K0_1      ND = (H_6 * x + K0_2) >>> 12
+   BU = B_0 * x + KB_0      BV = B_3 * x + KB_1      BD = (B_6 * x + KB_2) >>> 12
 
-each modulo 2^48. The evaluator forms them with one 48-bit add for each pixel
-and reloads them at every tile start (x a multiple of 64) from values that
-setup prepares, T_r(k) = K_r + 64k * H_{3r}, by adding 64 * H_{3r} for each
-tile. The arithmetic is exact, so the reload and the steps give the values
-above.
+with the sums of NU, NV, BU and BV modulo 2^48 and those of ND and BD modulo
+2^60. The evaluator forms the sums with one add for each pixel and reloads
+them at every tile start (x a multiple of 64) from values that setup
+prepares, T_r(k) = K_r + 64k * H_{3r}, by adding 64 * H_{3r} for each tile.
+The arithmetic is exact, so the reload and the steps give the values above.
+ND and BD keep 48 bits, and every later step reads them as s27.20.
+
+The x and y coefficients of the d row (j = 6 and 7, in A and in B, at both
+poses) carry 32 fraction bits, because they multiply the output position.
+With 20 fraction bits, one LSB of ``C_6`` moves d by 3,519 / 2^20 = 0.0034
+at the right edge of a full-width row. While the pose is interpolated,
+``C_6`` steps by one LSB between two rows, and with d near 1 the source
+position there jumps by up to 12 pixels. With 32 fraction bits the same step
+moves ND by less than one LSB. The coefficients stay below 0.5 in magnitude,
+far above any pose that the panel shows.
 
 The setup unit has one shared multiplier and works on row y+1 while row y
 streams. It needs at most 128 cycles for each row. The row's coefficients
@@ -337,7 +352,10 @@ Markers, parameters and enable
 ``tg_frame_start`` is a one-cycle pulse in vertical blanking. At that edge
 the core copies the pending parameter set into the active set if ``COMMIT``
 is set, then clears ``COMMIT``, and it takes ``ENABLE`` whether ``COMMIT``
-is set or not. The frame marker travels down the pipeline with the pixels,
+is set or not. ``core_rst_n`` clears the active set, and until a frame start
+copies a committed set again, every frame start takes ``ENABLE`` = 0. After
+a core reset, software must therefore set ``COMMIT`` again, or the block
+would run on cleared coefficients. The frame marker travels down the pipeline with the pixels,
 and each unit takes its share of the active set when the marker passes it,
 so pixels of the old frame still in flight keep the old set. The first
 ``tg_line_start`` after a frame start begins row 0. The column counts the
@@ -346,10 +364,13 @@ valid pixels of the row from 0.
 With active ``ENABLE`` = 0 the block drops the pixels that enter, issues no
 new request, and ``px_valid`` stays low. A frame start that leaves the active
 ``ENABLE`` at 0 sends no marker down the pipeline, so no ``px_frame_start``
-follows it. The unit clock gates close once the
-lead FIFO holds no valid pixel and no burst is outstanding. They are held
-open while ``core_rst_n`` is asserted, so that gated registers see the
-reset.
+follows it. Pixels and the marker already in the pipeline finish normally.
+The unit clock gates close only when the last pixel or marker to enter is
+300 cycles old, so that it has left through the ``px_`` port, and when row
+setup, the depth loader and the cache are idle: no miss waits in the request
+queue, no request waits on the AR channel, no burst is outstanding and no
+line buffer holds data. They are held open while ``core_rst_n`` is asserted,
+so that gated registers see the reset.
 
 Latency and throughput
 ----------------------
@@ -420,7 +441,9 @@ period (cycles from one line start to the next) must therefore be at least
 1,024 + 9/8 x 2,048, about 3,330 cycles, for rows wider than 2,048 pixels,
 and at least 342 cycles for narrower rows. The panel's row period of 3,960
 cycles meets it. Shorter row periods give refused allocations. The lead of about 250 cycles allows an interconnect read latency
-of about 200 cycles. Outside this range late fills and refusals are counted
+of about 200 cycles. That includes up to eight cycles in which the beats of a
+depth burst ahead of a texel line pass into the depth loader's buffer, which
+always has room for a reload burst before it is requested. Outside this range late fills and refusals are counted
 and show the border colour, and the block never stalls.
 
 Clocks and resets

@@ -16,8 +16,8 @@ package ptw_model_pkg;
     logic signed [31:0] a [9];
     logic signed [31:0] b [9];
     logic signed [31:0] h [9];
-    logic signed [47:0] k0 [3];
-    logic signed [47:0] kb [3];
+    logic signed [59:0] k0 [3];
+    logic signed [59:0] kb [3];
     int window_base;
 
     // evaluator
@@ -205,7 +205,7 @@ package ptw_model_pkg;
       longint nv;
       longint nd;
       nv = wrap(row_h[3] * x + row_k0[1], 48);
-      nd = wrap(row_h[6] * x + row_k0[2], 48);
+      nd = wrap(row_h[6] * x + row_k0[2], 60) >>> 12;
       if (nd <= 0)
         return 0;
       return clamp(floor_divide(nv, nd), -(longint'(1) <<< 20), longint'(1) <<< 20);
@@ -236,10 +236,14 @@ package ptw_model_pkg;
         row_h[j] = wrap(row_a[j] + ((row_b[j] * w0) >>> 16), 32);
 
       // row constants of the accumulators
-      for (int r = 0; r < 3; r++) begin
+      for (int r = 0; r < 2; r++) begin
         row_k0[r] = wrap(row_h[3 * r + 1] * y + row_h[3 * r + 2], 48);
         row_kb[r] = wrap(row_b[3 * r + 1] * y + row_b[3 * r + 2], 48);
       end
+
+      // The d row's x and y coefficients carry 12 more fraction bits, so its constant is scaled to match.
+      row_k0[2] = wrap(row_h[7] * y + (row_h[8] <<< 12), 60);
+      row_kb[2] = wrap(row_b[7] * y + (row_b[8] <<< 12), 60);
 
       // depth window base
       low_row = minimum(window_row_end(0), window_row_end(int'(params.out_width) - 1));
@@ -296,18 +300,20 @@ package ptw_model_pkg;
         r.h[j] = 32'(row_h[j]);
       end
       for (int i = 0; i < 3; i++) begin
-        r.k0[i] = 48'(row_k0[i]);
-        r.kb[i] = 48'(row_kb[i]);
+        r.k0[i] = 60'(row_k0[i]);
+        r.kb[i] = 60'(row_kb[i]);
       end
       r.window_base = window_base;
 
       // accumulators
       nu = wrap(row_h[0] * x + row_k0[0], 48);
       nv = wrap(row_h[3] * x + row_k0[1], 48);
-      nd = wrap(row_h[6] * x + row_k0[2], 48);
       bu = wrap(row_b[0] * x + row_kb[0], 48);
       bv = wrap(row_b[3] * x + row_kb[1], 48);
-      bd = wrap(row_b[6] * x + row_kb[2], 48);
+
+      // drop the d accumulators' extra fraction bits
+      nd = wrap(row_h[6] * x + row_k0[2], 60) >>> 12;
+      bd = wrap(row_b[6] * x + row_kb[2], 60) >>> 12;
       r.nu = 48'(nu);
       r.nv = 48'(nv);
       r.nd = 48'(nd);

@@ -393,10 +393,11 @@ module model_check;
     check("sat27 misses", model.cache_lookup(r), 0);
     report_group("saturation of T and E", group_failed, model.describe(r));
 
-    // D row (-2^14, 0, 2^20): ND = 2^20 - 2^14 x is 2^14 at pixel 63 and 0 at 64
+    // D row (-2^26, 0, 2^20), the x coefficient with 32 fraction bits: ND = 2^20 - 2^14 x is 2^14 at
+    // pixel 63 and 0 at 64
     group_failed = failed;
     p = identity_params();
-    set_a(p, 6, -(1 << 14));
+    set_a(p, 6, -(1 << 26));
     model.set_params(p);
     model.start_frame();
     model.start_row(0);
@@ -413,6 +414,21 @@ module model_check;
     r = model.pixel(65);
     check("pixel 65 behind", r.behind, 1);
     report_group("behind pixels", group_failed, model.describe(r));
+
+    // D row (1, 0, 2^20): one LSB of the x coefficient is 2^-32, so ND gains one LSB only every 4,096 pixels
+    group_failed = failed;
+    p = identity_params();
+    p.out_width = 4200;
+    set_a(p, 6, 1);
+    model.set_params(p);
+    model.start_frame();
+    model.start_row(0);
+    r = model.pixel(3519);
+    check("fine D pixel 3519 K0_2", r.k0[2], ONE << 12);
+    check("fine D pixel 3519 ND", r.nd, ONE);
+    r = model.pixel(4096);
+    check("fine D pixel 4096 ND", r.nd, ONE + 1);
+    report_group("fine D row coefficients", group_failed, model.describe(r));
 
     // vertical shift of 128 rows with DEPTH_MARGIN = 32: v = y + 128 at both row ends,
     // lo(y) = (y + 96) >> 6 and GH - 3 = 13, so L(y) = min((y + 96) >> 6, 13):
