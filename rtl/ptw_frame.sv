@@ -49,19 +49,26 @@ module ptw_frame
   // take the pending set and the enable at a frame start
   logic commit;
   logic commit_held;
+  logic active_loaded;
+  logic enable_taken;
 
   // COMMIT clears at the copy edge itself when that is a cfg_clk edge, so a COMMIT written there stays set.
   assign commit = frame_start_in & ctrl_commit;
   assign commit_taken = commit | commit_held;
 
+  // A core reset clears the active set, so ENABLE is refused until a frame start copies a committed set.
+  assign enable_taken = ctrl_enable & (ctrl_commit | active_loaded);
+
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
       active <= '0;
       active_enable <= 1'b0;
+      active_loaded <= 1'b0;
     end else if (frame_start_in) begin
-      active_enable <= ctrl_enable;
+      active_enable <= enable_taken;
       if (ctrl_commit) begin
         active <= pending;
+        active_loaded <= 1'b1;
       end
     end
   end
@@ -114,7 +121,7 @@ module ptw_frame
     end else begin
       pixel.valid <= accepted & active_enable;
       pixel.line_start <= row_begins & active_enable;
-      pixel.frame_start <= frame_start_in & ctrl_enable;
+      pixel.frame_start <= frame_start_in & enable_taken;
     end
   end
 
@@ -197,7 +204,7 @@ module ptw_frame
       input_error <= 1'b0;
     end else begin
       input_error <= (active_enable & (ninth_valid | early_pixel | line_start_without_pixel | outside_frame | early_line_start))
-                   | (ctrl_enable & frame_start_with_pixel);
+                   | (enable_taken & frame_start_with_pixel);
     end
   end
 
