@@ -84,8 +84,9 @@ row-linear, with 128-byte aligned bases and pitches.
 Power
 -----
 
-The block's supply pins are on M9, and the chip's grid on M8 and M9 feeds
-them. The static IR-drop limit of 2 % per rail belongs to the block alone,
+The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
+strap in every 10 um, so that every strap of a chip grid at a 50 um pitch
+lands on a pin of its own net. The chip's grid on M8 and M9 feeds them. The static IR-drop limit of 2 % per rail belongs to the block alone,
 measured with the feed on its M9 pins. The drop of the chip's grid down to
 those pins adds to it, so the chip's own budget must leave room for it.
 The sign-off analysis assumes 3 mW for each texel bank and 1 mW for each

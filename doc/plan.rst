@@ -485,10 +485,15 @@ clock and reset pins    south edge, west of the bank row
 
 Macros lie on the core edge or at least 14 um from it, so that every row
 keeps its taps, with 2 um halos and soft blockages at the channel mouths.
-Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps,
-M7 straps, and M8 and M9 straps at the chip grid's pitch, with the block's
-supply pins on M9. The block keeps the whole 2 % IR-drop budget, because it
-is flat.
+Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
+at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps 1.6 um wide at
+10 um, with the block's supply pins on the M9 straps. Every strap of a chip
+grid at a 50 um pitch lands on one of them. The block keeps the whole 2 %
+IR-drop budget, because it is flat. At 91 mW the block draws about 1.6 W/mm2,
+2.3 uA/um2 at 0.7 V. An M8 strap that feeds a 50 x 50 um square between two
+M9 pins 50 um apart carries 5.8 mA over 12.5 ohm and drops I R / 8 = 9 mV
+at its middle, 1.3 % before any other layer, so the straps are five times
+denser. At 10 um the same strap drops under 0.1 mV.
 
 The clock ports enter on the south edge. Unit clock gates sit near the root,
 so that with ``ENABLE`` = 0 only the trunk, the port registers and the

@@ -10,7 +10,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Lay the core grid
-# M8 and M9 continue the chip grid over the block, whose supply pins are the M9 straps.
+# The M9 straps are the block's supply pins.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -18,10 +18,10 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_strap_width -pitch $m7_strap_pitch \
     -spacing [expr {$m7_strap_pitch / 2 - $m7_strap_width}] -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $chip_strap_width -pitch $chip_grid_pitch \
-    -spacing [expr {$chip_grid_pitch / 2 - $chip_strap_width}] -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width $chip_strap_width -pitch $chip_grid_pitch \
-    -spacing [expr {$chip_grid_pitch / 2 - $chip_strap_width}] -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width $upper_strap_width -pitch $upper_strap_pitch \
+    -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width $upper_strap_width -pitch $upper_strap_pitch \
+    -spacing [expr {$upper_strap_pitch / 2 - $upper_strap_width}] -offset 5.0
 
 # Join the layers
 # The default via arrays between M6 and M7, and between M8 and M9, break the cut spacing rules.

@@ -57,12 +57,13 @@ set pin_regions {
 }
 
 # Power grid
-# M8 and M9 follow the chip grid, one VDD and one VSS strap in every 50 um.
+# M8 and M9 carry a VDD and a VSS strap in every 10 um, so every strap of a 50 um chip grid lands on one.
+# At a 50 um pitch the drop reached 5.3 %, most of it along the M8 straps between the M9 pins.
 set supply_pin_layer M9
-set chip_grid_pitch 50.0
-set chip_strap_width 1.6
+set upper_strap_pitch 10.0
+set upper_strap_width 1.6
 set m7_strap_width 0.544
-set m7_strap_pitch 21.6
+set m7_strap_pitch 10.8
 set sram_strap_offset 1.0
 set m6m7_cut_pitch 0.078
 set m8m9_cut_pitch 0.114

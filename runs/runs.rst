@@ -90,3 +90,13 @@ the end of placement for the congestion report.
      - 0
      - 114,439 placed
      - 32,530
+   * - :doc:`ir-1`
+     - c27d1ad with the grid of ir-1
+     - routed, M7 to M9 straps denser; IR drop 1.01 % VDD, 1.11 % VSS
+     - +12.3 (extracted)
+     - 0
+     - +26.6 SS, +8.5 FF
+     - 0
+     - 0
+     - n/a
+     - n/a
