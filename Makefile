@@ -60,7 +60,8 @@ $(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb,flow/corn
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 
 # Merge the cells' GDS into the final layout
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/merge_gds.py
+# It follows the database, because make keeps the DEF's old date when the final stage rewrites it.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 	@echo "layout: 6_final.gds"
 	@$(call merge_gds,$(BUILD)/6_final.def,$@,$(BUILD)/gds,$(LOGS)/6_final_gds.log)
 
