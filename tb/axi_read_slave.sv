@@ -68,6 +68,13 @@ module axi_read_slave
   int max_outstanding = 0;
   int ready_cycles = 0;
 
+  // R beats held by rready low: the longest run of such cycles, and the most
+  // cycles that one depth burst at the head kept texel bursts waiting
+  int stall_run = 0;
+  int longest_stall = 0;
+  int depth_hold = 0;
+  int longest_depth_hold = 0;
+
   initial begin
     arready = 0;
     rvalid = 0;
@@ -78,6 +85,20 @@ module axi_read_slave
 
   function automatic int outstanding();
     return bursts.size();
+  endfunction
+
+  function automatic bit texel_burst_behind();
+    for (int i = 1; i < bursts.size(); i++)
+      if (!bursts[i].depth)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void clear_stalls();
+    stall_run = 0;
+    longest_stall = 0;
+    depth_hold = 0;
+    longest_depth_hold = 0;
   endfunction
 
   function automatic int check_request();
@@ -150,6 +171,8 @@ module axi_read_slave
         started = 1;
         bursts.delete();
         beat = 0;
+        stall_run = 0;
+        depth_hold = 0;
         ar_waiting = 0;
         error_bursts = 0;
         next_arready = 0;
@@ -164,12 +187,28 @@ module axi_read_slave
 
         // count the R beat the next edge takes
         r_taken = rvalid && rready === 1'b1;
+
+        // measure the beats held back
+        if (rvalid && !r_taken) begin
+          stall_run++;
+          if (stall_run > longest_stall)
+            longest_stall = stall_run;
+          if (bursts.size() > 0 && bursts[0].depth && texel_burst_behind()) begin
+            depth_hold++;
+            if (depth_hold > longest_depth_hold)
+              longest_depth_hold = depth_hold;
+          end
+        end else begin
+          stall_run = 0;
+        end
+
         if (r_taken) begin
           if (beat == 7) begin
             burst = bursts.pop_front();
             if (burst.response != 2'b00)
               error_bursts++;
             beat = 0;
+            depth_hold = 0;
           end else begin
             beat++;
           end

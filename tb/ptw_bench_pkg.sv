@@ -133,10 +133,20 @@ package ptw_bench_pkg;
         $display("ERROR further errors are counted but not printed");
       error_prints++;
     endfunction
+
+    // the verdict of a directed case, printed past the limit
+    static function void case_error(string message);
+      error_count++;
+      $display("ERROR %s", message);
+    endfunction
   endclass
 
   function automatic void bench_error(string message);
     reporter::error(message);
+  endfunction
+
+  function automatic void case_error(string message);
+    reporter::case_error(message);
   endfunction
 
   // xorshift streams, the same in every simulator
@@ -307,28 +317,68 @@ package ptw_bench_pkg;
   longint reload_low = -1;
   longint reload_high = -1;
 
+  // Coefficients 6 and 7 of each matrix, the x and y terms of the d row, are
+  // held in their registers at this multiple of their value. Set it to 4096.0
+  // for the format with 32 fraction bits in those two registers.
+  localparam real PERSPECTIVE_REGISTER_SCALE = 1.0;
+
   class geometry;
 
     // fixed-point coefficients
     static function logic [31:0] fixed(real value);
       longint scaled;
       scaled = longint'(value * 1048576.0);
+      if (scaled < -(longint'(1) << 31) || scaled >= (longint'(1) << 31))
+        bench_error($sformatf("coefficient %f does not fit its register", value));
       return 32'(scaled);
+    endfunction
+
+    // Every floating-point matrix reaches the coefficient registers here.
+    static function void set_homography(inout params_t p, input int group, input real h [9]);
+      real scale;
+      for (int j = 0; j < 9; j++) begin
+        scale = (j == 6 || j == 7) ? PERSPECTIVE_REGISTER_SCALE : 1.0;
+        p.coef[group + j] = fixed(h[j] * scale);
+      end
     endfunction
 
     static function void set_matrix(inout params_t p, input int group,
                                     input real m0, input real m1, input real m2,
                                     input real m3, input real m4, input real m5,
                                     input real m6, input real m7, input real m8);
-      p.coef[group + 0] = fixed(m0);
-      p.coef[group + 1] = fixed(m1);
-      p.coef[group + 2] = fixed(m2);
-      p.coef[group + 3] = fixed(m3);
-      p.coef[group + 4] = fixed(m4);
-      p.coef[group + 5] = fixed(m5);
-      p.coef[group + 6] = fixed(m6);
-      p.coef[group + 7] = fixed(m7);
-      p.coef[group + 8] = fixed(m8);
+      real h [9];
+      h = '{m0, m1, m2, m3, m4, m5, m6, m7, m8};
+      set_homography(p, group, h);
+    endfunction
+
+    // Output pixels of panel rows from first_row on, seen by an eye turned by
+    // yaw_degrees about the vertical axis, with the optical centre at
+    // (centre_x, centre_y): K * R * inverse(K), moved down by first_row.
+    static function void set_yaw(inout params_t p, input int group, input real yaw_degrees, input real focal,
+                                 input real centre_x, input real centre_y, input real first_row);
+      real angle;
+      real s;
+      real c;
+      real h [9];
+      angle = yaw_degrees * 3.14159265358979 / 180.0;
+      s = $sin(angle);
+      c = $cos(angle);
+
+      // rotate the ray through (x, y)
+      h[0] = c - centre_x * s / focal;
+      h[1] = 0.0;
+      h[2] = focal * s + centre_x * (centre_x * s / focal + c) - c * centre_x;
+      h[3] = -centre_y * s / focal;
+      h[4] = 1.0;
+      h[5] = centre_y * (centre_x * s / focal + c) - centre_y;
+      h[6] = -s / focal;
+      h[7] = 0.0;
+      h[8] = c + centre_x * s / focal;
+
+      // start at panel row first_row
+      for (int r = 0; r < 3; r++)
+        h[3 * r + 2] = h[3 * r + 2] + first_row * h[3 * r + 1];
+      set_homography(p, group, h);
     endfunction
 
     // u = ux*x + uy*y + uc, v = vx*x + vy*y + vc at both poses

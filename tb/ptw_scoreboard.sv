@@ -56,6 +56,10 @@ module ptw_scoreboard
   register_words_t shadow;
   params_t active;
   bit active_enable = 0;
+
+  // A core reset clears the active set, so a frame start enables the block
+  // again only once a COMMIT has copied a new set.
+  bit active_cleared = 1;
   params_t frame_params [int];
 
   bench_model model;
@@ -132,6 +136,18 @@ module ptw_scoreboard
 
   logic [29:0] last_rgb;
   bit have_last_rgb = 0;
+
+  // source position of each pixel, for the step from one row to the next at
+  // the same column
+  bit measure_row_steps = 0;
+  int source_u [int];
+  int source_v [int];
+  real largest_row_step = 0.0;
+  real largest_step_u = 0.0;
+  real largest_step_v = 0.0;
+  int largest_step_row = -1;
+  int largest_step_column = -1;
+  real row_step_largest [int];
 
   initial begin
     model = new(ITERATIONS);
@@ -215,6 +231,7 @@ module ptw_scoreboard
     markers.delete();
     active = '0;
     active_enable = 0;
+    active_cleared = 1;
     model = new(ITERATIONS);
     model.fill_margin = fill_margin;
     clear_phase();
@@ -263,6 +280,43 @@ module ptw_scoreboard
     return r.line_needed[0] || r.line_needed[1] || r.line_needed[2] || r.line_needed[3];
   endfunction
 
+  function automatic void clear_row_steps();
+    source_u.delete();
+    source_v.delete();
+    largest_row_step = 0.0;
+    largest_step_u = 0.0;
+    largest_step_v = 0.0;
+    largest_step_row = -1;
+    largest_step_column = -1;
+    row_step_largest.delete();
+  endfunction
+
+  function automatic void note_row_step(pixel_result_t r);
+    int key;
+    real step_u;
+    real step_v;
+    real distance;
+    if (r.behind)
+      return;
+    key = 4096 * r.y + r.x;
+    source_u[key] = int'(r.pu[ITERATIONS - 1]);
+    source_v[key] = int'(r.pv[ITERATIONS - 1]);
+    if (r.y == 0 || !source_u.exists(key - 4096))
+      return;
+    step_u = real'(source_u[key] - source_u[key - 4096]) / 64.0;
+    step_v = real'(source_v[key] - source_v[key - 4096]) / 64.0;
+    distance = $sqrt(step_u * step_u + step_v * step_v);
+    if (!row_step_largest.exists(r.y) || distance > row_step_largest[r.y])
+      row_step_largest[r.y] = distance;
+    if (distance > largest_row_step) begin
+      largest_row_step = distance;
+      largest_step_u = step_u;
+      largest_step_v = step_v;
+      largest_step_row = r.y;
+      largest_step_column = r.x;
+    end
+  endfunction
+
   function automatic string where(expected_t e);
     return $sformatf("frame %0d pixel (%0d, %0d)", e.frame, e.result.x, e.result.y);
   endfunction
@@ -273,6 +327,7 @@ module ptw_scoreboard
     loose_marker = 0;
     loose_edge = sampled;
     active = registers::params_from_words(shadow);
+    active_cleared = 0;
     active_enable = 0;
     frame_start_edge = sampled;
     first_pixel_seen = 1;
@@ -298,9 +353,10 @@ module ptw_scoreboard
     end
     if (shadow[REG_CTRL >> 2][1]) begin
       active = registers::params_from_words(shadow);
+      active_cleared = 0;
       shadow[REG_CTRL >> 2][1] = 1'b0;
     end
-    active_enable = shadow[REG_CTRL >> 2][0];
+    active_enable = shadow[REG_CTRL >> 2][0] && !active_cleared;
     frame_start_edge = sampled;
     first_pixel_seen = 0;
     reload_low = -1;
@@ -309,7 +365,11 @@ module ptw_scoreboard
     column = 0;
     frame_defined = 1;
     if (!active_enable) begin
-      $display("[%0d] frame %0d starts disabled", sampled, frame_number);
+      if (active_cleared && shadow[REG_CTRL >> 2][0])
+        $display("[%0d] frame %0d starts idle, with ENABLE set but no set committed since the core reset", sampled,
+                 frame_number);
+      else
+        $display("[%0d] frame %0d starts disabled", sampled, frame_number);
       return;
     end
     $display("[%0d] frame %0d starts, %0d x %0d", sampled, frame_number, active.out_width, active.out_height);
@@ -368,6 +428,8 @@ module ptw_scoreboard
     e.stale_depth = 0;
     if (frame_defined) begin
       e.result = model.pixel(column);
+      if (measure_row_steps)
+        note_row_step(e.result);
 
       // mark the depth rows past the initial load of L(0) to L(0) + 3
       if (row == 0 && column == 0) begin

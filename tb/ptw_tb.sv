@@ -21,7 +21,7 @@ module ptw_tb;
   localparam logic [39:0] DEPTH_BASE_A = 40'h0A_0000_0000;
   localparam logic [39:0] DEPTH_BASE_B = 40'h0B_0001_0000;
 
-  localparam longint WATCHDOG_CYCLES = 120000;
+  localparam longint WATCHDOG_CYCLES = 320000;
   localparam int DRAIN_CYCLES = 6000;
 
   // clocks and resets
@@ -291,6 +291,22 @@ module ptw_tb;
     if (cfg_clk === 1'b0 && s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1 && s_axil_wvalid === 1'b1
         && s_axil_wready === 1'b1)
       write_edge = cycle + 1;
+  end
+
+  // count the pixels, markers and read requests at the ports
+  longint pixels_seen = 0;
+  longint markers_seen = 0;
+  longint requests_seen = 0;
+
+  always @(negedge core_clk) begin
+    if (core_rst_n === 1'b1) begin
+      if (px_valid === 1'b1)
+        pixels_seen++;
+      if (px_frame_start === 1'b1)
+        markers_seen++;
+      if (m_axi_arvalid === 1'b1 && m_axi_arready === 1'b1)
+        requests_seen++;
+    end
   end
 
   function automatic int saturated(int count);
@@ -753,6 +769,72 @@ module ptw_tb;
     drain("core_reset");
     check_counters("core_reset");
     sb.check_requests(1, "core_reset");
+
+    reset_without_commit();
+  endtask
+
+  // Reset the core alone in mid-frame, after the frame start that cleared
+  // COMMIT, so that ENABLE stays set in the register file, and send a frame
+  // start without COMMIT in the first cycle after the reset. The reset cleared
+  // the active set, so the block must stay idle until a frame start with
+  // COMMIT, and the frame after that must be exact.
+  task automatic reset_without_commit();
+    params_t p;
+    int first;
+    longint pixels_before;
+    longint markers_before;
+    longint requests_before;
+    logic [31:0] status;
+
+    set_latency(40, 0, 0);
+    p = geometry::frame_params(512, 4, 1024, 1024, TEX_BASE_B, DEPTH_BASE_B);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.375, 0.0, 1.0, 300.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.375, 0.0, 1.0, 300.5);
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    $display("[%0d] core_reset: reset alone in mid-frame with ENABLE set and COMMIT taken", cycle);
+    fork
+      frame(4, 512);
+      begin
+        wait_row(first, 1, 100);
+        reg_expect(REG_CTRL, 32'h1, "CTRL in the frame before the core reset");
+        @(posedge core_clk);
+        #(DRIVE_DELAY);
+        tg.stop = 1;
+        core_rst_n = 0;
+        $display("[%0d] core reset asserted in mid-frame", cycle);
+      end
+    join
+    wait_cycles(10);
+    pixels_before = pixels_seen;
+    markers_before = markers_seen;
+    requests_before = requests_seen;
+    release_core_reset_with_frame_start();
+    repeat (2)
+      tg.row(512);
+    tg_wait();
+    wait_cycles(400);
+    reg_read(REG_STATUS, status);
+    $display("[%0d] core_reset: after a frame start without COMMIT, %0d pixels, %0d markers and %0d read requests left the block, STATUS %03b",
+             cycle, pixels_seen - pixels_before, markers_seen - markers_before, requests_seen - requests_before,
+             status[2:0]);
+    if (pixels_seen != pixels_before || markers_seen != markers_before || requests_seen != requests_before
+        || status[0] !== 1'b0)
+      case_error($sformatf("core reset without COMMIT: the frame start after the reset ran the block on the cleared set (%0d pixels, %0d markers, %0d read requests, STATUS %03b) instead of staying idle until a COMMIT",
+                           pixels_seen - pixels_before, markers_seen - markers_before, requests_seen - requests_before,
+                           status[2:0]));
+    drain("core_reset without COMMIT");
+    check_counters("core_reset without COMMIT");
+    sb.check_requests(0, "core_reset without COMMIT");
+
+    // commit again and run a frame
+    control(1, 1);
+    $display("[%0d] core_reset: committing the set again", cycle);
+    frame(2, 512);
+    drain("core_reset committed again");
+    check_counters("core_reset committed again");
+    sb.check_requests(1, "core_reset committed again");
   endtask
 
   // R12 on the register port: a cfg reset alone in mid-traffic, with an
@@ -766,6 +848,10 @@ module ptw_tb;
     int first;
     int write_id;
     int measured;
+    longint pixels_before;
+    longint markers_before;
+    longint requests_before;
+    logic [31:0] status;
     set_latency(30, 0, 0);
     p = geometry::frame_params(512, 6, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_affine(p, A_START, 1.0, 0.0, 0.75, 0.0, 1.0, 200.25);
@@ -824,6 +910,23 @@ module ptw_tb;
     drain("cfg_reset frame in flight");
     check_counters("cfg_reset frame in flight");
     sb.check_requests(0, "cfg_reset frame in flight");
+
+    // The first frame start after the cfg reset takes ENABLE = 0, so no
+    // marker, pixel or read request follows it.
+    pixels_before = pixels_seen;
+    markers_before = markers_seen;
+    requests_before = requests_seen;
+    $display("[%0d] cfg_reset: first frame start after the reset", cycle);
+    frame(2, 512);
+    wait_cycles(400);
+    reg_read(REG_STATUS, status);
+    $display("[%0d] cfg_reset: %0d pixels, %0d markers and %0d read requests after it, STATUS %03b", cycle,
+             pixels_seen - pixels_before, markers_seen - markers_before, requests_seen - requests_before, status[2:0]);
+    if (pixels_seen != pixels_before || markers_seen != markers_before || requests_seen != requests_before
+        || status[2:0] !== 3'b000)
+      case_error($sformatf("cfg reset: the frame start after it did not leave the block idle (%0d pixels, %0d markers, %0d read requests, STATUS %03b)",
+                           pixels_seen - pixels_before, markers_seen - markers_before, requests_seen - requests_before,
+                           status[2:0]));
 
     // check the registers, then start a frame that takes ENABLE = 0
     check_register_file();
@@ -984,6 +1087,199 @@ module ptw_tb;
     join
     drain("frame_edges disabled with pixels in flight");
     check_counters("frame_edges disabled with pixels in flight");
+
+    disable_after_last_pixel();
+    texture_base_change();
+  endtask
+
+  // Clear ENABLE without COMMIT during a frame, so that the frame start 20
+  // cycles after its last pixel disables the block while that pixel and its
+  // fills are still in flight. Every pixel leaves once, busy falls, and the
+  // frame that enables the block again starts with its own marker.
+  task automatic disable_after_last_pixel();
+    params_t p;
+    int first;
+    int remaining;
+    int outstanding;
+    longint pixels_before;
+    longint markers_before;
+    longint last_out;
+    longint limit;
+    logic [31:0] status;
+
+    set_latency(120, 0, 0);
+    p = geometry::frame_params(512, 3, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 600.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 601.25);
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    remaining = 0;
+    pixels_before = 0;
+    markers_before = 0;
+    $display("[%0d] frame_edges: a frame start 20 cycles after the last pixel takes ENABLE = 0, written without COMMIT",
+             cycle);
+    fork
+      begin
+        tg.frame_start();
+        tg.row(512);
+        tg.row(512);
+        tg.row(512, -1, 0);
+        tg.idle(19);
+        tg.frame_start();
+        tg.row(512);
+        tg_wait();
+      end
+      begin
+        wait_row(first, 0);
+        control(0, 0);
+        if (sb.frame_number != first)
+          case_error("disable after the last pixel: ENABLE = 0 was not written within the frame");
+
+        // note what is in flight at the disabling frame start
+        while (sb.frame_number < first + 1)
+          @(negedge core_clk);
+        remaining = sb.expected.size();
+        outstanding = slave.outstanding();
+        pixels_before = pixels_seen;
+        markers_before = markers_seen;
+        $display("[%0d] disabling frame start %0d cycles after the last pixel, %0d pixels and %0d bursts in flight",
+                 cycle, sb.frame_start_edge - sb.expected[$].sampled, remaining, outstanding);
+        if (sb.frame_start_edge - sb.expected[$].sampled != 20 || remaining == 0 || outstanding == 0)
+          case_error("disable after the last pixel: the frame start did not meet pixels and bursts in flight 20 cycles after the last pixel");
+        reg_read(REG_STATUS, status);
+        $display("[%0d] STATUS %03b with %0d pixels in flight", cycle, status[2:0], sb.expected.size());
+        if (status[2:0] !== 3'b010)
+          case_error($sformatf("disable after the last pixel: STATUS %03b with %0d pixels in flight, expected 010",
+                               status[2:0], sb.expected.size()));
+
+        // time busy from the last pixel out
+        limit = cycle + DRAIN_CYCLES;
+        while (sb.expected.size() > 0 && cycle < limit)
+          @(negedge core_clk);
+        last_out = cycle;
+        do begin
+          reg_read(REG_STATUS, status);
+        end while (status[1] !== 1'b0 && cycle < last_out + DRAIN_CYCLES);
+        $display("[%0d] STATUS %03b %0d cycles after the last pixel left", cycle, status[2:0], cycle - last_out);
+        if (status[2:0] !== 3'b000)
+          case_error($sformatf("disable after the last pixel: STATUS %03b %0d cycles after the last pixel left, expected 000",
+                               status[2:0], cycle - last_out));
+      end
+    join
+    drain("frame_edges disabled after the last pixel");
+
+    // check that nothing followed the frame's own pixels
+    $display("[%0d] %0d pixels and %0d markers left after the disabling frame start, %0d pixels were in flight", cycle,
+             pixels_seen - pixels_before, markers_seen - markers_before, remaining);
+    if (pixels_seen - pixels_before != remaining || markers_seen != markers_before)
+      case_error($sformatf("disable after the last pixel: %0d pixels and %0d markers left the block, expected the %0d pixels in flight and no marker",
+                           pixels_seen - pixels_before, markers_seen - markers_before, remaining));
+    check_counters("frame_edges disabled after the last pixel");
+
+    // enable again with another set and watch for the marker first
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.75, 0.0, 1.0, 700.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.75, 0.0, 1.0, 700.5);
+    p.tex_base = TEX_BASE_B[39:7];
+    p.border = {10'd17, 10'd590, 10'd1001};
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    pixels_before = pixels_seen;
+    markers_before = markers_seen;
+    $display("[%0d] frame_edges: enabling again with a new set", cycle);
+    fork
+      frame(2, 512);
+      begin
+        limit = cycle + 4000;
+        while (markers_seen == markers_before && cycle < limit)
+          @(negedge core_clk);
+        if (markers_seen == markers_before || pixels_seen != pixels_before)
+          case_error($sformatf("enable after the disable: %0d pixels left before the frame's marker", pixels_seen - pixels_before));
+        else
+          $display("[%0d] the enabling frame's marker left first", cycle);
+      end
+    join
+    drain("frame_edges enabled again");
+    check_counters("frame_edges enabled again");
+    sb.check_requests(1, "frame_edges enabled again");
+  endtask
+
+  // Read the same source rows from two eye buffers and back, each base
+  // committed at its frame start one cycle after the last pixel before. The
+  // tags hold no base, so only the invalidation at the marker keeps a frame
+  // from the texels of the frame before.
+  task automatic texture_base_change();
+    params_t p;
+    logic [39:0] bases [3];
+    int first;
+    int mismatches_before;
+    int same_texels;
+    logic [31:0] errors [4];
+
+    set_latency(60, 0, 0);
+    bases = '{TEX_BASE_A, TEX_BASE_B, TEX_BASE_A};
+    p = geometry::frame_params(64, 8, 1024, 1024, bases[0], DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.5, 0.0, 1.0, 800.25);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.5, 0.0, 1.0, 800.25);
+
+    // check that the two buffers differ where the frames read
+    same_texels = 0;
+    for (int y = 800; y < 810; y++)
+      for (int x = 0; x < 66; x++)
+        if (image_word(texel_address(p, x, y)) == image_word(texel_address(p, x, y) - TEX_BASE_A + TEX_BASE_B))
+          same_texels++;
+    if (same_texels != 0)
+      case_error($sformatf("texture base change: the two eye buffers agree on %0d texels", same_texels));
+
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    mismatches_before = sb.mismatches;
+    $display("[%0d] frame_edges: three 64 x 8 frames over the same rows, texture bases %h, %h and %h", cycle, bases[0],
+             bases[1], bases[2]);
+    fork
+      begin
+        // Rows 400 cycles apart keep the rows four apart, which share line
+        // slots, clear of the 513 cycles in which a slot may still be held.
+        tg.set_line_spacing(400);
+        for (int n = 0; n < 3; n++) begin
+          tg.frame_start();
+          repeat (7)
+            tg.row(64);
+          tg.row(64, -1, 0);
+        end
+        tg.set_line_spacing(128);
+        tg_wait();
+      end
+      begin
+        for (int n = 1; n < 3; n++) begin
+          wait_row(first + n - 1, 1);
+          p.tex_base = bases[n][39:7];
+          reg_write(REG_TEX_BASE_LO, registers::param_word(p, REG_TEX_BASE_LO));
+          reg_write(REG_TEX_BASE_HI, registers::param_word(p, REG_TEX_BASE_HI));
+          control(1, 1);
+          if (sb.frame_number != first + n - 1)
+            case_error($sformatf("texture base change: base %0d was not committed within the frame before", n));
+        end
+      end
+    join
+    drain("frame_edges texture base");
+
+    // read the counters before the common check clears them
+    reg_read(REG_ERR_LATE, errors[0]);
+    reg_read(REG_ERR_REFUSED, errors[1]);
+    reg_read(REG_ERR_DEPTH, errors[2]);
+    reg_read(REG_ERR_AXI, errors[3]);
+    $display("[%0d] texture base change: %0d pixels differ from the model, ERR_LATE %0d ERR_REFUSED %0d ERR_DEPTH %0d ERR_AXI %0d",
+             cycle, sb.mismatches - mismatches_before, errors[0], errors[1], errors[2], errors[3]);
+    if (sb.mismatches != mismatches_before)
+      case_error($sformatf("texture base change: %0d pixels of the frames after a new TEX_BASE differ from the model",
+                           sb.mismatches - mismatches_before));
+    if (errors[0] != 0 || errors[1] != 0 || errors[2] != 0 || errors[3] != 0)
+      case_error("texture base change: an error counter counted");
+    check_counters("frame_edges texture base");
+    sb.check_requests(1, "frame_edges texture base");
   endtask
 
   // R4, late fill into a reallocated line: read latency beyond the lead with a
@@ -1142,17 +1438,55 @@ module ptw_tb;
     $display("slope 5/64: %0d late or refused border pixels, %0d certain refusals", sb.late_border, sb.refusals);
     check_counters("slope 5/64");
     sb.allow_late = 0;
+
+    yaw_row_steps();
+  endtask
+
+  // Turn the eye from -0.5 to 0.5 degrees of yaw over 72 rows at a focal
+  // length of 1,500 pixels, which moves the d row's x coefficient by 12 of its
+  // LSBs, one of them between rows 0 and 1. The source position of a column
+  // must move less than 2 pixels from one row to the next across the whole
+  // width.
+  task automatic yaw_row_steps();
+    params_t p;
+    set_latency(60, 0, 0);
+    p = geometry::frame_params(3520, 3, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_yaw(p, A_START, -0.5, 1500.0, 1760.0, 1440.0, 1438.0);
+    geometry::set_yaw(p, A_END, 0.5, 1500.0, 1760.0, 1440.0, 1438.0);
+    p.row_step = 25'((longint'(1) << 24) / 72);
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] slope: yaw over 72 rows, d row x coefficients %0d and %0d", cycle,
+             $signed(p.coef[A_START + 6]), $signed(p.coef[A_END + 6]));
+    sb.clear_row_steps();
+    sb.measure_row_steps = 1;
+    frame(3, 3520);
+    sb.measure_row_steps = 0;
+    drain("slope yaw");
+    check_counters("slope yaw");
+    sb.check_requests(1, "slope yaw");
+    foreach (sb.row_step_largest[row])
+      $display("slope yaw: largest step from row %0d to row %0d is %0.2f pixels", row - 1, row,
+               sb.row_step_largest[row]);
+    $display("slope yaw: largest step %0.2f pixels (u %0.2f, v %0.2f) into row %0d at column %0d", sb.largest_row_step,
+             sb.largest_step_u, sb.largest_step_v, sb.largest_step_row, sb.largest_step_column);
+    if (sb.largest_row_step >= 2.0)
+      case_error($sformatf("row jump in a yaw: the source position of column %0d moves %0.2f pixels (u %0.2f, v %0.2f) from row %0d to row %0d, not under 2",
+                           sb.largest_step_column, sb.largest_row_step, sb.largest_step_u, sb.largest_step_v,
+                           sb.largest_step_row - 1, sb.largest_step_row));
   endtask
 
   // R5, reference aliasing, and R13, the referenced bit cleared too early.
   // A level warp over rows wider than 2,048 pixels reuses each line slot after
   // about 2,300 cycles with no refusal. Then one line slot is reused by another
   // tag 300 cycles after its last reference, which must be refused because the
-  // bit stays set for 513 cycles, and after 1,200, 2,060 and 3,090 cycles,
-  // which must be allocated at every wrap of the two-bit epoch.
+  // bit stays set for 513 cycles, and after 1,124 to 163,940 cycles, which
+  // must be allocated at every wrap of the two-bit epoch and just past
+  // multiples of 1,024 and 4,096 cycles.
   task automatic test_reuse();
     params_t p;
-    int gaps [4];
+    int gaps [7];
+    logic [31:0] refused;
     // Three address cycles in four are stalled, so that requests queue behind
     // the port.
     set_latency(60, 75, 0);
@@ -1181,23 +1515,29 @@ module ptw_tb;
     geometry::set_affine(p, A_END, 1.0, 0.0, 4.25, 0.0, 4.0, 2001.25);
     write_params(p);
     control(1, 1);
-    gaps[0] = 300;
-    gaps[1] = 1200;
-    gaps[2] = 2060;
-    gaps[3] = 3090;
+    gaps = '{300, 1124, 1200, 2060, 3090, 4196, 163940};
     foreach (gaps[i]) begin
+      // Look the slot up again gap cycles after the last pixel of row 0,
+      // counting the idle cycle at the end of the row.
       $display("[%0d] reuse: line slot taken by another tag %0d cycles after its last reference", cycle, gaps[i]);
       tg.idle(200);
       tg.frame_start();
       tg.row(16);
-      tg.idle(gaps[i] - 1);
+      tg.idle(gaps[i] - 2);
       tg.row(16);
+      tg_wait();
+      drain($sformatf("reuse after %0d cycles", gaps[i]));
+      reg_read(REG_ERR_REFUSED, refused);
+      $display("[%0d] reuse after %0d cycles: ERR_REFUSED %0d, %0d certain refusals", cycle, gaps[i], refused,
+               sb.refusals);
+      if (gaps[i] > 1100 && (refused != 0 || sb.refusals != 0))
+        case_error($sformatf("line slot reuse after %0d cycles: ERR_REFUSED %0d, expected 0 with the last reference %0d cycles old",
+                             gaps[i], refused, gaps[i]));
+      if (gaps[i] < 513 && (sb.refusals != 16 || refused != 16))
+        case_error($sformatf("line slot reuse after %0d cycles: ERR_REFUSED %0d and %0d certain refusals, not 16",
+                             gaps[i], refused, sb.refusals));
+      check_counters($sformatf("reuse after %0d cycles", gaps[i]));
     end
-    tg_wait();
-    drain("reuse directed");
-    if (sb.refusals != 16)
-      bench_error($sformatf("reuse: %0d certain refusals predicted, not 16", sb.refusals));
-    check_counters("reuse directed");
     sb.check_requests(1, "reuse directed");
   endtask
 
@@ -1259,6 +1599,53 @@ module ptw_tb;
       bench_error($sformatf("depth_window: the model finds %0d depth-window errors in the roll", sb.depth_errors));
     check_counters("depth_window roll");
     sb.check_requests(1, "depth_window roll");
+
+    depth_loads_against_fills();
+  endtask
+
+  // Reload tile rows while full-width rows stream at a read latency of 200
+  // cycles. Twenty-four source rows for each output row move the window up a
+  // tile row about every third row. No pixel may come late or be refused, and
+  // a depth burst may keep texel bursts waiting behind it for 8 cycles at most.
+  task automatic depth_loads_against_fills();
+    params_t p;
+    int depth_before;
+    logic [31:0] late;
+    logic [31:0] refused;
+
+    set_latency(200, 0, 0);
+    depth_low = 16'h6000;
+    depth_high = 16'hA000;
+    p = geometry::frame_params(3520, 9, 3520, 2880, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 24.0, 300.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 24.0, 300.5);
+    geometry::set_parallax(p, B_START, 8.0, 0.5);
+    geometry::set_parallax(p, B_END, 8.0, 0.5);
+    p.depth_margin = 4;
+    write_params(p);
+    control(1, 1);
+    depth_before = slave.depth_bursts;
+    slave.clear_stalls();
+    $display("[%0d] depth_window: tile-row reloads under full-width rows at a read latency of 200 cycles", cycle);
+    frame(9, 3520);
+    drain("depth_window reloads");
+
+    reg_read(REG_ERR_LATE, late);
+    reg_read(REG_ERR_REFUSED, refused);
+    $display("[%0d] depth_window reloads: %0d depth bursts, ERR_LATE %0d, ERR_REFUSED %0d", cycle,
+             slave.depth_bursts - depth_before, late, refused);
+    $display("[%0d] depth_window reloads: longest rready stall %0d cycles, longest wait of texel bursts behind a depth burst %0d cycles",
+             cycle, slave.longest_stall, slave.longest_depth_hold);
+    if (slave.depth_bursts - depth_before <= 16)
+      case_error("depth loads against texel fills: no tile row was reloaded during the frame");
+    if (late != 0 || refused != 0)
+      case_error($sformatf("depth loads against texel fills: ERR_LATE %0d and ERR_REFUSED %0d at a read latency of 200 cycles",
+                           late, refused));
+    if (slave.longest_depth_hold > 8)
+      case_error($sformatf("depth loads against texel fills: a depth burst kept texel bursts waiting for %0d cycles, more than 8",
+                           slave.longest_depth_hold));
+    check_counters("depth_window reloads");
+    sb.check_requests(1, "depth_window reloads");
   endtask
 
   // R9, rounding to a weight of 32: position fractions of 1/64, 62/64 and 63/64
