@@ -6,7 +6,9 @@ it and were given only the requirements and the plan. Each finding below is
 a failing case worked through the plan, with its severity, the change made
 and the testbench run (``+test=NAME``) or flow run that covers it. R13 to R15
 were found while the specification was written, and went through the same
-review.
+review. R18 to R23 come from a second review of the plan, made after RTL
+freeze. Each was run as a directed test on the frozen RTL first, and only
+R18 and R22 failed there.
 
 .. list-table::
    :header-rows: 1
@@ -160,3 +162,60 @@ review.
        a level warp reuses slots safely (3,330 cycles above 2,048 pixels,
        342 below); the panel's 3,960 meets it.
      - ``reuse`` (2,560-pixel rows, refusals predicted and counted)
+   * - R18
+     - The d row's x coefficient had 20 fraction bits and multiplies the
+       output x. In a one-degree yaw at a focal length of 1,500 pixels it
+       steps by one LSB between two rows as the pose is interpolated, which
+       moves d by 3,519 / 2^20 at the row end, and the source position of
+       column 3,519 jumped 11.6 pixels from row 0 to row 1. The model rounds
+       the same way, so every bit-exact test passed.
+     - high
+     - The d row's x and y coefficients hold 4,096 times their value (32
+       fraction bits in the same register), and the d accumulators are 60
+       bits wide, dropping the 12 extra bits before the divide.
+     - ``slope`` (a yaw over 72 rows, every column's move between rows
+       under 2 pixels)
+   * - R19
+     - ENABLE = 0 taken 20 cycles after a frame's last pixel closes the
+       unit clock gates with pixels and the frame marker still in the
+       filter.
+     - medium
+     - No logic change: the gates stay open until the last pixel or marker
+       to enter is 300 cycles old and setup, the loader and the cache are
+       idle. The specification now states the whole rule.
+     - ``frame_edges`` (250 pixels and 7 bursts in flight at the disable,
+       every pixel out once, STATUS busy falls)
+   * - R20
+     - A line last referenced a long time ago could look referenced, by an
+       aliasing time stamp, and its slot be refused.
+     - medium
+     - No logic change: the two-bit epoch age is swept every 256 cycles
+       and cannot alias at any distance.
+     - ``reuse`` (gaps of 1,124, 1,200, 2,060, 3,090, 4,196 and 163,940
+       cycles, no refusal)
+   * - R21
+     - Tags hold only coordinates, so a new frame on a new eye buffer
+       could hit lines of the old one.
+     - high
+     - No logic change: every frame marker that reaches the tags clears the
+       valid bits.
+     - ``frame_edges`` (three 64 x 8 frames on the same rows, texture base
+       A, B, A)
+   * - R22
+     - After ``core_rst_n`` alone, the pending ENABLE stays set and COMMIT
+       is clear, so the next frame start ran the block on the cleared
+       active set (1,024 pixels and 16 read requests).
+     - high
+     - A frame start takes ENABLE only once a committed set has been copied
+       since the last core reset; software commits again after it.
+       ``cfg_rst_n`` alone already gave ENABLE = 0 at the next frame start.
+     - ``core_reset`` and ``cfg_reset``
+   * - R23
+     - Depth beats waiting for idle cycles could hold ``m_axi_rready`` low
+       and make texel fills behind them late.
+     - medium
+     - No logic change: a reload burst is requested only when the loader's
+       one-burst buffer is empty, so its beats never wait. The read-latency
+       budget now names the eight beats of a depth burst.
+     - ``depth_window`` (200 cycles of read latency, 28 depth bursts, no
+       late fill, rready low under rvalid for at most 5 cycles)
