@@ -75,6 +75,7 @@ module ptw
   // Front end
   logic [5:0][31:0] row_step;
   logic [5:0][47:0] row_base;
+  logic [1:0][11:0] row_fraction;
   logic [5:0]       row_window;
   logic [5:0]       first_window;
   logic             first_window_valid;
@@ -227,6 +228,7 @@ module ptw
     .pixel             (pixel),
     .row_step          (row_step),
     .row_base          (row_base),
+    .row_fraction      (row_fraction),
     .row_window        (row_window),
     .first_window      (first_window),
     .first_window_valid(first_window_valid),
@@ -234,13 +236,14 @@ module ptw
   );
 
   ptw_eval u_eval (
-    .clk       (eval_clk),
-    .rst_n     (core_rst_n),
-    .pixel     (pixel),
-    .row_step  (row_step),
-    .row_base  (row_base),
-    .row_window(row_window),
-    .ray       (ray[0])
+    .clk         (eval_clk),
+    .rst_n       (core_rst_n),
+    .pixel       (pixel),
+    .row_step    (row_step),
+    .row_base    (row_base),
+    .row_fraction(row_fraction),
+    .row_window  (row_window),
+    .ray         (ray[0])
   );
 
   // Refinement iterations, each with its own depth copy

@@ -8,6 +8,7 @@ module ptw_eval
   input  pixel_t pixel,
   input  logic [5:0][31:0] row_step,
   input  logic [5:0][47:0] row_base,
+  input  logic [1:0][11:0] row_fraction,
   input  logic [5:0] row_window,
   output ray_t ray
 );
@@ -16,6 +17,7 @@ module ptw_eval
   localparam int NU = 0;
   localparam int ND = 2;
   localparam int BU = 3;
+  localparam int BD = 5;
 
   // build the table R0 = floor(2^19 / (513 + 2i))
   function automatic logic [255:0][9:0] reciprocal_table();
@@ -34,6 +36,28 @@ module ptw_eval
 
   function automatic logic [47:0] tile_step(input logic [47:0] tile, input logic [31:0] step);
     return tile + {{10{step[31]}}, step, 6'd0};
+  endfunction
+
+  // step the upper 48 bits of a d accumulator, taking the carry out of its 12 fraction bits
+  function automatic logic [47:0] fine_pixel_step(input logic [47:0] sum, input logic [19:0] step, input logic carry);
+    return sum + {{28{step[19]}}, step} + 48'(carry);
+  endfunction
+
+  function automatic logic [47:0] fine_tile_step(input logic [47:0] tile, input logic [25:0] step, input logic carry);
+    return tile + {{22{step[25]}}, step} + 48'(carry);
+  endfunction
+
+  function automatic logic fraction_carry(input logic [11:0] fraction, input logic [11:0] increment);
+    return 13'(fraction) + 13'(increment) >= 13'd4096;
+  endfunction
+
+  // find the carry of adding the second increment after the first, from the carry of the first
+  // The two adds carry once in all when fraction + first + second reaches 4096, and twice from 8192.
+  function automatic logic next_carry(input logic [11:0] fraction, input logic [11:0] first, input logic [11:0] second,
+                                      input logic carry);
+    logic [13:0] total;
+    total = 14'(fraction) + 14'(first) + 14'(second);
+    return carry ? total >= 14'd8192 : total >= 14'd4096;
   endfunction
 
   function automatic logic signed [19:0] saturate20(input logic signed [23:0] value);
@@ -134,21 +158,38 @@ module ptw_eval
   end
 
   // accumulate ND at edge 2, reloading at row and tile starts
+  // ND and BD keep 12 fraction bits below the 48 that later steps read. The carry out of the fraction is found one
+  // add ahead and registered, so the 60-bit add closes in the time of the 48-bit accumulators.
   logic [31:0] depth_step;
   logic [47:0] depth_tile;
+  logic [11:0] depth_tile_fraction;
+  logic depth_tile_carry;
   logic [47:0] depth_sum;
+  logic [11:0] depth_fraction;
+  logic depth_carry;
 
   always_ff @(posedge clk) begin
     if (pixel.valid) begin
       if (pixel.line_start) begin
         depth_step <= row_step[ND];
         depth_tile <= row_base[ND];
+        depth_tile_fraction <= row_fraction[0];
+        depth_tile_carry <= fraction_carry(row_fraction[0], {row_step[ND][5:0], 6'd0});
         depth_sum <= row_base[ND];
+        depth_fraction <= row_fraction[0];
+        depth_carry <= fraction_carry(row_fraction[0], row_step[ND][11:0]);
       end else if (pixel.x[5:0] == 6'd0) begin
-        depth_tile <= tile_step(depth_tile, depth_step);
-        depth_sum <= tile_step(depth_tile, depth_step);
+        depth_tile <= fine_tile_step(depth_tile, depth_step[31:6], depth_tile_carry);
+        depth_tile_fraction <= depth_tile_fraction + {depth_step[5:0], 6'd0};
+        depth_tile_carry <= next_carry(depth_tile_fraction, {depth_step[5:0], 6'd0}, {depth_step[5:0], 6'd0},
+                                       depth_tile_carry);
+        depth_sum <= fine_tile_step(depth_tile, depth_step[31:6], depth_tile_carry);
+        depth_fraction <= depth_tile_fraction + {depth_step[5:0], 6'd0};
+        depth_carry <= next_carry(depth_tile_fraction, {depth_step[5:0], 6'd0}, depth_step[11:0], depth_tile_carry);
       end else begin
-        depth_sum <= pixel_step(depth_sum, depth_step);
+        depth_sum <= fine_pixel_step(depth_sum, depth_step[31:12], depth_carry);
+        depth_fraction <= depth_fraction + depth_step[11:0];
+        depth_carry <= next_carry(depth_fraction, depth_step[11:0], depth_step[11:0], depth_carry);
       end
     end
   end
@@ -291,10 +332,17 @@ module ptw_eval
   logic [2:0][47:0] direction_tile;
   logic [2:0][47:0] direction_sum;
   logic [2:0][5:0] direction_exponent;
+  logic [11:0] bd_tile_fraction;
+  logic bd_tile_carry;
+  logic [11:0] bd_fraction;
+  logic bd_carry;
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 3; n++) begin
       direction_exponent[n] <= exponent[9];
+    end
+
+    for (int n = 0; n < 2; n++) begin
       if (direction_valid[n]) begin
         if (direction_line_start[n]) begin
           direction_step[n] <= row_step[BU + n];
@@ -306,6 +354,30 @@ module ptw_eval
         end else begin
           direction_sum[n] <= pixel_step(direction_sum[n], direction_step[n]);
         end
+      end
+    end
+
+    if (direction_valid[2]) begin
+      if (direction_line_start[2]) begin
+        direction_step[2] <= row_step[BD];
+        direction_tile[2] <= row_base[BD];
+        bd_tile_fraction <= row_fraction[1];
+        bd_tile_carry <= fraction_carry(row_fraction[1], {row_step[BD][5:0], 6'd0});
+        direction_sum[2] <= row_base[BD];
+        bd_fraction <= row_fraction[1];
+        bd_carry <= fraction_carry(row_fraction[1], row_step[BD][11:0]);
+      end else if (direction_tile_start[2]) begin
+        direction_tile[2] <= fine_tile_step(direction_tile[2], direction_step[2][31:6], bd_tile_carry);
+        bd_tile_fraction <= bd_tile_fraction + {direction_step[2][5:0], 6'd0};
+        bd_tile_carry <= next_carry(bd_tile_fraction, {direction_step[2][5:0], 6'd0}, {direction_step[2][5:0], 6'd0},
+                                    bd_tile_carry);
+        direction_sum[2] <= fine_tile_step(direction_tile[2], direction_step[2][31:6], bd_tile_carry);
+        bd_fraction <= bd_tile_fraction + {direction_step[2][5:0], 6'd0};
+        bd_carry <= next_carry(bd_tile_fraction, {direction_step[2][5:0], 6'd0}, direction_step[2][11:0], bd_tile_carry);
+      end else begin
+        direction_sum[2] <= fine_pixel_step(direction_sum[2], direction_step[2][31:12], bd_carry);
+        bd_fraction <= bd_fraction + direction_step[2][11:0];
+        bd_carry <= next_carry(bd_fraction, direction_step[2][11:0], direction_step[2][11:0], bd_carry);
       end
     end
   end

@@ -9,6 +9,7 @@ module ptw_setup
   input  pixel_t pixel,
   output logic [5:0][31:0] row_step,
   output logic [5:0][47:0] row_base,
+  output logic [1:0][11:0] row_fraction,
   output logic [5:0] row_window,
   output logic [5:0] first_window,
   output logic first_window_valid,
@@ -161,6 +162,10 @@ module ptw_setup
         decoded.addend_source = ADD_B;
         decoded.operand_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd1;
         decoded.addend_index = 4'(step - 7'(STEP_KB)) * 4'd3 + 4'd2;
+        // shift the d row by 12
+        if (step == 7'(STEP_KB + 2)) begin
+          decoded.shift = 2'd3;
+        end
       end else if (step >= 7'(STEP_K0) && step < 7'(STEP_K0 + 3)) begin
         decoded.destination = TO_BASE;
         decoded.index = 4'(step - 7'(STEP_K0));
@@ -169,6 +174,10 @@ module ptw_setup
         decoded.addend_source = ADD_AH;
         decoded.operand_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd1;
         decoded.addend_index = 4'(step - 7'(STEP_K0)) * 4'd3 + 4'd2;
+        // shift the d row by 12
+        if (step == 7'(STEP_K0 + 2)) begin
+          decoded.shift = 2'd3;
+        end
       end else if (step == 7'(STEP_FAR_NV)) begin
         decoded.destination = TO_NUMERATOR;
         decoded.a_source = A_AH;
@@ -215,10 +224,10 @@ module ptw_setup
   logic signed [31:0] ah_operand;
   logic signed [31:0] b_addend;
   logic signed [31:0] ah_addend;
-  logic [47:0] base_addend;
+  logic [59:0] base_addend;
   logic signed [32:0] selected_a;
   logic [24:0] selected_b;
-  logic signed [47:0] selected_addend;
+  logic signed [59:0] selected_addend;
 
   always_comb begin
     start_value = '0;
@@ -243,7 +252,7 @@ module ptw_setup
         ah_addend = homography[n];
       end
     end
-    base_addend = command.addend_index[0] ? row_base[1] : row_base[2];
+    base_addend = command.addend_index[0] ? {{12{row_base[1][47]}}, row_base[1]} : {row_base[2], row_fraction[0]};
   end
 
   always_comb begin
@@ -261,9 +270,9 @@ module ptw_setup
       default: selected_b = 25'(row);
     endcase
     case (command.addend_source)
-      ADD_START: selected_addend = 48'(start_value);
-      ADD_AH: selected_addend = 48'(ah_addend);
-      ADD_B: selected_addend = 48'(b_addend);
+      ADD_START: selected_addend = 60'(start_value);
+      ADD_AH: selected_addend = 60'(ah_addend);
+      ADD_B: selected_addend = 60'(b_addend);
       ADD_BASE: selected_addend = base_addend;
       default: selected_addend = '0;
     endcase
@@ -274,14 +283,14 @@ module ptw_setup
   logic [3:0] operand_index;
   logic signed [32:0] operand_a;
   logic [24:0] operand_b;
-  logic signed [47:0] operand_addend;
+  logic signed [59:0] operand_addend;
   logic [1:0] operand_shift;
   destination_t partial_destination;
   logic [3:0] partial_index;
   logic signed [42:0] partial_low;
   logic signed [41:0] partial_middle;
   logic signed [41:0] partial_high;
-  logic signed [47:0] partial_addend;
+  logic signed [59:0] partial_addend;
   logic [1:0] partial_shift;
 
   always_ff @(posedge clk) begin
@@ -318,17 +327,20 @@ module ptw_setup
     case (partial_shift)
       2'd1: shifted_addend = 72'(partial_addend) <<< 16;
       2'd2: shifted_addend = 72'(partial_addend) <<< 24;
+      2'd3: shifted_addend = 72'(partial_addend) <<< 12;
       default: shifted_addend = 72'(partial_addend);
     endcase
     sum = 72'(partial_low) + (72'(partial_middle) <<< 9) + (72'(partial_high) <<< 17) + shifted_addend;
     case (partial_shift)
       2'd1: result = sum[63:16];
       2'd2: result = sum[71:24];
+      2'd3: result = sum[59:12];
       default: result = sum[47:0];
     endcase
   end
 
   // write the result
+  // The d row's constants and the far ND are 60-bit sums, of which row_base and divisor keep the upper 48 bits.
   always_ff @(posedge clk) begin
     case (partial_destination)
       TO_T: t <= (sum >= 72'sd16777216) ? 25'd16777216 : sum[24:0];
@@ -336,9 +348,16 @@ module ptw_setup
       TO_AH: homography[partial_index] <= result[31:0];
       TO_BASE: row_base[partial_index] <= result;
       TO_NUMERATOR: numerator <= result;
-      TO_DIVISOR: divisor <= result;
+      TO_DIVISOR: divisor <= sum[59:12];
       default: ;
     endcase
+  end
+
+  // keep the fraction bits of K0_2 and KB_2
+  always_ff @(posedge clk) begin
+    if (partial_destination == TO_BASE && partial_shift == 2'd3) begin
+      row_fraction[partial_index == 4'd5] <= sum[11:0];
+    end
   end
 
   // divide NV by ND at a row end, one quotient bit a cycle
