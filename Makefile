@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -104,6 +104,10 @@ clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
 	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
 
+# Every register that synthesis copied must stand in the sign-off list of retimed registers
+retimed-check: $(BUILD)/1_synth.v
+	@tclsh scripts/check_retimed.tcl $(BUILD)/1_synth.v signoff/ptw.toml
+
 floorplan-check: $(BUILD)/4_place.odb
 	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
 	@tail -n 1 $(LOGS)/check_floorplan.log
@@ -121,7 +125,7 @@ define run_steps
 endef
 
 test:
-	$(call run_steps,test,bench ci-flow equivalence floorplan-check)
+	$(call run_steps,test,bench ci-flow equivalence floorplan-check retimed-check)
 
 # Targets that sign-off does not measure, on the final layout
 targets: $(BUILD)/6_final.odb
@@ -135,7 +139,7 @@ targets: $(BUILD)/6_final.odb
 
 # Whole sign-off, then the project's own checks; every step runs, and any failure fails the target
 signoff: final
-	$(call run_steps,signoff,targets clock-report gate-checks,signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS))
+	$(call run_steps,signoff,retimed-check targets clock-report gate-checks,signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS))
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench
