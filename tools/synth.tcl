@@ -43,8 +43,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
-# The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
-set_register_copies -max_fanout 22
+# The specification allows 24 sinks. Copies stop at 21, leaving room for the scan input that stitching adds
+# and for gates that repair splits after placement, which took one register from 22 to 25.
+set_register_copies -max_fanout 21
 
 # Read the RTL
 set sources {}
