@@ -43,9 +43,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
-# The specification allows 24 sinks. Copies stop at 21, leaving room for the scan input that stitching adds
-# and for gates that repair splits after placement, which took one register from 22 to 25.
-set_register_copies -max_fanout 21
+# The specification allows 24 sinks. Copies stop at 18, because the layout's count ran up to five above
+# synthesis's own: the scan input that stitching adds, and readers that synthesis counts as one gate.
+set_register_copies -max_fanout 18
 
 # Read the RTL
 set sources {}
