@@ -132,7 +132,7 @@ targets: $(BUILD)/6_final.odb
 	@failed=; \
 	for check in check_fanout check_stage_use check_vt_share; do \
 	    echo "targets: $$check"; \
-	    CHECK_DESIGN=$(BUILD)/6_final.odb $(call layout,scripts/$$check.tcl,$(LOGS)/$$check.log) || failed="$$failed $$check"; \
+	    ( CHECK_DESIGN=$(BUILD)/6_final.odb $(call layout,scripts/$$check.tcl,$(LOGS)/$$check.log) ) || failed="$$failed $$check"; \
 	    grep -E '^(stage use|fan-out|SLVT share):' $(LOGS)/$$check.log; \
 	done; \
 	if [ -n "$$failed" ]; then echo "targets: failed:$$failed"; exit 1; fi
