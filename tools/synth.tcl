@@ -43,9 +43,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
-# The specification allows 24 sinks. Copies stop at 18, because the layout's count ran up to five above
-# synthesis's own: the scan input that stitching adds, and readers that synthesis counts as one gate.
-set_register_copies -max_fanout 18
+# The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
+# The tag lookup's line index and the response queue's head line reached 25 and 26 in the layout's count,
+# above synthesis's own, so they are copied further.
+set_register_copies -max_fanout 22
+set_register_copies -max_fanout 16 {u_cache.u_tags.look_row* u_cache.u_tags.look_column* u_cache.u_axi_read.head_line*}
 
 # Read the RTL
 set sources {}
