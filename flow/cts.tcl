@@ -166,7 +166,8 @@ foreach port [$block getBTerms] {
 
 # Repair slew, load and setup at the slow corner
 repair_design
-repair_timing -setup
+# A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.
+repair_timing -setup -skip_gate_cloning
 
 # Repair hold at both corners
 # The fakeram inputs need about 50 ps of hold, which the margin comes on top of.

@@ -17,7 +17,8 @@ global_placement -incremental -density $place_density
 # Repair slew, load and setup
 estimate_parasitics -placement
 repair_design
-repair_timing -setup
+# A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.
+repair_timing -setup -skip_gate_cloning
 
 # Legalize and tie the new cells to the supplies
 detailed_placement

@@ -28,7 +28,8 @@ report_corner_slack $reports_dir/route/corners_global.rpt
 set hold_margin 5
 global_route -start_incremental
 repair_design
-repair_timing -setup
+# A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.
+repair_timing -setup -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route/congestion_repaired.rpt

@@ -10,8 +10,8 @@ set fanout_exempt {
         "bits 26 to 24 of the frame unit's pixel are its valid bit and its row and frame markers"}
     {{u_cache.u_lead_fifo.read_entry?31?*}
         "bit 31 of the lead FIFO's output is the filter's valid bit, which steers every bank between reads and fills"}
-    {{u_setup.running* u_setup.command* u_setup.partial_shift*}
-        "state of the setup sequencer and the shift it selects for the shared multiplier"}
+    {{u_setup.running* u_setup.command* u_setup.operand_shift* u_setup.partial_shift*}
+        "state of the setup sequencer and the shifts it selects for the shared multiplier"}
     {{*.sweep_q* *.queue_write_q* *.record_read_q* *.drain_q* *.depth_hold_q*}
         "counters, queue pointers and fill state of the texel cache"}
     {{*.drive_buffer_q* *.drive_word_q* *.dec_order* *.row_swap_y* *.data_swap_x*}
