@@ -100,3 +100,13 @@ the end of placement for the congestion report.
      - 0
      - n/a
      - n/a
+   * - :doc:`rtl-1`
+     - route-1 layout, configuration of a07ce5f
+     - sign-off RTL check with the copied registers listed as retimed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
