@@ -44,10 +44,7 @@ set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
 # The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
-# The tag lookup's line index and the response queue's head line reached 25 and 26 in the layout's count,
-# above synthesis's own, so they are copied further.
 set_register_copies -max_fanout 22
-set_register_copies -max_fanout 16 {u_cache.u_tags.look_row* u_cache.u_tags.look_column* u_cache.u_axi_read.head_line*}
 
 # Read the RTL
 set sources {}
