@@ -44,7 +44,10 @@ set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
 # The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
+# The sign bit of the evaluator's v0 feeds both multipliers' partial products, and the layout counts two
+# more of its readers than synthesis does, so it gets a second copy.
 set_register_copies -max_fanout 22
+set_register_copies -count 2 {u_eval.v0?11??19?}
 
 # Read the RTL
 set sources {}
