@@ -318,9 +318,9 @@ package ptw_bench_pkg;
   longint reload_high = -1;
 
   // Coefficients 6 and 7 of each matrix, the x and y terms of the d row, are
-  // held in their registers at this multiple of their value. Set it to 4096.0
-  // for the format with 32 fraction bits in those two registers.
-  localparam real PERSPECTIVE_REGISTER_SCALE = 1.0;
+  // held in their registers at 4,096 times their value (32 fraction bits), so
+  // they must stay below 0.5 in magnitude.
+  localparam real PERSPECTIVE_REGISTER_SCALE = 4096.0;
 
   class geometry;
 

@@ -149,6 +149,13 @@ module ptw_scoreboard
   int largest_step_column = -1;
   real row_step_largest [int];
 
+  // denominators of the model, for the directed rows
+  longint row_start_denominator [int];
+  longint row_end_denominator [int];
+  longint largest_denominator = 0;
+  int smallest_exponent = 47;
+  int largest_exponent = -1;
+
   initial begin
     model = new(ITERATIONS);
     active = '0;
@@ -317,6 +324,29 @@ module ptw_scoreboard
     end
   endfunction
 
+  function automatic void clear_denominators();
+    row_start_denominator.delete();
+    row_end_denominator.delete();
+    largest_denominator = 0;
+    smallest_exponent = 47;
+    largest_exponent = -1;
+  endfunction
+
+  function automatic void note_denominator(int x, int y, longint denominator, int exponent, bit behind);
+    if (x == 0)
+      row_start_denominator[y] = denominator;
+    if (x == int'(active.out_width) - 1)
+      row_end_denominator[y] = denominator;
+    if (behind)
+      return;
+    if (denominator > largest_denominator)
+      largest_denominator = denominator;
+    if (exponent < smallest_exponent)
+      smallest_exponent = exponent;
+    if (exponent > largest_exponent)
+      largest_exponent = exponent;
+  endfunction
+
   function automatic string where(expected_t e);
     return $sformatf("frame %0d pixel (%0d, %0d)", e.frame, e.result.x, e.result.y);
   endfunction
@@ -430,6 +460,7 @@ module ptw_scoreboard
       e.result = model.pixel(column);
       if (measure_row_steps)
         note_row_step(e.result);
+      note_denominator(e.result.x, e.result.y, longint'(e.result.nd), e.result.k, e.result.behind);
 
       // mark the depth rows past the initial load of L(0) to L(0) + 3
       if (row == 0 && column == 0) begin

@@ -1443,10 +1443,10 @@ module ptw_tb;
   endtask
 
   // Turn the eye from -0.5 to 0.5 degrees of yaw over 72 rows at a focal
-  // length of 1,500 pixels, which moves the d row's x coefficient by 12 of its
-  // LSBs, one of them between rows 0 and 1. The source position of a column
-  // must move less than 2 pixels from one row to the next across the whole
-  // width.
+  // length of 1,500 pixels, which moves the d row's x coefficient by only
+  // 1.2e-5 (12 LSBs at 20 fraction bits, one of them between rows 0 and 1).
+  // The source position of a column must move less than 2 pixels from one
+  // row to the next across the whole width.
   task automatic yaw_row_steps();
     params_t p;
     set_latency(60, 0, 0);
@@ -1648,6 +1648,14 @@ module ptw_tb;
     sb.check_requests(1, "depth_window reloads");
   endtask
 
+  // denominators in the model's s27.20
+  localparam longint DENOMINATOR_1 = longint'(1) << 20;
+  localparam longint DENOMINATOR_4096 = longint'(1) << 32;
+
+  function automatic real denominator_value(longint denominator);
+    return real'(denominator) / 1048576.0;
+  endfunction
+
   // R9, rounding to a weight of 32: position fractions of 1/64, 62/64 and 63/64
   // on both axes, positions outside the eye buffer, pixels behind the eye,
   // tile starts and rows that cross source tile rows.
@@ -1685,39 +1693,75 @@ module ptw_tb;
     if (sb.behind_pixels == 0 || sb.outside_pixels == 0 || sb.border_only_pixels == 0 || sb.tile_starts == 0)
       bench_error("rounding: a directed case was not reached");
 
-    // Run a row whose denominator reaches exactly 2^12 at its last pixel, and
+    // Run rows whose denominator reaches exactly 2^12 at the last pixel, and
     // one whose denominator is 0 at its first, the two ends from which setup
-    // places the depth window.
-    p = geometry::frame_params(2048, 1, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
-    geometry::set_matrix(p, A_START, 2.0, 0.0, 20.0, 500.0, 0.0, 500.0, 2.0, 0.0, 2.0);
-    geometry::set_matrix(p, A_END, 2.0, 0.0, 20.0, 500.0, 0.0, 500.0, 2.0, 0.0, 2.0);
+    // places the depth window. With the d row's x and y terms below 0.5 and
+    // its constant below 2^11, a row end reaches 2^12 only in rows of 4,096
+    // pixels and only from row 2 on. Rows 0 to 3 end at d = 4095.125,
+    // 4095.5625, 4096 and 4096.4375, and v is exactly 2 where d is 4096.
+    p = geometry::frame_params(4096, 4, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, 100.0, 0.0, 2000.0, 2.0, 0.0, 2.0, 0.5 - 1.0 / 16384.0, 0.4375,
+                         2047.875 - 1.0 / 16384.0);
+    geometry::set_matrix(p, A_END, 100.0, 0.0, 2000.0, 2.0, 0.0, 2.0, 0.5 - 1.0 / 16384.0, 0.4375,
+                         2047.875 - 1.0 / 16384.0);
     write_params(p);
     control(1, 1);
     $display("[%0d] rounding: a denominator of 4096 at the row end", cycle);
-    frame(1, 2048);
+    sb.clear_denominators();
+    frame(4, 4096);
     drain("rounding denominator 4096");
     check_counters("rounding denominator 4096");
+    if (sb.row_end_denominator.size() != 4) begin
+      case_error("rounding: the rows ending at a denominator of 4096 did not all reach their last pixel");
+    end else begin
+      $display("rounding: rows 0 to 3 end at d = %0.6f, %0.6f, %0.6f and %0.6f, exponents %0d to %0d",
+               denominator_value(sb.row_end_denominator[0]), denominator_value(sb.row_end_denominator[1]),
+               denominator_value(sb.row_end_denominator[2]), denominator_value(sb.row_end_denominator[3]),
+               sb.smallest_exponent, sb.largest_exponent);
+      if (sb.row_end_denominator[1] >= DENOMINATOR_4096 || sb.row_end_denominator[2] != DENOMINATOR_4096
+          || sb.row_end_denominator[3] <= DENOMINATOR_4096)
+        case_error("rounding: the row ends do not reach a denominator of exactly 4096 at row 2 and pass it at row 3");
+    end
+
     p = geometry::frame_params(256, 1, 400, 400, TEX_BASE_A, DEPTH_BASE_A);
     geometry::set_matrix(p, A_START, 1.0, 0.0, 0.0, 250.0 / 64.0, 0.0, 0.0, 1.0 / 64.0, 0.0, 0.0);
     geometry::set_matrix(p, A_END, 1.0, 0.0, 0.0, 250.0 / 64.0, 0.0, 0.0, 1.0 / 64.0, 0.0, 0.0);
     write_params(p);
     control(1, 1);
     $display("[%0d] rounding: a denominator of 0 at the row start", cycle);
+    sb.clear_denominators();
     frame(1, 256);
     drain("rounding denominator 0");
     check_counters("rounding denominator 0");
+    if (!sb.row_start_denominator.exists(0) || sb.row_start_denominator[0] != 0)
+      case_error("rounding: the row does not start at a denominator of 0");
+    else
+      $display("rounding: the row starts at d = 0");
 
-    // Run a full row whose denominator d = 2x + 1 grows past 2^12, so that
-    // the window's division and the normalisation see their widest inputs.
+    // Run a full row whose denominator rises steeply from d = 1, so that the
+    // window's division and the normalisation see a wide range of inputs.
+    // The largest x coefficient, 0.5 - 2^-32, takes d only to about 1,760. A
+    // 3,520-pixel row passes 2^12 only beyond output row 577, far longer than
+    // a run can afford, so the 4,096-pixel rows above take d past 2^12 instead.
     p = geometry::frame_params(3520, 1, 200, 400, TEX_BASE_A, DEPTH_BASE_A);
-    geometry::set_matrix(p, A_START, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 2.0, 0.0, 1.0);
-    geometry::set_matrix(p, A_END, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 2.0, 0.0, 1.0);
+    geometry::set_matrix(p, A_START, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 0.5 - 1.0 / 4294967296.0, 0.0, 1.0);
+    geometry::set_matrix(p, A_END, 1.0, 0.0, 10.0, 0.0, 1.0, 300.0, 0.5 - 1.0 / 4294967296.0, 0.0, 1.0);
     write_params(p);
     control(1, 1);
     $display("[%0d] rounding: one row with a steep denominator", cycle);
+    sb.clear_denominators();
     frame(1, 3520);
     drain("rounding steep denominator");
     check_counters("rounding steep denominator");
+    if (!sb.row_end_denominator.exists(0) || !sb.row_start_denominator.exists(0)) begin
+      case_error("rounding: the steep row did not reach its last pixel");
+    end else begin
+      $display("rounding: the steep row runs from d = %0.6f to %0.6f, exponents %0d to %0d",
+               denominator_value(sb.row_start_denominator[0]), denominator_value(sb.row_end_denominator[0]),
+               sb.smallest_exponent, sb.largest_exponent);
+      if (sb.row_start_denominator[0] != DENOMINATOR_1 || sb.smallest_exponent != 20 || sb.largest_exponent != 30)
+        case_error("rounding: the steep row does not run from d = 1 through exponents 20 to 30");
+    end
 
     // Run a row just above the source image, whose footprints reach only
     // source row 0, with a depth term in the parallax, so that the epipolar
