@@ -1930,6 +1930,8 @@ module ptw_tb;
     real parallax_u;
     real parallax_v;
     real parallax_d;
+    real parallax_dx;
+    real parallax_dy;
     real weight;
     int width;
     int latency;
@@ -1965,17 +1967,22 @@ module ptw_tb;
       geometry::set_matrix(p, A_END, weight * scale, -weight * (angle + turn), weight * (u_offset + u_shift),
                            weight * (angle + turn), weight * scale, weight * (v_offset + v_shift), 0.0, 0.0, weight);
 
-      // one random draw for each statement, so that every simulator draws alike
+      // One random draw for each statement, so that every simulator draws
+      // alike. The d row's x and y terms of B use the low fraction bits of BD.
       parallax_u = random_real(test_state, -40.0, 40.0);
       parallax_v = random_real(test_state, -1.0, 1.0);
       parallax_d = random_real(test_state, -0.005, 0.005);
-      geometry::set_matrix(p, B_START, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v, 0.0, 0.0,
-                           weight * parallax_d);
+      parallax_dx = random_real(test_state, -0.000004, 0.000004);
+      parallax_dy = random_real(test_state, -0.000004, 0.000004);
+      geometry::set_matrix(p, B_START, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v,
+                           weight * parallax_dx, weight * parallax_dy, weight * parallax_d);
       parallax_u = random_real(test_state, -40.0, 40.0);
       parallax_v = random_real(test_state, -1.0, 1.0);
       parallax_d = random_real(test_state, -0.005, 0.005);
-      geometry::set_matrix(p, B_END, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v, 0.0, 0.0,
-                           weight * parallax_d);
+      parallax_dx = random_real(test_state, -0.000004, 0.000004);
+      parallax_dy = random_real(test_state, -0.000004, 0.000004);
+      geometry::set_matrix(p, B_END, 0.0, 0.0, weight * parallax_u, 0.0, 0.0, weight * parallax_v,
+                           weight * parallax_dx, weight * parallax_dy, weight * parallax_d);
       p.depth_margin = 12;
 
       // The last frame starts from w0 = 0 with a parallax of up to 1,000
