@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check picture targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -103,6 +103,12 @@ bench:
 clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
 	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
+
+# Picture of the finished layout for the README, reduced to 640 pixels and 64 colours
+picture: $(BUILD)/6_final.odb
+	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
+	@convert $(BUILD)/reports/6_final.png -resize 640x -colors 64 doc/images/ptw_layout.png
+	@echo "picture: doc/images/ptw_layout.png"
 
 # Every register that synthesis copied must stand in the sign-off list of retimed registers
 retimed-check: $(BUILD)/1_synth.v

@@ -1,4 +1,4 @@
-# Placement picture
+# Layout picture
 
 source [file join [file dirname [file normalize [info script]]] paths.tcl]
 
@@ -6,16 +6,23 @@ source [file join [file dirname [file normalize [info script]]] paths.tcl]
 foreach lef $lef_files {
     read_lef $lef
 }
-read_def $results_dir/4_place.def
+set picture_stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "6_final"}]
+read_def $results_dir/$picture_stage.def
 
-# Hide the metal layers
-# Rails, pins and straps would cover the cells at this scale.
+# Hide the layers that would cover the rest
+# At this scale the rails, pins and straps cover the cells of a placement, and the chip grid on M8 and M9
+# covers the routing of a finished layout.
+set hidden_layers {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8}
+if {$picture_stage eq "6_final"} {
+    set hidden_layers {M1 M8 M9 V0 V7 V8}
+}
 set hidden {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V0 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer $hidden_layers {
     lappend hidden -display_option [list "Layers/$layer" false]
 }
 
 # Save the picture
 file mkdir $reports_dir
-save_image -width 1600 {*}$hidden $reports_dir/place.png
-puts "picture: $reports_dir/place.png"
+set picture_width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -width $picture_width {*}$hidden $reports_dir/$picture_stage.png
+puts "picture: $reports_dir/$picture_stage.png"
