@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check picture targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -103,6 +103,15 @@ bench:
 clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
 	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
+# Each timing model is written in a session of its own, with one corner loaded.
+views: $(BUILD)/6_final.gds
+	@for corner in ss ff; do \
+	    echo "views: $$corner"; \
+	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	done
+	@ls $(BUILD)/views
 
 # Picture of the finished layout for the README, reduced to 640 pixels and 64 colours
 picture: $(BUILD)/6_final.odb

@@ -19,7 +19,7 @@ view              content
 ``ptw_ss.lib``    timing model at SS, 0.63 V, 100 C
 ``ptw_ff.lib``    timing model at FF
 ``ptw.v``         the final netlist
-``ptw.spef``      the block's parasitics at each corner
+``ptw.spef``      the block's parasitics; one set of RC rules serves both corners
 ``ptw.sdc``       the block's constraints in functional mode
 ================  ================================================
 

@@ -1,0 +1,53 @@
+# Hand-off views
+
+source [file join [file dirname [file normalize [info script]]] paths.tcl]
+set_thread_count [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 8}]
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set views_dir $results_dir/views
+file mkdir $views_dir
+
+# Read this corner's libraries alone
+# With both corners loaded, the fast model would take the slow clock-to-output and hide hold at the top.
+set corner_tag [dict get {ss _SS_ ff _FF_} $view_corner]
+set nldm_dir $platform_dir/lib/NLDM
+foreach vt {LVT RVT SLVT} {
+    foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}${corner_tag}nldm_2*.lib*]] {
+        read_liberty $library
+    }
+}
+foreach master [list $bank_master $depth_master $lead_master] {
+    read_liberty $nldm_dir/$master.lib
+}
+read_db $results_dir/6_final.odb
+
+# Read the constraints without the ports' driving cells
+# A driving cell on the clock port would enter every arc of the model, so the top would see hold
+# about 25 ps better than it is.
+set channel [open $sdc_file]
+set constraints [read $channel]
+close $channel
+set channel [open $views_dir/ptw_model.sdc w]
+foreach line [split $constraints \n] {
+    if {![string match "set_driving_cell *" $line]} {
+        puts $channel $line
+    }
+}
+close $channel
+set ::clock_tree_built 1
+read_sdc $views_dir/ptw_model.sdc
+set_propagated_clock [all_clocks]
+read_spef $results_dir/6_final.spef
+
+# Write the timing model
+write_timing_model -library_name ptw_$view_corner $views_dir/ptw_$view_corner.lib
+puts "views: ptw_$view_corner.lib"
+
+# Write the corner-free views once
+if {$view_corner eq "ss"} {
+    write_abstract_lef $views_dir/ptw.lef
+    write_sdc -no_timestamp $views_dir/ptw.sdc
+    file copy -force $results_dir/6_final.gds $views_dir/ptw.gds
+    file copy -force $results_dir/6_final.v $views_dir/ptw.v
+    file copy -force $results_dir/6_final.spef $views_dir/ptw.spef
+    puts "views: ptw.lef ptw.sdc ptw.gds ptw.v ptw.spef"
+}
