@@ -43,6 +43,11 @@ interconnect port of ``m_axi_`` too, and ``cfg_rst_n`` to the interconnect
 port of ``s_axil_``, as the AXI4 reset rule requires: a transfer in the cycle
 that first samples a reset is void on both sides.
 
+After ``core_rst_n`` alone the block clears its active parameter set and
+stays idle until a frame start finds ``COMMIT`` set, so the driver must write
+``COMMIT`` again after a core reset. The d row's x and y coefficients are
+written at 4,096 times their value, as the interface document gives.
+
 Port timing
 -----------
 
@@ -86,7 +91,8 @@ Power
 
 The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
 strap in every 10 um, so that every strap of a chip grid at a 50 um pitch
-lands on a pin of its own net. The chip's grid on M8 and M9 feeds them. The static IR-drop limit of 2 % per rail belongs to the block alone,
+lands on a pin of its own net. The chip's grid on M8 and M9 feeds them.
+The static IR-drop limit of 2 % per rail belongs to the block alone,
 measured with the feed on its M9 pins. The drop of the chip's grid down to
 those pins adds to it, so the chip's own budget must leave room for it.
 The sign-off analysis assumes 3 mW for each texel bank and 1 mW for each
