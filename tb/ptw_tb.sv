@@ -1090,6 +1090,8 @@ module ptw_tb;
 
     disable_after_last_pixel();
     texture_base_change();
+    disable_after_error(0, 500);
+    disable_after_error(1200, 620);
   endtask
 
   // Clear ENABLE without COMMIT during a frame, so that the frame start 20
@@ -1280,6 +1282,92 @@ module ptw_tb;
       case_error("texture base change: an error counter counted");
     check_counters("frame_edges texture base");
     sb.check_requests(1, "frame_edges texture base");
+  endtask
+
+  // Let an error event of a gated unit be the last thing before the unit clock
+  // gates close, then keep them closed for 2,000 cycles. A gated unit's event
+  // register holds its value while its gate is closed, so each counter must
+  // still hold exactly the events of the frame. Only the last pixel of a
+  // 64-pixel row reads column 64, and both of its lines there answer SLVERR.
+  // With no extra latency the pixel finds them unfilled and its late fill is
+  // the last event. With extra latency the two bursts are the last ones
+  // outstanding when ENABLE = 0 is taken, and the second error response is the
+  // last event.
+  task automatic disable_after_error(int extra, int y);
+    params_t p;
+    int first;
+    string label;
+    logic [31:0] errors [5];
+    logic [31:0] status;
+    longint closed_from;
+
+    if (extra == 0)
+      label = "frame_edges error before the last pixel out";
+    else
+      label = "frame_edges error on the last burst";
+    set_latency(20, 0, 0);
+    p = geometry::frame_params(64, 1, 1024, 1024, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 0.25, 0.0, 0.0, y + 0.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 0.25, 0.0, 0.0, y + 0.5);
+    for (int row = y; row <= y + 1; row++) begin
+      inject_error(texel_address(p, 64, row), 2'b10);
+      if (extra > 0)
+        extra_latency[texel_address(p, 64, row)] = extra;
+    end
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    $display("[%0d] %s: ENABLE = 0 taken 20 cycles after the last pixel, error bursts %0d cycles late", cycle, label,
+             extra);
+    fork
+      begin
+        tg.frame_start();
+        tg.row(64, -1, 0);
+        tg.idle(19);
+        tg.frame_start();
+        tg_wait();
+      end
+      begin
+        // clear ENABLE without COMMIT in the frame lead
+        while (sb.frame_number < first)
+          @(negedge core_clk);
+        control(0, 0);
+        if (sb.frame_number != first || sb.row >= 0)
+          case_error($sformatf("%s: ENABLE = 0 was not written before the frame's first pixel", label));
+
+        // note the bursts outstanding at the disabling frame start
+        while (sb.frame_number < first + 1)
+          @(negedge core_clk);
+        $display("[%0d] %s: disabling frame start with %0d bursts outstanding", cycle, label, slave.outstanding());
+        if (extra > 0 && slave.outstanding() != 2)
+          case_error($sformatf("%s: %0d bursts outstanding at the disabling frame start, not the 2 failing ones", label,
+                               slave.outstanding()));
+      end
+    join
+
+    // wait for the gates to close
+    drain(label);
+    closed_from = cycle;
+    if (slave.error_bursts != 2)
+      case_error($sformatf("%s: %0d error bursts delivered, not 2", label, slave.error_bursts));
+    if (sb.tolerant_pixels != 1 || sb.late_border != 1)
+      case_error($sformatf("%s: %0d pixels read the failed lines and %0d showed the border colour, expected 1 and 1",
+                           label, sb.tolerant_pixels, sb.late_border));
+
+    // hold the gates closed, then read every counter
+    wait_cycles(2000);
+    reg_read(REG_STATUS, status);
+    if (status[2:0] !== 3'b000)
+      case_error($sformatf("%s: STATUS %03b after the wait, expected 000", label, status[2:0]));
+    for (int n = 0; n < 5; n++)
+      reg_read(REG_ERR_LATE + 12'(4 * n), errors[n]);
+    $display("[%0d] %s: %0d cycles with the gates closed, ERR_LATE %0d ERR_REFUSED %0d ERR_DEPTH %0d ERR_AXI %0d ERR_INPUT %0d",
+             cycle, label, cycle - closed_from, errors[0], errors[1], errors[2], errors[3], errors[4]);
+    if (errors[0] != 1 || errors[1] != 0 || errors[2] != 0 || errors[3] != 2 || errors[4] != 0)
+      case_error($sformatf("%s: counters %0d %0d %0d %0d %0d after the gates closed, expected ERR_LATE 1 and ERR_AXI 2 only",
+                           label, errors[0], errors[1], errors[2], errors[3], errors[4]));
+    check_counters(label);
+    tainted_line.delete();
   endtask
 
   // R4, late fill into a reallocated line: read latency beyond the lead with a
