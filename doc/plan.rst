@@ -505,7 +505,10 @@ RTL freeze
 
 The RTL is frozen at commit e6d00e5, whose last RTL change is 77a5a32.
 Every later change to ``rtl/`` names its reason (a report, a review finding
-or a failing test) in its commit message. The outline is frozen with it:
+or a failing test) in its commit message. Two changes followed, both from review
+findings that failed as directed tests: the d row's coefficients with 32
+fraction bits (R18, commit 997efc1) and no ENABLE after a core reset until
+a committed set is copied (R22, commit 23e3422). Neither moved the outline. The outline is frozen with it:
 a core of 297.108 x 185.760 um in a die of 299.268 x 187.920 um, sized from
 16,093.2 um2 of standard cells and 13,138.3 um2 of macros at 53 %
 utilization and an aspect of 1.6.

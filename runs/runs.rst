@@ -110,3 +110,23 @@ the end of placement for the congestion report.
      - n/a
      - n/a
      - n/a
+   * - :doc:`route-2`
+     - e549ab4
+     - routed, final database and GDS, signed off in full
+     - +17.8 (extracted)
+     - 0
+     - +20.9 SS, +7.5 FF
+     - 0
+     - 0
+     - 120,981 placed
+     - 32,518
+   * - :doc:`signoff-1`
+     - e549ab4
+     - whole sign-off run on route-2: 28 checks pass, record failed
+     - +24.6 (sign-off)
+     - 0
+     - +19.1 SS, +6.9 FF
+     - 0
+     - 0
+     - 108,872 synthesized
+     - 32,518
