@@ -49,3 +49,15 @@ cells                           108,872 after synthesis, 23,892 registers
 The DRC deck ran on 114 of the die's 570 windows, as the command samples
 them. The RTL check notes that five bits of an error counter never changed
 in its random cycles.
+
+The record was written by this run on the same checkout, after the whole
+run had ended:
+
+.. code-block:: text
+
+   signoff run signoff/ptw.toml --only bench,size,placement,routing,power,slack,exceptions,constrained,goals,record --record
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+
+Its 19 figures equal those of the whole run. ``--only size,record`` then
+passed ``record`` (2 of 2 items). A whole run with the record in place has
+not been made.
