@@ -59,7 +59,7 @@ record of the run is `runs/signoff-1.rst`.
 | check | result |
 |---|---|
 | lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals | pass |
-| record | **failed**: `runs/signoff.csv` did not exist; written since by `signoff run signoff/ptw.toml --only bench,size,placement,routing,power,slack,exceptions,constrained,goals,record --record` on the same checkout, whose 19 figures equal those of signoff-1; `--only size,record` then passes `record` at commit ea36eac |
+| record | **failed**: `runs/signoff.csv` did not exist; written since by `signoff run signoff/ptw.toml --only bench,size,placement,routing,power,slack,exceptions,constrained,goals,record --record` on the same checkout, whose 19 figures equal those of signoff-1; with that file, `--only size,record` passes `record` |
 | frozen, antenna, rebuilt, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, no view is listed for rebuild, there is no hardened block and no planted fault is listed |
 | own checks | pass: fan-out, stage use, SLVT share, the retimed list, the clock report (trees 4.3 ps apart at SS), scan shift, four-state runs and idle power |
 
