@@ -14,14 +14,8 @@ if {![info exists stage_input]} {
 # Read the slow corner
 # Synthesis maps to LVT and RVT only. SLVT is read here so that timing repair can swap the few cells
 # on the longest paths, and its share is checked against the quarter of the cells that the specification allows.
-set nldm_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-        read_liberty $library
-    }
-}
-foreach master [list $bank_master $depth_master $lead_master] {
-    read_liberty $nldm_dir/$master.lib
+foreach library [concat [cell_liberty_files SS] [macro_liberty_files]] {
+    read_liberty $library
 }
 
 # Load the design

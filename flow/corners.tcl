@@ -2,20 +2,11 @@
 
 # Read the fast corner beside the slow one
 # The SRAM macros have one typical view, which serves both corners.
-set slow_libraries {}
-set fast_libraries {}
-foreach vt {LVT RVT SLVT} {
-    foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
-        set fast [string map {_SS_ _FF_} $library]
-        read_liberty $fast
-        lappend slow_libraries $library
-        lappend fast_libraries $fast
-    }
+foreach library [cell_liberty_files FF] {
+    read_liberty $library
 }
-foreach master [list $bank_master $depth_master $lead_master] {
-    lappend slow_libraries $nldm_dir/$master.lib
-    lappend fast_libraries $nldm_dir/$master.lib
-}
+set slow_libraries [concat [cell_liberty_files SS] [macro_liberty_files]]
+set fast_libraries [concat [cell_liberty_files FF] [macro_liberty_files]]
 
 # Define the corners
 # The last scene defined is the one that commands use, so the slow corner comes last.

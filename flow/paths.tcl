@@ -15,6 +15,23 @@ set lef_files [list $lef_dir/asap7_tech_1x_201209.lef $lef_dir/asap7sc7p5t_28_R_
     $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
     $lef_dir/$bank_master.lef $lef_dir/$depth_master.lef $lef_dir/$lead_master.lef]
 
+# List the Liberty files of one corner (SS or FF), standard cells of every Vt, and of the SRAMs
+# The fast files are the twins of the slow ones, because the platform holds a second, newer fast file
+# of the RVT SIMPLE cells that has no slow twin.
+set nldm_dir $platform_dir/lib/NLDM
+proc cell_liberty_files {corner} {
+    set files {}
+    foreach vt {LVT RVT SLVT} {
+        foreach library [lsort [glob $::nldm_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]] {
+            lappend files [string map [list _SS_ _${corner}_] $library]
+        }
+    }
+    return $files
+}
+proc macro_liberty_files {} {
+    return [lmap master [list $::bank_master $::depth_master $::lead_master] {string cat $::nldm_dir/$master.lib}]
+}
+
 # Find the instances of one macro in name order
 proc macros_of {master} {
     set found {}

@@ -8,15 +8,8 @@ file mkdir $views_dir
 
 # Read this corner's libraries alone
 # With both corners loaded, the fast model would take the slow clock-to-output and hide hold at the top.
-set corner_tag [dict get {ss _SS_ ff _FF_} $view_corner]
-set nldm_dir $platform_dir/lib/NLDM
-foreach vt {LVT RVT SLVT} {
-    foreach library [lsort [glob $nldm_dir/asap7sc7p5t_*_${vt}${corner_tag}nldm_2*.lib*]] {
-        read_liberty $library
-    }
-}
-foreach master [list $bank_master $depth_master $lead_master] {
-    read_liberty $nldm_dir/$master.lib
+foreach library [concat [cell_liberty_files [string toupper $view_corner]] [macro_liberty_files]] {
+    read_liberty $library
 }
 read_db $results_dir/6_final.odb
 
