@@ -44,6 +44,45 @@ proc count_sinks {net} {
     return $count
 }
 
+# Name the cells that a net drives, following buffers and inverters as count_sinks does
+proc sink_cells {net} {
+    set cells {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+            lappend cells [get_full_name $cell]
+            continue
+        }
+        set beyond {}
+        foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+            set next [net_of $output]
+            if {$next ne ""} {
+                lappend beyond {*}[sink_cells $next]
+            }
+        }
+        lappend cells {*}[expr {[llength $beyond] > 0 ? $beyond : [list [get_full_name $cell]]}]
+    }
+    return $cells
+}
+
+# Sum up sink cells by register, with bit indices, copies and synthesis suffixes taken out
+# Logic gates carry only a number, so they are counted as one group.
+proc sink_summary {cells} {
+    array set groups {}
+    foreach cell $cells {
+        set group [regsub -all {\\|\[[0-9]+\]|_copy[0-9]+|\$.*$} $cell {}]
+        if {[regexp {^_[0-9]+_$|^[a-z_]+[0-9]+$} $group]} {
+            set group "logic gates"
+        }
+        incr groups($group)
+    }
+    set parts {}
+    foreach {group count} [lsort -stride 2 -index 1 -integer -decreasing [array get groups]] {
+        lappend parts "$count $group"
+    }
+    return [join [lrange $parts 0 3] ", "]
+}
+
 # Find the exemption of a register
 proc exemption_of {name} {
     set index 0
@@ -74,7 +113,7 @@ foreach cell [all_registers -cells] {
             continue
         }
         set loads [llength [get_pins -quiet -of_objects $net -filter "direction==input"]]
-        lappend outputs [list [count_sinks $net] $loads [get_full_name $output] [get_property $cell ref_name] $exemption]
+        lappend outputs [list [count_sinks $net] $loads [get_full_name $output] [get_property $cell ref_name] $exemption $net]
     }
 }
 if {[llength $outputs] == 0} {
@@ -85,6 +124,7 @@ puts "check: $register_count registers with [llength $outputs] connected outputs
 # Sort the outputs into datapath and exempt
 set datapath {}
 set exempt_over 0
+set exempt_list {}
 array set matched {}
 foreach output $outputs {
     lassign $output sinks loads pin master exemption
@@ -95,6 +135,7 @@ foreach output $outputs {
     incr matched($exemption)
     if {$sinks > $fanout_max} {
         incr exempt_over
+        lappend exempt_list $output
     }
 }
 if {[llength $datapath] == 0} {
@@ -130,6 +171,18 @@ foreach output [lrange $datapath 0 [expr {$fanout_worst_count - 1}]] {
     puts [format "%6d %6d  %-14s %s" $sinks $loads [regsub {_ASAP7_75t} $master {}] $pin]
 }
 puts ""
+
+# List the exempt outputs over the limit, with their reason and what they drive
+if {[llength $exempt_list] > 0} {
+    puts "exempt outputs over $fanout_max sinks:"
+    foreach output [lsort -integer -decreasing -index 0 $exempt_list] {
+        lassign $output sinks loads pin master exemption net
+        puts [format "%6d %6d  %s" $sinks $loads $pin]
+        puts "               reason: [lindex $fanout_exempt $exemption 1]"
+        puts "               drives: [sink_summary [sink_cells $net]]"
+    }
+    puts ""
+}
 
 # Write the full list on request
 if {[info exists ::env(FANOUT_LIST)]} {
