@@ -1,5 +1,5 @@
-route-2: the layout that was signed off in full
-===============================================
+route-2: the layout of the first whole sign-off run
+==================================================
 
 This layout carries the RTL with the fixes of R18 (the d row's coefficients
 with 32 fraction bits) and R22 (no ENABLE after a core reset without a new

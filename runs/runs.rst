@@ -112,7 +112,7 @@ the end of placement for the congestion report.
      - n/a
    * - :doc:`route-2`
      - e549ab4
-     - routed, final database and GDS, signed off in full
+     - routed, final database and GDS, checked by the whole sign-off run signoff-1 (SIGNOFF FAIL on the record alone)
      - +17.8 (extracted)
      - 0
      - +20.9 SS, +7.5 FF
