@@ -219,3 +219,13 @@ R18 and R22 failed there.
        budget now names the eight beats of a depth burst.
      - ``depth_window`` (200 cycles of read latency, 28 depth bursts, no
        late fill, rready low under rvalid for at most 5 cycles)
+   * - R25
+     - The floorplan table placed a row of three depth copies on the north
+       edge, while the block builds one copy for each refinement iteration
+       and ``ITERATIONS`` is 2, so the layout holds two.
+     - low
+     - No logic change: the plan now states one depth copy, one SRAM
+       macro, for each iteration, and the floorplan places every depth
+       macro that synthesis leaves in the row, so the row follows
+       ``ITERATIONS``.
+     - ``make floorplan-check`` (macros against the floorplan table)

@@ -158,8 +158,10 @@ Refinement
 ----------
 
 ``ITERATIONS`` iterations (3 planned, 2 accepted) start from
-(PU, PV) = (U0, V0). Iteration ``i`` reads its own copy of the depth window
-and computes:
+(PU, PV) = (U0, V0). Iteration ``i`` reads its own copy of the depth window,
+one SRAM macro, so the block holds one depth copy for each iteration: two as
+built, with eight macros in all, and three with nine macros if
+``ITERATIONS`` returns to 3. Each iteration computes:
 
 1. Clamp to the source image: ``cu = clamp(PU, 0, 64*SRC_W - 1)``,
    ``cv = clamp(PV, 0, 64*SRC_H - 1)``.
@@ -220,8 +222,8 @@ widens the range by the largest epipolar move of the frame, which software
 knows from the pose and the depth range. L never falls within a frame and
 rises by at most one tile row for each output row.
 
-At frame start the loader fetches tile rows L(0) to L(0)+3 into all three
-copies. While row y streams, the fourth slot holds tile row L(y)+3. When the
+At frame start the loader fetches tile rows L(0) to L(0)+3 into every
+copy. While row y streams, the fourth slot holds tile row L(y)+3. When the
 row marker of row y+1 passes the last iteration and L(y+1) = L(y)+1, slot
 ``L(y) mod 4`` is reloaded with tile row L(y)+4. Loading a tile row takes
 four 128-byte bursts and 64 idle cycles in each copy. The initial load keeps
@@ -473,8 +475,9 @@ texel banks             one row of four on the south edge in the east, y0 pair
                         and y1 pair back to back, each pair facing its own
                         20 um pin channel
 lead FIFO macros        above the back-to-back banks, pins facing the filter
-depth copies            a row of three on the north edge, west of centre,
-                        pins facing east, each iteration's logic east of it
+depth copies            a row of ``ITERATIONS`` on the north edge, west of
+                        centre, pins facing east, each iteration's logic east
+                        of it (two macros as built)
 setup and evaluator     west third, beside the ``tg_`` pins
 register file           north-west corner, beside the ``s_axil_`` pins
 AXI4 master, fills      north of centre, beside the ``m_axi_`` pins
