@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -139,8 +139,15 @@ define run_steps
 	echo "$(1): passed"
 endef
 
+# The bench and the layout need nothing of each other, so they run side by side.
 test:
-	$(call run_steps,test,bench ci-flow equivalence floorplan-check retimed-check)
+	@$(MAKE) --no-print-directory -k -j 2 test-bench test-layout && echo "test: passed" || { echo "test: failed"; exit 1; }
+
+test-bench:
+	$(call run_steps,test-bench,bench)
+
+test-layout:
+	$(call run_steps,test-layout,ci-flow equivalence floorplan-check retimed-check)
 
 # Targets that sign-off does not measure, on the final layout
 targets: $(BUILD)/6_final.odb
