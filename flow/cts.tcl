@@ -170,8 +170,6 @@ repair_design
 repair_timing -setup -skip_gate_cloning
 
 # Repair hold at both corners
-# The fakeram inputs need about 50 ps of hold, which the margin comes on top of.
-set hold_margin 5
 repair_timing -hold -hold_margin $hold_margin
 
 # Legalize and tie the new cells to the supplies

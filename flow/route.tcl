@@ -14,7 +14,6 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
 # Keep signals on M2 to M7 and clock trunks on M4 and above
-set clock_layers {M4 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Route globally
@@ -25,7 +24,6 @@ puts "route: global routes before repair"
 report_corner_slack $reports_dir/route/corners_global.rpt
 
 # Repair on the global routes
-set hold_margin 5
 global_route -start_incremental
 repair_design
 # A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.

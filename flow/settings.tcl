@@ -71,6 +71,12 @@ set m8m9_cut_pitch 0.114
 # Routing
 set signal_layers {M2 M7}
 set signal_layer_ceiling M7
+set clock_layers {M4 M7}
+
+# Hold repair
+# The clock tree, routing and ECO stages repair hold to this slack (ps) at both corners. The fakeram
+# inputs need about 50 ps of hold, which the margin comes on top of.
+set hold_margin 5
 
 # Placement
 set place_density 0.60
