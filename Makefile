@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -22,11 +22,14 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 route: $(BUILD)/6_route.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/6_final.gds
 
 # Stamp each stage's inputs by content
 # A stamp is rewritten only when a hash differs, so a stage reruns on a real change and never on a touched file.
-stamp = mkdir -p $(@D) $(LOGS) && sha256sum $(1) > $@.new && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+# A stage that reads a setting from the environment names it in STAMP_SETTINGS, and its stamp follows the value.
+stamp = mkdir -p $(@D) $(LOGS) && { sha256sum $(1)$(if $(STAMP_SETTINGS),; echo '$(STAMP_SETTINGS)'); } > $@.new && \
+        { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 $(BUILD)/1_synth.stamp: FORCE
 	@$(call stamp,$(RTL_LIST) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT))
@@ -55,7 +58,11 @@ $(eval $(call layout_stage,3_pdn,flow/pdn.tcl,$(BUILD)/2_floorplan.odb))
 $(eval $(call layout_stage,4_place,flow/place.tcl,$(BUILD)/3_pdn.odb))
 $(eval $(call layout_stage,5_cts,flow/cts.tcl,$(BUILD)/4_place.odb,flow/corners.tcl))
 $(eval $(call layout_stage,6_route,flow/route.tcl,$(BUILD)/5_cts.odb,flow/corners.tcl))
-$(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,6_eco,flow/eco.tcl,$(BUILD)/6_route.odb,flow/corners.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(BUILD)/6_eco.odb,flow/corners.tcl))
+
+# The ECO stage takes a raised hold margin from the environment for a test run
+$(BUILD)/6_eco.stamp: private STAMP_SETTINGS = ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 $(BUILD)/6_final.def $(BUILD)/6_final.v: $(BUILD)/6_final.odb
 

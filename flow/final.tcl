@@ -1,6 +1,6 @@
 # Final database
 
-set stage_input 6_route.odb
+set stage_input 6_eco.odb
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
 file mkdir $reports_dir/final
