@@ -148,9 +148,20 @@ there.
 |---|---|
 | `make test` | the CI run: sign-off's lock, design, bench, coverage and mutant checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
-| `make final` | clock tree, routing and the final database and GDS |
+| `make final` | clock tree, routing, the ECO stage and the final database and GDS |
 | `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
 | `make signoff` | the whole flow, the sign-off command, and the project's own checks: fan-out, stage use, SLVT share, the retimed list, the clock report, scan shift, four-state and idle power simulations |
+
+The ECO stage (`make eco`, `flow/eco.tcl`) stands between routing and the
+final database. It times the extracted routes at SS and FF, and where setup,
+hold with the margin of `flow/settings.tcl`, slew and capacitance are all met
+it passes the routed database on unchanged. Otherwise it repairs on the
+extracted parasitics, legalizes only the new, resized and moved cells, routes
+again the nets whose pins changed or moved, and stops if the router leaves a
+violation. To try the repair on a layout that meets timing, set
+`ECO_HOLD_MARGIN` (ps) above the layout's hold slack for one build. This is a
+test setting only. The stage's stamp follows its value, so the next build
+without it runs the stage again.
 
 `.ci/run` installs what it needs and runs `make test`. Only `SIGNOFF PASS`
 from `signoff run signoff/ptw.toml` signs the block off.
