@@ -130,3 +130,13 @@ the end of placement for the congestion report.
      - 0
      - 108,872 synthesized
      - 32,518
+   * - :doc:`eco-1`
+     - 0a56e77 layout, ECO stage of 4628485
+     - ECO stage on the routes, hold margin raised to 12 ps for the test
+     - +17.6 (extracted)
+     - 0
+     - +34.2 SS, +14.5 FF
+     - 0
+     - 0
+     - 131,121 placed
+     - 32,658
