@@ -51,3 +51,32 @@ proc write_stage_reports {stage {congestion 0}} {
         tee -file $folder/congestion.rpt {global_route -allow_congestion -verbose}
     }
 }
+
+# Fill every row
+# Decap cells go in before detailed routing, because placed after it they can break spacing to wires.
+# Every row is filled, as the design rule deck expects, and each gap takes the threshold of its
+# neighbours, so fill comes in all three.
+proc fill_rows {} {
+    set masters {}
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend masters ${size}_ASAP7_75t_*
+    }
+    filler_placement $masters
+    check_placement -verbose
+    global_connect
+}
+
+# Route in detail, and stop on any marker the router leaves
+proc route_in_detail {stage} {
+    set report_file $::reports_dir/$stage/drc.rpt
+    detailed_route -output_drc $report_file -bottom_routing_layer [lindex $::signal_layers 0] \
+        -top_routing_layer [lindex $::signal_layers 1] -verbose 1
+    global_connect
+    set report [open $report_file]
+    set markers [regexp -all -line {^violation type:} [read $report]]
+    close $report
+    puts "$stage: $markers router violations"
+    if {$markers > 0} {
+        error "$stage: the router left $markers violations, listed in $report_file"
+    }
+}

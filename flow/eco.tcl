@@ -6,9 +6,10 @@ source $flow_dir/corners.tcl
 set block [ord::get_db_block]
 file mkdir $reports_dir/eco
 
-# Raise the hold margin for a test run
+# Take the hold margin that the block keeps, or a test margin
 # ECO_HOLD_MARGIN (ps) forces hold misses on a layout that meets timing, so that the repair and the
 # incremental route can be tried. It is a test setting and never part of a build.
+set hold_margin $eco_hold_margin
 if {[info exists ::env(ECO_HOLD_MARGIN)] && $::env(ECO_HOLD_MARGIN) ne ""} {
     set hold_margin $::env(ECO_HOLD_MARGIN)
     puts "eco: test hold margin of $hold_margin ps"
@@ -136,28 +137,9 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports_dir/eco/congestion.rpt
 
-# Fill the rows before detailed routing, as the routing stage does
-set fill_masters {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${size}_ASAP7_75t_*
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-
-# Route in detail
-detailed_route -output_drc $reports_dir/eco/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -verbose 1
-global_connect
-
-# Stop on any marker the router leaves
-set report [open $reports_dir/eco/drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "eco: $markers router violations"
-if {$markers > 0} {
-    error "eco: the router left $markers violations, listed in $reports_dir/eco/drc.rpt"
-}
+# Fill the rows and route in detail, as the routing stage does
+fill_rows
+route_in_detail eco
 
 # Extract the new routes and write them
 time_extracted_routes $results_dir/6_eco.spef

@@ -43,31 +43,9 @@ if {$antennas > 0} {
     repair_antennas -jumper_only
 }
 
-# Fill the rows
-# Decap cells go in before detailed routing, because placed after it they can break spacing to wires.
-# Every row is filled, as the design rule deck expects, and each gap takes the threshold of its
-# neighbours, so fill comes in all three.
-set fill_masters {}
-foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_masters ${size}_ASAP7_75t_*
-}
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
-
-# Route in detail
-detailed_route -output_drc $reports_dir/route/drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers 1] -verbose 1
-global_connect
-
-# Stop on any marker the router leaves
-set report [open $reports_dir/route/drc.rpt]
-set markers [regexp -all -line {^violation type:} [read $report]]
-close $report
-puts "route: $markers router violations"
-if {$markers > 0} {
-    error "route: the router left $markers violations, listed in $reports_dir/route/drc.rpt"
-}
+# Fill the rows and route in detail
+fill_rows
+route_in_detail route
 
 # Check the antennas again on the final wires
 set antennas [check_antennas -report_file $reports_dir/route/antenna.rpt]

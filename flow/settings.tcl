@@ -78,6 +78,12 @@ set clock_layers {M4 M7}
 # inputs need about 50 ps of hold, which the margin comes on top of.
 set hold_margin 5
 
+# ECO hold margin
+# The ECO stage repairs hold on the extracted routes to this slack (ps) at both corners, and it is the
+# margin that the block keeps for the chip. Hold inside a block reads a few ps worse in the chip's flat
+# timing than in the block alone.
+set eco_hold_margin 10
+
 # Placement
 set place_density 0.60
 set max_placed_utilization 70.0
