@@ -104,12 +104,20 @@ clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
 	@sed -n '/^clock /,$$p' $(LOGS)/clock_report.log
 
-# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC
-# Each timing model is written in a session of its own, with one corner loaded.
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode
+# Each timing model is written in a session of its own, with one corner loaded, and each mode's
+# constraints in another, because a session holds the budgets of one mode only.
+VIEW_MODES := func shift
+
 views: $(BUILD)/6_final.gds
+	@rm -rf $(BUILD)/views
 	@for corner in ss ff; do \
 	    echo "views: $$corner"; \
 	    VIEW_CORNER=$$corner $(call layout,flow/views.tcl,$(LOGS)/views_$$corner.log); \
+	done
+	@for mode in $(VIEW_MODES); do \
+	    echo "views: $$mode"; \
+	    SDC_FILE=constraints/ptw_$$mode.sdc $(call layout,flow/view_constraints.tcl,$(LOGS)/views_$$mode.log); \
 	done
 	@ls $(BUILD)/views
 

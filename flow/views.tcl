@@ -15,11 +15,11 @@ read_db $results_dir/6_final.odb
 
 # Read the constraints without the ports' driving cells
 # A driving cell on the clock port would enter every arc of the model, so the top would see hold
-# about 25 ps better than it is.
+# about 25 ps better than it is. The copy is no view, so it stays out of the views folder.
 set channel [open $sdc_file]
 set constraints [read $channel]
 close $channel
-set channel [open $views_dir/ptw_model.sdc w]
+set channel [file tempfile model_sdc ptw_model.sdc]
 foreach line [split $constraints \n] {
     if {![string match "set_driving_cell *" $line]} {
         puts $channel $line
@@ -27,7 +27,8 @@ foreach line [split $constraints \n] {
 }
 close $channel
 set ::clock_tree_built 1
-read_sdc $views_dir/ptw_model.sdc
+read_sdc $model_sdc
+file delete $model_sdc
 set_propagated_clock [all_clocks]
 read_spef $results_dir/6_final.spef
 
@@ -38,9 +39,8 @@ puts "views: ptw_$view_corner.lib"
 # Write the corner-free views once
 if {$view_corner eq "ss"} {
     write_abstract_lef $views_dir/ptw.lef
-    write_sdc -no_timestamp $views_dir/ptw.sdc
     file copy -force $results_dir/6_final.gds $views_dir/ptw.gds
     file copy -force $results_dir/6_final.v $views_dir/ptw.v
     file copy -force $results_dir/6_final.spef $views_dir/ptw.spef
-    puts "views: ptw.lef ptw.sdc ptw.gds ptw.v ptw.spef"
+    puts "views: ptw.lef ptw.gds ptw.v ptw.spef"
 }

@@ -149,7 +149,7 @@ there.
 | `make test` | the CI run: sign-off's lock, design, bench, coverage and mutant checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
 | `make final` | clock tree, routing and the final database and GDS |
-| `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
+| `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
 | `make signoff` | the whole flow, the sign-off command, and the project's own checks: fan-out, stage use, SLVT share, the retimed list, the clock report, scan shift, four-state and idle power simulations |
 
 `.ci/run` installs what it needs and runs `make test`. Only `SIGNOFF PASS`
