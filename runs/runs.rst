@@ -130,3 +130,13 @@ the end of placement for the congestion report.
      - 0
      - 108,872 synthesized
      - 32,518
+   * - :doc:`views-1`
+     - 2b4b5b3 on the final database of e642bbe (the layout of route-2)
+     - hand-off views read; SDC of both modes, abstract with M8 and M9 free
+     - +17.8 (extracted)
+     - 0
+     - +20.9 SS, +7.5 FF
+     - 0
+     - 0
+     - 120,981 placed
+     - 32,518
