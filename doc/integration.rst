@@ -1,80 +1,287 @@
 Integrating Fatsia-PTW
 ======================
 
-This guide is for you as the display-processor integrator. The display
-processor holds two copies of ``ptw``, one for each eye panel, and each copy
-is a hard block with its own GDS, abstract LEF, timing models and SDC.
+``ptw`` is the positional timewarp engine of one eye panel. It takes the
+panel's pixel timing on ``tg_``, reads the rendered eye buffer and the
+inverse-depth grid through a 128-bit AXI4 read port, and sends RGB10 pixels
+to the compositor on ``px_``. Software programs it over AXI4-Lite. The
+display processor holds two copies, one for each eye, and each copy is a
+hard block with its own GDS, abstract, timing models and constraints.
+
+The block is not signed off yet. Every figure below names the run and the
+commit that gave it, and each run has a record among the project's runs.
+Run signoff-1 is the whole sign-off run of commit e549ab4. Run views-1 built
+these views with the scripts of commit 2b4b5b3 and read them, on the same
+layout rebuilt at commit e642bbe.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout into
+``make views`` builds the views from the final database into
 ``build/ptw/views``:
 
-================  ================================================
-view              content
-================  ================================================
-``ptw.gds``       the block's layout, standard cells and macros merged
-``ptw.lef``       abstract with pins, obstructions up to M7 and the M9 supply pins
-``ptw_ss.lib``    timing model at SS, 0.63 V, 100 C
-``ptw_ff.lib``    timing model at FF
-``ptw.v``         the final netlist
-``ptw.spef``      the block's parasitics; one set of RC rules serves both corners
-``ptw.sdc``       the block's constraints in functional mode
-================  ================================================
+=================  ================================================================
+view               content
+=================  ================================================================
+``ptw.gds``        the layout, standard cells and macros merged
+``ptw.lef``        abstract with the signal pins, the supply pins on M8 and M9, and
+                   M1 to M7 blocked over the whole outline
+``ptw_ss.lib``     timing model at SS (0.63 V, 100 C), functional mode
+``ptw_ff.lib``     timing model at FF (0.77 V, 0 C), functional mode
+``ptw.v``          the final netlist
+``ptw.spef``       the block's parasitics, one set for both corners
+``ptw_func.sdc``   the block's constraints in functional mode
+``ptw_shift.sdc``  the block's constraints in scan shift mode (200 MHz)
+=================  ================================================================
 
-Each timing model is written in a session of its own, with one corner
-loaded, so that the fast view carries the fast clock-to-output. The figures
-of the SRAM macros come from typical-only views derated by 10 %, so every
-figure that depends on them is an estimate.
+Each timing model is written in a session with its own corner alone, so the
+fast model carries the fast clock-to-output. A model holds its setup and
+hold times with the block's 5 % derate inside, but its clock-to-output and
+insertion delay without it. Derate the block's arcs as you derate your own
+cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
+check derate. Timed that way, the models gave the block's own port timing within
+2.1 ps at SS and FF (run views-1). Shift mode has no model, so time it with
+the netlist, the SPEF and ``ptw_shift.sdc``.
 
-Clocks and resets
------------------
+The two SDC files keep the budgets, drivers and loads of the block's
+constraints. Each budget names as its reference the register nearest the
+mean clock arrival at SS and FF, so the files read without any script of
+the project.
+
+Outline and pins
+----------------
+
+The outline is 299.268 x 187.920 um (56,238.4 um2, against the goal of at
+most 56,239 um2), with the core 1.08 um inside it. Signal pins are
+0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
+M4 at the east and west edges. Positions are pin centres, counted from the
+west end of the north and south edges and from the south end of the east
+and west edges, in orientation R0:
+
+=====  =================================  =====  ====================
+edge   ports                              layer  position (um)
+=====  =================================  =====  ====================
+north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.7
+north  ``m_axi_*`` (195 pins)             M5     164.6 to 292.1
+west   ``tg_*`` (3 pins)                  M4     110.3 to 112.4
+east   ``px_*`` (33 pins)                 M4     102.1 to 128.4
+south  ``scan_*`` (33 pins)               M5     4.8 to 68.2
+south  ``cfg_rst_n``, ``core_rst_n``      M5     76.6, 88.9
+south  ``cfg_clk``, ``core_clk``          M5     93.9, 104.8
+=====  =================================  =====  ====================
+
+Route signals to the block on M1 to M7 only. Nothing of yours may cross
+the block below M8.
+
+Supply
+------
+
+The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
+wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
+block's lower-left corner:
+
+=====  ==========  ================================  ================================
+layer  direction   VDD (um)                          VSS (um)
+=====  ==========  ================================  ================================
+M9     vertical    29 straps, x = 11.08 + 10k,       30 straps, x = 6.08 + 10k,
+                   y from 1.071 to 186.849           y from 1.071 to 186.88
+M8     horizontal  18 straps, y = 11.08 + 10k,       19 straps, y = 6.08 + 10k,
+                   x from 8.208 to 291.88            x from 2.808 to 296.88
+=====  ==========  ================================  ================================
+
+Your M8 and M9 straps may run over the block wherever they lie on a block
+strap of their own net. A chip grid at a 50 um pitch meets this when, in
+block coordinates, its VDD straps lie at 11.08 + 10k um and its VSS straps
+at 6.08 + 10k um, in x on M9 and in y on M8.
+
+The limit of 2 % static drop on each rail is shared between the block and
+the chip grid above it, because their drops add. With the feed on its M9 pins, the block
+drops 1.01 % on VDD (7.06 mV) and 0.81 % on VSS (5.64 mV) (run signoff-1,
+commit e549ab4). If the block's cells must see at most 2 % in the chip, your
+grid has 0.99 % on VDD and 1.19 % on VSS down to the block's pins. These
+figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
+macro, so they are estimates.
+
+Clocks
+------
 
 Drive ``core_clk`` at 1.08 GHz and ``cfg_clk`` at 540 MHz from the same
 source, with rising edges aligned at the block's pins. The block times the
 two as one synchronous pair and has no synchronizer, so the skew between the
-two clock pins enters every path between the register file and the core.
-Keep it within the uncertainty that the block was closed with (28 ps for
-setup, 8 ps for hold).
+two pins enters every path between the register file and the core. It must
+stay within the uncertainty that the block was closed with, 28 ps for setup
+and 8 ps for hold.
 
-Both resets are synchronous and active low. Give ``core_rst_n`` to the
-interconnect port of ``m_axi_`` too, and ``cfg_rst_n`` to the interconnect
-port of ``s_axil_``, as the AXI4 reset rule requires: a transfer in the cycle
-that first samples a reset is void on both sides.
+The insertion delays below run from the clock pin, driven by a BUFx2, to
+the registers' clock pins, midway between early and late (run views-1,
+``make clock-report``, layout of commit e642bbe). The last column is the
+largest distance of a port register from the mean, against the window that
+sign-off allows.
 
-After ``core_rst_n`` alone the block clears its active parameter set and
-stays idle until a frame start finds ``COMMIT`` set, so the driver must write
-``COMMIT`` again after a core reset. The d row's x and y coefficients are
-written at 4,096 times their value, as the interface document gives.
+========  ======  =========  ==========  =========  ===========================
+clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
+========  ======  =========  ==========  =========  ===========================
+core_clk  SS      263.2      272.1       296.6      18.1 of 46.3
+core_clk  FF      158.7      166.2       183.4      9.2 of 46.3
+cfg_clk   SS      268.6      276.4       282.6      7.8 of 92.6
+cfg_clk   FF      163.0      169.0       173.1      6.0 of 92.6
+========  ======  =========  ==========  =========  ===========================
+
+The ``core_clk`` tree arrives 4.3 ps before the ``cfg_clk`` tree at SS and
+2.7 ps before it at FF. Sign-off measured the port registers at 17.5 ps
+(``core_clk``) and 7.6 ps (``cfg_clk``) from the mean at SS (run signoff-1,
+commit e549ab4). The models carry the insertion delay as clock-tree paths,
+244 to 304 ps for ``core_clk`` and 254 to 302 ps for ``cfg_clk`` at SS, and
+150 to 188 ps and 157 to 180 ps at FF, read at a 10 ps clock slew.
+
+Inside the block the worst hold slack at FF is +6.9 ps, the hold margin
+that the block keeps (run signoff-1, commit e549ab4). If you time the chip
+flat, compare hold inside the block with this margin.
 
 Port timing
 -----------
 
-The block was closed against these external budgets, counted from the mean
-clock arrival at its port registers:
+Every port is captured or launched by a register of its own near the pin,
+on an ungated branch of its clock tree. The budgets are what the outside may
+use, counted from the mean clock arrival at the block's port registers,
+that is the arrival at the clock pin plus the mean insertion delay above:
 
-==============  =========  ==============================
+==============  =========  ==================================
 ports           clock      budget outside the block
-==============  =========  ==============================
+==============  =========  ==================================
 ``tg_``         core_clk   325 ps input delay
 ``px_``         core_clk   370 ps output delay
 ``m_axi_``      core_clk   465 ps input and output delay
 ``s_axil_``     cfg_clk    930 ps input and output delay
 resets          own clock  half a period
-``scan_``       both       shift mode only, 20 % of 5 ns
-==============  =========  ==============================
+``scan_``       both       half a period, and 1,000 ps in shift
+==============  =========  ==================================
 
-Every port drives or is driven through a register of its own placed near the
-pin, on an ungated branch of its clock tree.
+The models give these setup, hold and clock-to-output times, worst over the
+bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
+left beyond the budget when the models are timed with a BUFx2 at each
+input, 4 fF at each output and the 5 % derate (run views-1, commit
+2b4b5b3). The block's own constraints count each budget from one register's
+late or early arrival, and leave up to 23 ps less on the inputs and up to
+9 ps less on the outputs.
+
+==============  ==============  ==============  ===============  ===============
+inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
+                SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
+==============  ==============  ==============  ===============  ===============
+``tg_``         25.9 / 152.9    -22.1 / 114.3   279.1 / 99.7     432.0 / 38.0
+``m_axi_``      95.3 / 176.6    40.6 / 123.5    70.8 / 87.1      229.5 / 38.1
+``s_axil_``     59.0 / 185.1    -12.8 / 129.6   559.1 / 82.1     739.0 / 30.2
+``core_rst_n``  115.2 / 170.2   56.5 / 102.3    50.8 / 84.7      213.4 / 51.9
+``cfg_rst_n``   311.4 / 152.2   139.4 / 96.9    307.6 / 115.7    588.8 / 63.8
+``scan_in``     -46.2 / 210.1   -43.1 / 136.5   176.6 / 66.9     298.5 / 24.4
+==============  ==============  ==============  ===============  ===============
+
+==============  ==================  ==================  ===============  ===============
+outputs         clock-to-output,    clock-to-output,    slack setup /    slack setup /
+                latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
+                                    (ps)
+==============  ==================  ==================  ===============  ===============
+``px_``         502.0               230.4               253.5 / 109.6    391.1 / 48.4
+``m_axi_``      510.6               229.8               154.4 / 110.5    300.0 / 47.8
+``s_axil_``     699.4               239.1               426.6 / 122.1    657.5 / 51.7
+``scan_out``    550.0               229.7               111.1 / 117.2    267.9 / 48.1
+==============  ==================  ==================  ===============  ===============
+
+The inputs without a check are ``scan_en``, held at 0 in functional mode,
+and the unread ``m_axi_rresp[0]``, ``s_axil_awaddr[1:0]`` and
+``s_axil_araddr[1:0]``. ``m_axi_arlen``, ``m_axi_arsize``,
+``m_axi_arburst``, ``m_axi_araddr[6:0]``, ``s_axil_bresp`` and
+``s_axil_rresp`` are constant and have no arc.
+
+Throughput and latency
+----------------------
+
+Latency is counted in ``core_clk`` cycles from the edge that samples
+``tg_valid`` to the edge that launches the result. The testbench checks
+every pixel's latency against the reference model's.
+
+==================================  =================  =====================  ===============================
+figure                              limit              measured               run, commit
+==================================  =================  =====================  ===============================
+request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-1,
+of the pixel's first miss)                             equal to the model's   e549ab4
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-1,
+                                    cycles             spread 0, equal to     e549ab4
+                                                       the model's
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-1,
+                                    pixels per 1,000   1,000 cycles           e549ab4
+                                    cycles
+==================================  =================  =====================  ===============================
+
+The same workload on the final netlist in the simulator gave 888.9, 34 and
+300 again (run views-1, netlist of commit e642bbe). The request latency is
+seen at the port when the request queue is empty.
+
+Power
+-----
+
+Full load is the workload run on the final netlist from its first output
+pixel to its last. Idle is a run with both clocks running and ``ENABLE`` =
+0, while the timing generator keeps sending rows that the block drops. The
+simulator's activity of each run is annotated on every pin of the final
+layout, with wires estimated from the placement, and the standard-cell power
+is the total less the SRAMs (``make gate-power``).
+
+==========================================  ==================  ===================  ========================
+figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
+==========================================  ==================  ===================  ========================
+standard cells at full load                 45.53 mW            36.74 mW             signoff-1, e549ab4 (TT),
+                                                                                     and views-1, e642bbe
+standard cells idle                         4.78 mW             4.46 mW              as above
+idle to full load (at most 15 %)            10.50 %             12.15 %              as above
+whole block at full load, sign-off's        90.41 mW, of which  not measured         signoff-1, e549ab4
+power check                                 45.28 mW in the
+                                            SRAMs (estimate)
+==========================================  ==================  ===================  ========================
+
+The SS figures come from the same activity, annotated with the SS
+libraries by a copy of the power script that run views-1 records. The SRAMs
+have typical views only, so their power is an estimate at every corner.
+
+Programming
+-----------
+
+The register file sits on ``cfg_clk``, and its map is in the section
+Registers of *Fatsia-PTW interface*. Program the block in this order:
+
+1. Check ``ID`` (0x000), which reads 0x50545701.
+2. Write the frame parameters, from ``OUT_SIZE`` (0x010) to the last
+   ``B_END`` word (0x18C). Coefficients 6 and 7 of each matrix, the d row's
+   x and y, are written at 4,096 times their value.
+3. Write ``CTRL`` (0x004) = 0x3, ``ENABLE`` and ``COMMIT``, after the last
+   parameter. At the next ``tg_frame_start`` the core copies the whole set,
+   clears ``COMMIT`` and takes ``ENABLE``. ``STATUS`` (0x008) then reads
+   bit 0 set and bit 2 clear.
+4. For each later frame, write the parameters that change and then
+   ``CTRL`` = 0x3 again. A frame start that finds ``COMMIT`` clear keeps the
+   active set, so a frame never uses a half-written set.
+5. Read the error counters ``ERR_LATE`` to ``ERR_INPUT`` (0x080 to 0x090)
+   once a frame and write each to clear it. A clear at the same edge as an
+   event loses that event and any at the next ``core_clk`` edge.
+6. To stop, write ``CTRL`` = 0. The block goes idle at the next frame start
+   and closes its clock gates once the pipeline has drained. ``STATUS``
+   reads 0 when it is idle.
+
+After ``core_rst_n`` alone the register file keeps its values, but the
+active set is cleared and the block stays idle. Write ``CTRL`` = 0x3 again,
+so that the next frame start copies the set. After ``cfg_rst_n`` alone
+every register returns to its reset value and the block goes idle at the
+next frame start, so write the whole set and ``CTRL`` again.
 
 The timing generator
 --------------------
 
-The timing generator must keep the rules of the interface document: at most
-eight valid pixels in any nine cycles, the frame start at least 1,024 cycles
-ahead of the first pixel, and line starts at least 128 cycles apart. The
-ninth cycle carries the SRAM fills. A broken rule is counted in
+The timing generator must keep the rules in the section Timing generator
+rules of *Fatsia-PTW interface*: at most eight valid pixels in any nine
+cycles, the frame start at least 1,024 cycles ahead of the first pixel, and
+line starts at least 128 cycles apart. The ninth cycle carries the SRAM
+fills. A broken rule is counted in
 ``ERR_INPUT`` and never stalls the block.
 
 Memory traffic
@@ -86,20 +293,23 @@ of about 200 cycles. A level warp at unit scale uses about 7.7 GB/s of the
 port's 17.3 GB/s at 1.08 GHz. The eye buffer and the depth grid must be
 row-linear, with 128-byte aligned bases and pitches.
 
-Power
------
+Resets
+------
 
-The block's supply pins are its M9 straps, 1.6 um wide, a VDD and a VSS
-strap in every 10 um, so that every strap of a chip grid at a 50 um pitch
-lands on a pin of its own net. The chip's grid on M8 and M9 feeds them.
-The static IR-drop limit of 2 % per rail belongs to the block alone,
-measured with the feed on its M9 pins. The drop of the chip's grid down to
-those pins adds to it, so the chip's own budget must leave room for it.
-The sign-off analysis assumes 3 mW for each texel bank and 1 mW for each
-depth or FIFO macro.
+Both resets are synchronous and active low. Give ``core_rst_n`` to the
+interconnect port of ``m_axi_`` too, and ``cfg_rst_n`` to that of
+``s_axil_``, as the AXI4 reset rule requires, because a transfer in the
+cycle that first samples a reset is void on both sides.
 
-Measured results
-----------------
+Estimates
+---------
 
-The latency, the throughput and the idle-to-full power ratio are in the
-README's table of targets, with the commit and run that gave each figure.
+The SRAM macros have typical views only, derated by 10 % at both corners.
+These figures rest on them and are estimates:
+
+- the slack of every path into or out of an SRAM, at SS and at FF
+- the SRAMs' share of the block's power, 45.28 of the 90.41 mW
+- the static IR drop, which uses the assumed SRAM power
+
+The port timing, the latency, the throughput and the standard-cell power do
+not depend on the SRAM views.
