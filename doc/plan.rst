@@ -490,8 +490,9 @@ Macros lie on the core edge or at least 14 um from it, so that every row
 keeps its taps, with 2 um halos and soft blockages at the channel mouths.
 Signals route on M1 to M7. The grid uses M1 and M2 rails, M5 and M6 straps
 at a 5.4 um pitch, M7 straps at 10.8 um, and M8 and M9 straps 1.6 um wide at
-10 um, with the block's supply pins on the M9 straps. Every strap of a chip
-grid at a 50 um pitch lands on one of them. The block keeps the whole 2 %
+10 um, with the block's supply pins on the M9 straps. The abstract gives
+the M8 straps as pin shapes too and blocks nothing on M8 and M9, so every
+strap of a chip grid at a 50 um pitch lands on one of them. The block keeps the whole 2 %
 IR-drop budget, because it is flat. At 91 mW the block draws about 1.6 W/mm2,
 2.3 uA/um2 at 0.7 V. An M8 strap that feeds a 50 x 50 um square between two
 M9 pins 50 um apart carries 5.8 mA over 12.5 ohm and drops I R / 8 = 9 mV
