@@ -144,6 +144,40 @@ foreach region $pin_regions {
 }
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
 
+# Place the unit clock gates at the root of core_clk
+# The gates stand in one row just north of the core_clk pin and are fixed there, so that with ENABLE low
+# only the trunk and the ungated branches toggle. The tree builder moves gates that are left free.
+set clock_pin [$block findBTerm core_clk]
+set pin_x [expr {([[$clock_pin getBBox] xMin] + [[$clock_pin getBBox] xMax]) / 2}]
+set unit_gates [unit_clock_gates]
+if {[llength $unit_gates] == 0} {
+    error "no unit clock gate on core_clk"
+}
+set gate_row_y [expr {round(($core_bottom + $unit_gate_row * $row_height) * $dbu)}]
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $gate_row_y} break
+}
+set site_step [expr {round($site_width * $dbu)}]
+set row_x [lindex [$row getOrigin] 0]
+set gate_span [tcl::mathop::+ {*}[lmap inst $unit_gates {expr {[[$inst getMaster] getWidth] + $site_step}}]]
+set x [expr {$row_x + (($pin_x - $gate_span / 2 - $row_x) / $site_step) * $site_step}]
+foreach inst $unit_gates {
+    set width [[$inst getMaster] getWidth]
+    # Step past any tap in the way
+    foreach other [$block getInsts] {
+        if {[$other getPlacementStatus] eq "NONE" || $other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box yMin] <= $gate_row_y && [$box yMax] > $gate_row_y && [$box xMax] > $x && [$box xMin] < $x + $width} {
+            set x [expr {$row_x + (([$box xMax] - $row_x + $site_step - 1) / $site_step) * $site_step}]
+        }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setOrigin $x $gate_row_y
+    $inst setPlacementStatus FIRM
+    puts [format "clock gate %-30s at (%.3f %.3f)" [$inst getName] [expr {double($x) / $dbu}] [expr {double($gate_row_y) / $dbu}]]
+    set x [expr {$x + $width + $site_step}]
+}
+
 # Keep signals below the chip grid
 set_routing_layers -signal [join $signal_layers -]
 

@@ -42,3 +42,16 @@ proc macros_of {master} {
     }
     return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
 }
+
+# Find the unit clock gates, the wrapper's gates that core_clk drives directly
+proc unit_clock_gates {} {
+    set net [[[ord::get_db_block] findBTerm core_clk] getNet]
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match ICG* [[$inst getMaster] getName]] && [string match $::unit_gate_pattern [$inst getName]]} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap pair [lsort -dictionary -index 0 $found] {lindex $pair 1}]
+}

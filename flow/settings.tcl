@@ -56,6 +56,12 @@ set pin_regions {
     {*_clk south 0.76 0.92}
 }
 
+# Unit clock gates
+# The gates of the units, the instances of the clock gate wrapper on core_clk, sit this many rows north
+# of the core's south edge, centred on the core_clk pin.
+set unit_gate_pattern {*u_gate*.u_cell}
+set unit_gate_row 4
+
 # Power grid
 # M8 and M9 carry a VDD and a VSS strap in every 10 um, so every strap of a 50 um chip grid lands on one.
 # At a 50 um pitch the drop reached 5.3 %, most of it along the M8 straps between the M9 pins.
