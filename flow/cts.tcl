@@ -48,8 +48,9 @@ foreach inst [$block getInsts] {
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
 # Swap the clock gates to LVT
-# A unit gate sits a third of the way down its tree, so its enable has that much less of the cycle
-# than a register. The LVT gate needs about 40 ps less setup, which the enable from core_rst_n needs.
+# A unit gate sits at the root of core_clk, so the enable from core_rst_n reaches it almost a whole
+# insertion delay later in the cycle than it reaches a register. The LVT gate needs about 15 ps less
+# setup than the RVT one, which that path needs.
 set gate_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
