@@ -130,3 +130,13 @@ the end of placement for the congestion report.
      - 0
      - 108,872 synthesized
      - 32,518
+   * - :doc:`cts-gates-1`
+     - 29a1db5
+     - clock tree, unit gates fixed at the root of ``core_clk``
+     - +0.1 (clock tree)
+     - 0
+     - +17.9 SS, +5.7 FF
+     - 17 tracks
+     - n/a
+     - 127,354 placed
+     - 32,361
