@@ -106,9 +106,11 @@ never hold up texel fills (R23). The specification now states each rule.
   outstanding, which the AXI4 rules forbid. A directed test of the nearest
   legal case (the gates close one cycle after an error response) passes on
   the design and on that mutant alike.
-- The unit clock gates sit about a third of the way down the clock tree,
-  not at its root as the plan has them, so with `ENABLE` = 0 more of the
-  tree toggles than planned. Idle power still meets its target.
+- The flow now fixes the unit clock gates at the root of `core_clk`, as the
+  plan has them (run cts-gates-1), but the signed-off layout of route-2
+  predates that and has them about a third of the way down the tree. On the
+  new layout the enable from `core_rst_n` to the cache's gate meets setup
+  with 3.4 ps at the clock-tree stage, and has not been read after routing.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
