@@ -51,19 +51,20 @@ path meets with 3.4 ps at the clock-tree stage. The placed design reports
 the six gate enables at -72.4 ps under that 300 ps lead. Swapping the unit
 gates to SLVT cut their setup from 45.0 to 35.8 ps, but the tree came out
 4.6 ps later and the port buffer carried more load, so that run missed by
-4.1 ps, and the gates stay LVT. Either way the margin on this path is a few
-picoseconds, so it must be read again after routing.
+4.1 ps, and the gates stay LVT. Either way the margin on this path at the
+clock-tree stage is a few picoseconds. After routing it is 37.7 ps.
 
 Results
 -------
 
 Both layouts start from the same synthesized netlist (commit 0a56e77). The
 baseline is that commit's own build at 8 threads. Rebuilt at 4 threads, as
-the trial ran, it gave the same clock-tree DEF. Timing is the flow's own at the clock-tree stage, with both corners
-loaded and wires estimated from the placement. Skew and insertion delays are
+the trial ran, it gave the same clock-tree DEF. Timing is the flow's own at
+the clock-tree stage, with both corners loaded and wires estimated from the
+placement. Skew and insertion delays are
 from ``make clock-report`` and the power from ``make gate-power``, both on
-the clock-tree stage's database, netlist and DEF, because neither layout
-was routed for this comparison. "Above the gates" counts every cell of the
+the clock-tree stage's database, netlist and DEF, the stage that the
+comparison was made at. "Above the gates" counts every cell of the
 ``core_clk`` network that is not behind a unit gate: the trunk and the
 ungated branches to 1,959 registers and 11 gates that synthesis inferred.
 
@@ -92,6 +93,7 @@ idle to full load                  10.56 %               10.19 %
 The port-register figure is the largest distance of a port register from
 the mean arrival, against a window of 46.3 ps. Buffers are counted with
 their input capacitance, and clock wire is the half-perimeter of the nets.
+The gates' clock arrivals come from a session with the slow corner alone.
 
 The trial is kept. The clock-tree slack and the port-register skew hold,
 and idle power falls by 0.17 mW, all of it in the clock group. The gain is
@@ -115,16 +117,43 @@ smaller gates to balance them against the cache subtree.
    FIGURE idle_to_full_percent 10.19
 
 The global route made at the end of placement overflowed 17 tracks on 17
-gcell edges, against 1 in the baseline. The router was not run on this
-layout, so whether it clears them is not known.
+gcell edges, against 1 in the baseline.
+
+After routing
+-------------
+
+The trial was then taken through the route stage as well (``make route``,
+4 threads, 1.5 minutes), to read the enable path on extracted wires. The
+router cleared the overflow and ended with no violation and no antenna
+fault. The baseline figures are from the same stage of its own build.
+
+=================================  ================  ================
+figure, route stage, extracted     before            cts-gates-1
+=================================  ================  ================
+SS setup                           +17.8 ps          +7.5 ps
+SS hold                            +20.9 ps          +22.2 ps
+FF setup                           +199.8 ps         +196.9 ps
+FF hold                            +7.5 ps           +4.6 ps
+``u_gate_cache`` enable, SS        +55.4 ps          +37.7 ps
+port registers, SS / FF            18.1 / 9.2 ps     15.1 / 11.2 ps
+core_clk minus cfg_clk, SS / FF    -4.3 / -2.7 ps    -1.1 / -1.0 ps
+placed standard cells              129,327           129,675
+area with macros                   32,518 um2        32,538 um2
+=================================  ================  ================
+
+The worst setup path of the trial is an AXI4 read input
+(``m_axi_arready`` to ``u_cache.u_axi_read.record_line[95]``), not a gate
+enable. The setup margin is 10.3 ps smaller than the baseline's and the FF
+hold margin 2.9 ps smaller, both still met. The gate enable figures come
+from one corner loaded at a time, the others from the flow's report with
+both corners loaded.
 
 Not run
 -------
 
-The trial stops at the clock tree. Routing, the final stage, the sign-off
-command's slack and clocks checks and the project's target checks were not
-run on it, so the enable margin after routing is not known. The power
-figures use wires estimated from the placement and the typical corner, and
-leave the SRAM macros out. The placed design passed the floorplan check (73
-of 73) and the early sign-off run (lock, placement, exceptions, constrained,
-sdc).
+The final stage, the sign-off command's slack and clocks checks and the
+project's target checks were not run on this layout. The power figures use
+the clock-tree stage, wires estimated from the placement and the typical
+corner, and leave the SRAM macros out. The placed design passed the
+floorplan check (73 of 73), the early sign-off run (lock, placement,
+exceptions, constrained, sdc) and the macro and grid checks.

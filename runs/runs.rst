@@ -132,11 +132,11 @@ the end of placement for the congestion report.
      - 32,518
    * - :doc:`cts-gates-1`
      - 29a1db5
-     - clock tree, unit gates fixed at the root of ``core_clk``
-     - +0.1 (clock tree)
+     - routed, unit gates fixed at the root of ``core_clk`` (+0.1 ps after the clock tree)
+     - +7.5 (extracted)
      - 0
-     - +17.9 SS, +5.7 FF
+     - +22.2 SS, +4.6 FF
      - 17 tracks
-     - n/a
-     - 127,354 placed
-     - 32,361
+     - 0
+     - 129,675 placed
+     - 32,538
