@@ -110,7 +110,8 @@ never hold up texel fills (R23). The specification now states each rule.
   plan has them (run cts-gates-1), but the signed-off layout of route-2
   predates that and has them about a third of the way down the tree. On the
   new layout the enable from `core_rst_n` to the cache's gate meets setup
-  with 3.4 ps at the clock-tree stage, and has not been read after routing.
+  with 3.4 ps at the clock-tree stage and 37.7 ps after routing, but the
+  final stage and sign-off have not been run on it.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
