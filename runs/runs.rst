@@ -150,3 +150,13 @@ the end of placement for the congestion report.
      - 0
      - 120,981 placed
      - 32,518
+   * - :doc:`cts-gates-1`
+     - 29a1db5
+     - routed, unit gates fixed at the root of ``core_clk`` (+0.1 ps after the clock tree)
+     - +7.5 (extracted)
+     - 0
+     - +22.2 SS, +4.6 FF
+     - 17 tracks
+     - 0
+     - 129,675 placed
+     - 32,538
