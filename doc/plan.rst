@@ -372,6 +372,15 @@ queue, no request waits on the AR channel, no burst is outstanding and no
 line buffer holds data. They are held open while ``core_rst_n`` is asserted,
 so that gated registers see the reset.
 
+Edges are counted here as for the latency below. A pixel or marker reaches
+the gated units two edges after the edge that samples it on the ``tg_`` port,
+so it is 300 cycles old at the 302nd edge after that one. With active
+``ENABLE`` = 0 the gated units see every edge up to and including the first
+edge after which both conditions hold, and no later edge until ``core_rst_n``
+is asserted or a frame start takes ``ENABLE`` = 1. That frame start opens the
+gates from the second edge after the one that samples it, at which its marker
+reaches row setup and the evaluator.
+
 Latency and throughput
 ----------------------
 
