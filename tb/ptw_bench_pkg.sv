@@ -33,6 +33,14 @@ package ptw_bench_pkg;
 
   localparam logic [31:0] RESET_AXI_ATTR = 32'h2;
 
+  // The design is built with its default of two refinement iterations, and
+  // design.json gives the same number to the bench.
+`ifdef PTW_ITERATIONS
+  localparam int ITERATIONS = `PTW_ITERATIONS;
+`else
+  localparam int ITERATIONS = 2;
+`endif
+
   // Bench outputs change this long after a rising edge, and monitors sample at
   // the falling edge, so that no process order within a time step matters.
   localparam real DRIVE_DELAY = 0.05;

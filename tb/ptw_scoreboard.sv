@@ -80,6 +80,9 @@ module ptw_scoreboard
   expected_t expected[$];
   longint markers[$];
 
+  // sampling edge of the last pixel or marker to enter the pipeline
+  longint last_entry = -1000000;
+
   longint edge_count = 0;
   bit started = 0;
   bit reset_previous = 0;
@@ -236,6 +239,7 @@ module ptw_scoreboard
   function automatic void core_reset();
     expected.delete();
     markers.delete();
+    last_entry = -1000000;
     active = '0;
     active_enable = 0;
     active_cleared = 1;
@@ -370,8 +374,11 @@ module ptw_scoreboard
   function automatic void settle_loose_frame(bit enable_taken, bit commit_pending);
     active_enable = enable_taken;
     shadow[REG_CTRL >> 2][1] = commit_pending;
-    if (enable_taken)
+    if (enable_taken) begin
       markers.push_back(loose_edge);
+      if (loose_edge > last_entry)
+        last_entry = loose_edge;
+    end
   endfunction
 
   // inputs
@@ -405,6 +412,7 @@ module ptw_scoreboard
     $display("[%0d] frame %0d starts, %0d x %0d", sampled, frame_number, active.out_width, active.out_height);
     frame_params[frame_number] = active;
     markers.push_back(sampled);
+    last_entry = sampled;
     model.set_params(active);
     model.start_frame();
     model.invalidate();
@@ -516,6 +524,7 @@ module ptw_scoreboard
       end
     end
     expected.push_back(e);
+    last_entry = sampled;
     column++;
   endfunction
 

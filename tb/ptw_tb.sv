@@ -8,14 +8,6 @@ module ptw_tb;
   import ptw_model_pkg::*;
   import ptw_bench_pkg::*;
 
-  // The design is built with its default of two refinement iterations, and
-  // design.json gives the same number to the bench.
-`ifdef PTW_ITERATIONS
-  localparam int ITERATIONS = `PTW_ITERATIONS;
-`else
-  localparam int ITERATIONS = 2;
-`endif
-
   localparam logic [39:0] TEX_BASE_A = 40'h12_3400_0000;
   localparam logic [39:0] TEX_BASE_B = 40'h13_5600_0080;
   localparam logic [39:0] DEPTH_BASE_A = 40'h0A_0000_0000;
