@@ -60,6 +60,9 @@ equivalence = cd $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
+# RTL runs of the bench that checks the unit clock gates, with the kit's models for the gate cells
+rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))'
+
 # Gate-level checks: scan shift, control outputs after reset, idle-to-full power
 # GATE_NETLIST names the netlist, and the power check reads the layout of the same name (.def).
 # The simulator runs in four states from an unknown start, without cell delays, and gives activity
