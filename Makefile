@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check views picture targets test signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -99,6 +99,10 @@ equivalence: $(BUILD)/4_place.odb
 bench:
 	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
+# Unit clock gates, edge by edge, from a bench that reaches inside the RTL
+gating:
+	@$(rtl_commands) scripts/gating.sh
+
 # Clock tree insertion delay, skew at the port registers and the difference between the trees
 clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
@@ -140,7 +144,7 @@ define run_steps
 endef
 
 test:
-	$(call run_steps,test,bench ci-flow equivalence floorplan-check retimed-check)
+	$(call run_steps,test,bench gating ci-flow equivalence floorplan-check retimed-check)
 
 # Targets that sign-off does not measure, on the final layout
 targets: $(BUILD)/6_final.odb
