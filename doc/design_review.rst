@@ -79,8 +79,9 @@ R18 and R22 failed there.
      - high
      - Unit gates are held open during ``core_rst_n``. Active ``ENABLE``
        resets to 0 and is taken at every frame start.
-     - ``frame_edges`` (reset while disabled, then enable); gate-level runs
-       from random starts
+     - ``frame_edges`` (reset while disabled, then enable) and the unit
+       clock gate checks (``make gating``); gate-level runs from random
+       starts
    * - R8
      - The depth window follows the output row but is read at source rows,
        so a 128-row shift reads outside it.
@@ -184,7 +185,8 @@ R18 and R22 failed there.
        to enter is 300 cycles old and setup, the loader and the cache are
        idle. The specification now states the whole rule.
      - ``frame_edges`` (250 pixels and 7 bursts in flight at the disable,
-       every pixel out once, STATUS busy falls)
+       every pixel out once, STATUS busy falls); ``make gating`` checks the
+       closing edge of every gate
    * - R20
      - A line last referenced a long time ago could look referenced, by an
        aliasing time stamp, and its slot be refused.
