@@ -46,7 +46,7 @@ empty.
 | size | about 50,000 placed cells | 120,981 placed standard cells, 6,247 of them taps | run route-2 |
 | outline | near 1.6:1 at 53 % | 297.108 x 185.760 um core, 53.0 % | frozen with the RTL |
 | coverage | 90 % of lines and branches | 99.31 % and 98.61 % | sign-off `coverage`, commit e549ab4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, commit e549ab4 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 2d8d312 |
 | equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit a04b948 (RTL of e549ab4) |
 
 ## Sign-off run
@@ -98,14 +98,20 @@ never hold up texel fills (R23). The specification now states each rule.
 - Three mutants survive the mutant check: `gate_open` stuck at 1
   (`rtl/ptw.sv`), the lead FIFO's write-busy stuck at 0
   (`rtl/ptw_cache.sv`) and bit 0 of the registered read response stuck at 1
-  (`rtl/ptw_axi_read.sv`). Each was shown equivalent by reasoning on the RTL: bit 0 of the
-  response is never read, because an error is bit 1 alone; the lead FIFO's
-  busy always ends at least 8 cycles inside the 300-cycle window that keeps
-  the gates open; and every gated event register keeps its unit busy until
-  it clears, so `gate_open` matters only for a read beat with no burst
-  outstanding, which the AXI4 rules forbid. A directed test of the nearest
-  legal case (the gates close one cycle after an error response) passes on
-  the design and on that mutant alike.
+  (`rtl/ptw_axi_read.sv`). The last two were shown equivalent by reasoning
+  on the RTL. Bit 0 of the response is never read, because an error is bit 1
+  alone, and the lead FIFO's busy always ends at least 8 cycles inside the
+  300-cycle window that keeps the gates open.
+- `gate_open` stuck at 1 shows at the ports only for a read beat with no
+  burst outstanding, which the AXI4 rules forbid, because every gated event
+  register keeps its unit busy until it clears. A directed test of the
+  nearest legal case (the gates close one cycle after an error response)
+  passes on the design and on that mutant alike. The clock gate check
+  (`make gating`) watches `gate_open` inside the RTL and fails on a copy
+  with it stuck at 1. The sign-off mutant check cannot run that check: the
+  top-level bench may not reach inside the design, and the mutant check
+  simulates a flattened copy without internal names. The check runs in CI
+  instead, outside the sign-off figures.
 - The unit clock gates sit about a third of the way down the clock tree,
   not at its root as the plan has them, so with `ENABLE` = 0 more of the
   tree toggles than planned. Idle power still meets its target.
@@ -127,7 +133,7 @@ never hold up texel fills (R23). The specification now states each rule.
 | `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration guide, design review |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the SRAM models for simulation |
 | `model/` | the bit-exact reference model that the testbench uses as scoreboard |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and a bench around it that checks the unit clock gates inside the RTL |
 | `constraints/` | the SDC of the modes `func` and `shift` |
 | `flow/` | the layout stages, floorplan to GDS, the hand-off views and the floorplan check |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
@@ -146,7 +152,8 @@ there.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: sign-off's lock, design, bench, coverage and mutant checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
+| `make gating` | the unit clock gate checks on the RTL, edge by edge, in the `idle`, `frame_edges` and `core_reset` runs |
+| `make test` | the CI run: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
 | `make final` | clock tree, routing and the final database and GDS |
 | `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and SDC |
