@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -106,6 +106,10 @@ equivalence: $(BUILD)/4_place.odb
 bench:
 	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
+# Unit clock gates, edge by edge, from a bench that reaches inside the RTL
+gating:
+	@$(rtl_commands) scripts/gating.sh
+
 # Clock tree insertion delay, skew at the port registers and the difference between the trees
 clock-report: $(BUILD)/5_cts.odb
 	@$(call layout,scripts/clock_report.tcl,$(LOGS)/clock_report.log)
@@ -159,7 +163,7 @@ test:
 	@$(MAKE) --no-print-directory -k -j 2 test-bench test-layout && echo "test: passed" || { echo "test: failed"; exit 1; }
 
 test-bench:
-	$(call run_steps,test-bench,bench)
+	$(call run_steps,test-bench,bench gating)
 
 test-layout:
 	$(call run_steps,test-layout,ci-flow equivalence floorplan-check retimed-check)
