@@ -8,7 +8,7 @@ and the testbench run (``+test=NAME``) or flow run that covers it. R13 to R15
 were found while the specification was written, and went through the same
 review. R18 to R23 come from a second review of the plan, made after RTL
 freeze. Each was run as a directed test on the frozen RTL first, and only
-R18 and R22 failed there.
+R18 and R22 failed there. R24 and R25 compare the layout with the plan.
 
 .. list-table::
    :header-rows: 1
@@ -221,6 +221,18 @@ R18 and R22 failed there.
        budget now names the eight beats of a depth burst.
      - ``depth_window`` (200 cycles of read latency, 28 depth bursts, no
        late fill, rready low under rvalid for at most 5 cycles)
+   * - R24
+     - The plan puts the unit clock gates near the root of the ``core_clk``
+       tree, while the layout had them about a third of the way down it, so
+       with ``ENABLE`` = 0 more of the tree toggled than planned.
+     - low
+     - No logic change: the floorplan fixes the six unit gates beside the
+       ``core_clk`` pin, placement times them one insertion delay early so
+       that the enable from ``core_rst_n`` is placed short, and the tree
+       builder balances each gated subtree against the port registers'
+       branch. Idle power fell from 10.56 % to 10.19 % of full load at the
+       clock-tree stage.
+     - run cts-gates-1, ``make clock-report``, ``make gate-power``
    * - R25
      - The floorplan table placed a row of three depth copies on the north
        edge, while the block builds one copy for each refinement iteration
