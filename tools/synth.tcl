@@ -45,9 +45,11 @@ set_design_rules -same_polarity
 # Copy registers that drive many sinks
 # The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
 # The sign bit of the evaluator's v0 feeds both multipliers' partial products, and the layout counts two
-# more of its readers than synthesis does, so it gets a second copy.
+# more of its readers than synthesis does, so it gets a second copy. Bit 36 of the evaluator's tv_low
+# feeds the sign extension of a sum, and timing repair in the layout rebuilds some of its readers into
+# two gates each, which took it from 21 sinks to 28, so it gets a second copy too.
 set_register_copies -max_fanout 22
-set_register_copies -count 2 {u_eval.v0?11??19?}
+set_register_copies -count 2 {u_eval.v0?11??19? u_eval.tv_low?36?}
 
 # Read the RTL
 set sources {}
