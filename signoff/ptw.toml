@@ -156,6 +156,7 @@ registers = [
     "u_frame.line_start_in*",
     "u_frame.pixel*",
     "u_regs.read_address*",
+    "u_regs.write_address*",
     "u_regs.write_data*",
     "u_regs.write_strobe*",
     "u_setup.command*",
