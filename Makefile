@@ -14,7 +14,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff signoff-run signoff-own clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -178,9 +178,15 @@ targets: $(BUILD)/6_final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "targets: failed:$$failed"; exit 1; fi
 
-# Whole sign-off, then the project's own checks; every step runs, and any failure fails the target
+# Whole sign-off beside the project's own checks; every step runs, and any failure fails the target
 signoff: final
-	$(call run_steps,signoff,retimed-check targets clock-report gate-checks,signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS))
+	@$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own && echo "signoff: passed" || { echo "signoff: failed"; exit 1; }
+
+signoff-run:
+	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS)
+
+signoff-own:
+	$(call run_steps,signoff-own,retimed-check floorplan-check targets clock-report gating gate-checks)
 
 clean:
 	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench

@@ -157,7 +157,7 @@ there.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
 | `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
-| `make signoff` | the whole flow, the sign-off command, and the project's own checks: fan-out, stage use, SLVT share, the retimed list, the clock report, scan shift, four-state and idle power simulations |
+| `make signoff` | the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput) |
 
 The ECO stage (`make eco`, `flow/eco.tcl`) stands between routing and the
 final database. It times the extracted routes at SS and FF, and where setup,
