@@ -160,3 +160,13 @@ the end of placement for the congestion report.
      - 0
      - 129,675 placed
      - 32,538
+   * - :doc:`route-3`
+     - 3893c4d
+     - routed, ECO stage to 10 ps of hold, final database and GDS
+     - +15.4 (extracted)
+     - 0
+     - +26.9 SS, +12.7 FF
+     - 0
+     - 0
+     - 132,728 placed
+     - 32,826
