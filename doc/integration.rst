@@ -10,9 +10,10 @@ hard block with its own GDS, abstract, timing models and constraints.
 
 The block is not signed off yet. Every figure below names the run and the
 commit that gave it, and each run has a record among the project's runs.
-Run signoff-1 is the whole sign-off run of commit e549ab4. Run views-1 built
-these views with the scripts of commit 2b4b5b3 and read them, on the same
-layout rebuilt at commit e642bbe.
+Run signoff-1 is the whole sign-off run of commit e549ab4, on a layout
+without the ECO stage and with the unit clock gates away from the clock root.
+Run views-2 built these views from the final layout of commit 3893c4d and
+read them.
 
 Views
 -----
@@ -39,9 +40,9 @@ fast model carries the fast clock-to-output. A model holds its setup and
 hold times with the block's 5 % derate inside, but its clock-to-output and
 insertion delay without it. Derate the block's arcs as you derate your own
 cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
-check derate. Timed that way, the models gave the block's own port timing within
-2.1 ps at SS and FF (run views-1). Shift mode has no model, so time it with
-the netlist, the SPEF and ``ptw_shift.sdc``.
+check derate. Timed that way, the models gave the block's own port timing
+within 2.2 ps at SS and FF (run views-2, commit 3893c4d). Shift mode has no
+model, so time it with the netlist, the SPEF and ``ptw_shift.sdc``.
 
 The two SDC files keep the budgets, drivers and loads of the block's
 constraints. Each budget names as its reference the register nearest the
@@ -56,17 +57,17 @@ most 56,239 um2), with the core 1.08 um inside it. Signal pins are
 0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
 M4 at the east and west edges. Positions are pin centres, counted from the
 west end of the north and south edges and from the south end of the east
-and west edges, in orientation R0:
+and west edges, in orientation R0 (run views-2, commit 3893c4d):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.7
 north  ``m_axi_*`` (195 pins)             M5     164.6 to 292.1
-west   ``tg_*`` (3 pins)                  M4     110.3 to 112.4
-east   ``px_*`` (33 pins)                 M4     102.1 to 128.4
+west   ``tg_*`` (3 pins)                  M4     98.7 to 101.1
+east   ``px_*`` (33 pins)                 M4     102.1 to 125.4
 south  ``scan_*`` (33 pins)               M5     4.8 to 68.2
-south  ``cfg_rst_n``, ``core_rst_n``      M5     76.6, 88.9
+south  ``cfg_rst_n``, ``core_rst_n``      M5     83.3, 88.9
 south  ``cfg_clk``, ``core_clk``          M5     93.9, 104.8
 =====  =================================  =====  ====================
 
@@ -78,7 +79,7 @@ Supply
 
 The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
 wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
-block's lower-left corner:
+block's lower-left corner (run views-2, commit 3893c4d):
 
 =====  ==========  ================================  ================================
 layer  direction   VDD (um)                          VSS (um)
@@ -113,30 +114,34 @@ stay within the uncertainty that the block was closed with, 28 ps for setup
 and 8 ps for hold.
 
 The insertion delays below run from the clock pin, driven by a BUFx2, to
-the registers' clock pins, midway between early and late (run views-1,
-``make clock-report``, layout of commit e642bbe). The last column is the
+the registers' clock pins, midway between early and late (run views-2,
+``make clock-report``, layout of commit 3893c4d). The last column is the
 largest distance of a port register from the mean, against the window that
 sign-off allows.
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      263.2      272.1       296.6      18.1 of 46.3
-core_clk  FF      158.7      166.2       183.4      9.2 of 46.3
-cfg_clk   SS      268.6      276.4       282.6      7.8 of 92.6
-cfg_clk   FF      163.0      169.0       173.1      6.0 of 92.6
+core_clk  SS      276.8      287.2       315.4      17.1 of 46.3
+core_clk  FF      165.7      174.4       192.5      9.0 of 46.3
+cfg_clk   SS      282.5      287.0       292.2      5.2 of 92.6
+cfg_clk   FF      171.0      174.7       178.3      3.7 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 4.3 ps before the ``cfg_clk`` tree at SS and
-2.7 ps before it at FF. Sign-off measured the port registers at 17.5 ps
-(``core_clk``) and 7.6 ps (``cfg_clk``) from the mean at SS (run signoff-1,
-commit e549ab4). The models carry the insertion delay as clock-tree paths,
-244 to 304 ps for ``core_clk`` and 254 to 302 ps for ``cfg_clk`` at SS, and
-150 to 188 ps and 157 to 180 ps at FF, read at a 10 ps clock slew.
+The ``core_clk`` tree arrives 0.3 ps after the ``cfg_clk`` tree at SS and
+0.4 ps before it at FF (run views-2, commit 3893c4d). Sign-off measured the
+port registers at 17.5 ps (``core_clk``) and 7.6 ps (``cfg_clk``) from the
+mean at SS (run signoff-1, commit e549ab4). The models carry the insertion
+delay as clock-tree paths, 255.5 to 322.9 ps for ``core_clk`` and 268.6 to
+310.9 ps for ``cfg_clk`` at SS, and 156.6 to 196.3 ps and 165.5 to 185.5 ps
+at FF, read at a 10 ps clock slew (run views-2, commit 3893c4d).
 
-Inside the block the worst hold slack at FF is +6.9 ps, the hold margin
-that the block keeps (run signoff-1, commit e549ab4). If you time the chip
-flat, compare hold inside the block with this margin.
+The layout's ECO stage repairs hold on the extracted routes until every
+path of the block keeps at least 10 ps at SS and at FF. The final layout
+keeps +12.7 ps at FF, in the final stage's report (run views-2, commit
+3893c4d). Sign-off measured +6.9 ps on the older layout without the ECO
+stage (run signoff-1, commit e549ab4). If you time the chip flat, compare
+hold inside the block with the 10 ps margin.
 
 Port timing
 -----------
@@ -160,21 +165,21 @@ resets          own clock  half a period
 The models give these setup, hold and clock-to-output times, worst over the
 bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
 left beyond the budget when the models are timed with a BUFx2 at each
-input, 4 fF at each output and the 5 % derate (run views-1, commit
-2b4b5b3). The block's own constraints count each budget from one register's
-late or early arrival, and leave up to 23 ps less on the inputs and up to
-9 ps less on the outputs.
+input, 4 fF at each output and the 5 % derate (run views-2, commit
+3893c4d). The block's own constraints count each budget from one register's
+late or early arrival, and leave up to 26 ps less on the inputs and up to
+18 ps less on the outputs.
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         25.9 / 152.9    -22.1 / 114.3   279.1 / 99.7     432.0 / 38.0
-``m_axi_``      95.3 / 176.6    40.6 / 123.5    70.8 / 87.1      229.5 / 38.1
-``s_axil_``     59.0 / 185.1    -12.8 / 129.6   559.1 / 82.1     739.0 / 30.2
-``core_rst_n``  115.2 / 170.2   56.5 / 102.3    50.8 / 84.7      213.4 / 51.9
-``cfg_rst_n``   311.4 / 152.2   139.4 / 96.9    307.6 / 115.7    588.8 / 63.8
-``scan_in``     -46.2 / 210.1   -43.1 / 136.5   176.6 / 66.9     298.5 / 24.4
+``tg_``         -65.0 / 172.6   -62.9 / 119.6   355.4 / 95.5     464.5 / 41.2
+``m_axi_``      104.3 / 182.2   41.1 / 123.0    45.1 / 92.0      219.2 / 38.4
+``s_axil_``     10.8 / 213.8    -26.2 / 137.5   593.1 / 86.8     746.3 / 36.7
+``core_rst_n``  111.8 / 171.3   64.2 / 100.9    40.4 / 97.2      198.1 / 60.9
+``cfg_rst_n``   348.4 / 164.5   149.0 / 106.5   260.9 / 112.5    574.0 / 59.1
+``scan_in``     -29.8 / 211.4   -34.5 / 135.4   172.5 / 77.0     293.4 / 38.8
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -182,10 +187,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         502.0               230.4               253.5 / 109.6    391.1 / 48.4
-``m_axi_``      510.6               229.8               154.4 / 110.5    300.0 / 47.8
-``s_axil_``     699.4               239.1               426.6 / 122.1    657.5 / 51.7
-``scan_out``    550.0               229.7               111.1 / 117.2    267.9 / 48.1
+``px_``         505.3               232.6               266.2 / 97.1     399.1 / 42.9
+``m_axi_``      499.6               228.3               180.4 / 88.9     303.5 / 39.0
+``s_axil_``     690.7               234.9               448.7 / 90.6     677.7 / 41.9
+``scan_out``    530.0               232.4               149.6 / 96.1     276.9 / 42.6
 ==============  ==================  ==================  ===============  ===============
 
 The inputs without a check are ``scan_en``, held at 0 in functional mode,
@@ -215,7 +220,7 @@ throughput, sustained stream        at least 888       888.9 pixels per       be
 ==================================  =================  =====================  ===============================
 
 The same workload on the final netlist in the simulator gave 888.9, 34 and
-300 again (run views-1, netlist of commit e642bbe). The request latency is
+300 again (run views-2, netlist of commit 3893c4d). The request latency is
 seen at the port when the request queue is empty.
 
 Power
@@ -231,17 +236,16 @@ is the total less the SRAMs (``make gate-power``).
 ==========================================  ==================  ===================  ========================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
 ==========================================  ==================  ===================  ========================
-standard cells at full load                 45.53 mW            36.74 mW             signoff-1, e549ab4 (TT),
-                                                                                     and views-1, e642bbe
-standard cells idle                         4.78 mW             4.46 mW              as above
-idle to full load (at most 15 %)            10.50 %             12.15 %              as above
+standard cells at full load                 45.98 mW            37.58 mW             views-2, 3893c4d
+standard cells idle                         4.78 mW             4.83 mW              views-2, 3893c4d
+idle to full load (at most 15 %)            10.40 %             12.86 %              views-2, 3893c4d
 whole block at full load, sign-off's        90.41 mW, of which  not measured         signoff-1, e549ab4
 power check                                 45.28 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
 
 The SS figures come from the same activity, annotated with the SS
-libraries by a copy of the power script that run views-1 records. The SRAMs
+libraries by a copy of the power script that run views-2 records. The SRAMs
 have typical views only, so their power is an estimate at every corner.
 
 Programming
