@@ -7,11 +7,11 @@ ECO stage repairs hold on the extracted routes to a margin of 10 ps at both
 corners. The final database of commit 3893c4d was copied from that commit's
 build into a build folder of its own. The stamp of every stage matched the
 sources of the checkout, so ``make views`` (4 threads) ran the views alone,
-in 57 s. The GDS was touched first, because the checkout's merge script was
-newer than it. The views were then read with the scratch scripts of views-1,
+in 57 s. The copied GDS was touched first, because the checkout's merge
+script was newer than it and make would have merged it again. The views were then read with the scratch scripts of views-1,
 which were not committed, one corner a session.
 
-The final stage reports, with both corners loaded:
+The ECO stage and the final stage report, with both corners loaded:
 
 .. code-block:: text
 
