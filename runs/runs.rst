@@ -163,6 +163,13 @@ the end of placement for the congestion report.
    * - :doc:`route-3`
      - 3893c4d
      - routed, ECO stage to 10 ps of hold, final database and GDS
+     - +15.4 (extracted)
+     - 0
+     - +26.9 SS, +12.7 FF
+     - 0
+     - 0
+     - 132,728 placed
+     - 32,826
    * - :doc:`views-2`
      - 3893c4d, final database
      - hand-off views read on the layout with the unit gates at the root and the ECO stage
