@@ -30,6 +30,10 @@ repaired it on the extracted parasitics:
    eco: 0 router violations
    eco: 0 slew and 0 capacitance violations after repair
 
+The enables of the six unit clock gates, which sit at the root of
+``core_clk``, meet setup at SS on the extracted routes by 38.6 ps (the
+cache's gate) to 137.9 ps (the setup unit's gate).
+
 The layout holds 132,728 standard cells, 6,247 of them taps, and 8 macros,
 32,826 um2 and 59 % of the core. Of the cells, 11,857 are repair buffers,
 most of them for hold, as the SRAM inputs need about 50 ps of hold at every
