@@ -8,12 +8,10 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-The block is not signed off yet. Every figure below names the run and the
-commit that gave it, and each run has a record among the project's runs.
-Run signoff-1 is the whole sign-off run of commit e549ab4, on a layout
-without the ECO stage and with the unit clock gates away from the clock root.
-Run views-2 built these views from the final layout of commit 3893c4d and
-read them.
+Every figure below names the run and the commit that gave it, and each run
+has a record among the project's runs. Run signoff-2 is the whole sign-off
+run of commit 78648cc. Run views-2 built these views from the final layout
+of commit 3893c4d, which is the layout of 78648cc, and read them.
 
 Views
 -----
@@ -97,9 +95,9 @@ at 6.08 + 10k um, in x on M9 and in y on M8.
 
 The limit of 2 % static drop on each rail is shared between the block and
 the chip grid above it, because their drops add. With the feed on its M9 pins, the block
-drops 1.01 % on VDD (7.06 mV) and 0.81 % on VSS (5.64 mV) (run signoff-1,
-commit e549ab4). If the block's cells must see at most 2 % in the chip, your
-grid has 0.99 % on VDD and 1.19 % on VSS down to the block's pins. These
+drops 1.01 % on VDD (7.06 mV) and 0.92 % on VSS (6.43 mV) (run signoff-2,
+commit 78648cc). If the block's cells must see at most 2 % in the chip, your
+grid has 0.99 % on VDD and 1.08 % on VSS down to the block's pins. These
 figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
 macro, so they are estimates.
 
@@ -130,8 +128,8 @@ cfg_clk   FF      171.0      174.7       178.3      3.7 of 92.6
 
 The ``core_clk`` tree arrives 0.3 ps after the ``cfg_clk`` tree at SS and
 0.4 ps before it at FF (run views-2, commit 3893c4d). Sign-off measured the
-port registers at 17.5 ps (``core_clk``) and 7.6 ps (``cfg_clk``) from the
-mean at SS (run signoff-1, commit e549ab4). The models carry the insertion
+port registers at 17.3 ps (``core_clk``) and 4.6 ps (``cfg_clk``) from the
+mean at SS (run signoff-2, commit 78648cc). The models carry the insertion
 delay as clock-tree paths, 255.5 to 322.9 ps for ``core_clk`` and 268.6 to
 310.9 ps for ``cfg_clk`` at SS, and 156.6 to 196.3 ps and 165.5 to 185.5 ps
 at FF, read at a 10 ps clock slew (run views-2, commit 3893c4d).
@@ -139,9 +137,9 @@ at FF, read at a 10 ps clock slew (run views-2, commit 3893c4d).
 The layout's ECO stage repairs hold on the extracted routes until every
 path of the block keeps at least 10 ps at SS and at FF. The final layout
 keeps +12.7 ps at FF, in the final stage's report (run views-2, commit
-3893c4d). Sign-off measured +6.9 ps on the older layout without the ECO
-stage (run signoff-1, commit e549ab4). If you time the chip flat, compare
-hold inside the block with the 10 ps margin.
+3893c4d), and sign-off measured +12.3 ps (run signoff-2, commit 78648cc).
+If you time the chip flat, compare hold inside the block with the 10 ps
+margin.
 
 Port timing
 -----------
@@ -209,13 +207,13 @@ every pixel's latency against the reference model's.
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-1,
-of the pixel's first miss)                             equal to the model's   e549ab4
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-1,
-                                    cycles             spread 0, equal to     e549ab4
+request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-2,
+of the pixel's first miss)                             equal to the model's   78648cc
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-2,
+                                    cycles             spread 0, equal to     78648cc
                                                        the model's
-throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-1,
-                                    pixels per 1,000   1,000 cycles           e549ab4
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-2,
+                                    pixels per 1,000   1,000 cycles           78648cc
                                     cycles
 ==================================  =================  =====================  ===============================
 
@@ -239,7 +237,7 @@ figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 
 standard cells at full load                 45.98 mW            37.58 mW             views-2, 3893c4d
 standard cells idle                         4.78 mW             4.83 mW              views-2, 3893c4d
 idle to full load (at most 15 %)            10.40 %             12.86 %              views-2, 3893c4d
-whole block at full load, sign-off's        90.41 mW, of which  not measured         signoff-1, e549ab4
+whole block at full load, sign-off's        91.02 mW, of which  not measured         signoff-2, 78648cc
 power check                                 45.28 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
@@ -312,7 +310,7 @@ The SRAM macros have typical views only, derated by 10 % at both corners.
 These figures rest on them and are estimates:
 
 - the slack of every path into or out of an SRAM, at SS and at FF
-- the SRAMs' share of the block's power, 45.28 of the 90.41 mW
+- the SRAMs' share of the block's power, 45.28 of the 91.02 mW
 - the static IR drop, which uses the assumed SRAM power
 
 The port timing, the latency, the throughput and the standard-cell power do

@@ -180,3 +180,13 @@ the end of placement for the congestion report.
      - 0
      - 132,728 placed
      - 32,826
+   * - :doc:`signoff-2`
+     - 78648cc
+     - whole sign-off run on route-3 from a clean checkout: SIGNOFF PASS
+     - +16.7 (sign-off)
+     - 0
+     - +26.6 SS, +12.3 FF
+     - 0
+     - 0
+     - 109,059 synthesized
+     - 32,643

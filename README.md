@@ -10,64 +10,63 @@ them to RGB10. It is a flat ASAP7 block, `ptw`, closed at 1.08 GHz
 
 ![Routed layout](doc/images/ptw_layout.png)
 
-The picture shows the routed layout of run route-2 (commit e549ab4), made by
-`make picture`, with the chip grid on M8 and M9 hidden: texel banks in the
+The picture shows the routed layout of run route-3 (commit 78648cc), made
+by `make picture`, with the chip grid on M8 and M9 hidden: texel banks in the
 south-east corner, the lead FIFO above them, the two depth copies on the
 north edge.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the routed
-layout (`make signoff` from a clean checkout of commit e549ab4, run
-signoff-1) passed 28 checks and failed one: the run record, because
-`runs/signoff.csv` had never been written. Every design check passed, among
-them slack in both modes at every corner, clocks, IR drop, DRC, LVS,
-routing, equivalence, the RTL check and the gate-level bench. The record
-was then written by a `--record` run of the checks that give the main
-figures, on the same checkout. A whole run with the record in place has not
-been made yet, so no run has given `SIGNOFF PASS`. `signoff/pending` is
-empty.
+The block is **signed off**. `make signoff` from a clean checkout of commit
+78648cc (run signoff-2, record `runs/signoff-2.rst`) rebuilt the block to
+GDS and printed `SIGNOFF PASS` for `ptw`, and every own check passed beside
+it. `signoff/pending` is empty. The figures below come from that run unless
+the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | bench `workload`, commit e549ab4 |
-| request latency | at most 48 cycles | 34 for every pixel | bench, every run, commit e549ab4 |
-| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | bench, every run, commit e549ab4 |
-| setup at SS with OCV, `func` | met | +24.6 ps | sign-off `slack`, run signoff-1 |
-| hold at SS and FF | met | +19.1 ps and +6.9 ps | sign-off `slack`, run signoff-1 |
-| port-register skew | within the budget window | 17.5 ps of 46.3 ps (core_clk), 7.6 of 92.6 ps (cfg_clk) | sign-off `clocks`, run signoff-1 |
-| datapath register fan-out | at most 24 sinks | 24 | run route-2, `make targets` |
-| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | run route-2, `make targets` |
-| SLVT share | at most 25 % of cells | 4.11 % | run route-2, `make targets` |
-| idle power | at most 15 % of full load | 10.50 % (4.78 of 45.53 mW, TT) | run signoff-1, `make gate-power` |
-| scan | 16 chains, every flop | 16 chains of 1,493 to 1,494 flops, shifted without error | run signoff-1, `make gate-scan` |
-| control outputs after reset | never unknown | never unknown in three four-state runs | run signoff-1, `make gate-unknown` |
-| static IR drop | at most 2 % per rail | 1.01 % VDD, 0.81 % VSS | sign-off `ir`, run signoff-1 |
-| size | about 50,000 placed cells | 120,981 placed standard cells, 6,247 of them taps | run route-2 |
-| outline | near 1.6:1 at 53 % | 297.108 x 185.760 um core, 53.0 % | frozen with the RTL |
-| coverage | 90 % of lines and branches | 99.31 % and 98.61 % | sign-off `coverage`, commit e549ab4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, commit 2d8d312 |
-| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit a04b948 (RTL of e549ab4) |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-2 |
+| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-2 |
+| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-2 |
+| setup at SS with OCV, `func` | met | +16.7 ps | sign-off `slack`, run signoff-2 |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +26.6 ps and +12.3 ps | sign-off `slack`, run signoff-2 |
+| port-register skew | within the budget window | 17.3 ps of 46.3 ps (core_clk), 4.6 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-2 |
+| clock slew | at most 60 ps | 52.8 ps at TT | sign-off `clocks`, run signoff-2 |
+| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-2 |
+| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-2 |
+| SLVT share | at most 25 % of cells | 7.12 % | `make targets`, run signoff-2 |
+| idle power | at most 15 % of full load | 10.40 % (4.78 of 45.98 mW, TT) | `make gate-power`, run signoff-2 |
+| scan | 16 chains, every flop | 16 chains of 1,492 to 1,493 flops, shifted without error | `make gate-scan`, run signoff-2 |
+| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-2 |
+| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-2 |
+| static IR drop | at most 2 % per rail | 1.01 % VDD, 0.92 % VSS | sign-off `ir`, run signoff-2 |
+| power, workload at TT | recorded | 91.0 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power`, run signoff-2 |
+| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-2 |
+| size | about 50,000 placed cells | 132,728 placed standard cells, 6,247 of them taps | run route-3 |
+| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 59.5 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-2 |
+| coverage | 90 % of lines and branches | 99.31 % and 98.61 % | sign-off `coverage`, run signoff-2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-2 |
+| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit 3893c4d (the netlist of 78648cc) |
+| CI | under 20 minutes | 11 min 13 s | `.ci/run` from a clean clone of commit 269a045, with two sign-off runs beside it |
 
 ## Sign-off run
 
-`make signoff` was run from a clean checkout of commit e549ab4. It rebuilt
-the block to GDS (the layout of run route-2), ran
-`signoff run signoff/ptw.toml` and then the project's own checks. The
-record of the run is `runs/signoff-1.rst`.
+`make signoff` was run from a clean checkout of commit 78648cc, with
+`build/` a link to an empty folder. It rebuilt the block to GDS (the layout
+of run route-3), then ran `signoff run signoff/ptw.toml` beside the
+project's own checks. The record of the run is `runs/signoff-2.rst`.
 
 | check | result |
 |---|---|
-| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals | pass |
-| record | **failed**: `runs/signoff.csv` did not exist; written since by `signoff run signoff/ptw.toml --only bench,size,placement,routing,power,slack,exceptions,constrained,goals,record --record` on the same checkout, whose 19 figures equal those of signoff-1; with that file, `--only size,record` passes `record` |
+| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
 | frozen, antenna, rebuilt, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, no view is listed for rebuild, there is no hardened block and no planted fault is listed |
-| own checks | pass: fan-out, stage use, SLVT share, the retimed list, the clock report (trees 4.3 ps apart at SS), scan shift, four-state runs and idle power |
+| own checks | pass: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state runs and idle power |
 
-The verdict was `SIGNOFF FAIL` on the record alone. Of the RTL check's
-19,755 registers, 17,853 are proved and the rest, behind the copies that
-synthesis makes, were compared in 64 random runs of 20,000 cycles with no
-difference. The DRC deck ran on 114 of the die's 570 windows, as the
-command samples them.
+Of the RTL check's 24,247 registers, 22,645 are proved equal to the RTL,
+and the 1,602 compare points behind the copies that synthesis makes were
+compared in 64 random runs of 20,000 cycles with no difference. The DRC
+deck ran on 114 of the die's 570 windows, as the command samples them.
+`make views` then built the hand-off views in the same checkout.
 
 The size is well above the plan's estimate of 50,000 cells, which the
 requirements give as an estimate, because the cache tag array, the double
@@ -93,6 +92,13 @@ last pixel and marker have left (R19), reference tracking cannot alias
 (R20), tags are invalidated at every frame marker (R21), and depth reloads
 never hold up texel fills (R23). The specification now states each rule.
 
+Two more findings compare the layout with the plan, and neither changes the
+RTL. The unit clock gates now sit at the root of `core_clk`, as the plan
+has them (R24, run cts-gates-1), and the plan now gives one depth copy for
+each refinement iteration, two as built (R25). The layout also gained an
+ECO stage after routing, which repairs hold on the extracted routes to a
+10 ps margin at both corners (runs eco-1 and route-3).
+
 ## Known weaknesses
 
 - Three mutants survive the mutant check: `gate_open` stuck at 1
@@ -112,9 +118,14 @@ never hold up texel fills (R23). The specification now states each rule.
   top-level bench may not reach inside the design, and the mutant check
   simulates a flattened copy without internal names. The check runs in CI
   instead, outside the sign-off figures.
-- The unit clock gates are fixed at the root of `core_clk`, as the plan
-  has them (run cts-gates-1). The enable from `core_rst_n` to the cache's
-  gate is the path with the least margin into them.
+- The enable from `core_rst_n` to the cache's unit clock gate, which sits
+  at the root of `core_clk`, loses most of the insertion delay from its
+  cycle. Placement times the gates 300 ps early so that the path is placed
+  short. It met setup by 3.4 ps at the clock-tree stage of run cts-gates-1,
+  and by 38.6 ps at SS on the extracted routes of route-3.
+- Hold repair pads more endpoints than miss. The ECO stage added 2,276 hold
+  buffers to lift FF hold from 3.1 to 12.7 ps (run route-3), on top of
+  7,720 from the clock-tree and routing stages.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
