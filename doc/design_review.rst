@@ -9,6 +9,9 @@ were found while the specification was written, and went through the same
 review. R18 to R23 come from a second review of the plan, made after RTL
 freeze. Each was run as a directed test on the frozen RTL first, and only
 R18 and R22 failed there. R24 and R25 compare the layout with the plan.
+The block with every fix below was signed off by run signoff-2, a whole
+``make signoff`` from a clean checkout of commit 78648cc that printed
+``SIGNOFF PASS``.
 
 .. list-table::
    :header-rows: 1
