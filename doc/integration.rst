@@ -8,10 +8,17 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
+This guide describes release 1.0, commit 78648cc. A clean checkout of it
+printed ``SIGNOFF PASS`` in a whole ``make signoff`` (run signoff-2), and a
+second one passed the sign-off command's release bars with nothing open
+(run release-1). Build the views with ``make views`` from a clean checkout
+of that commit.
+
 Every figure below names the run and the commit that gave it, and each run
-has a record among the project's runs. Run signoff-2 is the whole sign-off
-run of commit 78648cc. Run views-2 built these views from the final layout
-of commit 3893c4d, which is the layout of 78648cc, and read them.
+has a record among the project's runs. Run views-2 built these views from
+the final layout of commit 3893c4d, which is the layout of 78648cc, and read
+them. The views that ``make views`` built in the checkout of signoff-2 are
+byte for byte those of views-2.
 
 Views
 -----

@@ -190,3 +190,13 @@ the end of placement for the congestion report.
      - 0
      - 109,059 synthesized
      - 32,643
+   * - :doc:`release-1`
+     - 78648cc
+     - ``signoff run --release`` from a second clean checkout: SIGNOFF PASS
+     - +16.7 (sign-off)
+     - 0
+     - +26.6 SS, +12.3 FF
+     - 0
+     - 0
+     - 109,059 synthesized
+     - 32,643

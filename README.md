@@ -74,6 +74,29 @@ line buffers and the two copies of the parameter set are registers, and
 synthesis copies registers to keep fan-out within 24 sinks; the run records
 in `runs/` give the breakdown.
 
+## Release 1.0
+
+Release 1.0 of `ptw` is commit 78648cc. Two clean checkouts of it were
+run, each with `build/` a link to an empty folder:
+
+- `make signoff` printed `SIGNOFF PASS` for `ptw` with every own check
+  passing, and `make views` then built the hand-off views (run signoff-2).
+- `signoff run signoff/ptw.toml --release` passed with nothing open
+  (run release-1).
+
+The table of targets above and the layout picture come from that commit.
+`signoff/pending` is empty. What stays listed is under Known weaknesses:
+the three surviving mutants with their reasoning, the SRAM figures that rest
+on typical-only views and are estimates, and the hold buffers that repair
+adds.
+
+To build the views that the integrator receives, run `make views` from a
+clean checkout of the release commit. It runs the whole flow first and
+writes the GDS, the abstract LEF, the Liberty models at SS and FF, the
+netlist, the SPEF and the SDC of each mode into `build/ptw/views`.
+`doc/integration.rst` describes them, with the figures read from them in
+run views-2.
+
 ## Changes since RTL freeze
 
 A second review of the plan gave six cases (R18 to R23 in
