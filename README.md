@@ -47,7 +47,7 @@ the source says otherwise.
 | coverage | 90 % of lines and branches | 99.31 % and 98.61 % | sign-off `coverage`, run signoff-2 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-2 |
 | equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit 3893c4d (the netlist of 78648cc) |
-| CI | under 20 minutes | 11 min 13 s | `.ci/run` from a clean clone of commit 269a045, with two sign-off runs beside it |
+| CI | under 20 minutes | 14 min 28 s, and 11 min 13 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits 6065713 and 269a045 |
 
 ## Sign-off run
 
