@@ -41,6 +41,10 @@ package ptw_bench_pkg;
   localparam int ITERATIONS = 2;
 `endif
 
+  // edge count that stands for no event yet, far enough back that no drain
+  // or spacing rule counts from it
+  localparam longint NEVER = -1000000;
+
   // Bench outputs change this long after a rising edge, and monitors sample at
   // the falling edge, so that no process order within a time step matters.
   localparam real DRIVE_DELAY = 0.05;

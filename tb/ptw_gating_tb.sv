@@ -13,7 +13,6 @@ module ptw_gating_tb;
   localparam int DRAIN_EDGES = 302;
 
   localparam int REPORTS = 5;
-  localparam longint NEVER = -1000000;
 
   ptw_tb bench ();
 

@@ -81,7 +81,7 @@ module ptw_scoreboard
   longint markers[$];
 
   // sampling edge of the last pixel or marker to enter the pipeline
-  longint last_entry = -1000000;
+  longint last_entry = NEVER;
 
   longint edge_count = 0;
   bit started = 0;
@@ -92,9 +92,9 @@ module ptw_scoreboard
   int row = -1;
   int column = 0;
   bit frame_defined = 0;
-  longint frame_start_edge = -1000000;
+  longint frame_start_edge = NEVER;
   bit first_pixel_seen = 1;
-  longint last_line_start = -1000000;
+  longint last_line_start = NEVER;
   int valid_run = 0;
 
   // expected counter values of the phase
@@ -239,7 +239,7 @@ module ptw_scoreboard
   function automatic void core_reset();
     expected.delete();
     markers.delete();
-    last_entry = -1000000;
+    last_entry = NEVER;
     active = '0;
     active_enable = 0;
     active_cleared = 1;
