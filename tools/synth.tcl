@@ -65,14 +65,47 @@ read_rtl -top ptw {*}$sources
 # Time the functional mode
 read_sdc -read_dir /opt/signoff constraints/ptw_func.sdc
 
-# Gate the parameter registers with ICGx1
-# Only the registers that clock on while the block idles are gated, because gating every enable cost 50 to
-# 90 ps of placed slack. Port registers keep their multiplexers to stay on ungated branches.
+# Gate the parameter registers
+# Each gate drives its registers without a buffer of the clock tree behind it where it can, since such a
+# buffer deepens the tree by one level. ICGx4 drives a dozen registers, and the area of a gate changes
+# little with its size.
+set gate_cell ICGx4_ASAP7_75t_R
+set gate_bits 12
+
+# The registers that clock on while the block idles are gated, the register file and the frame's port side.
+# Port registers keep their multiplexers to stay on ungated branches.
 set port_registers {
     u_frame.*_in
     u_regs.s_axil_* u_regs.read_* u_regs.write_*
 }
-set_clock_gating -cells ICGx1_ASAP7_75t_R -except $port_registers {u_frame.* u_regs.*}
+set_clock_gating -cells $gate_cell -max_bits $gate_bits -except $port_registers {u_frame.* u_regs.*}
+
+# Gate the banks that load in few cycles
+# The banks of 24 bits or more that load in at most about 5 % of the workload's cycles, by the table of
+# load fractions that make load-fraction gives (runs/power-1.rst): the cache's tags and line buffers, the
+# read queue, the depth loader's beats and window, and the coefficients of each tile and row. Gating every
+# enable cost 50 to 90 ps of placed slack, where it reached the pipeline registers that load in every cycle.
+# The evaluator's row steps stay ungated, because synthesis copies no register behind a gate, and those
+# need copies to stay within 24 sinks.
+set rare_banks {
+    u_cache.u_axi_read.line_buffer u_cache.u_axi_read.buffer_line_q
+    u_cache.u_axi_read.queue_address u_cache.u_axi_read.queue_line u_cache.u_axi_read.queue_cache
+    u_cache.u_axi_read.queue_prot u_cache.u_axi_read.record_line u_cache.u_axi_read.record_depth
+    u_cache.u_axi_read.skid_address_q u_cache.u_axi_read.ar_address_q
+    u_cache.u_tags.lines u_cache.u_tags.base_q u_cache.u_tags.pitch_q
+    u_depth_loader.beat_data u_depth_loader.slot_row u_depth_loader.req_addr u_depth_loader.row_base
+    u_depth_loader.g_copy*.head u_depth_loader.g_copy*.tail
+    u_setup.homography u_setup.interpolated_b u_setup.row_base u_setup.row_fraction u_setup.t
+    u_setup.divide_by u_setup.divisor u_setup.numerator u_setup.remainder
+    u_eval.direction_tile u_eval.position_tile u_eval.depth_tile
+}
+set_clock_gating -cells $gate_cell -max_bits $gate_bits $rare_banks
+
+# For the table of load fractions alone, gate every enable that synthesis can gate
+# make load-fraction builds that netlist in a folder of its own; the layout never reads it.
+if {[info exists ::env(SYNTH_GATE_EVERY_ENABLE)] && $::env(SYNTH_GATE_EVERY_ENABLE) eq "1"} {
+    set_clock_gating -cells $gate_cell -max_bits $gate_bits -except $port_registers "*"
+}
 
 # Synthesize
 set_thread_count 8

@@ -22,8 +22,10 @@ check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
 report_synth = grep -E '^(cells|registers|area)' $(1)/reports/synth_results.txt; grep -oE 'the clock of .*ps' $(1)/logs/1_synth.log
 
 # Place and route: $(call layout,SCRIPT,LOG)
+# The flow's scripts take the tool's own options from the hooks file.
 LAYOUT_THREADS ?= 8
-layout = laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+layout = LAYOUT_HOOKS=$(LAYOUT_HOOKS) laypnr -exit -no_init -no_splash -threads $(LAYOUT_THREADS) -log $(2) $(1) > /dev/null || { tail -20 $(2); exit 1; }
 
 # Fail on a constraint that the timer found no object for
 check_layout_log = ! grep -E 'STA-0?3[0-9][0-9].*not found' $(1)
@@ -69,13 +71,14 @@ rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $
 # from a start time in picoseconds.
 GATE_NETLIST ?= $(BUILD)/6_final.v
 GATE_THREADS ?= 4
+POWER_CORNERS ?= TT SS
 GATE_CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
-gate_commands = FLOW_HOME=$(FLOW_HOME) \
+gate_commands = FLOW_HOME=$(FLOW_HOME) POWER_CORNERS='$(POWER_CORNERS)' \
     GATE_SIMULATE='poppy sim -nospecify --threads $(GATE_THREADS) --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))' \
     GATE_ACTIVITY='--activity' GATE_ACTIVITY_SCOPE='--activity-scope' GATE_ACTIVITY_FROM='--activity-from' \
     GATE_TIMER='openroad -exit -no_init -no_splash -threads $(GATE_THREADS)'
 
-.PHONY: gate-checks gate-scan gate-unknown gate-power gate-bad
+.PHONY: gate-checks gate-scan gate-unknown gate-power gate-bad power-split load-fraction
 
 gate-checks:
 	@failed=; \
@@ -93,6 +96,18 @@ gate-unknown:
 
 gate-power:
 	@$(gate_commands) scripts/gate_power.sh $(GATE_NETLIST)
+
+# Power split by kind of cell and by register, from the last gate-power run of the same netlist
+power-split:
+	@$(gate_commands) scripts/power_split.sh $(GATE_NETLIST)
+
+# Share of workload cycles in which each register loads, on a netlist with a gate on every enable
+LOAD_BUILD := build/load
+load-fraction:
+	@mkdir -p $(LOAD_BUILD)/logs
+	@echo "load fraction: synthesis with a gate on every enable"
+	@SYNTH_GATE_EVERY_ENABLE=1 $(call synthesize,$(RTL_LIST),$(LOAD_BUILD),$(LOAD_BUILD)/logs/1_synth.log)
+	@$(gate_commands) scripts/load_fraction.sh $(LOAD_BUILD)/1_synth.v
 
 # Each check must fail on a faulty copy of the netlist
 gate-bad:
