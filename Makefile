@@ -12,9 +12,9 @@ export RESULTS_DIR := $(abspath $(BUILD))
 RTL_LIST := rtl/files.f
 RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
-FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl)
+FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl) $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check views picture targets test test-bench test-layout signoff signoff-run signoff-own clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views picture targets test test-bench test-layout signoff signoff-run signoff-own clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -137,6 +137,10 @@ picture: $(BUILD)/6_final.odb
 	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@convert $(BUILD)/reports/6_final.png -resize 640x -colors 64 doc/images/ptw_layout.png
 	@echo "picture: doc/images/ptw_layout.png"
+
+# Repair buffers of the layout by stage and by cause, from the DEF of each stage
+repair-count: $(BUILD)/6_eco.odb
+	@python3 scripts/repair_count.py $(BUILD) $(BUILD)/reports/repair_count.rpt
 
 # Every register that synthesis copied must stand in the sign-off list of retimed registers
 retimed-check: $(BUILD)/1_synth.v

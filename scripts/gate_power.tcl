@@ -5,111 +5,7 @@ set work_dir $::env(WORK_DIR)
 set scope $::env(ACTIVITY_SCOPE)
 set limit $::env(POWER_LIMIT)
 set coverage_limit $::env(COVERAGE_LIMIT)
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram_256x64 fakeram7_256x256 fakeregfile_128x64}
-
-# Read the cells at the typical corner
-# The SRAM macros have a typical view alone, and their power is left out of the figures below.
-suppress_message STA 1212
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavour {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach vt {LVT RVT SLVT} {
-    foreach library [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}_TT_nldm_2*.lib*]] {
-        read_liberty $library
-    }
-}
-foreach macro $macros {
-    read_lef $platform_dir/lef/$macro.lef
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
-}
-
-# Read the layout and estimate its wires
-read_def $layout
-set block [ord::get_db_block]
-puts "power: [llength [$block getInsts]] instances in $layout"
-create_clock -name core_clk -period 925.926 [get_ports core_clk]
-create_clock -name cfg_clk -period 1851.852 -waveform {0 925.926} [get_ports cfg_clk]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
-
-# Turn the simulator's net activity into pin activity
-# The simulator records the nets of the netlist but not the pins inside the cell models, and the timer
-# takes activity on pins, so each net's record is copied onto every pin that it connects. Names are
-# written as the layout holds them, because the timer's reader matches them only unescaped.
-proc pin_activity {net_file pin_file} {
-    global block scope
-
-    # Read the records of the design's own nets
-    set records [dict create]
-    set path {}
-    set in_net 0
-    set duration ""
-    set timescale ""
-    set channel [open $net_file]
-    while {[gets $channel line] >= 0} {
-        set line [string trim $line]
-        if {[regexp {^\(DURATION\s+(\S+)\)} $line -> value]} {
-            set duration $value
-        } elseif {[regexp {^\(TIMESCALE\s+(.+)\)$} $line -> value]} {
-            set timescale $value
-        } elseif {[regexp {^\(INSTANCE\s+(\S+)} $line -> name]} {
-            lappend path [string map {\\ {}} $name]
-        } elseif {$line eq "(NET"} {
-            set in_net 1
-        } elseif {$line eq ")"} {
-            if {$in_net} {
-                set in_net 0
-            } else {
-                set path [lrange $path 0 end-1]
-            }
-        } elseif {$in_net && [join $path /] eq $scope && [regexp {^\((\S+)\s+(\(T0.*)\)$} $line -> name counts]} {
-            dict set records [string map {\\ {}} $name] $counts
-        }
-    }
-    close $channel
-    if {$duration eq "" || [dict size $records] == 0} {
-        error "no activity of $scope in $net_file"
-    }
-
-    # Write a record for each pin, and count the pins left without one
-    set out [open $pin_file w]
-    puts $out "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DESIGN )\n(DIVIDER / )"
-    puts $out "(TIMESCALE $timescale)\n(DURATION $duration)\n(INSTANCE ptw\n(NET"
-    set pins 0
-    set covered 0
-    foreach bterm [$block getBTerms] {
-        if {[$bterm getSigType] in {POWER GROUND}} continue
-        incr pins
-        set name [$bterm getName]
-        if {[dict exists $records $name]} {
-            puts $out "($name [dict get $records $name])"
-            incr covered
-        }
-    }
-    puts $out ")"
-    foreach inst [$block getInsts] {
-        set lines {}
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND}} continue
-            set net [$iterm getNet]
-            if {$net eq "NULL"} continue
-            incr pins
-            set name [string map {\\ {}} [$net getName]]
-            if {[dict exists $records $name]} {
-                lappend lines "([[$iterm getMTerm] getName] [dict get $records $name])"
-                incr covered
-            }
-        }
-        if {[llength $lines] > 0} {
-            puts $out "(INSTANCE [$inst getName]\n(NET\n[join $lines \n]\n)\n)"
-        }
-    }
-    puts $out ")\n)"
-    close $out
-    return [list $covered $pins $duration $timescale]
-}
+source [file join [file dirname [info script]] power_common.tcl]
 
 # Print the power by group and give the standard-cell power, without the macros
 # The timer gives internal, switching, leakage and total power for the design, then for each group.
@@ -130,18 +26,7 @@ proc cell_power {run} {
 set failures 0
 foreach run {full idle} {
     set net_file $::env([string toupper $run]_ACTIVITY)
-    set pin_file $work_dir/${run}_pins.saif
-    lassign [pin_activity $net_file $pin_file] covered pins duration timescale
-    puts [format "power: %s run, activity on %d of %d connected pins over %s x %s" $run $covered $pins $duration \
-        $timescale]
-    read_saif -scope ptw $pin_file
-    with_output_to_variable annotation {report_activity_annotation}
-    puts $annotation
-    if {![regexp {saif\s+(\d+)} $annotation -> annotated] || ![regexp {unannotated\s+(\d+)} $annotation -> unannotated]} {
-        error "no annotation count in the timer's report"
-    }
-    set share [expr {double($annotated) / ($annotated + $unannotated)}]
-    puts [format "power: %s run, the timer annotates %.2f%% of the pins" $run [expr {100.0 * $share}]]
+    set share [annotate_run $run $net_file]
     set power($run) [cell_power $run]
     puts [format "power: %s standard-cell power %.3f mW" $run [expr {1000.0 * $power($run)}]]
     if {$share < $coverage_limit} {
@@ -157,11 +42,12 @@ if {$power(full) <= 0.0} {
     exit 1
 }
 set ratio [expr {$power(idle) / $power(full)}]
-puts [format "FIGURE idle_cell_power_mw %.3f" [expr {1000.0 * $power(idle)}]]
-puts [format "FIGURE full_cell_power_mw %.3f" [expr {1000.0 * $power(full)}]]
-puts [format "FIGURE idle_to_full_percent %.2f" [expr {100.0 * $ratio}]]
+set suffix [string tolower $power_corner]
+puts [format "FIGURE idle_cell_power_mw_%s %.3f" $suffix [expr {1000.0 * $power(idle)}]]
+puts [format "FIGURE full_cell_power_mw_%s %.3f" $suffix [expr {1000.0 * $power(full)}]]
+puts [format "FIGURE idle_to_full_percent_%s %.2f" $suffix [expr {100.0 * $ratio}]]
 if {$ratio > $limit} {
-    puts [format "power: FAIL idle is %.2f%% of full load, over %.0f%%" [expr {100.0 * $ratio}] [expr {100.0 * $limit}]]
+    puts [format "power: FAIL idle is %.2f%% of full load at %s, over %.0f%%" [expr {100.0 * $ratio}] $power_corner [expr {100.0 * $limit}]]
     incr failures
 }
 if {$failures > 0} {
