@@ -510,18 +510,28 @@ denser. At 10 um the same strap drops under 0.1 mV.
 
 The clock ports enter on the south edge. Unit clock gates sit near the root,
 so that with ``ENABLE`` = 0 only the trunk, the port registers and the
-register file toggle. Port registers lie on ungated branches within about
-30 um of their pins, and the gated subtrees are balanced against them.
+register file toggle. The active parameter set has a gate of its own in the
+frame unit (``u_active_gate``), open only at the edge that copies a committed
+set and while ``core_rst_n`` is asserted, so it takes no clock while the
+block idles. Banks that load in few cycles (the cache's tags and line
+buffers, the read queue, the depth loader's beats and window, the
+coefficients of each tile and row) sit behind gates of their own that
+synthesis inserts below the unit gates. Port registers lie on ungated
+branches within about 30 um of their pins, and the gated subtrees are
+balanced against them.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit e6d00e5, whose last RTL change is 77a5a32.
 Every later change to ``rtl/`` names its reason (a report, a review finding
-or a failing test) in its commit message. Two changes followed, both from review
+or a failing test) in its commit message. Two changes followed from review
 findings that failed as directed tests: the d row's coefficients with 32
 fraction bits (R18, commit 997efc1) and no ENABLE after a core reset until
-a committed set is copied (R22, commit 23e3422). Neither moved the outline. The outline is frozen with it:
+a committed set is copied (R22, commit 23e3422). A third gave the active
+parameter set a clock gate, because the power split of release 1.0 (run
+power-1) found it 40 % of the idle power and synthesis cannot gate it. None
+moved the outline. The outline is frozen with it:
 a core of 297.108 x 185.760 um in a die of 299.268 x 187.920 um, sized from
 16,093.2 um2 of standard cells and 13,138.3 um2 of macros at 53 %
 utilization and an aspect of 1.6.

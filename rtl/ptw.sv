@@ -177,6 +177,7 @@ module ptw
   ptw_frame u_frame (
     .clk_port      (core_clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .tg_valid      (tg_valid),
     .tg_line_start (tg_line_start),
     .tg_frame_start(tg_frame_start),

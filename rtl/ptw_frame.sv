@@ -5,6 +5,7 @@ module ptw_frame
 (
   input  logic clk_port,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic tg_valid,
   input  logic tg_line_start,
   input  logic tg_frame_start,
@@ -61,15 +62,36 @@ module ptw_frame
 
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
-      active <= '0;
       active_enable <= 1'b0;
       active_loaded <= 1'b0;
     end else if (frame_start_in) begin
       active_enable <= enable_taken;
       if (ctrl_commit) begin
-        active <= pending;
         active_loaded <= 1'b1;
       end
+    end
+  end
+
+  // Clock the active set only at a copy and during reset
+  // The set clocks on while the block idles, and synthesis gates no register whose enable comes from the
+  // register file's clock, so its gate stands here.
+  logic active_copy;
+  logic active_clk;
+
+  assign active_copy = commit | !rst_n;
+
+  ptw_clock_gate u_active_gate (
+    .clk        (clk_port),
+    .enable     (active_copy),
+    .test_enable(test_enable),
+    .gclk       (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
+    if (!rst_n) begin
+      active <= '0;
+    end else if (commit) begin
+      active <= pending;
     end
   end
 
