@@ -1,17 +1,19 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding below is
-a failing case worked through the plan, with its severity, the change made
-and the testbench run (``+test=NAME``) or flow run that covers it. R13 to R15
-were found while the specification was written, and went through the same
-review. R18 to R23 come from a second review of the plan, made after RTL
-freeze. Each was run as a directed test on the frozen RTL first, and only
-R18 and R22 failed there. R24 and R25 compare the layout with the plan.
-The block with every fix below was signed off by run signoff-2, a whole
-``make signoff`` from a clean checkout of commit 78648cc that printed
-``SIGNOFF PASS``.
+The plan was reviewed before any design work against the requirements and
+the plan alone. Each finding below is a failing case worked through the
+plan, with its severity, the change made and the testbench run
+(``+test=NAME``) or flow run that covers it. R13 to R15 were found while the
+specification was written, and went through the same review. R18 to R23
+come from a second review of the plan, made after RTL freeze. Each was run
+as a directed test on the frozen RTL first, and only R18 and R22 failed
+there. R24 and R25 compare the layout with the plan. The block with every fix
+up to R25 was signed off by run signoff-2, a whole ``make signoff`` from a
+clean checkout of commit 78648cc that printed ``SIGNOFF PASS``.
+
+P1 to P5 come from a review of the plan for release 1.1, the power and area
+recovery, which looked for faults at limits, errors and mode changes.
 
 .. list-table::
    :header-rows: 1
@@ -246,3 +248,58 @@ The block with every fix below was signed off by run signoff-2, a whole
        macro that synthesis leaves in the row, so the row follows
        ``ITERATIONS``.
      - ``make floorplan-check`` (macros against the floorplan table)
+   * - P1
+     - Hold repair that pads only the endpoints under the ECO's 10 ps margin
+       leaves them a fraction above it in the flow, and sign-off reads FF
+       hold 0.4 to 0.6 ps lower (route-3 +12.7 ps, signoff-2 +12.3 ps), so
+       the block would give the chip less than the 10 ps that the
+       integration guide promises.
+     - medium
+     - The ECO stage repairs to 13 ps: on the first layouts with the new
+       repair, sign-off read FF hold 1.1 and 1.6 ps below the flow (runs
+       route-4 and route-5). Sign-off's own figure is held by a goal.
+     - goal ``hold_slack_ns`` at least 0.010 in ``signoff/ptw.toml``
+   * - P2
+     - Coefficient registers that load once a row, such as
+       ``u_eval.depth_step``, are copied by synthesis and listed as retimed,
+       so the sign-off RTL check cannot prove them once they are gated.
+     - medium
+     - Synthesis copies no register behind a gate, so the evaluator's row
+       steps, which need their copies for the fan-out target, stay ungated.
+       Every gated register is proved by the project's own equivalence proof,
+       and the sign-off RTL check proves those outside ``[[retimed]]``. The
+       retimed list only grew, by the registers that the new netlist copies.
+     - ``make equivalence`` in CI (both jobs), sign-off ``rtl``,
+       ``make retimed-check``
+   * - P3
+     - New gates lower full load only. At SS the idle ratio was 12.86 %
+       (4.83 of 37.58 mW) and reaches 15 % after a cut of 5.4 mW, about
+       6.6 mW at TT, which the power goal allows.
+     - high
+     - Idle power is cut first: the active parameter set, 40 % of idle
+       power, gets a clock gate in the RTL, and the power check runs at TT
+       and SS. The first layout with the bank gates alone read 17.07 % at
+       SS, and with SLVT clock buffers 20.23 %; both failed the check.
+     - ``make gate-power`` at TT and SS (runs route-4, route-5)
+   * - P4
+     - Repair that pads only missed endpoints at 5 ps in the clock tree and
+       routing stages leaves every repaired endpoint under the ECO's 10 ps
+       once extraction takes about 3 ps off.
+     - medium
+     - The clock tree and routing stages repair to the ECO margin plus the
+       3 ps drop (``hold_margin``), so the ECO stage repairs only what
+       extraction moves further.
+     - ``make repair-count`` by stage: the ECO stage added 2,276 buffers on
+       route-3 and 35 on route-5
+   * - P5
+     - Gates under the unit gates raise the mean insertion delay that
+       ``core_rst_n``'s budget counts from, and take slack from the cache
+       gate's enable (3.4 ps at the clock tree stage in cts-gates-1).
+     - high
+     - The tree is built of SLVT buffers, each inferred gate is an
+       ``ICGx4`` that drives its bank without a tree buffer, and the unit
+       gates are SLVT. Placement times the unit gates ahead by the new
+       insertion delay less their arrival (240 ps). Each layout record gives
+       the cache gate's enable slack at the clock tree stage and on the
+       extracted routes.
+     - runs route-4 and route-5, ``make clock-report``

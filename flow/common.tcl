@@ -33,6 +33,71 @@ source $platform_dir/setRC.tcl
 # and clock gates are left to the tree builder.
 set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
+# Repair hold at both corners to a margin (ps)
+# The tool setup may add options of its own from a hook file that LAYOUT_HOOKS names, through the
+# proc hold_repair_options; without the hook the repair is OpenROAD's alone.
+proc hold_repair_options {} {
+    return {}
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+}
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+}
+
+# Give back SLVT where no path needs it
+# Each SLVT cell outside the clock network goes to LVT if every one of its pins keeps more setup slack
+# than the margin (ps), and goes back otherwise. Cells with the most slack go first. Hold slack only grows.
+# Clock gates, fill and taps stay as they are.
+proc recover_slvt {margin} {
+    set candidates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![regexp {^(.*_ASAP7_75t_)SL$} [$master getName] -> stem] || [regexp {^(ICG|FILL|DECAP|TAP)} [$master getName]]} continue
+        set clock 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+        }
+        if {$clock} continue
+        set cell [get_cells [$inst getName]]
+        lappend candidates [list $inst $stem [cell_setup_slack $cell]]
+    }
+    set swapped 0
+    set kept 0
+    foreach candidate [lsort -real -decreasing -index 2 $candidates] {
+        lassign $candidate inst stem slack
+        if {$slack <= $margin} {
+            incr kept
+            continue
+        }
+        set master [$inst getMaster]
+        $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+        if {[cell_setup_slack [get_cells [$inst getName]]] <= $margin} {
+            $inst swapMaster $master
+            incr kept
+        } else {
+            incr swapped
+        }
+    }
+    puts "recover: $swapped SLVT cells to LVT, $kept kept where a path needs them"
+}
+
+# Give the least setup slack at the pins of a cell
+proc cell_setup_slack {cell} {
+    set least inf
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && $slack < $least} {
+            set least $slack
+        }
+    }
+    return $least
+}
+
 # Write a stage's timing, area and congestion figures
 proc write_stage_reports {stage {congestion 0}} {
     set folder $::reports_dir/$stage

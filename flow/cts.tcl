@@ -47,24 +47,24 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $sram_clocks] SRAM clock pins held off the tree"
 
-# Swap the clock gates to LVT
+# Swap the clock gates to a faster threshold
 # A unit gate sits at the root of core_clk, so the enable from core_rst_n reaches it almost a whole
-# insertion delay later in the cycle than it reaches a register. The LVT gate needs about 15 ps less
-# setup than the RVT one, which that path needs.
+# insertion delay later in the cycle than it reaches a register. The SLVT unit gate needs about 22 ps
+# less setup than the RVT one. The other gates go to LVT, which needs about 15 ps less than RVT.
+set unit_gates [unit_clock_gates]
 set gate_count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![master_is $master is_clock_gate] || ![regexp {^(.*_ASAP7_75t_)R$} [$master getName] -> stem]} continue
-    $inst swapMaster [[ord::get_db] findMaster ${stem}L]
+    set flavour [expr {$inst in $unit_gates ? "SL" : "L"}]
+    $inst swapMaster [[ord::get_db] findMaster $stem$flavour]
     incr gate_count
 }
-puts "clock tree: $gate_count clock gates swapped to LVT"
+puts "clock tree: $gate_count clock gates swapped, [llength $unit_gates] unit gates to SLVT and the rest to LVT"
 
 # Build the trees
 # A bounded skew keeps every register, the port registers on the ungated branches included, within
 # the sign-off window around the mean arrival, and the gated subtrees are balanced against the rest.
-set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 40
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_skew_limit
 
@@ -171,7 +171,7 @@ repair_design
 repair_timing -setup -skip_gate_cloning
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize and tie the new cells to the supplies
 detailed_placement

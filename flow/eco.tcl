@@ -83,7 +83,7 @@ global_route -start_incremental
 repair_design
 # A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.
 repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 
 # Legalize the new, resized and moved cells alone
 # The cells that repair left alone are locked meanwhile, so their wires stay valid.

@@ -5,11 +5,10 @@ source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/scan.tcl
 
 # Clock the unit gates early
-# The unit gates sit at the root of core_clk, about one insertion delay (305 to 315 ps at SS) ahead of
-# the registers that drive their enables. Ideal clocks hide that, so placement and repair time the gates
-# this much earlier. Each gated clock is set back to no latency, or the gate's would pass on to every
-# register below it.
-set unit_gate_lead 300
+# The unit gates sit at the root of core_clk, about one insertion delay ahead of the registers that
+# drive their enables. Ideal clocks hide that, so placement and repair time the gates unit_gate_lead
+# earlier. Each gated clock is set back to no latency, or the gate's would pass on to every register
+# below it.
 foreach inst [unit_clock_gates] {
     set_clock_latency -$unit_gate_lead [get_pins "[$inst getName]/CLK"]
     set_clock_latency 0 [get_pins "[$inst getName]/GCLK"]

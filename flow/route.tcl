@@ -28,7 +28,13 @@ global_route -start_incremental
 repair_design
 # A cloned gate adds a sink to each register that feeds it, and registers may drive only 24.
 repair_timing -setup -skip_gate_cloning
-repair_timing -hold -hold_margin $hold_margin
+
+# Give back SLVT where no path needs it
+# The clock tree stage repairs by its worst end and swaps cells to SLVT on paths that met as well, which
+# took the SLVT share from 4.11 % to 7.12 % in release 1.0 (run route-4). SLVT leaks about eight times as
+# much as LVT.
+recover_slvt $recover_setup_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/route/congestion_repaired.rpt
 estimate_parasitics -global_routing

@@ -62,6 +62,17 @@ set pin_regions {
 set unit_gate_pattern {*u_gate*.u_cell}
 set unit_gate_row 4
 
+# Placement times the unit gates this much (ps) ahead of the registers: the mean insertion delay of
+# core_clk at SS less the arrival at the gates, 265 and 28 ps at the clock tree stage (run route-4).
+set unit_gate_lead 240
+
+# Clock trees
+# The cache's tree is the deepest, behind its unit gate and the gates of its banks, and the unit gates
+# at the root take their enables from core_rst_n, whose budget counts from the mean arrival at the
+# registers. SLVT buffers keep that arrival some 55 ps ahead of LVT ones (runs route-4 and route-5).
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
 # Power grid
 # M8 and M9 carry a VDD and a VSS strap in every 10 um, so every strap of a 50 um chip grid lands on one.
 # At a 50 um pitch the drop reached 5.3 %, most of it along the M8 straps between the M9 pins.
@@ -80,15 +91,23 @@ set signal_layer_ceiling M7
 set clock_layers {M4 M7}
 
 # Hold repair
-# The clock tree, routing and ECO stages repair hold to this slack (ps) at both corners. The fakeram
-# inputs need about 50 ps of hold, which the margin comes on top of.
-set hold_margin 5
+# The ECO stage repairs hold on the extracted routes to eco_hold_margin (ps) at both corners, and that
+# is the margin that the block keeps for the chip: 10 ps, with 3 ps more for the 0.4 to 1.6 ps by which
+# sign-off reads FF hold below the flow (runs route-3 and route-4). Hold inside a block reads a few ps
+# worse in the chip's flat timing than in the block alone. The fakeram inputs need about 50 ps of hold,
+# which the margin comes on top of.
+set eco_hold_margin 13
 
-# ECO hold margin
-# The ECO stage repairs hold on the extracted routes to this slack (ps) at both corners, and it is the
-# margin that the block keeps for the chip. Hold inside a block reads a few ps worse in the chip's flat
-# timing than in the block alone.
-set eco_hold_margin 10
+# The clock tree and routing stages repair to the ECO margin and the drop in hold slack from their
+# estimates to the extracted routes (about 3 ps in route-3), so that an endpoint that they repair
+# does not miss again in the ECO stage.
+set extraction_hold_drop 3
+set hold_margin [expr {$eco_hold_margin + $extraction_hold_drop}]
+
+# SLVT recovery
+# The routing stage swaps an SLVT cell to LVT on the global routes where its paths keep more setup
+# slack than this margin (ps). The ECO stage repairs what extraction then shows to miss.
+set recover_setup_margin 20
 
 # Placement
 set place_density 0.60

@@ -200,3 +200,83 @@ the end of placement for the congestion report.
      - 0
      - 109,059 synthesized
      - 32,643
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 1: bank gates (ICGx1), LVT tree, routed
+     - -50.4 (extracted)
+     - -50.4
+     - +24.8 SS, +11.2 FF
+     - 0
+     - 0
+     - 119,289 placed
+     - 32,130
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 2: ICGx2 bank gates, SLVT tree, routed
+     - +15.3 (extracted)
+     - 0
+     - +27.1 SS, +11.1 FF
+     - 0
+     - 0
+     - 115,023 placed
+     - 31,349
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 3: trial 2 with an LVT tree, stopped at the clock tree
+     - -48.5 (clock tree)
+     - -91.5
+     - +23.0 SS, +14.0 FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 4: trial 2 with the gate of the active set, routed
+     - +5.6 (extracted)
+     - 0
+     - +31.1 SS, +11.1 FF
+     - 0
+     - 0
+     - 113,106 placed
+     - 31,196
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 5: trees on the clock ports and RTL gates alone, stopped at the clock tree
+     - -149.1 (clock tree)
+     - -73,661
+     - -15.1 SS, -66.7 FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 6: leaf buffers swapped to LVT, stopped at the clock tree
+     - -57.7 (clock tree)
+     - -930
+     - +20.6 SS, +9.2 FF
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`route-4`
+     - 8bce35e, working tree
+     - trial 7: ICGx4 bank gates of at most 12 registers, SLVT unit gates, routed
+     - +12.1 (extracted)
+     - 0
+     - +29.1 SS, +12.2 FF
+     - 0
+     - 0
+     - 113,247 placed
+     - 31,010
+   * - :doc:`route-4`
+     - 682450d, working tree
+     - trial 8: trial 7 with OpenROAD's power recovery, routed, no cell changed
+     - +12.1 (extracted)
+     - 0
+     - +29.1 SS, +12.2 FF
+     - 0
+     - 0
+     - 113,247 placed
+     - 31,010

@@ -5,6 +5,21 @@ design = "design.json"
 # as one synchronous pair, so paths between them are timed paths, not crossings.
 related_clocks = [["core_clk", "cfg_clk"]]
 
+# Goals of release 1.1 beside the locked limits: standard-cell power 10 % under release 1.0's share
+# (91.02 mW, 45.28 mW of it in the SRAMs), standard-cell area, and the 10 ps of hold that the block
+# keeps for the chip, as sign-off reads it
+[[goal]]
+figure = "power_mw"
+max = 86.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 19000.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
+
 # DEF that the layout checks read
 [vars]
 layout = "build/ptw/6_final.def"
@@ -84,6 +99,7 @@ registers = [
     "g_refine*.u_refine.marks_6*",
     "g_refine*.u_refine.move_u_high_5*",
     "g_refine*.u_refine.move_u_low_5*",
+    "g_refine*.u_refine.move_v_high_5*",
     "g_refine*.u_refine.move_v_low_5*",
     "g_refine*.u_refine.position_u_6*",
     "g_refine*.u_refine.position_v_6*",
@@ -113,17 +129,20 @@ registers = [
     "u_cache.u_filter.row_swap_y*",
     "u_cache.u_filter.texel_fx*",
     "u_cache.u_lead_fifo.read_entry*",
+    "u_cache.u_lead_fifo.read_half_q*",
     "u_cache.u_tags.dec_order*",
     "u_cache.u_tags.error_done_q*",
     "u_cache.u_tags.error_line_q*",
     "u_cache.u_tags.fp_index*",
     "u_cache.u_tags.look_column*",
+    "u_cache.u_tags.look_enable*",
     "u_cache.u_tags.look_index*",
     "u_cache.u_tags.look_row*",
     "u_cache.u_tags.look_tag*",
     "u_cache.u_tags.sweep_q*",
     "u_depth_loader.read_high*",
     "u_depth_loader.read_index*",
+    "u_depth_loader.write_index*",
     "u_eval.bd_scaled*",
     "u_eval.depth_step*",
     "u_eval.direction_exponent*",
@@ -139,6 +158,7 @@ registers = [
     "u_eval.mantissa4*",
     "u_eval.position_exponent*",
     "u_eval.position_line_start*",
+    "u_eval.position_low*",
     "u_eval.position_r1*",
     "u_eval.position_scaled*",
     "u_eval.position_step*",
@@ -155,6 +175,7 @@ registers = [
     "u_eval.vd_low*",
     "u_frame.line_start_in*",
     "u_frame.pixel*",
+    "u_frame.valid_in*",
     "u_regs.read_address*",
     "u_regs.write_address*",
     "u_regs.write_data*",
