@@ -280,3 +280,13 @@ the end of placement for the congestion report.
      - 0
      - 113,247 placed
      - 31,010
+   * - :doc:`route-5`
+     - c5caebd
+     - routed, release 1.1 layout: bank gates, gate of the active set, SLVT tree, SLVT recovery, ECO to 13 ps
+     - +8.7 (extracted), +18.2 (sign-off)
+     - 0
+     - +32.9 SS, +13.2 FF; +12.0 (sign-off)
+     - 0
+     - 0
+     - 113,022 placed
+     - 30,979

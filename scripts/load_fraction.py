@@ -1,14 +1,9 @@
 #!/usr/bin/env python3
-"""Share of workload cycles in which each register loads, from a netlist with every enable gated.
+# Load fractions of the registers
 
-Reads a netlist that synthesis built with a clock gate on every register enable that it could gate,
-and the simulator's activity of the workload on that netlist. A gate's enable is high in the cycles
-in which its registers load, so the share of time at 1 on the enable net is their load fraction.
-Registers are grouped as in the RTL: bit index, cell kind and copy mark dropped. The unit clock gates
-of the RTL are left out, so a register behind one of them alone counts as having no gate.
-
-usage: load_fraction.py NETLIST ACTIVITY SCOPE REPORT
-"""
+# A gate's enable is high in the cycles in which its registers load, so the share of time at 1 on the
+# enable net is their load fraction. The unit clock gates of the RTL gate whole units, not enables.
+USAGE = "usage: load_fraction.py NETLIST ACTIVITY SCOPE REPORT"
 
 import re
 import sys
@@ -86,7 +81,7 @@ def read_activity(path, scope):
 
 def main():
     if len(sys.argv) != 5:
-        fail(__doc__.strip().splitlines()[-1])
+        fail(USAGE)
     netlist, activity, scope, report = sys.argv[1:]
     gates, clocks = read_netlist(netlist)
     shares = read_activity(activity, scope)

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Share of workload cycles in which each register loads
-# Simulates the workload on a netlist that synthesis built with a clock gate on every register enable
-# that it could gate, and reads each gate's enable over the full-load window.
+# Load fractions
 
 check="load fraction"
 source "$(dirname "$0")/gate_common.sh"

@@ -1,5 +1,4 @@
-# Power runs: cells at one corner, the layout, and the simulator's activity on its pins
-# Read by gate_power.tcl and power_split.tcl, which set layout, scope and work_dir first.
+# Power run setup
 
 set power_corner [expr {[info exists ::env(POWER_CORNER)] && $::env(POWER_CORNER) ne "" ? $::env(POWER_CORNER) : "TT"}]
 if {$power_corner ni {TT SS FF}} {

@@ -1,7 +1,5 @@
 #!/usr/bin/env bash
-# Power of the workload split by kind of cell and by register, at each corner of the power check
-# Reads the layout and the activity of the last idle-to-full power run (make gate-power) of the same
-# netlist, and fails if that run was of another netlist.
+# Power split
 
 check=split
 source "$(dirname "$0")/gate_common.sh"
@@ -11,6 +9,8 @@ netlist=${1:-}
 [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
 power_work=${GATE_WORK:-build/gate}/power
 work=${GATE_WORK:-build/gate}/split
+
+# Take the layout and activity of the last power run, which must be of the same netlist
 for file in netlist_source.v layout.def full.saif idle.saif; do
     [ -s "$power_work/$file" ] || fail "$power_work/$file is missing, so run make gate-power first"
 done

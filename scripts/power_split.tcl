@@ -1,9 +1,4 @@
-# Standard-cell power of a run, split by kind of cell and by register
-#
-# Splits the power of the layout in the full-load window of the workload (SPLIT_RUN full) or in the
-# idle window (SPLIT_RUN idle) into the clock network, the registers, the repair
-# buffers, the port buffers and the other logic, gives the leakage by threshold voltage, and lists
-# the registers by their internal power with the share of cycles in which their output moves.
+# Power split
 
 set layout $::env(LAYOUT)
 set work_dir $::env(WORK_DIR)
@@ -12,6 +7,7 @@ set report_file $::env(SPLIT_REPORT)
 set register_rows [expr {[info exists ::env(SPLIT_ROWS)] ? $::env(SPLIT_ROWS) : 60}]
 source [file join [file dirname [info script]] power_common.tcl]
 
+# Annotate the full-load window of the workload (SPLIT_RUN full) or the idle window (idle)
 set run [expr {[info exists ::env(SPLIT_RUN)] ? $::env(SPLIT_RUN) : "full"}]
 if {$run ni {full idle}} {
     error "SPLIT_RUN is $run, not full or idle"

@@ -1,13 +1,9 @@
 #!/usr/bin/env python3
-"""Count the repair buffers of a layout by stage and by cause.
+# Repair buffers by stage and cause
 
-Reads the DEF of each layout stage. A cell counts for the stage whose DEF first holds it. Hold buffers
-(named hold*) take the cause of the pins that they lead to through other hold buffers: an SRAM input,
-a scan input of a register (SI, a shift path), or any other pin or an output port (a functional path). The cells of setup
-and electrical repair keep the names that the repair gives them.
-
-usage: repair_count.py BUILD_FOLDER [REPORT]
-"""
+# A cell counts for the first stage whose DEF holds it. A hold buffer takes the cause of the pins that
+# it leads to through other hold buffers: an SRAM input, a scan input (SI), or any other pin or port.
+USAGE = "usage: repair_count.py BUILD_FOLDER [REPORT]"
 
 import re
 import sys
@@ -95,7 +91,7 @@ def causes(components, nets):
 
 def main():
     if len(sys.argv) not in (2, 3):
-        fail(__doc__.strip().splitlines()[-1])
+        fail(USAGE)
     folder = sys.argv[1]
     first_stage = {}
     final_components = final_nets = None
