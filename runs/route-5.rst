@@ -35,9 +35,9 @@ extracted routes (38.6 ps in release 1.0):
                          -37.6  885.9   library setup time
                                  42.2   slack (MET)
 
-``make clock-report`` on the clock tree: mean arrival 263.4 ps at SS, port
-registers within 18.6 ps of it (window 46.3 ps), and the two trees 0.7 ps
-apart.
+``make clock-report`` on the final database: mean arrival 263.4 ps at SS,
+port registers within 18.6 ps of it (window 46.3 ps), and the two trees 0.7
+ps apart.
 
 SLVT recovery
 -------------

@@ -290,3 +290,13 @@ the end of placement for the congestion report.
      - 0
      - 113,022 placed
      - 30,979
+   * - :doc:`views-3`
+     - c5caebd, final database
+     - hand-off views of release 1.1 read: models within 1.1 ps (SS) and 1.5 ps (FF) of the block's port timing
+     - +8.7 (extracted)
+     - 0
+     - +32.9 SS, +13.2 FF
+     - 0
+     - 0
+     - 113,022 placed
+     - 30,979
