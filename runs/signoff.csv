@@ -5,16 +5,16 @@ ptw,bench_idle_to_ns,4569.3
 ptw,bench_latency_out_cycles,300
 ptw,bench_latency_request_cycles,34
 ptw,bench_pixels_per_kcycle,888.9
-ptw,cell_area_um2,19505.1
+ptw,cell_area_um2,17658.9
 ptw,core_area_um2,55190.8
 ptw,die_area_um2,56238.4
 ptw,excepted_endpoints,0
 ptw,exceptions,2
-ptw,hold_slack_ns,0.012258
+ptw,hold_slack_ns,0.011984
 ptw,latency_out_spread_cycles,0
 ptw,period_ns,0.925926
-ptw,power_mw,91.0228
-ptw,setup_slack_ns,0.016734
-ptw,synth_cells,109059
-ptw,timed_endpoints,98954
-ptw,wire_length_um,736985
+ptw,power_mw,73.6388
+ptw,setup_slack_ns,0.018167
+ptw,synth_cells,92948
+ptw,timed_endpoints,100880
+ptw,wire_length_um,671325

@@ -60,8 +60,7 @@ cell power, SS, idle / full            4.831 / 37.578 mW, 12.86 %  2.179 / 23.72
 The port slacks are those beyond the budgets when the models are timed with
 a BUFx2 at each input, 4 fF at each output and the 5 % derate, counted from
 the mean clock arrival. The cell and area figures are from the final
-stage's cell report, and the SLVT count from the final netlist. The clock
-figures of views-3 are not of the final database (see Clocks and power).
+stage's cell report, and the SLVT count from the final netlist.
 
 Abstract
 --------
