@@ -29,6 +29,19 @@ trial  change                                                       outcome
        stage
 =====  ===========================================================  =========================================
 
+The enable of the cache's unit gate from ``core_rst_n``, by trial (P5):
+
+=====  ==========================  ==========================
+trial  clock tree stage            extracted routes
+=====  ==========================  ==========================
+1      -127.6 ps                   -50.4 ps
+2      not recorded                +31.5 ps
+3      -48.5 ps                    not routed
+4      -56.9 ps                    +20.9 ps
+6      -57.7 ps                    not routed
+7      +14.4 ps                    +40.5 ps
+=====  ==========================  ==========================
+
 Trial 1: the gates deepen the cache's tree
 ------------------------------------------
 
