@@ -38,6 +38,30 @@ foreach corner $corners {
 }
 set slew_misses [sta::max_slew_violation_count]
 set load_misses [sta::max_capacitance_violation_count]
+
+# Find the clock nets whose registers see a slow edge
+# Sign-off holds the clock slew at register pins to 60 ps at TT, which the flow does not time. A sink
+# slew of 82.9 ps at SS read 61.4 ps at TT (run route-5), so the limit here is one at SS.
+set slow_clock_drivers {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne ""} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$driver ne "" && $worst > $clock_sink_slew_limit && [string match BUF* [[$driver getMaster] getName]]} {
+        lappend slow_clock_drivers $driver
+        lappend misses [format "clock slew %.1f ps at the registers of %s" $worst [$net getName]]
+    }
+}
 if {$slew_misses > 0} {
     lappend misses "$slew_misses slew limits"
 }
@@ -75,6 +99,19 @@ proc unchanged {inst} {
     set name [$inst getName]
     return [expr {[dict exists $::cells_before $name] &&
         [dict get $::cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+}
+
+# Drive the slow clock nets with the next larger buffer
+foreach driver $slow_clock_drivers {
+    set master [[$driver getMaster] getName]
+    set index [lsearch $clock_buffer_sizes [regsub {_ASAP7_75t_\w+$} $master {}]]
+    if {$index < 0 || $index == [llength $clock_buffer_sizes] - 1} {
+        error "eco: no larger clock buffer than $master for [$driver getName]"
+    }
+    regexp {_ASAP7_75t_\w+$} $master suffix
+    set larger [lindex $clock_buffer_sizes [expr {$index + 1}]]$suffix
+    replace_cell [$driver getName] [lindex [get_lib_cells */$larger] 0]
+    puts "eco: [$driver getName] from $master to $larger"
 }
 
 # Repair on the extracted routes

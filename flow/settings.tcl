@@ -104,6 +104,12 @@ set eco_hold_margin 13
 set extraction_hold_drop 3
 set hold_margin [expr {$eco_hold_margin + $extraction_hold_drop}]
 
+# Clock slew
+# The ECO stage gives a clock net the next larger buffer where a register pin sees more than this slew
+# (ps) at SS.
+set clock_sink_slew_limit 65
+set clock_buffer_sizes {BUFx8 BUFx12f BUFx16f BUFx24}
+
 # SLVT recovery
 # The routing stage swaps an SLVT cell to LVT on the global routes where its paths keep more setup
 # slack than this margin (ps). The ECO stage repairs what extraction then shows to miss.
