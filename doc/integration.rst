@@ -8,17 +8,22 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-This guide describes release 1.0, commit 78648cc. A clean checkout of it
-printed ``SIGNOFF PASS`` in a whole ``make signoff`` (run signoff-2), and a
-second one passed the sign-off command's release bars with nothing open
-(run release-1). Build the views with ``make views`` from a clean checkout
-of that commit.
+This guide describes release 1.1 as built at commit d36fc9f. Release 1.1
+is not yet signed off: a whole ``make signoff`` of commit 12052ec (run
+signoff-3) and a release run of it (run release-2) passed every check but
+the clock slew at TT, which commit d36fc9f repairs in the ECO stage (run
+route-6). Until a whole run of that commit passes, release 1.0 (commit
+78648cc) is the signed-off release, and the guide of that commit describes
+it. Release 1.1 has the outline, the supply pins, the ports and the
+registers of release 1.0, its pins on the same edges and layers, and lower
+power. Build the views with ``make views`` from a clean checkout.
 
 Every figure below names the run and the commit that gave it, and each run
-has a record among the project's runs. Run views-2 built these views from
-the final layout of commit 3893c4d, which is the layout of 78648cc, and read
-them. The views that ``make views`` built in the checkout of signoff-2 are
-byte for byte those of views-2.
+has a record among the project's runs. Run views-3 read the views that
+``make views`` built from the final layout of commit c5caebd (run
+route-5), which is the layout of 12052ec. The repair of route-6 changed two
+leaf buffers of the clock tree and added two hold buffers, and the views
+were not read again after it.
 
 Views
 -----
@@ -46,7 +51,7 @@ hold times with the block's 5 % derate inside, but its clock-to-output and
 insertion delay without it. Derate the block's arcs as you derate your own
 cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
 check derate. Timed that way, the models gave the block's own port timing
-within 2.2 ps at SS and FF (run views-2, commit 3893c4d). Shift mode has no
+within 1.1 ps at SS and 1.5 ps at FF (run views-3, commit c5caebd). Shift mode has no
 model, so time it with the netlist, the SPEF and ``ptw_shift.sdc``.
 
 The two SDC files keep the budgets, drivers and loads of the block's
@@ -62,29 +67,33 @@ most 56,239 um2), with the core 1.08 um inside it. Signal pins are
 0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
 M4 at the east and west edges. Positions are pin centres, counted from the
 west end of the north and south edges and from the south end of the east
-and west edges, in orientation R0 (run views-2, commit 3893c4d):
+and west edges, in orientation R0 (run views-3, commit c5caebd):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.7
 north  ``m_axi_*`` (195 pins)             M5     164.6 to 292.1
-west   ``tg_*`` (3 pins)                  M4     98.7 to 101.1
-east   ``px_*`` (33 pins)                 M4     102.1 to 125.4
+west   ``tg_*`` (3 pins)                  M4     88.3 to 106.0
+east   ``px_*`` (33 pins)                 M4     102.1 to 114.3
 south  ``scan_*`` (33 pins)               M5     4.8 to 68.2
-south  ``cfg_rst_n``, ``core_rst_n``      M5     83.3, 88.9
+south  ``cfg_rst_n``, ``core_rst_n``      M5     88.9, 88.8
 south  ``cfg_clk``, ``core_clk``          M5     93.9, 104.8
 =====  =================================  =====  ====================
 
-Route signals to the block on M1 to M7 only. Nothing of yours may cross
-the block below M8.
+Every pin keeps the edge, layer and region of release 1.0, but the pin
+placer put 310 of the 374 signal pins at other points within their regions,
+because the netlist changed. The groups whose span changed are ``tg_``
+(98.7 to 101.1 um before), ``px_`` (to 125.4 um before) and ``cfg_rst_n``
+(83.3 um before). Route signals to the block on M1 to M7 only. Nothing of
+yours may cross the block below M8.
 
 Supply
 ------
 
 The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
 wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
-block's lower-left corner (run views-2, commit 3893c4d):
+block's lower-left corner (runs views-2 and views-3, unchanged):
 
 =====  ==========  ================================  ================================
 layer  direction   VDD (um)                          VSS (um)
@@ -102,9 +111,9 @@ at 6.08 + 10k um, in x on M9 and in y on M8.
 
 The limit of 2 % static drop on each rail is shared between the block and
 the chip grid above it, because their drops add. With the feed on its M9 pins, the block
-drops 1.01 % on VDD (7.06 mV) and 0.92 % on VSS (6.43 mV) (run signoff-2,
-commit 78648cc). If the block's cells must see at most 2 % in the chip, your
-grid has 0.99 % on VDD and 1.08 % on VSS down to the block's pins. These
+drops 1.00 % on VDD and 0.85 % on VSS (run signoff-3, commit 12052ec). If
+the block's cells must see at most 2 % in the chip, your grid has 1.00 %
+on VDD and 1.15 % on VSS down to the block's pins. These
 figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
 macro, so they are estimates.
 
@@ -119,34 +128,37 @@ stay within the uncertainty that the block was closed with, 28 ps for setup
 and 8 ps for hold.
 
 The insertion delays below run from the clock pin, driven by a BUFx2, to
-the registers' clock pins, midway between early and late (run views-2,
-``make clock-report``, layout of commit 3893c4d). The last column is the
+the registers' clock pins, midway between early and late (run views-3,
+``make clock-report``, layout of commit c5caebd). The last column is the
 largest distance of a port register from the mean, against the window that
 sign-off allows.
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      276.8      287.2       315.4      17.1 of 46.3
-core_clk  FF      165.7      174.4       192.5      9.0 of 46.3
-cfg_clk   SS      282.5      287.0       292.2      5.2 of 92.6
-cfg_clk   FF      171.0      174.7       178.3      3.7 of 92.6
+core_clk  SS      237.5      263.4       292.4      18.6 of 46.3
+core_clk  FF      158.6      170.7       189.1      11.7 of 46.3
+cfg_clk   SS      259.2      264.1       268.9      4.9 of 92.6
+cfg_clk   FF      163.2      167.7       170.7      4.5 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 0.3 ps after the ``cfg_clk`` tree at SS and
-0.4 ps before it at FF (run views-2, commit 3893c4d). Sign-off measured the
-port registers at 17.3 ps (``core_clk``) and 4.6 ps (``cfg_clk``) from the
-mean at SS (run signoff-2, commit 78648cc). The models carry the insertion
-delay as clock-tree paths, 255.5 to 322.9 ps for ``core_clk`` and 268.6 to
-310.9 ps for ``cfg_clk`` at SS, and 156.6 to 196.3 ps and 165.5 to 185.5 ps
-at FF, read at a 10 ps clock slew (run views-2, commit 3893c4d).
+The ``core_clk`` tree arrives 0.7 ps before the ``cfg_clk`` tree at SS and
+3.0 ps after it at FF (run views-3, commit c5caebd). Sign-off measured the
+port registers at 17.8 ps (``core_clk``) and 4.5 ps (``cfg_clk``)
+from the mean at SS (run signoff-3, commit 12052ec). The models carry the
+insertion delay as clock-tree paths, 219.2 to 296.8 ps for ``core_clk`` and
+246.6 to 288.8 ps for ``cfg_clk`` at SS, and 150.0 to 194.2 ps and 157.9 to
+179.2 ps at FF, read at a 10 ps clock slew (run views-3, commit c5caebd).
+Below the unit gates, the banks that load in few cycles have gates of their
+own, each driving at most 12 registers without a buffer.
 
-The layout's ECO stage repairs hold on the extracted routes until every
-path of the block keeps at least 10 ps at SS and at FF. The final layout
-keeps +12.7 ps at FF, in the final stage's report (run views-2, commit
-3893c4d), and sign-off measured +12.3 ps (run signoff-2, commit 78648cc).
-If you time the chip flat, compare hold inside the block with the 10 ps
-margin.
+The block keeps at least 10 ps of hold on every path at SS and at FF. The
+layout's ECO stage repairs hold on the extracted routes to 13 ps, because
+sign-off reads FF hold up to 1.6 ps below the flow. The final layout keeps
++13.2 ps at FF in the final stage's report (run route-5, commit c5caebd),
+and sign-off measured +12.0 ps (run signoff-3, commit 12052ec), which a goal
+of the sign-off configuration holds at 10 ps or more. If you time the chip
+flat, compare hold inside the block with the 10 ps margin.
 
 Port timing
 -----------
@@ -170,21 +182,20 @@ resets          own clock  half a period
 The models give these setup, hold and clock-to-output times, worst over the
 bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
 left beyond the budget when the models are timed with a BUFx2 at each
-input, 4 fF at each output and the 5 % derate (run views-2, commit
-3893c4d). The block's own constraints count each budget from one register's
-late or early arrival, and leave up to 26 ps less on the inputs and up to
-18 ps less on the outputs.
+input, 4 fF at each output and the 5 % derate (run views-3, commit
+c5caebd). The block's own constraints count each budget from one register's
+late or early arrival, so they leave somewhat less on some ports.
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         -65.0 / 172.6   -62.9 / 119.6   355.4 / 95.5     464.5 / 41.2
-``m_axi_``      104.3 / 182.2   41.1 / 123.0    45.1 / 92.0      219.2 / 38.4
-``s_axil_``     10.8 / 213.8    -26.2 / 137.5   593.1 / 86.8     746.3 / 36.7
-``core_rst_n``  111.8 / 171.3   64.2 / 100.9    40.4 / 97.2      198.1 / 60.9
-``cfg_rst_n``   348.4 / 164.5   149.0 / 106.5   260.9 / 112.5    574.0 / 59.1
-``scan_in``     -29.8 / 211.4   -34.5 / 135.4   172.5 / 77.0     293.4 / 38.8
+``tg_``         4.2 / 101.2     -39.2 / 97.4    312.3 / 145.2    445.1 / 59.8
+``m_axi_``      127.0 / 175.6   48.5 / 129.6    49.1 / 68.4      217.6 / 27.4
+``s_axil_``     58.0 / 195.3    -12.2 / 135.8   570.8 / 78.9     738.5 / 28.5
+``core_rst_n``  116.8 / 159.6   65.4 / 104.8    58.8 / 85.8      200.8 / 53.2
+``cfg_rst_n``   419.2 / 103.7   179.4 / 83.1    208.0 / 154.2    548.7 / 77.2
+``scan_in``     23.2 / 204.3    -20.5 / 138.5   151.7 / 68.1     287.6 / 29.5
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -192,10 +203,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         505.3               232.6               266.2 / 97.1     399.1 / 42.9
-``m_axi_``      499.6               228.3               180.4 / 88.9     303.5 / 39.0
-``s_axil_``     690.7               234.9               448.7 / 90.6     677.7 / 41.9
-``scan_out``    530.0               232.4               149.6 / 96.1     276.9 / 42.6
+``px_``         510.7               233.6               237.0 / 107.2    389.7 / 47.8
+``m_axi_``      458.1               216.4               201.2 / 77.2     318.5 / 31.4
+``s_axil_``     629.9               252.5               489.4 / 138.8    701.9 / 65.9
+``scan_out``    541.3               242.0               110.8 / 116.9    261.3 / 55.8
 ==============  ==================  ==================  ===============  ===============
 
 The inputs without a check are ``scan_en``, held at 0 in functional mode,
@@ -225,7 +236,7 @@ throughput, sustained stream        at least 888       888.9 pixels per       be
 ==================================  =================  =====================  ===============================
 
 The same workload on the final netlist in the simulator gave 888.9, 34 and
-300 again (run views-2, netlist of commit 3893c4d). The request latency is
+300 again (run route-5, netlist of commit c5caebd). The request latency is
 seen at the port when the request queue is empty.
 
 Power
@@ -236,22 +247,24 @@ pixel to its last. Idle is a run with both clocks running and ``ENABLE`` =
 0, while the timing generator keeps sending rows that the block drops. The
 simulator's activity of each run is annotated on every pin of the final
 layout, with wires estimated from the placement, and the standard-cell power
-is the total less the SRAMs (``make gate-power``).
+is the total less the SRAMs (``make gate-power``, at TT and SS from the same
+activity).
 
 ==========================================  ==================  ===================  ========================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
 ==========================================  ==================  ===================  ========================
-standard cells at full load                 45.98 mW            37.58 mW             views-2, 3893c4d
-standard cells idle                         4.78 mW             4.83 mW              views-2, 3893c4d
-idle to full load (at most 15 %)            10.40 %             12.86 %              views-2, 3893c4d
-whole block at full load, sign-off's        91.02 mW, of which  not measured         signoff-2, 78648cc
+standard cells at full load                 28.20 mW            23.73 mW             route-5, c5caebd
+standard cells idle                         1.70 mW             2.18 mW              route-5, c5caebd
+idle to full load (at most 15 %)            6.04 %              9.18 %               route-5, c5caebd
+whole block at full load, sign-off's        73.64 mW, of which  not measured         signoff-3, 12052ec
 power check                                 45.28 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
 
-The SS figures come from the same activity, annotated with the SS
-libraries by a copy of the power script that run views-2 records. The SRAMs
-have typical views only, so their power is an estimate at every corner.
+Release 1.0 took 45.98 mW at full load and 4.78 mW idle at TT (10.40 %),
+and 37.58 and 4.83 mW at SS (12.86 %), by the same script (run power-1).
+The SRAMs have typical views only, so their power is an estimate at every
+corner.
 
 Programming
 -----------
@@ -317,7 +330,7 @@ The SRAM macros have typical views only, derated by 10 % at both corners.
 These figures rest on them and are estimates:
 
 - the slack of every path into or out of an SRAM, at SS and at FF
-- the SRAMs' share of the block's power, 45.28 of the 91.02 mW
+- the SRAMs' share of the block's power, 45.28 of the 73.64 mW
 - the static IR drop, which uses the assumed SRAM power
 
 The port timing, the latency, the throughput and the standard-cell power do

@@ -300,3 +300,33 @@ the end of placement for the congestion report.
      - 0
      - 113,022 placed
      - 30,979
+   * - :doc:`signoff-3`
+     - 12052ec
+     - whole sign-off run on route-5 from a clean checkout: SIGNOFF FAIL on the clock slew at TT alone
+     - +18.2 (sign-off)
+     - 0
+     - +32.2 SS, +12.0 FF
+     - 0
+     - 0
+     - 92,948 synthesized
+     - 30,797
+   * - :doc:`release-2`
+     - 12052ec
+     - ``signoff run --release`` from a second clean checkout: SIGNOFF FAIL on the clock slew at TT alone
+     - +18.2 (sign-off)
+     - 0
+     - +32.2 SS, +12.0 FF
+     - 0
+     - 0
+     - 92,948 synthesized
+     - 30,797
+   * - :doc:`route-6`
+     - d36fc9f
+     - ECO stage gives two slow clock leaves a larger buffer; layout otherwise that of route-5
+     - +8.6 (extracted)
+     - 0
+     - +32.7 SS, +13.2 FF
+     - 0
+     - 0
+     - 113,024 placed
+     - 30,980

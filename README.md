@@ -10,63 +10,73 @@ them to RGB10. It is a flat ASAP7 block, `ptw`, closed at 1.08 GHz
 
 ![Routed layout](doc/images/ptw_layout.png)
 
-The picture shows the routed layout of run route-3 (commit 78648cc), made
-by `make picture`, with the chip grid on M8 and M9 hidden: texel banks in the
-south-east corner, the lead FIFO above them, the two depth copies on the
-north edge.
+The picture shows the routed layout of run route-5 (commit c5caebd, the
+layout of release 1.1), made by `make picture`, with the chip grid on M8 and
+M9 hidden: texel banks in the south-east corner, the lead FIFO above them,
+the two depth copies on the north edge.
 
 ## Status
 
-The block is **signed off**. `make signoff` from a clean checkout of commit
-78648cc (run signoff-2, record `runs/signoff-2.rst`) rebuilt the block to
-GDS and printed `SIGNOFF PASS` for `ptw`, and every own check passed beside
-it. `signoff/pending` is empty. The figures below come from that run unless
+Release 1.0 (commit 78648cc, runs signoff-2 and release-1) is the
+signed-off release. Release 1.1, which lowers the block's power and
+standard-cell area in the same outline, is built and checked but **not yet
+signed off**. The whole `make signoff` run of commit 12052ec from a clean
+checkout (run signoff-3, record `runs/signoff-3.rst`) passed every check
+but `clocks`, where 4 of the 23,985 register clock pins saw 61.4 ps of clock
+slew at TT against a limit of 60 ps, and the release run of the same commit
+(run release-2) failed on the same item. Commit d36fc9f repairs it in the
+ECO stage (run route-6), and sign-off's `clocks`, `slack` and `electrical`
+checks pass on the repaired layout, with 47.9 ps of clock slew at TT. The
+whole run and the release run of that commit are still to be made.
+`signoff/pending` is empty. The figures below come from signoff-3 unless
 the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-2 |
-| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-2 |
-| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-2 |
-| setup at SS with OCV, `func` | met | +16.7 ps | sign-off `slack`, run signoff-2 |
-| hold at SS and FF | met, and the block keeps 10 ps at FF | +26.6 ps and +12.3 ps | sign-off `slack`, run signoff-2 |
-| port-register skew | within the budget window | 17.3 ps of 46.3 ps (core_clk), 4.6 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-2 |
-| clock slew | at most 60 ps | 52.8 ps at TT | sign-off `clocks`, run signoff-2 |
-| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-2 |
-| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-2 |
-| SLVT share | at most 25 % of cells | 7.12 % | `make targets`, run signoff-2 |
-| idle power | at most 15 % of full load | 10.40 % (4.78 of 45.98 mW, TT) | `make gate-power`, run signoff-2 |
-| scan | 16 chains, every flop | 16 chains of 1,492 to 1,493 flops, shifted without error | `make gate-scan`, run signoff-2 |
-| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-2 |
-| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-2 |
-| static IR drop | at most 2 % per rail | 1.01 % VDD, 0.92 % VSS | sign-off `ir`, run signoff-2 |
-| power, workload at TT | recorded | 91.0 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power`, run signoff-2 |
-| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-2 |
-| size | about 50,000 placed cells | 132,728 placed standard cells, 6,247 of them taps | run route-3 |
-| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 59.5 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-2 |
-| coverage | 90 % of lines and branches | 99.31 % and 98.61 % | sign-off `coverage`, run signoff-2 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-2 |
-| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, commit 3893c4d (the netlist of 78648cc) |
-| CI | under 20 minutes | 14 min 28 s, and 11 min 13 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits 6065713 and 269a045 |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-3 |
+| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-3 |
+| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-3 |
+| setup at SS with OCV, `func` | met | +18.2 ps | sign-off `slack`, run signoff-3 |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.2 ps and +12.0 ps | sign-off `slack` and `goals`, run signoff-3 |
+| port-register skew | within the budget window | 17.8 ps of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-3 |
+| clock slew | at most 60 ps | 61.4 ps at TT in signoff-3 (fail, 4 pins); 47.9 ps after the repair | sign-off `clocks`, runs signoff-3 and route-6 |
+| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-3 |
+| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-3 |
+| SLVT share | at most 25 % of cells | 1.51 % | `make targets`, run signoff-3 |
+| idle power | at most 15 % of full load, at TT and SS | 6.04 % (1.70 of 28.20 mW, TT), 9.18 % (2.18 of 23.73 mW, SS) | `make gate-power`, run signoff-3 |
+| scan | 16 chains, every flop | 16 chains of 1,499 flops, shifted without error | `make gate-scan`, run signoff-3 |
+| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-3 |
+| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-3 |
+| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | sign-off `ir`, run signoff-3 |
+| power, workload at TT | at most 86.4 mW (release 1.1 goal) | 73.6 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power` and `goals`, run signoff-3 |
+| standard-cell area | at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | sign-off `placement` and `goals`, run signoff-3 |
+| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-3 |
+| size | about 50,000 placed cells | 113,022 placed standard cells and taps | run route-5 |
+| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 56.1 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-3 |
+| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-3 |
+| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 49e6523 |
+| CI | under 20 minutes | 12 min 6 s | `.ci/run` from a clean clone with an empty HOME, commit 49e6523 |
 
 ## Sign-off run
 
-`make signoff` was run from a clean checkout of commit 78648cc, with
+`make signoff` was run from a clean checkout of commit 12052ec, with
 `build/` a link to an empty folder. It rebuilt the block to GDS (the layout
-of run route-3), then ran `signoff run signoff/ptw.toml` beside the
-project's own checks. The record of the run is `runs/signoff-2.rst`.
+of run route-5), then ran `signoff run signoff/ptw.toml` beside the
+project's own checks, and printed `SIGNOFF FAIL` on the clock slew alone.
+The record of the run is `runs/signoff-3.rst`.
 
 | check | result |
 |---|---|
-| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
+| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
+| clocks | fail: 61.4 ps of clock slew at TT on 4 of 23,985 register clock pins, against 60 ps; repaired in the ECO stage of commit d36fc9f (run route-6) |
 | frozen, antenna, rebuilt, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, no view is listed for rebuild, there is no hardened block and no planted fault is listed |
-| own checks | pass: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state runs and idle power |
+| own checks | pass: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state runs and idle power at TT and SS |
 
-Of the RTL check's 24,247 registers, 22,645 are proved equal to the RTL,
-and the 1,602 compare points behind the copies that synthesis makes were
+Of the RTL check's 23,811 registers, 22,179 are proved equal to the RTL,
+and the 1,632 compare points behind the copies that synthesis makes were
 compared in 64 random runs of 20,000 cycles with no difference. The DRC
 deck ran on 114 of the die's 570 windows, as the command samples them.
-`make views` then built the hand-off views in the same checkout.
 
 The size is well above the plan's estimate of 50,000 cells, which the
 requirements give as an estimate, because the cache tag array, the double
@@ -74,28 +84,66 @@ line buffers and the two copies of the parameter set are registers, and
 synthesis copies registers to keep fan-out within 24 sinks; the run records
 in `runs/` give the breakdown.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 of `ptw` is commit 78648cc. Two clean checkouts of it were
-run, each with `build/` a link to an empty folder:
+Release 1.1 of `ptw` lowers the block's power and standard-cell area in
+the same outline, at the same clock, with the same pins on the same edges.
+Its layout is that of run route-5 with the ECO repair of run route-6, at
+commit d36fc9f. Two clean checkouts of commit
+12052ec, each with `build/` a link to an empty folder, ran `make signoff`
+(run signoff-3) and `signoff run signoff/ptw.toml --release` (run
+release-2), and both failed on the clock slew alone. Release 1.0 is commit
+78648cc, which still builds from its own checkout: built again on this
+machine for run power-1, it gave release 1.0's final netlist byte for byte.
 
-- `make signoff` printed `SIGNOFF PASS` for `ptw` with every own check
-  passing, and `make views` then built the hand-off views (run signoff-2).
-- `signoff run signoff/ptw.toml --release` passed with nothing open
-  (run release-1).
+| figure | release 1.0 (signoff-2) | release 1.1 (signoff-3) |
+|---|---|---|
+| power, workload at TT (sign-off) | 91.02 mW | 73.6 mW |
+| standard cells at full load, TT | 45.98 mW | 28.20 mW |
+| standard cells idle, TT and SS | 4.78 and 4.83 mW | 1.70 and 2.18 mW |
+| idle to full load, TT and SS | 10.40 % and 12.86 % | 6.04 % and 9.18 % |
+| standard-cell area (sign-off) | 19,505 um2 | 17,659 um2 |
+| placed standard cells and taps | 132,728 | 113,022 |
+| hold buffers | 9,996 | 7,820 |
+| SLVT share | 7.12 % | 1.51 % |
+| setup at SS (sign-off) | +16.7 ps | +18.2 ps |
+| hold at FF (sign-off) | +12.3 ps | +12.0 ps |
+| mean insertion delay of core_clk, SS | 287.2 ps | 263.4 ps |
 
-The table of targets above and the layout picture come from that commit.
-`signoff/pending` is empty. What stays listed is under Known weaknesses:
-the three surviving mutants with their reasoning, the SRAM figures that rest
-on typical-only views and are estimates, and the hold buffers that repair
-adds.
+The power split of release 1.0 (run power-1, `make power-split` and
+`make load-fraction`) found the registers at two thirds of the
+standard-cell power, much of it in banks that load in under 2 % of the
+workload's cycles, and the active parameter set at 40 % of the idle power.
+Release 1.1 therefore:
+
+- gates the banks that load in few cycles (the cache's tags and line
+  buffers, the read queue, the depth loader's beats and window, the
+  coefficients of each tile and row) by synthesis, with gates that drive
+  their banks without a tree buffer;
+- gates the active parameter set in the RTL, which synthesis cannot do
+  because its enable comes from the register file's clock;
+- builds the clock tree of SLVT buffers, and makes the six unit gates SLVT,
+  so that the enable of the unit gates from `core_rst_n` still meets
+  (+42.2 ps on the extracted routes);
+- repairs hold only at the endpoints under the margin, to 16 ps in the
+  clock tree and routing stages and to 13 ps in the ECO stage, so that
+  sign-off reads the 10 ps that the block keeps for the chip;
+- gives SLVT back on the global routes where setup keeps 20 ps, which
+  traced and reversed the rise from 4.11 % to 7.12 % of release 1.0.
+
+Runs power-1, route-4 and route-5 record the choices and the trials that
+failed, and `doc/design_review.rst` gives the five review findings on this
+plan (P1 to P5) with what covers each. `make views` built the hand-off views
+again (run views-3). The outline, the supply pins and each pin's edge, layer
+and region are unchanged, but the pin placer moved 310 of the 374 signal
+pins within their regions, and `doc/integration.rst` gives the new spans.
 
 To build the views that the integrator receives, run `make views` from a
 clean checkout of the release commit. It runs the whole flow first and
 writes the GDS, the abstract LEF, the Liberty models at SS and FF, the
 netlist, the SPEF and the SDC of each mode into `build/ptw/views`.
 `doc/integration.rst` describes them, with the figures read from them in
-run views-2.
+run views-3.
 
 ## Changes since RTL freeze
 
@@ -119,8 +167,14 @@ Two more findings compare the layout with the plan, and neither changes the
 RTL. The unit clock gates now sit at the root of `core_clk`, as the plan
 has them (R24, run cts-gates-1), and the plan now gives one depth copy for
 each refinement iteration, two as built (R25). The layout also gained an
-ECO stage after routing, which repairs hold on the extracted routes to a
-10 ps margin at both corners (runs eco-1 and route-3).
+ECO stage after routing, which repairs hold on the extracted routes at both
+corners (runs eco-1 and route-3).
+
+Release 1.1 changed the RTL once more, for a reason from a report: the
+active parameter set has its own clock gate (`u_frame.u_active_gate`), open
+at the edge that copies a committed set and during `core_rst_n`, because the
+power split of release 1.0 found it 40 % of the idle power (run power-1).
+The bench, the gate checks and the equivalence proof pass on it unchanged.
 
 ## Known weaknesses
 
@@ -143,12 +197,17 @@ ECO stage after routing, which repairs hold on the extracted routes to a
   instead, outside the sign-off figures.
 - The enable from `core_rst_n` to the cache's unit clock gate, which sits
   at the root of `core_clk`, loses most of the insertion delay from its
-  cycle. Placement times the gates 300 ps early so that the path is placed
-  short. It met setup by 3.4 ps at the clock-tree stage of run cts-gates-1,
-  and by 38.6 ps at SS on the extracted routes of route-3.
-- Hold repair pads more endpoints than miss. The ECO stage added 2,276 hold
-  buffers to lift FF hold from 3.1 to 12.7 ps (run route-3), on top of
-  7,720 from the clock-tree and routing stages.
+  cycle, and every gate below the unit gates deepens the tree that the
+  reset's budget counts from. The tree is therefore built of SLVT buffers,
+  and placement times the unit gates 240 ps early. The enable met setup by
+  8.6 ps at the clock-tree stage and by 42.2 ps on the extracted routes
+  (run route-5). An LVT tree missed it by 48.5 ps (run route-4).
+- Hold repair now pads only the endpoints under the margin, but 7,820 hold
+  buffers remain, 4,986 of them on scan shift paths between neighbouring
+  flops at FF (run route-5).
+- Pins keep their edges, layers and regions, but 310 of the 374 signal pins
+  moved within their regions from release 1.0, so a chip that placed
+  release 1.0 must route to the new points.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
@@ -158,7 +217,11 @@ ECO stage after routing, which repairs hold on the extracted routes to a
 - Synthesis copies registers to hold fan-out. The copies of registers
   without a reset are listed as retimed for the sign-off RTL check, so what
   they feed is compared over random runs, not proved there. The project's
-  own equivalence proof covers the whole netlist.
+  own equivalence proof covers the whole netlist, the gated registers
+  included. The list grew by six registers that the release 1.1 netlist
+  copies, and no entry was taken out.
+- The power split and the idle ratio use wire estimates from the placement,
+  not the extracted routes.
 
 ## Layout of the repository
 
@@ -191,6 +254,10 @@ there.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
 | `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
+| `make gate-power` | the workload and idle runs on the final netlist, and the idle-to-full power ratio at TT and SS |
+| `make power-split` | the power of the last `make gate-power` run by kind of cell, threshold voltage and register |
+| `make load-fraction` | a netlist with a gate on every enable, and the share of workload cycles in which each register loads |
+| `make repair-count` | repair buffers of the layout by stage and by cause |
 | `make signoff` | the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput) |
 
 The ECO stage (`make eco`, `flow/eco.tcl`) stands between routing and the
