@@ -56,7 +56,7 @@ the source says otherwise.
 | coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-3 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-3 |
 | equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 49e6523 |
-| CI | under 20 minutes | 12 min 6 s | `.ci/run` from a clean clone with an empty HOME, commit 49e6523 |
+| CI | under 20 minutes | 11 min 36 s, and 12 min 6 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits d8a3a98 and 49e6523 |
 
 ## Sign-off run
 
