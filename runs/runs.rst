@@ -330,3 +330,13 @@ the end of placement for the congestion report.
      - 0
      - 113,024 placed
      - 30,980
+   * - :doc:`views-4`
+     - d36fc9f, final database
+     - hand-off views of the route-6 layout read: abstract and SDC as in views-3, models within 1.1 ps (SS) and 1.5 ps (FF) of the block's port timing
+     - +8.6 (extracted)
+     - 0
+     - +32.7 SS, +13.2 FF
+     - 0
+     - 0
+     - 113,024 placed
+     - 30,980
