@@ -5,16 +5,19 @@ check=power
 source "$(dirname "$0")/gate_common.sh"
 need_commands GATE_SIMULATE GATE_ACTIVITY GATE_ACTIVITY_SCOPE GATE_ACTIVITY_FROM GATE_TIMER
 netlist=${1:-}
-[ -n "$netlist" ] || fail "usage: $0 NETLIST [LAYOUT]"
+[ -n "$netlist" ] || fail "usage: $0 NETLIST [LAYOUT [PARASITICS]]"
 layout=${2:-${netlist%.v}.def}
 [ -s "$layout" ] || fail "layout $layout is missing or empty"
+parasitics=${3:-${layout%.def}.spef}
+[ -s "$parasitics" ] || fail "extracted routes $parasitics are missing or empty"
 limit=${POWER_LIMIT:-0.15}
 work=${GATE_WORK:-build/gate}/power
 mkdir -p "$work"
-rm -f "$work"/*.log "$work"/*.saif "$work"/*.def
+rm -f "$work"/*.log "$work"/*.saif "$work"/*.def "$work"/*.spef
 
 prepare_netlist "$netlist"
 cp "$layout" "$work/layout.def"
+cp "$parasitics" "$work/layout.spef"
 write_bench_list "$work/netlist.v" "$work/files.f"
 
 # Simulate each run for its window of activity
@@ -28,7 +31,7 @@ for corner in $corners; do
     echo "power: annotating $layout at $corner"
     timer_log=$work/timer_$corner.log
     status=0
-    LAYOUT=$work/layout.def WORK_DIR=$work ACTIVITY_SCOPE=ptw_gate_tb/bench/dut POWER_LIMIT=$limit COVERAGE_LIMIT=0.95 \
+    LAYOUT=$work/layout.def PARASITICS=$work/layout.spef WORK_DIR=$work ACTIVITY_SCOPE=ptw_gate_tb/bench/dut POWER_LIMIT=$limit COVERAGE_LIMIT=0.95 \
         FULL_ACTIVITY=$work/full.saif IDLE_ACTIVITY=$work/idle.saif POWER_CORNER=$corner \
         $GATE_TIMER -log "$timer_log" scripts/gate_power.tcl > /dev/null || status=$?
     grep -E '^(power:|FIGURE)' "$timer_log" || true

@@ -1,6 +1,7 @@
 # Idle and full-load standard-cell power
 
 set layout $::env(LAYOUT)
+set parasitics $::env(PARASITICS)
 set work_dir $::env(WORK_DIR)
 set scope $::env(ACTIVITY_SCOPE)
 set limit $::env(POWER_LIMIT)

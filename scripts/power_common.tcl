@@ -25,14 +25,55 @@ foreach macro $macros {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
 }
 
-# Read the layout and estimate its wires
+# Read the layout and its extracted routes
 read_def $layout
 set block [ord::get_db_block]
 puts "power: [llength [$block getInsts]] instances in $layout"
 create_clock -name core_clk -period 925.926 [get_ports core_clk]
 create_clock -name cfg_clk -period 1851.852 -waveform {0 925.926} [get_ports cfg_clk]
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+read_spef $parasitics
+
+# Fail on any loaded net that the extraction leaves without wires
+# Such a net would draw no switching power, so a stale or partial SPEF would lower the figures. Drivers
+# without loads (unused adder outputs and SRAM read data) have no wires and stay out of the count.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "no count of unannotated drivers in the timer's report"
+}
+set section none
+set unloaded 0
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {[string match "Found * partially unannotated drivers*" $name]} {
+        set section partial
+    } elseif {[string match "Found * unannotated drivers*" $name]} {
+        set section whole
+    } elseif {$name ne "" && $section eq "whole"} {
+        set driver [get_pins -quiet $name]
+        if {$driver eq ""} {
+            set driver [get_ports -quiet $name]
+        }
+        if {$driver eq ""} {
+            error "unannotated driver $name is neither a pin nor a port"
+        }
+        set net [get_nets -quiet -of_objects $driver]
+        if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] < 2} {
+            incr unloaded
+        } else {
+            lappend missing $name
+        }
+    }
+}
+if {[llength $missing] > 0 || $partial > 0} {
+    error "[llength $missing] loaded drivers have no extracted wires and $partial have part of them,\
+        in $parasitics (first: [lrange $missing 0 4])"
+}
+if {$unloaded != $unannotated} {
+    error "read $unloaded unannotated drivers of the $unannotated that the timer counts"
+}
+puts "power: every loaded net has extracted wires in $parasitics, $unloaded drivers have no load"
 
 # Turn the simulator's net activity into pin activity
 # The simulator records the nets of the netlist but not the pins inside the cell models, and the timer

@@ -1,6 +1,7 @@
 # Power split
 
 set layout $::env(LAYOUT)
+set parasitics $::env(PARASITICS)
 set work_dir $::env(WORK_DIR)
 set scope $::env(ACTIVITY_SCOPE)
 set report_file $::env(SPLIT_REPORT)
@@ -17,7 +18,7 @@ if {$share < 0.95} {
     error [format "the %s run annotates %.1f%% of the pins, under 95%%" $run [expr {100.0 * $share}]]
 }
 set scene [sta::cmd_scene]
-set period_ns 0.925926
+set period_ns [expr {[get_property [get_clocks core_clk] period] / 1000.0}]
 
 # Walk each clock from its port through buffers, inverters and clock gates (by the kit's cell names)
 # Every cell on the way is clock network. Each register that the walk reaches takes the name of the
