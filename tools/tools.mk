@@ -66,7 +66,7 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))'
 
 # Gate-level checks: scan shift, control outputs after reset, idle-to-full power
-# GATE_NETLIST names the netlist, and the power check reads the layout of the same name (.def).
+# GATE_NETLIST names the netlist, and the power check reads the layout and extracted routes of the same name (.def, .spef).
 # The simulator runs in four states from an unknown start, without cell delays, and gives activity
 # from a start time in picoseconds.
 GATE_NETLIST ?= $(BUILD)/6_final.v
