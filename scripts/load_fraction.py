@@ -9,18 +9,12 @@ import re
 import sys
 from collections import defaultdict
 
+from cell_names import register_name
+
 
 def fail(message):
     print(f"load fraction: FAIL {message}")
     sys.exit(1)
-
-
-def register_name(instance):
-    name = instance.lstrip("\\")
-    name = re.sub(r"\$_[A-Z0-9_]+$", "", name)
-    name = re.sub(r"(\[[0-9]+\])+$", "", name)
-    name = re.sub(r"_copy[0-9]*$", "", name)
-    return name
 
 
 def read_netlist(path):

@@ -115,7 +115,7 @@ proc pin_activity {net_file pin_file} {
     }
 
     # Write a record for each pin, and count the pins left without one
-    set out [open $pin_file w]
+    set out [open $pin_file.part w]
     puts $out "(SAIFILE\n(SAIFVERSION \"2.0\")\n(DIRECTION \"backward\")\n(DESIGN )\n(DIVIDER / )"
     puts $out "(TIMESCALE $timescale)\n(DURATION $duration)\n(INSTANCE ptw\n(NET"
     set pins 0
@@ -149,16 +149,23 @@ proc pin_activity {net_file pin_file} {
     }
     puts $out ")\n)"
     close $out
+    file rename -force $pin_file.part $pin_file
     return [list $covered $pins $duration $timescale]
 }
 
 
 # Annotate the timer with a run's activity and give the share of pins that it annotates
+# The pin activity depends on the layout and the run alone, so a session takes it from the work folder
+# when an earlier session of the same power run wrote it there. The caller empties the folder.
 proc annotate_run {run net_file} {
     set pin_file $::work_dir/${run}_pins.saif
-    lassign [pin_activity $net_file $pin_file] covered pins duration timescale
-    puts [format "power: %s run, activity on %d of %d connected pins over %s x %s" $run $covered $pins $duration \
-        $timescale]
+    if {[file exists $pin_file]} {
+        puts "power: $run run, pin activity from $pin_file"
+    } else {
+        lassign [pin_activity $net_file $pin_file] covered pins duration timescale
+        puts [format "power: %s run, activity on %d of %d connected pins over %s x %s" $run $covered $pins \
+            $duration $timescale]
+    }
     read_saif -scope ptw $pin_file
     with_output_to_variable annotation {report_activity_annotation}
     puts $annotation

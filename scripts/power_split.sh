@@ -11,7 +11,7 @@ power_work=${GATE_WORK:-build/gate}/power
 work=${GATE_WORK:-build/gate}/split
 
 # Take the layout and activity of the last power run, which must be of the same netlist
-for file in netlist_source.v layout.def layout.spef full.saif idle.saif; do
+for file in netlist_source.v layout.def layout.spef full.saif idle.saif full_pins.saif idle_pins.saif; do
     [ -s "$power_work/$file" ] || fail "$power_work/$file is missing, so run make gate-power first"
 done
 cmp -s "$netlist" "$power_work/netlist_source.v" || fail "the last power run was of another netlist, so run make gate-power first"
@@ -24,6 +24,7 @@ pids=()
 for corner in $corners; do
     for run in full idle; do
         mkdir -p "$work/$run-$corner"
+        cp "$power_work/${run}_pins.saif" "$work/$run-$corner/"
         LAYOUT=$power_work/layout.def PARASITICS=$power_work/layout.spef WORK_DIR=$work/$run-$corner ACTIVITY_SCOPE=ptw_gate_tb/bench/dut \
             FULL_ACTIVITY=$power_work/full.saif IDLE_ACTIVITY=$power_work/idle.saif POWER_CORNER=$corner \
             SPLIT_RUN=$run SPLIT_REPORT=$work/split_${run}_$corner.rpt \

@@ -58,8 +58,30 @@ foreach clock {core_clk cfg_clk} {
     }
 }
 
+# Read the names that the flow gives to repair cells and register bits
+set name_patterns [dict create]
+set channel [open [file join [file dirname [info script]] cell_names.txt]]
+foreach line [split [read $channel] \n] {
+    if {[regexp {^(\w+)\s+(\S+)$} [string trim $line] -> kind pattern]} {
+        dict lappend name_patterns $kind $pattern
+    }
+}
+close $channel
+foreach kind {hold repair port register} {
+    if {![dict exists $name_patterns $kind]} {
+        error "cell_names.txt gives no $kind pattern"
+    }
+}
+proc is_kind {kind name} {
+    foreach pattern [dict get $::name_patterns $kind] {
+        if {[regexp -- $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Give each instance its kind
-# Repair cells keep the names that the layout's repair gives them.
 proc kind_of {inst} {
     set name [$inst getName]
     set master [$inst getMaster]
@@ -72,14 +94,10 @@ proc kind_of {inst} {
     if {[dict exists $::register_gate $name]} {
         return register
     }
-    if {[regexp {^hold[0-9]+$} $name]} {
-        return hold
-    }
-    if {[regexp {^(rebuffer|split|wire|max_cap|max_length|clone|place|load_slew)[0-9]+$} $name]} {
-        return repair
-    }
-    if {[regexp {^(input|output)[0-9]+$} $name] || [string match *_port $name]} {
-        return port
+    foreach kind {hold repair port} {
+        if {[is_kind $kind $name]} {
+            return $kind
+        }
     }
     return logic
 }
@@ -131,11 +149,11 @@ foreach inst [$block getInsts] {
         add vts $flavour $values
     }
     if {$kind eq "register"} {
-        # Group the bits of one RTL register: drop the escapes, the bit index, the cell kind and the copy mark
+        # Group the bits of one RTL register
         set name [string map {\\ {}} [$inst getName]]
-        regsub {\$_[A-Z0-9_]+$} $name {} name
-        regsub {(\[[0-9]+\])+$} $name {} name
-        regsub {_copy[0-9]*$} $name {} name
+        foreach mark [dict get $name_patterns register] {
+            regsub -- $mark $name {} name
+        }
         add registers $name $values
         set moves [output_moves $inst]
         if {![info exists register_moves($name)]} {

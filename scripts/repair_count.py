@@ -9,10 +9,10 @@ import re
 import sys
 from collections import Counter, defaultdict
 
+from cell_names import is_kind
+
 STAGES = [("placement", "4_place.def"), ("clock tree", "5_cts.def"), ("routing", "6_route.def"),
           ("ECO", "6_eco.def")]
-REPAIR = re.compile(r"^(rebuffer|split|wire|max_cap|max_length|clone|place|load_slew)\d+$")
-HOLD = re.compile(r"^hold\d+$")
 
 
 def fail(message):
@@ -66,7 +66,7 @@ def causes(components, nets):
         for sink, pin in inputs.get(net, []):
             if sink == "PIN":
                 kinds.add("functional hold")
-            elif HOLD.match(sink) and sink not in seen:
+            elif is_kind("hold", sink) and sink not in seen:
                 seen.add(sink)
                 kinds |= reach(sink, seen)
             elif components.get(sink, "").startswith("fake"):
@@ -78,7 +78,7 @@ def causes(components, nets):
         return kinds
 
     for inst in components:
-        if HOLD.match(inst):
+        if is_kind("hold", inst):
             kinds = reach(inst, {inst})
             for kind in ("SRAM input hold", "scan shift hold", "functional hold"):
                 if kind in kinds:
@@ -105,7 +105,7 @@ def main():
     for inst in final_components:
         if inst in hold_cause:
             cause = hold_cause[inst]
-        elif REPAIR.match(inst):
+        elif is_kind("repair", inst):
             cause = "setup and electrical repair"
         else:
             continue
