@@ -5,7 +5,7 @@ ptw,bench_idle_to_ns,4569.3
 ptw,bench_latency_out_cycles,300
 ptw,bench_latency_request_cycles,34
 ptw,bench_pixels_per_kcycle,888.9
-ptw,cell_area_um2,17658.9
+ptw,cell_area_um2,17659.3
 ptw,core_area_um2,55190.8
 ptw,die_area_um2,56238.4
 ptw,excepted_endpoints,0
@@ -13,8 +13,8 @@ ptw,exceptions,2
 ptw,hold_slack_ns,0.011984
 ptw,latency_out_spread_cycles,0
 ptw,period_ns,0.925926
-ptw,power_mw,73.6388
-ptw,setup_slack_ns,0.018167
+ptw,power_mw,73.645
+ptw,setup_slack_ns,0.018201
 ptw,synth_cells,92948
 ptw,timed_endpoints,100880
-ptw,wire_length_um,671325
+ptw,wire_length_um,671328
