@@ -15,8 +15,8 @@ FIFO), 364 in all.
 The netlist is the final one of route-6 (commit d36fc9f, the design of
 release 1.1), and the activity is that of one simulation of the workload and
 the idle run. The same power and activity files were split twice: by the
-scripts of commit 2204880 (placement estimate) and by this commit's
-scripts (extracted routes). ``make gate-power`` with the new scripts gives
+scripts of commit 2204880 (placement estimate) and by those of commit
+9f9f6f8 (extracted routes). ``make gate-power`` with the new scripts gives
 the same totals as the split.
 
 .. code-block:: text
@@ -61,12 +61,19 @@ Checks of the check
 
 - With the SPEF left out beside a netlist and its DEF, ``gate_power.sh``
   stops with ``power: FAIL extracted routes ... are missing or empty``. This
-  case is now one of the bad inputs of ``make gate-bad``.
+  case is now one of the five bad inputs of ``make gate-bad``, which caught
+  all five on the release netlist at commit ac297c2.
 - With the wires of 50 loaded nets cut from a copy of the SPEF, the timer
   session stopped with ``50 loaded drivers have no extracted wires``.
 - ``make power-split`` failed on its second run in the same folder, because
   it emptied the folder with ``rm -f`` while the last run's subfolders were
   there. It now removes the folder first.
+- Commit f7c2542 takes the cell names of the split, the load fractions and
+  the repair count from one list, and turns a run's net activity into pin
+  activity once for all corners. On the same netlist ``make gate-power``
+  gave the same figures, the four split reports and the repair and load
+  fraction reports were equal byte for byte, and the split took 3 min 37 s
+  against 5 min 55 s.
 
 Not checked
 -----------

@@ -340,3 +340,33 @@ the end of placement for the congestion report.
      - 0
      - 113,024 placed
      - 30,980
+   * - :doc:`power-2`
+     - 9f9f6f8, netlist of d36fc9f
+     - power check and power split on the extracted routes: 29.66 / 1.86 mW at TT (6.29 %), 24.90 / 2.31 mW at SS (9.28 %)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 113,024 placed
+     - 30,980
+   * - :doc:`signoff-4`
+     - d7f783f
+     - whole sign-off run on route-6 from a clean checkout: SIGNOFF PASS, every own check passing
+     - +18.2 (sign-off)
+     - 0
+     - +32.7 SS, +12.0 FF
+     - 0
+     - 0
+     - 92,948 synthesized
+     - 30,797
+   * - :doc:`release-3`
+     - d7f783f
+     - ``signoff run --release`` from a second clean checkout: SIGNOFF PASS
+     - +18.2 (sign-off)
+     - 0
+     - +32.7 SS, +12.0 FF
+     - 0
+     - 0
+     - 92,948 synthesized
+     - 30,797

@@ -65,8 +65,8 @@ least input setup slack, SS              49.1 ps (``m_axi_arready``)    49.1 ps 
 least input hold slack, FF               27.4 ps (``m_axi_rdata[3]``)   27.4 ps (``m_axi_rdata[3]``)
 least output setup slack, SS             110.8 ps (``scan_out[15]``)    110.8 ps (``scan_out[15]``)
 least output hold slack, FF              31.4 ps (``m_axi_araddr[7]``)  31.4 ps (``m_axi_araddr[7]``)
-cell power, TT, idle / full              1.702 / 28.200 mW, 6.04 %      not measured
-cell power, SS, idle / full              2.179 / 23.729 mW, 9.18 %      not measured
+cell power, TT, idle / full              1.702 / 28.200 mW, 6.04 %      see power-2
+cell power, SS, idle / full              2.179 / 23.729 mW, 9.18 %      see power-2
 =======================================  =============================  =============================
 
 The slack rows are the final stage's report, and the cell and area rows its
@@ -177,10 +177,11 @@ The latest register of route-5 was therefore on ``clknet_leaf_20__022995_``.
 The sessions of the block's own port timing gave mean arrivals of 263.37
 and 264.07 ps at SS and 170.66 and 167.70 ps at FF, equal to the table.
 
-Power was not measured again for this record. ``make gate-power`` was not
-run on the route-6 netlist, and route-6 gives no power figure. The last
-measured figures are those of route-5 (views-3), 28.200 mW at full load and
-1.702 mW idle at TT (6.04 %), and 23.729 mW and 2.179 mW at SS (9.18 %).
+Power was not measured for this record. Run power-2 measured it on the
+route-6 netlist afterwards, with the wires estimated from the placement as
+before (28.21 and 1.70 mW at TT, 23.74 and 2.18 mW at SS) and with the
+extracted routes that the power check now reads (29.66 and 1.86 mW at TT,
+24.90 and 2.31 mW at SS).
 
 Not checked
 -----------
@@ -194,6 +195,5 @@ written, because its cell filter keeps no cell. A copy that finds the
 macros by master name gave +14.73 ps at FF and +93.58 ps at SS, both at
 ``u_cache.u_bank_y1x0.u_macro/wd_in[85]``. Of the sign-off command only the
 ``clocks``, ``slack`` and ``electrical`` checks have run on this layout
-(route-6). The whole sign-off run and the release run of d36fc9f have not
-been made, so the IR drop and the whole-block power are still those of
-signoff-3 on the route-5 layout (commit 12052ec).
+(route-6). The whole sign-off run and the release run of this layout were
+made afterwards, as runs signoff-4 and release-3 of commit d7f783f.
