@@ -8,22 +8,18 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-This guide describes release 1.1 as built at commit d36fc9f. Release 1.1
-is not yet signed off: a whole ``make signoff`` of commit 12052ec (run
-signoff-3) and a release run of it (run release-2) passed every check but
-the clock slew at TT, which commit d36fc9f repairs in the ECO stage (run
-route-6). Until a whole run of that commit passes, release 1.0 (commit
-78648cc) is the signed-off release, and the guide of that commit describes
-it. Release 1.1 has the outline, the supply pins, the ports and the
-registers of release 1.0, its pins on the same edges and layers, and lower
-power. Build the views with ``make views`` from a clean checkout.
+This guide describes release 1.1, commit d7f783f, which a whole ``make
+signoff`` (run signoff-4) and a release run (run release-3) signed off from
+clean checkouts. Its layout is that of commit d36fc9f (run route-6).
+Release 1.1 has the outline, the supply pins, the ports and the registers
+of release 1.0 (commit 78648cc), its pins on the same edges and layers, and
+lower power. Build the views with ``make views`` from a clean checkout of
+the release commit.
 
 Every figure below names the run and the commit that gave it, and each run
-has a record among the project's runs. Run views-3 read the views that
-``make views`` built from the final layout of commit c5caebd (run
-route-5), which is the layout of 12052ec. The repair of route-6 changed two
-leaf buffers of the clock tree and added two hold buffers, and the views
-were not read again after it.
+has a record among the project's runs. Run views-4 read the views that
+``make views`` built from the final layout of commit d36fc9f, which is the
+layout of the release commit.
 
 Views
 -----
@@ -51,7 +47,7 @@ hold times with the block's 5 % derate inside, but its clock-to-output and
 insertion delay without it. Derate the block's arcs as you derate your own
 cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
 check derate. Timed that way, the models gave the block's own port timing
-within 1.1 ps at SS and 1.5 ps at FF (run views-3, commit c5caebd). Shift mode has no
+within 1.1 ps at SS and 1.5 ps at FF (run views-4, commit d36fc9f). Shift mode has no
 model, so time it with the netlist, the SPEF and ``ptw_shift.sdc``.
 
 The two SDC files keep the budgets, drivers and loads of the block's
@@ -67,7 +63,7 @@ most 56,239 um2), with the core 1.08 um inside it. Signal pins are
 0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
 M4 at the east and west edges. Positions are pin centres, counted from the
 west end of the north and south edges and from the south end of the east
-and west edges, in orientation R0 (run views-3, commit c5caebd):
+and west edges, in orientation R0 (run views-4, commit d36fc9f):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
@@ -93,7 +89,7 @@ Supply
 
 The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
 wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
-block's lower-left corner (runs views-2 and views-3, unchanged):
+block's lower-left corner (runs views-2 to views-4, unchanged):
 
 =====  ==========  ================================  ================================
 layer  direction   VDD (um)                          VSS (um)
@@ -111,7 +107,7 @@ at 6.08 + 10k um, in x on M9 and in y on M8.
 
 The limit of 2 % static drop on each rail is shared between the block and
 the chip grid above it, because their drops add. With the feed on its M9 pins, the block
-drops 1.00 % on VDD and 0.85 % on VSS (run signoff-3, commit 12052ec). If
+drops 1.00 % on VDD and 0.85 % on VSS (run signoff-4, commit d7f783f). If
 the block's cells must see at most 2 % in the chip, your grid has 1.00 %
 on VDD and 1.15 % on VSS down to the block's pins. These
 figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
@@ -128,35 +124,35 @@ stay within the uncertainty that the block was closed with, 28 ps for setup
 and 8 ps for hold.
 
 The insertion delays below run from the clock pin, driven by a BUFx2, to
-the registers' clock pins, midway between early and late (run views-3,
-``make clock-report``, layout of commit c5caebd). The last column is the
+the registers' clock pins, midway between early and late (run views-4,
+``make clock-report``, layout of commit d36fc9f). The last column is the
 largest distance of a port register from the mean, against the window that
 sign-off allows.
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      237.5      263.4       292.4      18.6 of 46.3
-core_clk  FF      158.6      170.7       189.1      11.7 of 46.3
+core_clk  SS      237.5      263.4       287.4      18.6 of 46.3
+core_clk  FF      158.6      170.7       186.8      11.7 of 46.3
 cfg_clk   SS      259.2      264.1       268.9      4.9 of 92.6
 cfg_clk   FF      163.2      167.7       170.7      4.5 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
 The ``core_clk`` tree arrives 0.7 ps before the ``cfg_clk`` tree at SS and
-3.0 ps after it at FF (run views-3, commit c5caebd). Sign-off measured the
+3.0 ps after it at FF (run views-4, commit d36fc9f). Sign-off measured the
 port registers at 17.8 ps (``core_clk``) and 4.5 ps (``cfg_clk``)
-from the mean at SS (run signoff-3, commit 12052ec). The models carry the
-insertion delay as clock-tree paths, 219.2 to 296.8 ps for ``core_clk`` and
+from the mean at SS (run signoff-4, commit d7f783f). The models carry the
+insertion delay as clock-tree paths, 219.2 to 293.6 ps for ``core_clk`` and
 246.6 to 288.8 ps for ``cfg_clk`` at SS, and 150.0 to 194.2 ps and 157.9 to
-179.2 ps at FF, read at a 10 ps clock slew (run views-3, commit c5caebd).
+179.2 ps at FF, read at a 10 ps clock slew (run views-4, commit d36fc9f).
 Below the unit gates, the banks that load in few cycles have gates of their
 own, each driving at most 12 registers without a buffer.
 
 The block keeps at least 10 ps of hold on every path at SS and at FF. The
 layout's ECO stage repairs hold on the extracted routes to 13 ps, because
 sign-off reads FF hold up to 1.6 ps below the flow. The final layout keeps
-+13.2 ps at FF in the final stage's report (run route-5, commit c5caebd),
-and sign-off measured +12.0 ps (run signoff-3, commit 12052ec), which a goal
++13.2 ps at FF in the final stage's report (run route-6, commit d36fc9f),
+and sign-off measured +12.0 ps (run signoff-4, commit d7f783f), which a goal
 of the sign-off configuration holds at 10 ps or more. If you time the chip
 flat, compare hold inside the block with the 10 ps margin.
 
@@ -182,8 +178,8 @@ resets          own clock  half a period
 The models give these setup, hold and clock-to-output times, worst over the
 bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
 left beyond the budget when the models are timed with a BUFx2 at each
-input, 4 fF at each output and the 5 % derate (run views-3, commit
-c5caebd). The block's own constraints count each budget from one register's
+input, 4 fF at each output and the 5 % derate (run views-4, commit
+d36fc9f). The block's own constraints count each budget from one register's
 late or early arrival, so they leave somewhat less on some ports.
 
 ==============  ==============  ==============  ===============  ===============
@@ -193,7 +189,7 @@ inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
 ``tg_``         4.2 / 101.2     -39.2 / 97.4    312.3 / 145.2    445.1 / 59.8
 ``m_axi_``      127.0 / 175.6   48.5 / 129.6    49.1 / 68.4      217.6 / 27.4
 ``s_axil_``     58.0 / 195.3    -12.2 / 135.8   570.8 / 78.9     738.5 / 28.5
-``core_rst_n``  116.8 / 159.6   65.4 / 104.8    58.8 / 85.8      200.8 / 53.2
+``core_rst_n``  116.8 / 159.6   65.4 / 104.8    58.9 / 85.8      200.8 / 53.2
 ``cfg_rst_n``   419.2 / 103.7   179.4 / 83.1    208.0 / 154.2    548.7 / 77.2
 ``scan_in``     23.2 / 204.3    -20.5 / 138.5   151.7 / 68.1     287.6 / 29.5
 ==============  ==============  ==============  ===============  ===============
@@ -204,7 +200,7 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
 ``px_``         510.7               233.6               237.0 / 107.2    389.7 / 47.8
-``m_axi_``      458.1               216.4               201.2 / 77.2     318.5 / 31.4
+``m_axi_``      458.1               216.4               201.1 / 77.2     318.5 / 31.4
 ``s_axil_``     629.9               252.5               489.4 / 138.8    701.9 / 65.9
 ``scan_out``    541.3               242.0               110.8 / 116.9    261.3 / 55.8
 ==============  ==================  ==================  ===============  ===============
@@ -225,18 +221,18 @@ every pixel's latency against the reference model's.
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-2,
-of the pixel's first miss)                             equal to the model's   78648cc
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-2,
-                                    cycles             spread 0, equal to     78648cc
+request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-4,
+of the pixel's first miss)                             equal to the model's   d7f783f
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-4,
+                                    cycles             spread 0, equal to     d7f783f
                                                        the model's
-throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-2,
-                                    pixels per 1,000   1,000 cycles           78648cc
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-4,
+                                    pixels per 1,000   1,000 cycles           d7f783f
                                     cycles
 ==================================  =================  =====================  ===============================
 
 The same workload on the final netlist in the simulator gave 888.9, 34 and
-300 again (run route-5, netlist of commit c5caebd). The request latency is
+300 again (run power-2, netlist of commit d36fc9f). The request latency is
 seen at the port when the request queue is empty.
 
 Power
@@ -246,23 +242,26 @@ Full load is the workload run on the final netlist from its first output
 pixel to its last. Idle is a run with both clocks running and ``ENABLE`` =
 0, while the timing generator keeps sending rows that the block drops. The
 simulator's activity of each run is annotated on every pin of the final
-layout, with wires estimated from the placement, and the standard-cell power
+layout, with the final stage's extracted routes, and the standard-cell power
 is the total less the SRAMs (``make gate-power``, at TT and SS from the same
 activity).
 
 ==========================================  ==================  ===================  ========================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
 ==========================================  ==================  ===================  ========================
-standard cells at full load                 28.20 mW            23.73 mW             route-5, c5caebd
-standard cells idle                         1.70 mW             2.18 mW              route-5, c5caebd
-idle to full load (at most 15 %)            6.04 %              9.18 %               route-5, c5caebd
-whole block at full load, sign-off's        73.64 mW, of which  not measured         signoff-3, 12052ec
+standard cells at full load                 29.66 mW            24.90 mW             power-2, d36fc9f
+standard cells idle                         1.86 mW             2.31 mW              power-2, d36fc9f
+idle to full load (at most 15 %)            6.29 %              9.28 %               power-2, d36fc9f
+whole block at full load, sign-off's        73.64 mW, of which  not measured         signoff-4, d7f783f
 power check                                 45.28 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
 
-Release 1.0 took 45.98 mW at full load and 4.78 mW idle at TT (10.40 %),
-and 37.58 and 4.83 mW at SS (12.86 %), by the same script (run power-1).
+The power check estimated the wires from the placement until run power-2.
+On that estimate release 1.0 took 45.98 mW at full load and 4.78 mW idle at
+TT (10.40 %), and 37.58 and 4.83 mW at SS (12.86 %) (run power-1), and
+release 1.1 takes 28.21 and 1.70 mW at TT (6.03 %), and 23.74 and 2.18 mW
+at SS (9.18 %) (run power-2).
 The SRAMs have typical views only, so their power is an estimate at every
 corner.
 

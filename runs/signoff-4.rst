@@ -80,7 +80,23 @@ Own checks
 
 The power check of commit d7f783f still estimated the wires from the
 placement: 28.206 mW at full load and 1.702 mW idle at TT, 23.735 and
-2.180 mW at SS. Run power-2 moved it to the extracted routes.
+2.180 mW at SS. Run power-2 moved it to the extracted routes. The same
+checkout was then moved to commit ac297c2, which changes the power scripts
+and no design file, and ``make signoff-own`` ran every own check again on
+the up-to-date build. All passed, and the power check read the extracted
+routes:
+
+.. code-block:: text
+
+   power: every loaded net has extracted wires in build/gate/power/layout.spef, 364 drivers have no load
+   FIGURE idle_cell_power_mw_tt 1.864
+   FIGURE full_cell_power_mw_tt 29.657
+   FIGURE idle_to_full_percent_tt 6.29
+   FIGURE idle_cell_power_mw_ss 2.310
+   FIGURE full_cell_power_mw_ss 24.901
+   FIGURE idle_to_full_percent_ss 9.28
+   gate: passed
+   signoff-own: passed
 
 Other figures
 -------------

@@ -10,66 +10,64 @@ them to RGB10. It is a flat ASAP7 block, `ptw`, closed at 1.08 GHz
 
 ![Routed layout](doc/images/ptw_layout.png)
 
-The picture shows the routed layout of run route-5 (commit c5caebd, the
+The picture shows the routed layout of run route-6 (commit d36fc9f, the
 layout of release 1.1), made by `make picture`, with the chip grid on M8 and
 M9 hidden: texel banks in the south-east corner, the lead FIFO above them,
 the two depth copies on the north edge.
 
 ## Status
 
-Release 1.0 (commit 78648cc, runs signoff-2 and release-1) is the
-signed-off release. Release 1.1, which lowers the block's power and
-standard-cell area in the same outline, is built and checked but **not yet
-signed off**. The whole `make signoff` run of commit 12052ec from a clean
-checkout (run signoff-3, record `runs/signoff-3.rst`) passed every check
-but `clocks`, where 4 of the 23,985 register clock pins saw 61.4 ps of clock
-slew at TT against a limit of 60 ps, and the release run of the same commit
-(run release-2) failed on the same item. Commit d36fc9f repairs it in the
-ECO stage (run route-6), and sign-off's `clocks`, `slack` and `electrical`
-checks pass on the repaired layout, with 47.9 ps of clock slew at TT. The
-whole run and the release run of that commit are still to be made.
-`signoff/pending` is empty. The figures below come from signoff-3 unless
+Release 1.1 (commit d7f783f) is **signed off**, and lowers the block's
+power and standard-cell area in the outline of release 1.0. `make signoff`
+from a clean checkout (run signoff-4, record `runs/signoff-4.rst`) and
+`signoff run signoff/ptw.toml --release` from a second one (run release-3)
+both printed `SIGNOFF PASS` for `ptw`, and every own check passed. Its
+layout is that of run route-6 (commit d36fc9f). Release 1.0 is commit
+78648cc (runs signoff-2 and release-1). The commits after d7f783f change
+the run records, the documents and the power scripts, not the design, and
+the own checks ran again at commit ac297c2, the last that changes a script
+(run signoff-4).
+`signoff/pending` is empty. The figures below come from signoff-4 unless
 the source says otherwise.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-3 |
-| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-3 |
-| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-3 |
-| setup at SS with OCV, `func` | met | +18.2 ps | sign-off `slack`, run signoff-3 |
-| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.2 ps and +12.0 ps | sign-off `slack` and `goals`, run signoff-3 |
-| port-register skew | within the budget window | 17.8 ps of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-3 |
-| clock slew | at most 60 ps | 61.4 ps at TT in signoff-3 (fail, 4 pins); 47.9 ps after the repair | sign-off `clocks`, runs signoff-3 and route-6 |
-| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-3 |
-| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-3 |
-| SLVT share | at most 25 % of cells | 1.51 % | `make targets`, run signoff-3 |
-| idle power | at most 15 % of full load, at TT and SS | 6.04 % (1.70 of 28.20 mW, TT), 9.18 % (2.18 of 23.73 mW, SS) | `make gate-power`, run signoff-3 |
-| scan | 16 chains, every flop | 16 chains of 1,499 flops, shifted without error | `make gate-scan`, run signoff-3 |
-| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-3 |
-| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-3 |
-| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | sign-off `ir`, run signoff-3 |
-| power, workload at TT | at most 86.4 mW (release 1.1 goal) | 73.6 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power` and `goals`, run signoff-3 |
-| standard-cell area | at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | sign-off `placement` and `goals`, run signoff-3 |
-| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-3 |
-| size | about 50,000 placed cells | 113,022 placed standard cells and taps | run route-5 |
-| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 56.1 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-3 |
-| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-3 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-3 |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-4 |
+| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-4 |
+| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-4 |
+| setup at SS with OCV, `func` | met | +18.2 ps | sign-off `slack`, run signoff-4 |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.7 ps and +12.0 ps | sign-off `slack` and `goals`, run signoff-4 |
+| port-register skew | within the budget window | 17.8 ps of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-4 |
+| clock slew | at most 60 ps | 47.9 ps at TT (61.4 ps in signoff-3, before the repair of route-6) | sign-off `clocks`, run signoff-4 |
+| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-4 |
+| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-4 |
+| SLVT share | at most 25 % of cells | 1.51 % | `make targets`, run signoff-4 |
+| idle power | at most 15 % of full load, at TT and SS | 6.29 % (1.86 of 29.66 mW, TT), 9.28 % (2.31 of 24.90 mW, SS), on the extracted routes | `make gate-power`, runs power-2 and signoff-4 |
+| scan | 16 chains, every flop | 16 chains of 1,499 flops, shifted without error | `make gate-scan`, run signoff-4 |
+| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-4 |
+| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-4 |
+| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | sign-off `ir`, run signoff-4 |
+| power, workload at TT | at most 86.4 mW (release 1.1 goal) | 73.6 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power` and `goals`, run signoff-4 |
+| standard-cell area | at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | sign-off `placement` and `goals`, run signoff-4 |
+| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-4 |
+| size | about 50,000 placed cells | 113,024 placed standard cells and taps | run route-6 |
+| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 56.1 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-4 |
+| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-4 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-4 |
 | equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 49e6523 |
 | CI | under 20 minutes | 11 min 36 s, and 12 min 6 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits d8a3a98 and 49e6523 |
 
 ## Sign-off run
 
-`make signoff` was run from a clean checkout of commit 12052ec, with
+`make signoff` was run from a clean checkout of commit d7f783f, with
 `build/` a link to an empty folder. It rebuilt the block to GDS (the layout
-of run route-5), then ran `signoff run signoff/ptw.toml` beside the
-project's own checks, and printed `SIGNOFF FAIL` on the clock slew alone.
-The record of the run is `runs/signoff-3.rst`.
+of run route-6), then ran `signoff run signoff/ptw.toml` beside the
+project's own checks, and printed `SIGNOFF PASS`. The record of the run is
+`runs/signoff-4.rst`.
 
 | check | result |
 |---|---|
-| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
-| clocks | fail: 61.4 ps of clock slew at TT on 4 of 23,985 register clock pins, against 60 ps; repaired in the ECO stage of commit d36fc9f (run route-6) |
+| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
 | frozen, antenna, rebuilt, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, no view is listed for rebuild, there is no hardened block and no planted fault is listed |
 | own checks | pass: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state runs and idle power at TT and SS |
 
@@ -89,26 +87,36 @@ in `runs/` give the breakdown.
 Release 1.1 of `ptw` lowers the block's power and standard-cell area in
 the same outline, at the same clock, with the same pins on the same edges.
 Its layout is that of run route-5 with the ECO repair of run route-6, at
-commit d36fc9f. Two clean checkouts of commit
-12052ec, each with `build/` a link to an empty folder, ran `make signoff`
-(run signoff-3) and `signoff run signoff/ptw.toml --release` (run
-release-2), and both failed on the clock slew alone. Release 1.0 is commit
-78648cc, which still builds from its own checkout: built again on this
-machine for run power-1, it gave release 1.0's final netlist byte for byte.
+commit d36fc9f, and the release commit is d7f783f. Two clean checkouts of
+that commit, each with `build/` a link to an empty folder, ran `make
+signoff` (run signoff-4) and `signoff run signoff/ptw.toml --release` (run
+release-3), and both passed. The first pair of runs, of commit 12052ec
+(runs signoff-3 and release-2), failed on the clock slew at TT alone, 61.4
+ps on 4 register clock pins of one BUFx8 leaf, and the ECO stage of route-6
+now gives such a leaf a larger buffer. Release 1.0 is commit 78648cc, which
+still builds from its own checkout: built again on this machine for run
+power-1, it gave release 1.0's final netlist byte for byte.
 
-| figure | release 1.0 (signoff-2) | release 1.1 (signoff-3) |
+| figure | release 1.0 (signoff-2) | release 1.1 (signoff-4) |
 |---|---|---|
 | power, workload at TT (sign-off) | 91.02 mW | 73.6 mW |
-| standard cells at full load, TT | 45.98 mW | 28.20 mW |
-| standard cells idle, TT and SS | 4.78 and 4.83 mW | 1.70 and 2.18 mW |
-| idle to full load, TT and SS | 10.40 % and 12.86 % | 6.04 % and 9.18 % |
+| standard cells at full load, TT, placement estimate | 45.98 mW | 28.21 mW |
+| standard cells idle, TT and SS, placement estimate | 4.78 and 4.83 mW | 1.70 and 2.18 mW |
+| idle to full load, TT and SS, placement estimate | 10.40 % and 12.86 % | 6.03 % and 9.18 % |
 | standard-cell area (sign-off) | 19,505 um2 | 17,659 um2 |
-| placed standard cells and taps | 132,728 | 113,022 |
-| hold buffers | 9,996 | 7,820 |
+| placed standard cells and taps | 132,728 | 113,024 |
+| hold buffers | 9,996 | 7,822 |
 | SLVT share | 7.12 % | 1.51 % |
 | setup at SS (sign-off) | +16.7 ps | +18.2 ps |
 | hold at FF (sign-off) | +12.3 ps | +12.0 ps |
 | mean insertion delay of core_clk, SS | 287.2 ps | 263.4 ps |
+
+The standard-cell figures of both releases come from power-1 and power-2
+with the wires estimated from the placement, as the power check read them
+until run power-2. On the extracted routes, which the check now reads,
+release 1.1 takes 29.66 mW at full load and 1.86 mW idle at TT (6.29 %),
+and 24.90 and 2.31 mW at SS (9.28 %). The clock nets carry about 36 % more
+capacitance on the extracted routes than in the estimate.
 
 The power split of release 1.0 (run power-1, `make power-split` and
 `make load-fraction`) found the registers at two thirds of the
@@ -134,7 +142,7 @@ Release 1.1 therefore:
 Runs power-1, route-4 and route-5 record the choices and the trials that
 failed, and `doc/design_review.rst` gives the five review findings on this
 plan (P1 to P5) with what covers each. `make views` built the hand-off views
-again (run views-3). The outline, the supply pins and each pin's edge, layer
+again and run views-4 read them on the release layout. The outline, the supply pins and each pin's edge, layer
 and region are unchanged, but the pin placer moved 310 of the 374 signal
 pins within their regions, and `doc/integration.rst` gives the new spans.
 
@@ -143,7 +151,7 @@ clean checkout of the release commit. It runs the whole flow first and
 writes the GDS, the abstract LEF, the Liberty models at SS and FF, the
 netlist, the SPEF and the SDC of each mode into `build/ptw/views`.
 `doc/integration.rst` describes them, with the figures read from them in
-run views-3.
+run views-4.
 
 ## Changes since RTL freeze
 
@@ -202,9 +210,9 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   and placement times the unit gates 240 ps early. The enable met setup by
   8.6 ps at the clock-tree stage and by 42.2 ps on the extracted routes
   (run route-5). An LVT tree missed it by 48.5 ps (run route-4).
-- Hold repair now pads only the endpoints under the margin, but 7,820 hold
-  buffers remain, 4,986 of them on scan shift paths between neighbouring
-  flops at FF (run route-5).
+- Hold repair now pads only the endpoints under the margin, but 7,822 hold
+  buffers remain, 4,988 of them on scan shift paths between neighbouring
+  flops at FF (run route-6).
 - Pins keep their edges, layers and regions, but 310 of the 374 signal pins
   moved within their regions from release 1.0, so a chip that placed
   release 1.0 must route to the new points.
@@ -220,8 +228,8 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   own equivalence proof covers the whole netlist, the gated registers
   included. The list grew by six registers that the release 1.1 netlist
   copies, and no entry was taken out.
-- The power split and the idle ratio use wire estimates from the placement,
-  not the extracted routes.
+- The power check annotates activity from simulations without cell
+  delays, so glitch power is left out, and it leaves the SRAMs out.
 
 ## Layout of the repository
 
@@ -254,7 +262,7 @@ there.
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
 | `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
-| `make gate-power` | the workload and idle runs on the final netlist, and the idle-to-full power ratio at TT and SS |
+| `make gate-power` | the workload and idle runs on the final netlist, and the idle-to-full power ratio at TT and SS on the final stage's extracted routes |
 | `make power-split` | the power of the last `make gate-power` run by kind of cell, threshold voltage and register |
 | `make load-fraction` | a netlist with a gate on every enable, and the share of workload cycles in which each register loads |
 | `make repair-count` | repair buffers of the layout by stage and by cause |
