@@ -54,8 +54,8 @@ the source says otherwise.
 | utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 56.1 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-4 |
 | coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-4 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-4 |
-| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 49e6523 |
-| CI | under 20 minutes | 11 min 36 s, and 12 min 6 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits d8a3a98 and 49e6523 |
+| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 94e196f |
+| CI | under 20 minutes | 10 min 20 s, and 11 min 36 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits 94e196f and d8a3a98 |
 
 ## Sign-off run
 
