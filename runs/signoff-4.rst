@@ -10,10 +10,11 @@ beside the project's own checks. A second clean checkout ran
 
 The first attempt did not finish. The machine ran out of memory about 10
 minutes into the sign-off command, while power and view runs of the working
-checkout shared it, and the system stopped the command. The own checks of that attempt passed. ``make
-signoff`` was then started again in the same checkout. The build was up to
-date, so it ran the sign-off command and the own checks afresh on the same
-files, in 2 hours 1 minute, and printed ``SIGNOFF PASS``:
+checkout shared it, and the system stopped the command. The own checks of
+that attempt passed. ``make signoff`` was then started again in the same
+checkout. The build was up to date, so it ran the sign-off command and the
+own checks afresh on the same files, in 2 hours 1 minute, and printed
+``SIGNOFF PASS``:
 
 .. code-block:: text
 
