@@ -111,9 +111,11 @@ power-1, it gave release 1.0's final netlist byte for byte.
 | hold at FF (sign-off) | +12.3 ps | +12.0 ps |
 | mean insertion delay of core_clk, SS | 287.2 ps | 263.4 ps |
 
-The standard-cell figures of both releases come from power-1 and power-2
-with the wires estimated from the placement, as the power check read them
-until run power-2. On the extracted routes, which the check now reads,
+The cell and hold buffer counts of release 1.1 come from run route-6, the
+insertion delay from `make clock-report` (run views-4), and the
+standard-cell power of both releases from runs power-1 and power-2 with the
+wires estimated from the placement, as the power check read them until run
+power-2. On the extracted routes, which the check now reads,
 release 1.1 takes 29.66 mW at full load and 1.86 mW idle at TT (6.29 %),
 and 24.90 and 2.31 mW at SS (9.28 %). The clock nets carry about 36 % more
 capacitance on the extracted routes than in the estimate.
@@ -142,9 +144,10 @@ Release 1.1 therefore:
 Runs power-1, route-4 and route-5 record the choices and the trials that
 failed, and `doc/design_review.rst` gives the five review findings on this
 plan (P1 to P5) with what covers each. `make views` built the hand-off views
-again and run views-4 read them on the release layout. The outline, the supply pins and each pin's edge, layer
-and region are unchanged, but the pin placer moved 310 of the 374 signal
-pins within their regions, and `doc/integration.rst` gives the new spans.
+again and run views-4 read them on the release layout. The outline, the
+supply pins and each pin's edge, layer and region are unchanged, but the pin
+placer moved 310 of the 374 signal pins within their regions, and
+`doc/integration.rst` gives the new spans.
 
 To build the views that the integrator receives, run `make views` from a
 clean checkout of the release commit. It runs the whole flow first and
