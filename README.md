@@ -111,8 +111,8 @@ power-1, it gave release 1.0's final netlist byte for byte.
 | hold at FF (sign-off) | +12.3 ps | +12.0 ps |
 | mean insertion delay of core_clk, SS | 287.2 ps | 263.4 ps |
 
-The cell and hold buffer counts of release 1.1 come from run route-6, the
-insertion delay from `make clock-report` (run views-4), and the
+The cell and hold buffer counts come from runs route-3 and route-6, the
+insertion delays from `make clock-report` (runs views-2 and views-4), and the
 standard-cell power of both releases from runs power-1 and power-2 with the
 wires estimated from the placement, as the power check read them until run
 power-2. On the extracted routes, which the check now reads,
