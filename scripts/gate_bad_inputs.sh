@@ -43,9 +43,7 @@ expect_failure floating_valid scripts/gate_unknown.sh "$work/floating_valid.v"
 expect_failure missing_layout scripts/gate_power.sh "$work/floating_valid.v"
 
 # Give the power check a layout without its extracted routes
-cp "$netlist" "$work/missing_routes.v"
-cp "${netlist%.v}.def" "$work/missing_routes.def"
-expect_failure missing_routes scripts/gate_power.sh "$work/missing_routes.v"
+expect_failure missing_routes scripts/gate_power.sh "$netlist" "${netlist%.v}.def" "$work/missing_routes.spef"
 
 [ -z "$failed" ] || fail "bad inputs that passed:$failed"
 echo "bad: PASS, every bad input was caught"
