@@ -3,7 +3,7 @@
 module ptw
   import ptw_pkg::*;
 #(
-  parameter int ITERATIONS = 2
+  parameter int ITERATIONS = TOP_ITERATIONS
 ) (
   input  logic         core_clk,
   input  logic         cfg_clk,

@@ -8,6 +8,13 @@ package ptw_pkg;
   localparam int REQUEST_TAIL = 6;
   localparam int OUT_LATENCY = 300;
 
+  // refinement iterations of the top, two unless the build defines PTW_ITERATIONS
+`ifdef PTW_ITERATIONS
+  localparam int TOP_ITERATIONS = `PTW_ITERATIONS;
+`else
+  localparam int TOP_ITERATIONS = 2;
+`endif
+
   localparam logic [31:0] BLOCK_ID = 32'h5054_5701;
 
   // active parameter set
