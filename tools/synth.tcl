@@ -1,6 +1,6 @@
 # ptw synthesis
 
-lassign $argv file_list out_dir
+lassign $argv file_list out_dir defines
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir/reports
 
@@ -60,7 +60,11 @@ foreach line [split [read $list_channel] \n] {
     lappend sources $line
 }
 close $list_channel
-read_rtl -top ptw {*}$sources
+set define_options {}
+foreach define $defines {
+    lappend define_options -define $define
+}
+read_rtl -top ptw {*}$define_options {*}$sources
 
 # Time the functional mode
 read_sdc -read_dir /opt/signoff constraints/ptw_func.sdc

@@ -11,9 +11,9 @@ SLOW_LIBS := $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_LVT_SS_nldm_2*.lib*)) \
              $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*)) \
              $(NLDM)/fakeram_256x64.lib $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeregfile_128x64.lib
 
-# Synthesis: $(call synthesize,FILE_LIST,BUILD,LOG)
+# Synthesis: $(call synthesize,FILE_LIST,BUILD,LOG[,DEFINES])
 SYNTH_SCRIPT := tools/synth.tcl
-synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+synthesize = gatesyn $(SYNTH_SCRIPT) $(1) $(2) '$(4)' > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 
 # Fail on a constraint that synthesis could not apply, or a port or register left untimed
 check_synth_log = ! grep -E '\[SDC-00[1236]\]' $(1)
@@ -39,7 +39,8 @@ merge_gds = klayout -zz -rd design_def=$(1) -rd output_gds=$(2) -rd work_dir=$(3
             -r flow/merge_gds.py > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 # Equivalence: reference from the RTL, the placed netlist without scan outputs, and the job
-reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+# $(call reference,SOURCES,FOLDER,LOG[,DEFINES])
+reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(addprefix -D ,$(4)) \
             --findings $(2)/ref.findings -o $(2)/ref.v $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 export_netlist = DATABASE=$(1) NETLIST=$(2) laypnr -exit -no_init -no_splash -log $(3) tools/eqcheck_netlist.tcl > /dev/null
 drop_scan_out = perl -0pe 's{(module\s+ptw\s*\(.*?\);)}{$$1 =~ s/\s*,\s*scan_out\b//r =~ s/\bscan_out\s*,\s*//r}se; s/\boutput\s+(\[\d+:0\]\s*)?scan_out\s*;/wire $$1scan_out;/' $(1) > $(2)
@@ -63,7 +64,8 @@ equivalence = cd $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # RTL runs of the bench that checks the unit clock gates, with the kit's models for the gate cells
-rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))'
+# The level's bench defines give the RTL and the bench the same number of refinement iterations.
+rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -D ,$(BENCH_DEFINES)) $(addprefix -v ,$(GATE_CELL_MODELS))'
 
 # Gate-level checks: scan shift, control outputs after reset, idle-to-full power
 # GATE_NETLIST names the netlist, and the power check reads the layout and extracted routes of the same name (.def, .spef).
@@ -73,8 +75,8 @@ GATE_NETLIST ?= $(BUILD)/6_final.v
 GATE_THREADS ?= 4
 POWER_CORNERS ?= TT SS
 GATE_CELL_MODELS := $(sort $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) $(PLATFORM)/verilog/stdcell/empty.v
-gate_commands = FLOW_HOME=$(FLOW_HOME) POWER_CORNERS='$(POWER_CORNERS)' \
-    GATE_SIMULATE='poppy sim -nospecify --threads $(GATE_THREADS) --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS))' \
+gate_commands = FLOW_HOME=$(FLOW_HOME) POWER_CORNERS='$(POWER_CORNERS)' GATE_WORK=$(BUILD)/gate \
+    GATE_SIMULATE='poppy sim -nospecify --threads $(GATE_THREADS) --seed 1 $(addprefix -D ,$(BENCH_DEFINES)) $(addprefix -v ,$(GATE_CELL_MODELS))' \
     GATE_ACTIVITY='--activity' GATE_ACTIVITY_SCOPE='--activity-scope' GATE_ACTIVITY_FROM='--activity-from' \
     GATE_TIMER='openroad -exit -no_init -no_splash -threads $(GATE_THREADS)'
 
