@@ -1,6 +1,19 @@
 # ptw build
 
-BUILD := build/ptw
+# Levels
+# ptw is the block of release 1.1, with two refinement iterations, and ptw3 its derivative with three.
+# Each target builds the level that LEVEL names, from that level's design file.
+LEVELS := ptw ptw3
+LEVEL ?= ptw
+DESIGN_FILE := $(if $(filter ptw,$(LEVEL)),design.json,designs/$(LEVEL).json)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+design_field = $(shell python3 scripts/design_field.py $(DESIGN_FILE) $(1))
+RTL_DEFINES := $(call design_field,defines)
+BENCH_DEFINES := $(call design_field,bench defines)
+export DESIGN_FILE
+export LEVEL_SETTINGS := $(call design_field,flow config)
+
+BUILD := build/$(LEVEL)
 LOGS := $(BUILD)/logs
 SIGNOFF_JOBS := 4
 
@@ -12,9 +25,9 @@ export RESULTS_DIR := $(abspath $(BUILD))
 RTL_LIST := rtl/files.f
 RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
-FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl) $(LAYOUT_HOOKS)
+FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl) $(LEVEL_SETTINGS) $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views picture targets test test-bench test-layout signoff signoff-run signoff-own clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views picture targets test test-bench test-layout signoff signoff-level signoff-run signoff-own clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -31,12 +44,13 @@ final: $(BUILD)/6_final.gds
 stamp = mkdir -p $(@D) $(LOGS) && { sha256sum $(1)$(if $(STAMP_SETTINGS),; echo '$(STAMP_SETTINGS)'); } > $@.new && \
         { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
+$(BUILD)/1_synth.stamp: private STAMP_SETTINGS = DEFINES=$(RTL_DEFINES)
 $(BUILD)/1_synth.stamp: FORCE
 	@$(call stamp,$(RTL_LIST) $(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT))
 
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.stamp
-	@echo "synthesis: $(words $(RTL)) sources"
-	@$(call synthesize,$(RTL_LIST),$(BUILD),$(LOGS)/1_synth.log)
+	@echo "synthesis: $(LEVEL), $(words $(RTL)) sources $(RTL_DEFINES)"
+	@$(call synthesize,$(RTL_LIST),$(BUILD),$(LOGS)/1_synth.log,$(RTL_DEFINES))
 	@$(call check_synth_log,$(LOGS)/1_synth.log)
 	@$(call report_synth,$(BUILD))
 
@@ -47,7 +61,7 @@ $(BUILD)/$(1).stamp: $(3) FORCE
 	@$$(call stamp,$(3) $(2) $(FUNC_SDC) $(FLOW_COMMON) $(wildcard flow/scan.tcl) $(4))
 
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
-	@echo "layout: $(1)"
+	@echo "layout: $(LEVEL) $(1)"
 	@$$(call layout,$(2),$(LOGS)/$(1).log)
 	@$$(call check_layout_log,$(LOGS)/$(1).log)
 	@test -f $(BUILD)/$(1).def
@@ -76,10 +90,10 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb flow/merge_gds.py
 ci-flow: place early layout-check
 
 layout-check: $(BUILD)/4_place.odb
-	signoff run signoff/ptw.toml --only macros,grid -D layout=$(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-layout
+	signoff run $(SIGNOFF_CONFIG) --only macros,grid -D layout=$(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-layout-$(LEVEL)
 
 early: $(BUILD)/4_place.odb
-	signoff run signoff/ptw.toml --early $(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/4_place.def -j $(SIGNOFF_JOBS) --out build/signoff-early-$(LEVEL)
 
 # Equivalence of the placed netlist with the RTL
 # The check refuses inputs in its own folder and paths through links, so it runs in the real folder with inputs one level down.
@@ -89,7 +103,7 @@ EQUIVALENCE := $(BUILD)/equivalence
 equivalence: $(BUILD)/4_place.odb
 	@mkdir -p $(EQUIVALENCE)/in
 	@echo "equivalence: reference from the RTL"
-	@$(call reference,$(RTL),$(EQUIVALENCE)/in,$(EQUIVALENCE)/reference.log)
+	@$(call reference,$(RTL),$(EQUIVALENCE)/in,$(EQUIVALENCE)/reference.log,$(RTL_DEFINES))
 	@echo "equivalence: placed netlist and synthesized netlist without copies"
 	@$(call export_netlist,$(BUILD)/4_place.odb,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/export.log)
 	@$(call drop_scan_out,$(EQUIVALENCE)/placed.v,$(EQUIVALENCE)/in/netlist.v)
@@ -104,11 +118,11 @@ equivalence: $(BUILD)/4_place.odb
 # Tests
 # The bench passes, so its mutants run at every landing too, and coverage from RTL freeze on.
 bench:
-	signoff run signoff/ptw.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench-$(LEVEL)
 
 # Unit clock gates, edge by edge, from a bench that reaches inside the RTL
 gating:
-	@$(rtl_commands) scripts/gating.sh
+	@$(rtl_commands) GATING_WORK=$(BUILD)/gating scripts/gating.sh
 
 # Clock tree insertion delay, skew at the port registers and the difference between the trees
 clock-report: $(BUILD)/5_cts.odb
@@ -135,8 +149,8 @@ views: $(BUILD)/6_final.gds
 # Picture of the finished layout for the README, reduced to 640 pixels and 64 colours
 picture: $(BUILD)/6_final.odb
 	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
-	@convert $(BUILD)/reports/6_final.png -resize 640x -colors 64 doc/images/ptw_layout.png
-	@echo "picture: doc/images/ptw_layout.png"
+	@convert $(BUILD)/reports/6_final.png -resize 640x -colors 64 doc/images/$(LEVEL)_layout.png
+	@echo "picture: doc/images/$(LEVEL)_layout.png"
 
 # Repair buffers of the layout by stage and by cause, from the DEF of each stage
 repair-count: $(BUILD)/6_eco.odb
@@ -144,7 +158,7 @@ repair-count: $(BUILD)/6_eco.odb
 
 # Every register that synthesis copied must stand in the sign-off list of retimed registers
 retimed-check: $(BUILD)/1_synth.v
-	@tclsh scripts/check_retimed.tcl $(BUILD)/1_synth.v signoff/ptw.toml
+	@tclsh scripts/check_retimed.tcl $(BUILD)/1_synth.v $(SIGNOFF_CONFIG)
 
 floorplan-check: $(BUILD)/4_place.odb
 	@$(call layout,flow/check_floorplan.tcl,$(LOGS)/check_floorplan.log)
@@ -162,15 +176,22 @@ define run_steps
 	echo "$(1): passed"
 endef
 
-# The bench and the layout need nothing of each other, so they run side by side.
+# The bench and the layout of each level need nothing of each other, so all four run side by side.
 test:
-	@$(MAKE) --no-print-directory -k -j 2 test-bench test-layout && echo "test: passed" || { echo "test: failed"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j 4 $(addprefix test-bench-,$(LEVELS)) $(addprefix test-layout-,$(LEVELS)) \
+	    && echo "test: passed" || { echo "test: failed"; exit 1; }
+
+test-bench-%:
+	@$(MAKE) --no-print-directory LEVEL=$* test-bench
+
+test-layout-%:
+	@$(MAKE) --no-print-directory LEVEL=$* test-layout
 
 test-bench:
-	$(call run_steps,test-bench,bench gating)
+	$(call run_steps,test-bench $(LEVEL),bench gating)
 
 test-layout:
-	$(call run_steps,test-layout,ci-flow equivalence floorplan-check retimed-check)
+	$(call run_steps,test-layout $(LEVEL),ci-flow equivalence floorplan-check retimed-check)
 
 # Targets that sign-off does not measure, on the final layout
 targets: $(BUILD)/6_final.odb
@@ -182,17 +203,24 @@ targets: $(BUILD)/6_final.odb
 	done; \
 	if [ -n "$$failed" ]; then echo "targets: failed:$$failed"; exit 1; fi
 
-# Whole sign-off beside the project's own checks; every step runs, and any failure fails the target
-signoff: final
-	@$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own && echo "signoff: passed" || { echo "signoff: failed"; exit 1; }
+# Whole sign-off of every level, one after the other, each beside the project's own checks
+# Every step runs, and any failure fails the target.
+signoff:
+	$(call run_steps,signoff,$(addprefix signoff-,$(LEVELS)))
+
+signoff-%:
+	@$(MAKE) --no-print-directory LEVEL=$* signoff-level
+
+signoff-level: final
+	@$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own && echo "signoff $(LEVEL): passed" || { echo "signoff $(LEVEL): failed"; exit 1; }
 
 signoff-run:
-	signoff run signoff/ptw.toml -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff-own:
-	$(call run_steps,signoff-own,retimed-check floorplan-check targets clock-report gating gate-checks)
+	$(call run_steps,signoff-own $(LEVEL),retimed-check floorplan-check targets clock-report gating gate-checks)
 
 clean:
-	rm -rf $(BUILD) build/signoff-early build/signoff-layout build/signoff-bench
+	rm -rf $(BUILD) build/signoff-early-$(LEVEL) build/signoff-layout-$(LEVEL) build/signoff-bench-$(LEVEL)
 
 FORCE:

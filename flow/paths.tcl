@@ -4,6 +4,15 @@ set flow_dir [file dirname [file normalize [info script]]]
 set project_dir [file dirname $flow_dir]
 source [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : "$flow_dir/settings.tcl"}]
 
+# Read the level's own settings after the shared ones
+# LEVEL_SETTINGS names them, relative to the project; a level without its own file names the shared one.
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+    set level_settings [file normalize [file join $project_dir $::env(LEVEL_SETTINGS)]]
+    if {$level_settings ne [file normalize $flow_dir/settings.tcl]} {
+        source $level_settings
+    }
+}
+
 set design ptw
 set results_dir [expr {[info exists ::env(RESULTS_DIR)] ? $::env(RESULTS_DIR) : "$project_dir/build/ptw"}]
 set reports_dir [expr {[info exists ::env(REPORTS_DIR)] ? $::env(REPORTS_DIR) : "$results_dir/reports"}]

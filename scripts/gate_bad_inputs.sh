@@ -7,7 +7,7 @@ need_commands GATE_SIMULATE GATE_TIMER
 netlist=${1:-}
 [ -n "$netlist" ] || fail "usage: $0 NETLIST"
 [ -s "$netlist" ] || fail "netlist $netlist is missing or empty"
-work=build/gate/bad
+work=${GATE_WORK:-build/gate}/bad
 mkdir -p "$work"
 
 # Make the faulty copies

@@ -35,7 +35,7 @@ write_bench_list() {
     local list=$2
     {
         echo rtl/ptw_pkg.sv
-        python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+        python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "${DESIGN_FILE:-design.json}"
         ls rtl/macros/*.sv
         echo "$netlist"
         echo tests/cases/ptw_gate_tb.sv

@@ -13,6 +13,7 @@ fail() {
 rtl=${1:-rtl}
 [ -f "$rtl/ptw.sv" ] || fail "no ptw.sv in $rtl"
 work=${GATING_WORK:-build/gating}
+design=${DESIGN_FILE:-design.json}
 mkdir -p "$work"
 rm -f "$work"/*.log
 
@@ -20,12 +21,12 @@ rm -f "$work"/*.log
 # The gate bench reaches inside the design, which the top-level bench may not do, because sign-off also runs
 # that bench on netlists and on a copy without internal names.
 {
-    python3 -c 'import json, sys; print("\n".join(name.replace("rtl/", sys.argv[1] + "/", 1) for name in json.load(open("design.json"))["files"]))' "$rtl"
+    python3 -c 'import json, sys; print("\n".join(name.replace("rtl/", sys.argv[1] + "/", 1) for name in json.load(open(sys.argv[2]))["files"]))' "$rtl" "$design"
     ls rtl/macros/*.sv
-    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
+    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
     echo tb/ptw_gating_tb.sv
 } > "$work/files.f"
-echo "gating: RTL from $rtl"
+echo "gating: RTL from $rtl, design file $design"
 
 # Run the directed cases that close and open the gates
 # idle keeps them closed from the reset on, frame_edges drains and resets the block while disabled, and
