@@ -225,6 +225,42 @@ foreach region $pin_regions {
     figure "pins $pattern on the $where" "$right of $total" [expr {$total > 0 && $right == $total}]
 }
 
+# Check that no pin lies over a macro on its edge, or over a depth copy's channel
+# A macro counts with its halo, and a depth copy with the channel east of it that holds its logic.
+set over 0
+set allowed 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach inst $macros {
+        set macro [$inst getBBox]
+        set east_room [expr {[[$inst getMaster] getName] eq $depth_master ? round($depth_channel * $dbu) : $halo}]
+        if {[$macro yMax] >= [$core yMax] - round($edge_tolerance * $dbu) && [$box yMin] >= [$core yMax]} {
+            set covered [expr {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $east_room}]
+        } elseif {[$macro yMin] <= [$core yMin] + round($edge_tolerance * $dbu) && [$box yMax] <= [$core yMin]} {
+            set covered [expr {[$box xMax] > [$macro xMin] - $halo && [$box xMin] < [$macro xMax] + $halo}]
+        } elseif {[$macro xMax] >= [$core xMax] - round($edge_tolerance * $dbu) && [$box xMin] >= [$core xMax]} {
+            set covered [expr {[$box yMax] > [$macro yMin] - $halo && [$box yMin] < [$macro yMax] + $halo}]
+        } else {
+            set covered 0
+        }
+        if {!$covered} continue
+        set exempt 0
+        foreach pattern $pins_over_macros_allowed {
+            if {[string match $pattern [$bterm getName]]} {
+                set exempt 1
+            }
+        }
+        if {$exempt} {
+            incr allowed
+        } else {
+            incr over
+        }
+    }
+}
+figure "pins over a macro or a depth channel" \
+    [expr {$allowed > 0 ? "$over, and $allowed allowed ($pins_over_macros_allowed)" : $over}] [expr {$over == 0}]
+
 # Check the routing layers
 set ceiling [[$tech findLayer $signal_layer_ceiling] getRoutingLevel]
 figure "signal ceiling in the settings" $signal_layer_ceiling [expr {$signal_layer_ceiling eq "M7"}]

@@ -56,6 +56,11 @@ set pin_regions {
     {*_clk south 0.76 0.92}
 }
 
+# Release 1.1 left the east end of the register port's span over the halo and west edge of the first
+# depth copy, and keeps it so that its layout stays as released. The floorplan check counts these pins
+# apart and fails on any other pin over a macro.
+set pins_over_macros_allowed {s_axil_*}
+
 # Unit clock gates
 # The gates of the units, the instances of the clock gate wrapper on core_clk, sit this many rows north
 # of the core's south edge, centred on the core_clk pin.
