@@ -76,13 +76,25 @@ set lead_bottom [expr {$core_bottom + $bank_height + $lead_lift}]
 # from an M5 track that crosses it, and the macro's M5 supply straps must lie on tracks too. Each macro is
 # moved by less than one M5 pitch so that its first strap lies on a track, which also puts a track across
 # its 24 nm pins. Routes at other offsets left up to 100 spacing errors at the pins.
+# The router also drops vias onto the pins from M3, so the macro then steps east by whole M5 pitches until
+# an M3 track runs just outside its pin edge, as in ptw. With a track 7 nm inside the edge, ptw3's first
+# routes left 230 spacing errors at the pins of both macros (run ptw3-route-1).
 set m5_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX]
 set m5_offset [expr {double([lindex $m5_grid 0]) / $dbu}]
 set m5_pitch [expr {double([lindex $m5_grid 1] - [lindex $m5_grid 0]) / $dbu}]
+set m3_grid [[$block findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridX]
+set m3_offset [lindex $m3_grid 0]
+set m3_pitch [expr {[lindex $m3_grid 1] - [lindex $m3_grid 0]}]
+set m3_clearance [expr {$m3_pitch / 4}]
 foreach lead $leads index {1 2} {
     set x [expr {[lindex $bank_x $index] + ($bank_width - $lead_width) / 2}]
     set strap [expr {$x + $sram_strap_offset}]
     set x [expr {$x + round(($strap - $m5_offset) / $m5_pitch) * $m5_pitch + $m5_offset - $strap}]
+    for {set step 0} {$step < $m3_pitch} {incr step} {
+        set edge [expr {round(($x + $lead_width) * $dbu)}]
+        if {($m3_pitch - ($edge - $m3_offset) % $m3_pitch) % $m3_pitch <= $m3_clearance} break
+        set x [expr {$x + $m5_pitch}]
+    }
     place_macro -macro_name [$lead getName] -location [list $x $lead_bottom] -orientation $lead_orientation
 }
 
