@@ -21,3 +21,6 @@ set fanout_worst_count 10
 # SLVT share
 set slvt_share_max 0.25
 set slvt_suffix _SL
+
+# Unit clock gates, the clock gate wrapper's cells on core_clk
+set unit_gate_enable_pins {*u_gate*.u_cell/ENA}

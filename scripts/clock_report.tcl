@@ -171,9 +171,39 @@ foreach scene [dict keys $means] {
     }
 }
 
+# Time the unit gates' enables at each corner
+# The enable from core_rst_n reaches a unit gate at the root of core_clk almost a whole insertion delay
+# later in the cycle than it reaches a register, so it is the tightest path into the gated trees.
+set enable_pins [get_pins -quiet $unit_gate_enable_pins]
+if {[llength $enable_pins] == 0} {
+    puts "clock report: FAIL, no pin matches the unit gate enables $unit_gate_enable_pins"
+    exit 1
+}
+puts ""
+set enable_failed 0
+foreach scene [lmap scene [sta::scenes] {$scene name}] {
+    set worst inf
+    set where -
+    foreach path [find_timing_paths -to $enable_pins -path_delay max -scenes $scene -group_path_count 100 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$slack < $worst} {
+            set worst $slack
+            set where [get_full_name [get_property $path endpoint]]
+        }
+    }
+    puts [format "unit gate enables at %s: %d pins, worst setup slack %.1f ps at %s" $scene [llength $enable_pins] $worst $where]
+    if {$worst < 0} {
+        incr enable_failed
+    }
+}
+
 # Report the verdict
 if {$failed > 0} {
     puts "clock report: FAIL, $failed tree and corner pairs outside the port register window"
+    exit 1
+}
+if {$enable_failed > 0} {
+    puts "clock report: FAIL, a unit gate's enable misses setup at $enable_failed corners"
     exit 1
 }
 puts "clock report: PASS"
