@@ -214,8 +214,9 @@ signoff-%:
 signoff-level: final
 	@$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own && echo "signoff $(LEVEL): passed" || { echo "signoff $(LEVEL): failed"; exit 1; }
 
+# SIGNOFF_FLAGS passes more options, such as --record to renew the level's rows of the run record.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 signoff-own:
 	$(call run_steps,signoff-own $(LEVEL),retimed-check floorplan-check targets clock-report gating gate-checks)
