@@ -13,7 +13,9 @@ up to R25 was signed off by run signoff-2, a whole ``make signoff`` from a
 clean checkout of commit 78648cc that printed ``SIGNOFF PASS``.
 
 P1 to P5 come from a review of the plan for release 1.1, the power and area
-recovery, which looked for faults at limits, errors and mode changes.
+recovery, which looked for faults at limits, errors and mode changes. D1 to
+D5, in the second table, come from the review of the plan for the
+three-iteration derivative ``ptw3``.
 
 .. list-table::
    :header-rows: 1
@@ -303,3 +305,76 @@ recovery, which looked for faults at limits, errors and mode changes.
        the cache gate's enable slack at the clock tree stage and on the
        extracted routes.
      - runs route-4 and route-5, ``make clock-report``
+
+The plan for ``ptw3`` (see Three-iteration derivative in the specification)
+went through one more review after release 1.1, against the budgets and at
+the limits. It found the request latency (40 of 48 cycles), the output
+latency (300 of 320), the read latency that the lead tolerates (about 194
+cycles, six fewer than in ``ptw``), the AXI4 traffic, the 509 ps floor of
+stage use, the IR drop and the idle ratio within their limits, and reported
+the five faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - All depth copies were written in the same idle cycle. In the
+       sustained stream, eight valid cycles in nine, the copies read 0, 6
+       and 12 cycles after the first, so their bubbles fall at 0, 6 and 3
+       of every nine. In the first copy's bubble the other two read for
+       valid pixels, so a common write cycle collides in each of the 64
+       load cycles of a tile row.
+     - high
+     - The loader keeps a write queue for each copy, and each copy takes
+       its word in the bubble that reaches its own read stage, as the
+       two-copy loader already did.
+     - ``workload``, ``depth_window`` and ``reuse`` at three iterations,
+       with no depth-window error and every pixel equal to the model (run
+       ptw3-bench-1)
+   * - D2
+     - The floorplan of ``ptw`` scaled to the new outline does not fit the
+       north edge. The core grows by about 9 um while the depth row grows
+       by a copy and its channel, 36.7 um, so pins at scaled spans land
+       over a macro or its channel. An iteration's logic, about 1,000 um2
+       of cells or 1,900 um2 of rows at 53 %, does not fit its 840 um2
+       channel.
+     - medium
+     - The depth row is laid out from the queried copy count at its own
+       west offset, west of the centre and of the AXI4 pins, and no pin
+       may lie over a macro or a depth channel. Each iteration's logic is
+       placed south of its copy as well as in its channel.
+     - the floorplan check on ``ptw3`` (pin sides, keep-outs, pins over a
+       macro or a depth channel, depth row west of centre, logic room east
+       of each copy) and the placed layout picture
+   * - D3
+     - The outline mixed die and core. The 299.268 x 187.920 um of ``ptw``
+       is a die, while the estimate of about 306 x 191 um for ``ptw3`` was
+       a core. Read as a die it gives 54.1 % starting utilization instead
+       of 53 %, and the freeze would lock that.
+     - low
+     - Core and die are given for both levels. The die of ``ptw3`` is its
+       frozen core plus the 1.08 um margin on each side.
+     - the floorplan check's starting utilization, 53.0 % for ``ptw3``
+   * - D4
+     - The 10 ps of hold at FF could be read as a second hold uncertainty
+       beside the locked 8 ps.
+     - low
+     - The locked uncertainties stay 8 ps for hold and 28 ps for setup.
+       The 10 ps is the project's own goal on sign-off's hold slack, the
+       margin that the block keeps for the chip.
+     - goal ``hold_slack_ns`` at least 0.010 in ``signoff/ptw3.toml``
+   * - D5
+     - The estimate of about 99,000 synthesized cells sits just under the
+       locked ``cells`` = 100,000, and the plan quoted three cell counts of
+       ``ptw`` from different stages.
+     - low
+     - One count with its stage, 92,948 synthesized cells at release 1.1
+       by sign-off. ``cells`` is the requirements' estimate with room, and
+       sign-off holds the synthesized count to 1.5 times it, 150,000.
+     - sign-off ``size`` on ``ptw3``

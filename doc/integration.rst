@@ -16,6 +16,13 @@ of release 1.0 (commit 78648cc), its pins on the same edges and layers, and
 lower power. Build the views with ``make views`` from a clean checkout of
 the release commit.
 
+The project also builds a second level, ``ptw3``, with three refinement
+iterations and nine SRAM macros (see Three-iteration derivative in the
+specification). Both levels carry the cell and top module name ``ptw`` and
+the same ports, so a chip uses one level or the other, never both. This
+guide describes release 1.1 of ``ptw``. ``ptw3`` is not yet released, and
+its views come with its release.
+
 Every figure below names the run and the commit that gave it, and each run
 has a record among the project's runs. Run views-4 read the views that
 ``make views`` built from the final layout of commit d36fc9f, which is the

@@ -5,10 +5,12 @@ Fatsia-PTW is the positional timewarp engine of one eye of a display
 processor. For every output pixel it finds the source position in the
 rendered eye buffer, refines that position against an inverse-depth grid,
 fetches the 2x2 source texels through a texel cache and blends them to RGB10.
-The block is flat: one level named ``ptw`` with top module ``ptw``, built for
-ASAP7 at 1.08 GHz (SS, 0.63 V, 100 C), with about 50,000 placed cells and
-nine SRAM macros. The display processor holds two instances, one for each
-eye panel.
+The block is flat, with top module ``ptw``, built for ASAP7 at 1.08 GHz
+(SS, 0.63 V, 100 C), with about 50,000 placed cells. The project builds it
+at two levels: ``ptw``, the released block with two refinement iterations
+and eight SRAM macros, and ``ptw3``, with three iterations and nine macros
+(see Three-iteration derivative). The display processor
+holds two instances, one for each eye panel.
 
 This document is the specification. The ports and registers are defined in
 the interface document, and the notes for the integrator are in the
@@ -159,9 +161,9 @@ Refinement
 
 ``ITERATIONS`` iterations (3 planned, 2 accepted) start from
 (PU, PV) = (U0, V0). Iteration ``i`` reads its own copy of the depth window,
-one SRAM macro, so the block holds one depth copy for each iteration: two as
-built, with eight macros in all, and three with nine macros if
-``ITERATIONS`` returns to 3. Each iteration computes:
+one SRAM macro, so the block holds one depth copy for each iteration: two in
+``ptw``, with eight macros in all, and three in ``ptw3``, with nine macros.
+Each iteration computes:
 
 1. Clamp to the source image: ``cu = clamp(PU, 0, 64*SRC_W - 1)``,
    ``cv = clamp(PV, 0, 64*SRC_H - 1)``.
@@ -452,7 +454,8 @@ period (cycles from one line start to the next) must therefore be at least
 1,024 + 9/8 x 2,048, about 3,330 cycles, for rows wider than 2,048 pixels,
 and at least 342 cycles for narrower rows. The panel's row period of 3,960
 cycles meets it. Shorter row periods give refused allocations. The lead of about 250 cycles allows an interconnect read latency
-of about 200 cycles. That includes up to eight cycles in which the beats of a
+of about 200 cycles in ``ptw``, and six cycles less in ``ptw3`` (see
+Three-iteration derivative). That includes up to eight cycles in which the beats of a
 depth burst ahead of a texel line pass into the depth loader's buffer, which
 always has room for a reload burst before it is requested. Outside this range late fills and refusals are counted
 and show the border colour, and the block never stalls.
@@ -486,7 +489,7 @@ texel banks             one row of four on the south edge in the east, y0 pair
 lead FIFO macros        above the back-to-back banks, pins facing the filter
 depth copies            a row of ``ITERATIONS`` on the north edge, west of
                         centre, pins facing east, each iteration's logic east
-                        of it (two macros as built)
+                        of it (two macros in ``ptw``, three in ``ptw3``)
 setup and evaluator     west third, beside the ``tg_`` pins
 register file           north-west corner, beside the ``s_axil_`` pins
 AXI4 master, fills      north of centre, beside the ``m_axi_`` pins
@@ -531,7 +534,7 @@ fraction bits (R18, commit 997efc1) and no ENABLE after a core reset until
 a committed set is copied (R22, commit 23e3422). A third gave the active
 parameter set a clock gate, because the power split of release 1.0 (run
 power-1) found it 40 % of the idle power and synthesis cannot gate it. None
-moved the outline. The outline is frozen with it:
+moved the outline. The outline of ``ptw`` is frozen with it:
 a core of 297.108 x 185.760 um in a die of 299.268 x 187.920 um, sized from
 16,093.2 um2 of standard cells and 13,138.3 um2 of macros at 53 %
 utilization and an aspect of 1.6.
@@ -543,3 +546,155 @@ Full scan in 16 chains, stitched by placement after global placement. A
 chain holds registers of one clock, or a ``DLLx1`` lockup latch separates
 the domains, and the chains are balanced within 10 %. The SRAMs are not in
 the chains. In ``shift`` mode both clocks run at 200 MHz with ``scan_en`` = 1.
+
+Three-iteration derivative
+--------------------------
+
+``ptw3`` is a second level of the project, the same RTL with three
+refinement iterations and nine SRAM macros. It adds a third
+``ptw_refine`` with its own unit clock gate and its own depth copy
+(``g_refine[2].u_refine.u_depth``), and keeps the four texel banks and the
+two lead FIFO halves. ``ptw`` stays exactly as released in release 1.1
+(commit d7f783f), and ``ptw3`` is not yet released.
+
+You select the level with ``LEVEL``, which every make target takes and
+which defaults to ``ptw``, for example ``make LEVEL=ptw3 place``. The design
+file of ``ptw3`` is ``designs/ptw3.json``, which defines
+``PTW_ITERATIONS=3`` for the RTL and for the testbench. Without that define
+the top keeps two iterations (commit 4d229dd), so the netlist of ``ptw``
+does not change. ``ptw3`` builds into ``build/ptw3`` and is signed off with
+``signoff/ptw3.toml``, which includes the locked
+``signoff/ptw3.limits.toml`` with every limit and goal of ``ptw``. The
+layout scripts read ``flow/settings.tcl`` and then
+``flow/ptw3_settings.tcl``, which holds only what differs: the frozen cell
+area, the depth copy count and west offset, the unit clock gates' placement
+lead and the pins allowed over a macro. The scripts find the macros by
+query, so they serve both levels unchanged. Both levels keep the cell and
+top module name ``ptw`` and the same ports.
+
+=====================================  ===================  ===================  =========================
+figure                                 ``ptw``              ``ptw3``             source
+=====================================  ===================  ===================  =========================
+refinement iterations, SRAM macros     2, 8                 3, 9                 design files
+synthesized cells                      92,956               99,892               ptw3-synth-1
+synthesized registers                  23,984               25,049               ptw3-synth-1
+standard-cell area (um2)               14,714.7             15,714.2             ptw3-synth-1
+macro area (um2)                       13,138.3             13,840.5             macro views
+core (um)                              297.108 x 185.760    298.728 x 186.840    frozen outlines
+die (um)                               299.268 x 187.920    300.888 x 189.000    frozen outlines
+die area (um2)                         56,238.4             56,867.8             frozen outlines
+depth row west offset (um)             30                   36                   level settings
+unit clock gate placement lead (ps)    240                  290                  route-4, ptw3-route-1
+request latency (cycles)               34                   40                   signoff-4, ptw3-bench-1
+output latency (cycles)                300                  300                  signoff-4, ptw3-bench-1
+pixels per 1,000 cycles                888.9                888.9                signoff-4, ptw3-bench-1
+lead FIFO length (cycles)              263                  257                  the RTL
+tolerated read latency (cycles)        about 200            about 194            derived below
+=====================================  ===================  ===================  =========================
+
+Size
+~~~~
+
+The first synthesis of ``ptw3`` (run ptw3-synth-1) gave 99,892 cells and
+25,049 registers by the synthesis report, against 92,956 and 23,984 for
+``ptw`` with the same settings. The refinement iterations hold 3,087
+registers (2,007 in ``ptw``) and the depth loader 1,697 (1,519), which
+includes the third copy's write queue. The lead FIFO holds 100 registers
+(261), because its shorter delay fits into the macros, as described below.
+Every other unit is within a few registers of ``ptw``. Sign-off's size
+check holds the synthesized count to 1.5 times the locked estimate of
+100,000 cells.
+
+Outline
+~~~~~~~
+
+The outline of ``ptw3`` is frozen from its first synthesis in the same way
+as that of ``ptw`` at RTL freeze. The floorplan stage read 15,714.2 um2 of
+standard cells and 13,840.5 um2 of macros, which at 53 % starting
+utilization need a core of 55,764 um2. At 1.6:1 the width is rounded up to
+whole sites and the height to an even number of rows, which gives a core of
+298.728 x 186.840 um (52.95 %). With the 1.08 um margin on each side the
+die is 300.888 x 189.000 um, or 56,867.8 um2. The derivative's plan had
+estimated a core near 306 x 191 um. The real synthesis came out smaller,
+because that estimate scaled the outline of ``ptw``, which was frozen from
+an earlier netlist of 16,093.2 um2 of cells, while the netlist of ``ptw``
+now reads 14,714.7 um2 (run ptw3-synth-1).
+
+Floorplan
+~~~~~~~~~
+
+The floorplan is that of ``ptw`` in the new outline. The texel banks stand
+flush with the south-east corner with the lead FIFO above them, and every
+pin keeps its edge and its span as a fraction of that edge. Positions below
+are counted from the die's west edge.
+
+The depth row is laid out from the number of depth copies that the
+floorplan finds in the netlist, not scaled from ``ptw``. Iteration 0 is in
+the west, and each copy has its 20 um channel east of it for its
+iteration's logic. In ``ptw3`` the row starts 36 um from the core's west
+edge, against 30 um in ``ptw``, so that the register port's pins
+(``s_axil_*``), whose span ends at 33.9 um, stay clear of the first copy
+and its 2 um halo. The three copies stand at x = 37.08, 73.80 and
+110.52 um, each 16.72 x 42.00 um, flush with the north edge with their pins
+facing east. The row ends with the last channel at 147.24 um, west of the
+centre at 150.4 um and of the AXI4 pins, whose span starts at 165.4 um.
+
+An iteration's logic takes about 1,000 um2 of cells (15,714.2 less
+14,714.7 um2), some 1,900 um2 of rows at 53 %, while its channel holds only
+840 um2. It is therefore placed in the channel and in the rows south of its
+copy, which hold no macro.
+
+In ``ptw``, 49 pins of the register port lie over the first copy's halo
+and west edge. ``ptw`` keeps them as released, and the floorplan check
+lists them apart (setting ``pins_over_macros_allowed``). ``ptw3`` allows
+none. The check counts every pin that lies over a macro on its edge, halo
+included, or over a depth copy's channel.
+
+The third iteration deepens the ``core_clk`` tree. Placement times the unit
+clock gates ahead of the registers by the mean insertion delay at SS less
+the gates' own arrival, which at the clock tree stage of run ptw3-route-1
+were 317 and 26 ps. The lead is therefore 290 ps in ``ptw3``, against
+240 ps in ``ptw``. The layout figures of ``ptw3`` are in the run records.
+
+Depth loading
+~~~~~~~~~~~~~
+
+The depth loader keeps a write queue for each copy. Each copy takes its
+word in the bubble that reaches its own read stage, six cycles after the
+copy before it, so the three copies are written in different cycles.
+Every copy still takes 64 idle cycles for a tile row, and all three take
+the same beats, so the third copy adds no AXI4 traffic.
+
+Latency and lead FIFO
+~~~~~~~~~~~~~~~~~~~~~
+
+Every iteration adds six cycles ahead of the request, so the request
+latency is 22 + 6 x 3 = 40 cycles in ``ptw3``, against 34 in ``ptw`` and
+the limit of 48. The output latency stays 300 cycles, so the lead FIFO is
+six cycles shorter. The RTL sets its length to the output latency less the
+evaluator, the iterations, three tag stages and six filter stages,
+300 - 16 - 6 x ITERATIONS - 3 - 6. This gives 263 cycles in ``ptw`` and
+257 in ``ptw3``. Three of these cycles pass in the FIFO's own registers.
+The macros hold at most 255 more, because a read may not meet the write to
+its own address, so ``ptw`` adds five register stages of 32 bits ahead of
+the macros, and ``ptw3`` needs none.
+
+The testbench at three iterations passes all twelve runs. It measured a
+request latency of 40 cycles, an output latency of 300 cycles for every
+pixel and 888.9 pixels per 1,000 cycles (run ptw3-bench-1). ``ptw`` gives
+34, 300 and 888.9 (run signoff-4).
+
+The lead sets the interconnect read latency that each level tolerates. At
+both levels a pixel leaves the lead FIFO 294 cycles after the edge that
+samples it, while its request leaves 34 cycles after that edge in ``ptw``
+and 40 in ``ptw3``. A fill therefore has 260 cycles in ``ptw`` and 254 in
+``ptw3`` from its request to the filter's check. About 60 of them go to
+work that does not depend on the iteration count: the burst's eight beats,
+the beats of other bursts and of a depth burst ahead of it, and the two
+idle cycles that write the line into its banks. What is left is the read
+latency that each level tolerates, about 200 cycles in ``ptw``, as stated
+in Operating range, and about 194 in ``ptw3``. No testbench run searches
+for the exact edge. At both levels the ``depth_window`` run reads at 200
+cycles with no late fill, and the ``late_fill`` run reads at 400 cycles,
+where late fills and refusals are counted (runs signoff-4 and
+ptw3-bench-1).

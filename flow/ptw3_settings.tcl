@@ -12,9 +12,10 @@ set depth_copies 3
 set depth_west_offset 36.0
 
 # Unit clock gates
-# The third iteration deepens core_clk's tree: at the clock tree stage of run ptw3-route-1 the mean
-# insertion delay at SS was 317 ps and the arrival at the unit gates 26 ps. Placement with ptw's lead of
-# 240 ps left the cache gate's enable 42.7 ps short after the tree, and with 290 ps it met.
+# The third iteration deepens core_clk's tree: at the clock tree stage of run ptw3-route-1 the latest
+# paths saw the tree 317 ps late at SS and the unit gates 26 ps late. With ptw's lead of 240 ps the cache
+# gate's enable missed by 42.7 ps after the tree and stayed behind, and with 290 ps it met on the
+# extracted routes by 49.0 ps.
 set unit_gate_lead 290
 
 # Pins
