@@ -370,3 +370,43 @@ the end of placement for the congestion report.
      - 0
      - 92,948 synthesized
      - 30,797
+   * - :doc:`ptw3-bench-1`
+     - e72a9f7
+     - ptw3: sign-off bench, coverage and mutants at three iterations; twelve runs pass, latency 40 and 300 cycles; mutants 24 of 30, two under the bar
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`ptw3-synth-1`
+     - e72a9f7
+     - ptw3: first synthesis and frozen outline (core 298.728 x 186.840 um), first placement with ptw's unit gate lead
+     - -29.9
+     - -378
+     - n/a
+     - 16 tracks
+     - n/a
+     - 99,892 synthesized
+     - 31,989
+   * - :doc:`ptw3-route-1`
+     - 8897332
+     - ptw3: unit gate lead 290 ps, lead FIFO macros stepped onto an M3 track; routed, ECO stage, final database and GDS
+     - +10.8 (extracted)
+     - 0
+     - +31.2 SS, +13.1 FF
+     - 16 tracks
+     - 0
+     - 123,831 placed
+     - 33,087
+   * - :doc:`ptw-rebuild-1`
+     - 8897332
+     - ptw from a clean checkout after the derivative's changes: final DEF and netlist of release 1.1 byte for byte
+     - +8.6 (extracted)
+     - 0
+     - +32.7 SS, +13.2 FF
+     - 0
+     - 0
+     - 113,024 placed
+     - 30,980
