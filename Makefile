@@ -27,7 +27,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl) $(LEVEL_SETTINGS) $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views picture targets test test-bench test-layout signoff signoff-level signoff-run signoff-own clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views picture unit-map targets test test-bench test-layout signoff signoff-level signoff-run signoff-own clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -151,6 +151,14 @@ picture: $(BUILD)/6_final.odb
 	@QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash flow/picture.tcl > $(LOGS)/picture.log 2>&1 || { tail -5 $(LOGS)/picture.log; exit 1; }
 	@convert $(BUILD)/reports/6_final.png -resize 640x -colors 64 doc/images/$(LEVEL)_layout.png
 	@echo "picture: doc/images/$(LEVEL)_layout.png"
+
+# Map of the units' registers in the final layout, each named at its registers' centre
+unit-map: $(BUILD)/6_final.odb
+	@python3 scripts/unit_map.py $(BUILD)/6_final.def $(BUILD)/reports/units.ppm $(BUILD)/reports/units.txt
+	@labels=$$(awk '{printf "-annotate +%d+%d %s ", $$1 - 30, $$2, $$3}' $(BUILD)/reports/units.txt); \
+	convert $(BUILD)/reports/units.ppm -font DejaVu-Sans -pointsize 16 -fill black -stroke white -strokewidth 3 $$labels -stroke none $$labels \
+	    -resize 640x doc/images/$(LEVEL)_units.png
+	@echo "unit map: doc/images/$(LEVEL)_units.png"
 
 # Repair buffers of the layout by stage and by cause, from the DEF of each stage
 repair-count: $(BUILD)/6_eco.odb

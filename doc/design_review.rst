@@ -352,8 +352,9 @@ the five faults below.
      - the floorplan check on ``ptw3`` (pin sides, keep-outs, pins over a
        macro or a depth channel, depth row west of centre, logic room east
        of each copy). The placement of run ptw3-route-1 puts each
-       iteration south of the depth row but about one column west of its
-       copy, which is listed as a weakness
+       iteration south of the depth row but centred near its copy's west
+       edge rather than in its channel (``make unit-map``), which is listed
+       as a weakness
    * - D3
      - The outline mixed die and core. The 299.268 x 187.920 um of ``ptw``
        is a die, while the estimate of about 306 x 191 um for ``ptw3`` was

@@ -642,10 +642,13 @@ centre at 150.4 um and of the AXI4 pins, whose span starts at 165.4 um.
 An iteration's logic takes about 1,000 um2 of cells (15,714.2 less
 14,714.7 um2), some 1,900 um2 of rows at 53 %, while its channel holds only
 840 um2. The rows south of the depth row therefore hold no macro, and the
-placer spreads the iterations there and into the channels. It puts each
-iteration about one column west of its own copy, towards the evaluator
-(run ptw3-route-1). Placement regions that were to hold each iteration by
-its copy left their rows empty, so the placement is unguided.
+placer spreads the iterations there and into the channels. In ``ptw3``
+each iteration's registers centre 12 to 17 um south of the depth row and
+near the west edge of its own copy, at x = 32, 65 and 111 um against copies
+that start at 37, 74 and 111 um, while in ``ptw`` they centre in their
+channels (``make unit-map``, run ptw3-route-1). Placement regions that were
+to hold each iteration by its copy left their rows empty, so the placement
+is unguided.
 
 In ``ptw``, 49 pins of the register port lie over the first copy's halo
 and west edge. ``ptw`` keeps them as released, and the floorplan check

@@ -117,11 +117,20 @@ The clock report fails on the clock tree stage of the first trial:
 Where each iteration landed
 ---------------------------
 
-The placer keeps each iteration's registers in the rows south of the depth
-row, but about one column west of where the plan puts them: iteration 0
-south-west of its copy, towards the evaluator, iteration 1 in the first
-copy's channel and south of its own copy, and iteration 2 in the second
-copy's channel, south of its own copy and in its channel. The placement
-regions that were to hold each iteration by its copy were dropped, as above.
-Timing closes with this placement, so the layout stands, and the
-weakness is listed.
+``make LEVEL=ptw3 unit-map`` draws each unit's registers on the final
+layout (``doc/images/ptw3_units.png``, and ``ptw_units.png`` for ptw). The
+placer keeps each iteration's registers south of the depth row, but centred
+near the west edge of its own copy rather than in its channel:
+
+==========  =========================  ==============================  ==========================
+iteration   ptw3 registers' centre     ptw3 copy and channel (x, um)   ptw registers' centre
+==========  =========================  ==============================  ==========================
+0           (32.2, 127.6) um           37.1 to 73.8                    (53.3, 130.9) um
+1           (65.3, 132.7) um           73.8 to 110.5                   (99.0, 141.3) um
+2           (111.3, 132.9) um          110.5 to 147.2                  n/a
+==========  =========================  ==============================  ==========================
+
+In ptw each iteration centres in its own channel. The placement regions
+that were to hold each iteration by its copy were dropped, as above. Timing
+closes with this placement, so the layout stands, and the weakness is
+listed.
