@@ -185,15 +185,20 @@ define run_steps
 endef
 
 # The bench and the layout of each level need nothing of each other, so all four run side by side.
+# The benches' mutant runs take longest, so they get most of the 15 cores: five each, and three for
+# each layout.
+TEST_BENCH_JOBS := 5
+TEST_LAYOUT_THREADS := 3
+
 test:
 	@$(MAKE) --no-print-directory -k -j 4 $(addprefix test-bench-,$(LEVELS)) $(addprefix test-layout-,$(LEVELS)) \
 	    && echo "test: passed" || { echo "test: failed"; exit 1; }
 
 test-bench-%:
-	@$(MAKE) --no-print-directory LEVEL=$* test-bench
+	@$(MAKE) --no-print-directory LEVEL=$* SIGNOFF_JOBS=$(TEST_BENCH_JOBS) test-bench
 
 test-layout-%:
-	@$(MAKE) --no-print-directory LEVEL=$* test-layout
+	@$(MAKE) --no-print-directory LEVEL=$* LAYOUT_THREADS=$(TEST_LAYOUT_THREADS) SIGNOFF_JOBS=2 test-layout
 
 test-bench:
 	$(call run_steps,test-bench $(LEVEL),bench gating)
