@@ -228,8 +228,11 @@ signoff-level: final
 	@$(MAKE) --no-print-directory -k -j 2 signoff-run signoff-own && echo "signoff $(LEVEL): passed" || { echo "signoff $(LEVEL): failed"; exit 1; }
 
 # SIGNOFF_FLAGS passes more options, such as --record to renew the level's rows of the run record.
+# The command ends without an error on SIGNOFF OPEN too, so the step passes on SIGNOFF PASS alone.
 signoff-run:
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	@mkdir -p $(LOGS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) | tee $(LOGS)/signoff.log
+	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "signoff $(LEVEL): $$(tail -1 $(LOGS)/signoff.log)"; exit 1; }
 
 signoff-own:
 	$(call run_steps,signoff-own $(LEVEL),retimed-check floorplan-check targets clock-report gating gate-checks)

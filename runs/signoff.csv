@@ -18,3 +18,22 @@ ptw,setup_slack_ns,0.018201
 ptw,synth_cells,92948
 ptw,timed_endpoints,100880
 ptw,wire_length_um,671328
+ptw3,bench_cycles,17884
+ptw3,bench_idle_from_ns,550.5
+ptw3,bench_idle_to_ns,4569.3
+ptw3,bench_latency_out_cycles,300
+ptw3,bench_latency_request_cycles,40
+ptw3,bench_pixels_per_kcycle,888.9
+ptw3,cell_area_um2,19058.8
+ptw3,core_area_um2,55814.3
+ptw3,die_area_um2,56867.8
+ptw3,excepted_endpoints,0
+ptw3,exceptions,2
+ptw3,hold_slack_ns,0.011087
+ptw3,latency_out_spread_cycles,0
+ptw3,period_ns,0.925926
+ptw3,power_mw,81.129
+ptw3,setup_slack_ns,0.020301
+ptw3,synth_cells,99883
+ptw3,timed_endpoints,105304
+ptw3,wire_length_um,714541
