@@ -410,3 +410,13 @@ the end of placement for the congestion report.
      - 0
      - 113,024 placed
      - 30,980
+   * - :doc:`ptw3-signoff-1`
+     - 6c03ec8
+     - ptw3: whole sign-off run on ptw3-route-1 from a clean checkout with ``--record``: SIGNOFF OPEN, every check passing but the mutants listed as pending; every own check passing
+     - +20.3 (sign-off)
+     - 0
+     - +29.4 SS, +11.1 FF
+     - 0
+     - 0
+     - 99,883 synthesized
+     - 32,899
