@@ -24,10 +24,15 @@ and the rows of ptw in ``runs/signoff.csv`` stay as they are. ptw was not
 signed off again in this job.
 
 The later commits of the job change the clock report, the floorplan check
-and the documents, which are not inputs of the layout. The floorplan check
-of ptw passes with the new figure for pins over a macro:
+and the documents, which are not inputs of the layout. In the same
+checkout at commit 6c03ec8, the floorplan check and the clock report of ptw
+pass with their new figures, pins over a macro and the unit gates' enable
+slack on the extracted routes:
 
 .. code-block:: text
 
    PASS pins over a macro or a depth channel         0, and 49 allowed (s_axil_*)
    floorplan check: 74 passed, 0 failed
+   unit gate enables at ss: 6 pins, worst setup slack 42.2 ps at u_gate_cache.u_cell/ENA
+   unit gate enables at ff: 6 pins, worst setup slack 188.0 ps at u_gate_cache.u_cell/ENA
+   clock report: PASS

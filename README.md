@@ -3,84 +3,152 @@
 Fatsia-PTW is the positional timewarp engine of one eye of a VR headset's
 display processor. For every output pixel it finds the source position in the
 rendered eye buffer from a homography that is linear in inverse depth,
-refines it in two iterations against an inverse-depth grid, fetches the 2x2
-source texels through a texel cache on a 128-bit AXI4 read port and blends
-them to RGB10. It is a flat ASAP7 block, `ptw`, closed at 1.08 GHz
-(SS, 0.63 V, 100 C), with eight SRAM macros.
+refines it against an inverse-depth grid, fetches the 2x2 source texels
+through a texel cache on a 128-bit AXI4 read port and blends them to RGB10.
+It is a flat ASAP7 block, top module `ptw`, closed at 1.08 GHz (SS, 0.63 V,
+100 C). The project builds it at two levels from the same RTL:
 
-![Routed layout](doc/images/ptw_layout.png)
+- `ptw`, release 1.1, with two refinement iterations and eight SRAM macros;
+- `ptw3`, the derivative with the three iterations and nine macros that the
+  requirements plan, not yet released.
 
-The picture shows the routed layout of run route-6 (commit d36fc9f, the
-layout of release 1.1), made by `make picture`, with the chip grid on M8 and
-M9 hidden: texel banks in the south-east corner, the lead FIFO above them,
-the two depth copies on the north edge.
+![Routed layout of ptw](doc/images/ptw_layout.png)
+
+The picture shows the routed layout of `ptw` (run route-6, commit d36fc9f,
+release 1.1), made by `make picture`, with the chip grid on M8 and M9
+hidden: texel banks in the south-east corner, the lead FIFO above them, the
+two depth copies on the north edge. `doc/images/ptw3_layout.png` shows
+`ptw3` (run ptw3-route-1), with its three depth copies, and
+`doc/images/ptw3_units.png` and `ptw_units.png` (`make unit-map`) show where
+each unit's registers lie.
 
 ## Status
 
-Release 1.1 (commit d7f783f) is **signed off**, and lowers the block's
-power and standard-cell area in the outline of release 1.0. `make signoff`
-from a clean checkout (run signoff-4, record `runs/signoff-4.rst`) and
-`signoff run signoff/ptw.toml --release` from a second one (run release-3)
-both printed `SIGNOFF PASS` for `ptw`, and every own check passed. Its
-layout is that of run route-6 (commit d36fc9f). Release 1.0 is commit
-78648cc (runs signoff-2 and release-1). The commits after d7f783f change
-the run records, the documents and the power scripts, not the design, and
-the own checks ran again at commit ac297c2, the last that changes a script
-(run signoff-4).
-`signoff/pending` is empty. The figures below come from signoff-4 unless
-the source says otherwise.
+| level | state | figures from |
+|---|---|---|
+| `ptw` | **signed off**, release 1.1 (commit d7f783f) | runs signoff-4 and release-3, commit d7f783f |
+| `ptw3` | built to GDS, **not signed off**: `SIGNOFF OPEN`, every sign-off check and own check passing but the mutant check | run ptw3-signoff-1, commit 6c03ec8 |
 
-| target | limit | measured | source |
-|---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | sign-off `bench` (`workload`), run signoff-4 |
-| request latency | at most 48 cycles | 34 for every pixel | sign-off `bench`, every run, signoff-4 |
-| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | sign-off `bench`, every run, signoff-4 |
-| setup at SS with OCV, `func` | met | +18.2 ps | sign-off `slack`, run signoff-4 |
-| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.7 ps and +12.0 ps | sign-off `slack` and `goals`, run signoff-4 |
-| port-register skew | within the budget window | 17.8 ps of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk), at SS | sign-off `clocks`, run signoff-4 |
-| clock slew | at most 60 ps | 47.9 ps at TT (61.4 ps in signoff-3, before the repair of route-6) | sign-off `clocks`, run signoff-4 |
-| datapath register fan-out | at most 24 sinks | 24 | `make targets`, run signoff-4 |
-| stage use, evaluator and iterations | at least 55 % of the period | every one of 32 stages passes | `make targets`, run signoff-4 |
-| SLVT share | at most 25 % of cells | 1.51 % | `make targets`, run signoff-4 |
-| idle power | at most 15 % of full load, at TT and SS | 6.29 % (1.86 of 29.66 mW, TT), 9.28 % (2.31 of 24.90 mW, SS), on the extracted routes | `make gate-power`, runs power-2 and signoff-4 |
-| scan | 16 chains, every flop | 16 chains of 1,499 flops, shifted without error | `make gate-scan`, run signoff-4 |
-| control outputs after reset | never unknown | never unknown in three four-state runs | `make gate-unknown`, run signoff-4 |
-| unit clock gates | close and open as specified | every gated edge and `gate_open` as specified | `make gating`, run signoff-4 |
-| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | sign-off `ir`, run signoff-4 |
-| power, workload at TT | at most 86.4 mW (release 1.1 goal) | 73.6 mW, 45.3 mW of it in the SRAMs (estimate) | sign-off `power` and `goals`, run signoff-4 |
-| standard-cell area | at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | sign-off `placement` and `goals`, run signoff-4 |
-| outline | at most 56,239 um2, fixed at RTL freeze | 299.268 x 187.920 um, 56,238 um2 | sign-off `goals`, run signoff-4 |
-| size | about 50,000 placed cells | 113,024 placed standard cells and taps | run route-6 |
-| utilization | 53 % at the start, fixed at RTL freeze | 53.0 % at the start, 56.1 % of the core after routing | `make floorplan-check` and sign-off `size`, run signoff-4 |
-| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | sign-off `coverage`, run signoff-4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | sign-off `mutants`, run signoff-4 |
-| equivalence | placed netlist equal to the RTL | proved | `make equivalence`, run route-5 and CI at 94e196f |
-| CI | under 20 minutes | 10 min 20 s, and 11 min 36 s in an earlier run | `.ci/run` from a clean clone with an empty HOME, commits 94e196f and d8a3a98 |
+`ptw` is unchanged. The commits since release 1.1 let the top take its
+iteration count from a define and add the derivative, and `ptw` from a clean
+checkout of commit 8897332, the last commit that changes an input of its
+layout, gives the final DEF and netlist of release 1.1 byte for byte (run
+ptw-rebuild-1). `ptw` was therefore not signed off again, and its rows of
+`runs/signoff.csv` stand. Its own checks, which gained two figures (pins
+over a macro and the unit gates' enable slack), pass on it.
 
-## Sign-off run
+`ptw3` went through a whole `make signoff-ptw3` from a clean checkout (run
+ptw3-signoff-1): 27 checks passed, and the mutant check catches 24 of the
+whole draw's 30 mutants, two short of its bar. The bench is locked, so
+`signoff/pending` lists `ptw3:mutants` with its cause (two survivors that
+the bench does not reach, four that change no output). Its outline is
+frozen in its settings, and the next step is to add it to its locked limits
+and release `ptw3` as 1.2.
 
-`make signoff` was run from a clean checkout of commit d7f783f, with
-`build/` a link to an empty folder. It rebuilt the block to GDS (the layout
-of run route-6), then ran `signoff run signoff/ptw.toml` beside the
-project's own checks, and printed `SIGNOFF PASS`. The record of the run is
+## Targets
+
+The `ptw` column comes from run signoff-4 (commit d7f783f) and the `ptw3`
+column from run ptw3-signoff-1 (commit 6c03ec8), unless the source names
+another run. "sign-off" means the installed `signoff` command.
+
+| target | limit | `ptw`, release 1.1 | `ptw3` | source |
+|---|---|---|---|---|
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`), signoff-4, ptw3-signoff-1 |
+| request latency | at most 48 cycles | 34 for every pixel | 40 for every pixel | sign-off `bench`, every run |
+| output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | 300, spread 0 | sign-off `bench` and `goals` |
+| setup at SS with OCV, `func` | met | +18.2 ps | +20.3 ps | sign-off `slack` |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.7 and +12.0 ps | +29.4 and +11.1 ps | sign-off `slack` and `goals` |
+| port-register skew, SS | within 5 % of the period | 17.8 of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk) | 19.3 of 46.3 ps, 5.9 of 92.6 ps | sign-off `clocks` |
+| clock slew at TT | at most 60 ps | 47.9 ps | 46.8 ps | sign-off `clocks` |
+| datapath register fan-out | at most 24 sinks | 24 | 24 | `make targets` |
+| stage use, evaluator and iterations | at least 55 % of the period | 32 of 32 stages pass | 39 of 39 stages pass | `make targets` |
+| SLVT share | at most 25 % of cells | 1.51 % | 1.36 % | `make targets` |
+| idle power | at most 15 % of full load, TT and SS | 6.29 % and 9.28 % | 5.99 % and 9.03 % | `make gate-power` on the extracted routes, power-2 and ptw3-signoff-1 |
+| scan | 16 chains, every flop | 16 chains of 1,499 flops | 16 chains of 1,565 to 1,566 flops | `make gate-scan` |
+| control outputs after reset | never unknown | never unknown | never unknown | `make gate-unknown` |
+| unit clock gates | close and open as specified | pass | pass | `make gating` |
+| unit gate enables, SS, extracted | met | +42.2 ps | +49.0 ps | `make clock-report`, ptw-rebuild-1 and ptw3-signoff-1 |
+| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | 1.07 % VDD, 0.83 % VSS | sign-off `ir` |
+| power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.6 mW | 81.1 mW, no goal | sign-off `power` (estimate) |
+| standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | 19,059 um2, no goal | sign-off `placement` |
+| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,868 um2 (frozen in settings) | sign-off `goals`, ptw3-synth-1 |
+| size | about 50,000 placed cells | 92,948 synthesized, 113,024 placed with taps | 99,883 synthesized, 123,831 placed with taps | sign-off `size`, route-6, ptw3-route-1 |
+| utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
+| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | **24 of 30**, 19 of 20 (pending) | sign-off `mutants` |
+| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 and ptw3-route-1 |
+| CI | under 20 minutes | 14 min 12 s for both levels side by side, peak 19.5 GB | | `.ci/run` from a clean clone of ba45eb1 with an empty HOME |
+
+The SRAMs have typical timing views only, and their power is the
+specification's assumption, so power, IR drop and timing through them are
+estimates.
+
+## Sign-off runs
+
+`make signoff` builds every level from the committed files and runs
+`signoff run signoff/LEVEL.toml` beside the project's own checks, one level
+after the other: a whole run peaked at 25.8 GB of the machine's 47 GB (run
+ptw3-signoff-1), so two do not fit side by side. It passes only where the
+command prints `SIGNOFF PASS`. `make signoff-ptw` and `make signoff-ptw3`
+take one level.
+
+For `ptw`, run signoff-4 (`make signoff` from a clean checkout of
+d7f783f) printed `SIGNOFF PASS` with every own check passing, and run
+release-3 (`--release` from a second checkout) passed too. Its record is
 `runs/signoff-4.rst`.
 
-| check | result |
-|---|---|
-| lock, design, size, structure, placement, grid, crossings, lvs, coverage, equiv, bench, electrical, parasitics, slack, corners, macros, power, routing, ir, exceptions, constrained, clocks, sdc, gatesim, drc, mutants, rtl, goals, record | pass |
-| frozen, antenna, rebuilt, levels, faults | not applicable: nothing is frozen, the kit has no antenna rules, no view is listed for rebuild, there is no hardened block and no planted fault is listed |
-| own checks | pass: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state runs and idle power at TT and SS |
+For `ptw3`, run ptw3-signoff-1 printed:
 
-Of the RTL check's 23,811 registers, 22,179 are proved equal to the RTL,
-and the 1,632 compare points behind the copies that synthesis makes were
-compared in 64 random runs of 20,000 cycles with no difference. The DRC
-deck ran on 114 of the die's 570 windows, as the command samples them.
+```
+PASS  slack        36 of 36 items passed, 2104 s
+PASS  clocks       16 of 16 items passed, 4152 s
+PASS  ir           2 of 2 items passed, 3540 s
+PASS  drc          3 of 3 items passed, 6803 s
+FAIL  mutants      1 of 2 items passed
+      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: ...]
+PASS  rtl          7 of 7 items passed, 7223 s
+PASS  goals        5 of 5 items passed, 0 s
+N/A   record       19 figures were written to runs/signoff.csv, not compared
+SIGNOFF OPEN ptw3 (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+```
 
-The size is well above the plan's estimate of 50,000 cells, which the
-requirements give as an estimate, because the cache tag array, the double
-line buffers and the two copies of the parameter set are registers, and
-synthesis copies registers to keep fan-out within 24 sinks; the run records
-in `runs/` give the breakdown.
+The run wrote `ptw3`'s rows of `runs/signoff.csv` with `--record`, so its
+record check compared nothing. Its own checks all passed. The record is
+`runs/ptw3-signoff-1.rst`, with a table against signoff-4.
+
+Of the RTL check's registers, 22,179 of 23,811 in `ptw` and 22,971 of
+24,805 in `ptw3` are proved equal to the RTL. The rest are the copies that
+synthesis makes to hold fan-out, and what they feed showed no difference in
+64 random runs of 20,000 cycles. Both levels are well above the
+requirements' estimate of 50,000 cells, which the requirements give as an
+estimate, because the cache tag array, the double line buffers and the two
+copies of the parameter set are registers, and synthesis copies registers to
+keep fan-out within 24 sinks.
+
+## The derivative ptw3
+
+`ptw3` is the same RTL with `PTW_ITERATIONS=3`, defined for the RTL and the
+bench in `designs/ptw3.json`. It is signed off with `signoff/ptw3.toml`,
+which includes the locked `signoff/ptw3.limits.toml` and adds the goal of 10
+ps of hold at FF, and its layout settings are `flow/ptw3_settings.tcl`, read
+after the shared `flow/settings.tcl`. Every make target takes the level,
+for example `make LEVEL=ptw3 final`. Both levels keep the cell name `ptw`,
+so a chip uses one or the other. `doc/plan.rst` (Three-iteration derivative)
+gives its size, outline, floorplan, latency, lead FIFO and the read latency
+that each level tolerates. What differs from `ptw`:
+
+- the outline, frozen from `ptw3`'s first synthesis (run ptw3-synth-1);
+- the depth row, laid out from the copy count, starts 36 um from the west
+  edge instead of 30, so that no pin of the register port lies over the
+  first copy;
+- placement times the unit clock gates 290 ps ahead instead of 240, after
+  the deeper tree (run ptw3-route-1);
+- the floorplan steps each lead FIFO macro onto an M3 track at its pin edge
+  in both levels, which moved `ptw3`'s by 0.096 um and left `ptw`'s in
+  place.
+
+Review findings D1 to D5 of the derivative's plan are in
+`doc/design_review.rst`, each with what covers it.
 
 ## Release 1.1
 
@@ -189,6 +257,29 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 
 ## Known weaknesses
 
+- `ptw3`'s mutant check catches 24 of 30 of the whole draw, against a bar
+  of 26 (run ptw3-signoff-1). Two survivors are bench gaps: no run reads the
+  second depth copy's slot while it loads (`g_copy[1].head[1]` inverted),
+  and no depth grid is rough enough that an error in the second of three
+  iterations moves the third's result (`upper_digits_3[3]` of `g_refine[1]`
+  stuck at 0). The other four change no output. The bench is locked, so the
+  miss stands in `signoff/pending`.
+- `ptw3` has 11,227 hold buffers against `ptw`'s 7,822, 751 of them at SRAM
+  inputs against 137 (run ptw3-route-1). The depth copies hang on clock
+  leaves 28 to 38 um from their drivers, so their clocks arrive late. The
+  cause of the rise on scan shift and functional paths was not traced.
+- `ptw3`'s placement puts each iteration's registers south of the depth
+  row but centred near its copy's west edge, not in its channel as in `ptw`
+  (`make unit-map`). Placement regions meant to hold each iteration by its
+  copy left their rows empty and were dropped (run ptw3-route-1).
+- `ptw3`'s timing at the clock tree stage moves far with small changes: the
+  0.096 um step of the two lead FIFO macros took it from +4.3 to -61.3 ps.
+  Repair on the global routes closes it, and the extracted routes read
+  +21.0 ps before the ECO stage, but a change upstream should be judged at
+  the global routes.
+- `ptw` keeps 49 pins of the register port over the halo and west edge of
+  its first depth copy, as released; the floorplan check lists them apart
+  (`pins_over_macros_allowed`), and `ptw3` has none.
 - Three mutants survive the mutant check: `gate_open` stuck at 1
   (`rtl/ptw.sv`), the lead FIFO's write-busy stuck at 0
   (`rtl/ptw_cache.sv`) and bit 0 of the registered read response stuck at 1
@@ -238,15 +329,16 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 
 | folder | content |
 |---|---|
-| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration guide, design review |
+| `design.json`, `designs/` | the design file of each level: `ptw` and `ptw3` |
+| `doc/` | specification (`plan.rst`), ports and registers (`interface.rst`), integration guide, design review, pictures |
 | `rtl/` | the RTL, one module per file; `rtl/macros/` holds the SRAM models for simulation |
 | `model/` | the bit-exact reference model that the testbench uses as scoreboard |
 | `tb/` | the self-checking top-level testbench, and a bench around it that checks the unit clock gates inside the RTL |
 | `constraints/` | the SDC of the modes `func` and `shift` |
-| `flow/` | the layout stages, floorplan to GDS, the hand-off views and the floorplan check |
+| `flow/` | the layout stages, floorplan to GDS, the hand-off views and the floorplan check, with the shared settings and `ptw3`'s own |
 | `scripts/` | the project's own checks of targets that sign-off does not measure |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configuration and locked limits of each level, and the pending list |
 | `runs/signoff.csv` | the main sign-off figures, written by the sign-off command with `--record` |
 | `runs/` | the table of layout runs and a record of each run that decided something |
 | `tests/cases/` | inputs that the project's own checks are seen to fail on |
@@ -256,20 +348,22 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 You need the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`, the
 `signoff` command, and the four tools named in `tools/README.rst`. Make
 `build/` a link to a roomy folder if you like; the flow writes everything
-there.
+there. Every target builds the level that `LEVEL` names, `ptw` by default,
+into `build/LEVEL`: `make LEVEL=ptw3 final` builds the derivative.
 
 | command | what it does |
 |---|---|
 | `make gating` | the unit clock gate checks on the RTL, edge by edge, in the `idle`, `frame_edges` and `core_reset` runs |
-| `make test` | the CI run: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
-| `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/ptw` |
+| `make test` | the CI run, for both levels side by side: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
+| `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/LEVEL` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
-| `make views` | the hand-off views in `build/ptw/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views in `build/LEVEL/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
 | `make gate-power` | the workload and idle runs on the final netlist, and the idle-to-full power ratio at TT and SS on the final stage's extracted routes |
 | `make power-split` | the power of the last `make gate-power` run by kind of cell, threshold voltage and register |
 | `make load-fraction` | a netlist with a gate on every enable, and the share of workload cycles in which each register loads |
 | `make repair-count` | repair buffers of the layout by stage and by cause |
-| `make signoff` | the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput) |
+| `make unit-map` | a picture of each unit's registers on the final layout, in `doc/images/LEVEL_units.png` |
+| `make signoff` | for each level in turn (`make signoff-LEVEL` for one), the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput) |
 
 The ECO stage (`make eco`, `flow/eco.tcl`) stands between routing and the
 final database. It times the extracted routes at SS and FF, and where setup,
@@ -283,4 +377,4 @@ test setting only. The stage's stamp follows its value, so the next build
 without it runs the stage again.
 
 `.ci/run` installs what it needs and runs `make test`. Only `SIGNOFF PASS`
-from `signoff run signoff/ptw.toml` signs the block off.
+from `signoff run signoff/LEVEL.toml` signs a level off.
