@@ -191,6 +191,11 @@ foreach scene [lmap scene [sta::scenes] {$scene name}] {
             set where [get_full_name [get_property $path endpoint]]
         }
     }
+    if {$worst == inf} {
+        puts "unit gate enables at $scene: no timed path reaches them"
+        incr enable_failed
+        continue
+    }
     puts [format "unit gate enables at %s: %d pins, worst setup slack %.1f ps at %s" $scene [llength $enable_pins] $worst $where]
     if {$worst < 0} {
         incr enable_failed
@@ -203,7 +208,7 @@ if {$failed > 0} {
     exit 1
 }
 if {$enable_failed > 0} {
-    puts "clock report: FAIL, a unit gate's enable misses setup at $enable_failed corners"
+    puts "clock report: FAIL, a unit gate's enable misses setup or is untimed at $enable_failed corners"
     exit 1
 }
 puts "clock report: PASS"
