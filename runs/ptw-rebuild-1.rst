@@ -20,8 +20,8 @@ file                   sha256 of this run                          release 1.1
 The two GDS files have the same size and the same 15,378,848 records, and
 differ only in the time stamps of the library record and of 238 structure
 records. The final DEF of release 1.1 is therefore rebuilt byte for byte,
-and the rows of ptw in ``runs/signoff.csv`` stay as they are. ptw was not
-signed off again in this job.
+and the rows of ptw in ``runs/signoff.csv`` stay as they are. Run
+signoff-5 later signed ptw off again from a clean checkout of 5cd5257.
 
 The later commits of the job change the clock report, the floorplan check
 and the documents, which are not inputs of the layout. In the same

@@ -420,3 +420,13 @@ the end of placement for the congestion report.
      - 0
      - 99,883 synthesized
      - 32,899
+   * - :doc:`signoff-5`
+     - 5cd5257
+     - ptw: whole sign-off run from a clean checkout after the derivative's changes: SIGNOFF PASS, figures equal to signoff-4, every own check passing
+     - +18.2 (sign-off)
+     - 0
+     - +32.7 SS, +12.0 FF
+     - 0
+     - 0
+     - 92,948 synthesized
+     - 30,797

@@ -26,16 +26,18 @@ each unit's registers lie.
 
 | level | state | figures from |
 |---|---|---|
-| `ptw` | **signed off**, release 1.1 (commit d7f783f) | runs signoff-4 and release-3, commit d7f783f |
+| `ptw` | **signed off**, release 1.1 (commit d7f783f), and again at commit 5cd5257 with the derivative's changes | runs signoff-4 and release-3 (d7f783f), signoff-5 (5cd5257) |
 | `ptw3` | built to GDS, **not signed off**: `SIGNOFF OPEN`, every sign-off check and own check passing but the mutant check | run ptw3-signoff-1, commit 6c03ec8 |
 
 `ptw` is unchanged. The commits since release 1.1 let the top take its
 iteration count from a define and add the derivative, and `ptw` from a clean
 checkout of commit 8897332, the last commit that changes an input of its
 layout, gives the final DEF and netlist of release 1.1 byte for byte (run
-ptw-rebuild-1). `ptw` was therefore not signed off again, and its rows of
-`runs/signoff.csv` stand. Its own checks, which gained two figures (pins
-over a macro and the unit gates' enable slack), pass on it.
+ptw-rebuild-1). A whole `make signoff-ptw` from a clean checkout of commit
+5cd5257 then printed `SIGNOFF PASS` with every figure equal to release
+1.1's and every own check passing, the two new figures included (pins over
+a macro and the unit gates' enable slack), so its rows of
+`runs/signoff.csv` stand (run signoff-5).
 
 `ptw3` went through a whole `make signoff-ptw3` from a clean checkout (run
 ptw3-signoff-1): 27 checks passed, and the mutant check catches 24 of the
@@ -94,8 +96,11 @@ take one level.
 
 For `ptw`, run signoff-4 (`make signoff` from a clean checkout of
 d7f783f) printed `SIGNOFF PASS` with every own check passing, and run
-release-3 (`--release` from a second checkout) passed too. Its record is
-`runs/signoff-4.rst`.
+release-3 (`--release` from a second checkout) passed too. Run signoff-5
+(`make signoff-ptw` from a clean checkout of 5cd5257) passed again with the
+same figures, peaking at 25.2 GB. The two levels ran from two clean
+checkouts, one after the other; `make signoff`, which runs both in turn in
+one checkout, was not run as one command.
 
 For `ptw3`, run ptw3-signoff-1 printed:
 
