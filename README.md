@@ -79,7 +79,7 @@ another run. "sign-off" means the installed `signoff` command.
 | coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | **24 of 30**, 19 of 20 (pending) | sign-off `mutants` |
 | equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 and ptw3-route-1 |
-| CI | under 20 minutes | 14 min 12 s for both levels side by side, peak 19.5 GB | | `.ci/run` from a clean clone of ba45eb1 with an empty HOME |
+| CI | under 20 minutes | 15 min 10 s for both levels side by side, at most 18.0 GB of memory (14 min 12 s and 19.5 GB at ba45eb1) | | `.ci/run` from a clean clone of f316b82 with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
@@ -282,6 +282,11 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   Repair on the global routes closes it, and the extracted routes read
   +21.0 ps before the ECO stage, but a change upstream should be judged at
   the global routes.
+- `make signoff` was not run as one command for both levels. Each level
+  ran `make signoff-LEVEL` from a clean checkout of its own, ptw3 at
+  6c03ec8 (run ptw3-signoff-1) and ptw at 5cd5257 (run signoff-5), because
+  the two whole runs need 51 GB side by side and over four hours one after
+  the other.
 - `ptw` keeps 49 pins of the register port over the halo and west edge of
   its first depth copy, as released; the floorplan check lists them apart
   (`pins_over_macros_allowed`), and `ptw3` has none.
