@@ -78,7 +78,7 @@ another run. "sign-off" means the installed `signoff` command.
 | utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
 | coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | **24 of 30**, 19 of 20 (pending) | sign-off `mutants` |
-| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 and ptw3-route-1 |
+| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at f316b82 |
 | CI | under 20 minutes | 15 min 10 s for both levels side by side, at most 18.0 GB of memory (14 min 12 s and 19.5 GB at ba45eb1) | | `.ci/run` from a clean clone of f316b82 with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
@@ -109,7 +109,7 @@ PASS  slack        36 of 36 items passed, 2104 s
 PASS  clocks       16 of 16 items passed, 4152 s
 PASS  ir           2 of 2 items passed, 3540 s
 PASS  drc          3 of 3 items passed, 6803 s
-FAIL  mutants      1 of 2 items passed
+OPEN  mutants      1 of 2 items passed, 6986 s
       fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: ...]
 PASS  rtl          7 of 7 items passed, 7223 s
 PASS  goals        5 of 5 items passed, 0 s
