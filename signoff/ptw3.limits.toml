@@ -102,3 +102,8 @@ max = 320
 figure = "latency_out_spread_cycles"
 value = "bench_max_latency_out_cycles - bench_min_latency_out_cycles"
 max = 0
+
+# outline, fixed at the first synthesis: core 298.728 x 186.840 um (1.6:1, 53 % starting utilization), 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 56868.0
