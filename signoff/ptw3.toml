@@ -27,6 +27,27 @@ sdc = ["constraints/ptw_func.sdc"]
 name = "shift"
 sdc = ["constraints/ptw_shift.sdc"]
 
+# Committed hand-off views, which make views-commit copies from those that make views builds
+[[rebuilt]]
+committed = "views/ptw3/ptw.lef"
+built = "build/ptw3/views/ptw.lef"
+
+[[rebuilt]]
+committed = "views/ptw3/ptw_ss.lib"
+built = "build/ptw3/views/ptw_ss.lib"
+
+[[rebuilt]]
+committed = "views/ptw3/ptw_ff.lib"
+built = "build/ptw3/views/ptw_ff.lib"
+
+[[rebuilt]]
+committed = "views/ptw3/ptw_func.sdc"
+built = "build/ptw3/views/ptw_func.sdc"
+
+[[rebuilt]]
+committed = "views/ptw3/ptw_shift.sdc"
+built = "build/ptw3/views/ptw_shift.sdc"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
