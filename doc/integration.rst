@@ -20,13 +20,33 @@ The project also builds a second level, ``ptw3``, with three refinement
 iterations and nine SRAM macros (see Three-iteration derivative in the
 specification). Both levels carry the cell and top module name ``ptw`` and
 the same ports, so a chip uses one level or the other, never both. This
-guide describes release 1.1 of ``ptw``. ``ptw3`` is not yet released, and
-its views come with its release.
+guide describes release 1.1 of ``ptw`` first. The section The three-iteration
+level ptw3 gives what differs in ``ptw3``, which is to be released as 1.2.
+``ptw3`` is not yet signed off, and its release run is still to come.
 
 Every figure below names the run and the commit that gave it, and each run
 has a record among the project's runs. Run views-4 read the views that
 ``make views`` built from the final layout of commit d36fc9f, which is the
 layout of the release commit.
+
+Choosing a level
+----------------
+
+Both levels take the same pixel timing, memory traffic and register
+programming, and both keep one pixel per cycle on eight of every nine
+cycles and an output latency of 300 cycles. ``ptw3`` refines each source
+position three times against the inverse-depth grid, as the requirements
+plan, where ``ptw`` refines it twice, so the two levels give different
+pixels wherever a third iteration moves the position. Each is bit-exact
+with the reference model at its own iteration count.
+
+Because both carry the cell name ``ptw``, both eye instances of a chip use
+the same level. Choose ``ptw`` as long as you need a signed-off block,
+because ``ptw3`` is not yet signed off. Choose ``ptw3`` once release 1.2 is
+signed off, if you want the third iteration. It costs 629 um2 of die area
+(1.1 %), 6 more cycles from pixel to cache request, 6 fewer cycles of
+tolerated interconnect read latency and about 10 % more power at full load
+(81.13 against 73.64 mW at TT, runs ptw3-signoff-1 and signoff-4).
 
 Views
 -----
@@ -61,6 +81,13 @@ The two SDC files keep the budgets, drivers and loads of the block's
 constraints. Each budget names as its reference the register nearest the
 mean clock arrival at SS and FF, so the files read without any script of
 the project.
+
+The abstract, both models and both SDC files of each level are also kept in
+the repository, in ``views/ptw`` and ``views/ptw3``. They are generated
+files. Their first line names the level and the last commit that changed
+the layout's sources, and sign-off's ``rebuilt`` check holds them equal to
+the views that ``make views`` builds (run views-5). Take the GDS, the
+netlist and the SPEF from ``make views``.
 
 Outline and pins
 ----------------
@@ -341,3 +368,145 @@ These figures rest on them and are estimates:
 
 The port timing, the latency, the throughput and the standard-cell power do
 not depend on the SRAM views.
+
+The three-iteration level ptw3
+------------------------------
+
+``ptw3`` is the same RTL with ``PTW_ITERATIONS=3``. It adds a third
+refinement iteration with its own depth copy, so it holds nine SRAM macros,
+and it keeps the ports, registers, clocks, budgets and programming of
+``ptw``. Everything above holds for ``ptw3`` except what this section
+gives. Build its views with ``make LEVEL=ptw3 views`` into
+``build/ptw3/views``. The committed copies are in ``views/ptw3``.
+
+``ptw3`` is to be released as 1.2. Its first whole sign-off run (run
+ptw3-signoff-1, commit 6c03ec8) passed every check and every project check
+but the mutant check, which stays pending, so the run ended in ``SIGNOFF
+OPEN``. The release run is still to come. Until then, every figure below
+is that of the run it names.
+
+Outline and pins of ptw3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is 300.888 x 189.000 um (56,867.8 um2, against the goal of at
+most 56,868.0 um2), with the core 1.08 um inside it. Signal pins have the
+size and layers of ``ptw`` and lie on the same edges, at these positions
+(run views-5):
+
+=====  =================================  =====  ====================
+edge   ports                              layer  position (um)
+=====  =================================  =====  ====================
+north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.9
+north  ``m_axi_*`` (195 pins)             M5     165.4 to 293.5
+west   ``tg_*`` (3 pins)                  M4     82.2 to 84.9
+east   ``px_*`` (33 pins)                 M4     102.3 to 110.8
+south  ``scan_*`` (33 pins)               M5     4.8 to 69.0
+south  ``cfg_rst_n``, ``core_rst_n``      M5     90.1, 90.2
+south  ``cfg_clk``, ``core_clk``          M5     108.0, 104.8
+=====  =================================  =====  ====================
+
+The supply straps stand at the points of ``ptw``, so the same chip grid
+fits both levels. The M9 straps run from y = 1.071 to 187.929 um, and the
+M8 straps keep the x spans of ``ptw``. With the feed on its M9 pins the
+block drops 1.07 % on VDD and 0.83 % on VSS (run ptw3-signoff-1), which
+leaves your grid 0.93 % on VDD and 1.17 % on VSS. These are estimates, as
+for ``ptw``.
+
+Clocks and port timing of ptw3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The third iteration deepens the ``core_clk`` tree (``make clock-report``,
+run views-5):
+
+========  ======  =========  ==========  =========  ===========================
+clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
+========  ======  =========  ==========  =========  ===========================
+core_clk  SS      250.0      271.9       295.5      17.8 of 46.3
+core_clk  FF      164.7      177.1       194.6      8.8 of 46.3
+cfg_clk   SS      265.0      271.8       276.4      6.8 of 92.6
+cfg_clk   FF      166.7      170.0       172.8      3.3 of 92.6
+========  ======  =========  ==========  =========  ===========================
+
+The ``core_clk`` tree arrives 0.2 ps after the ``cfg_clk`` tree at SS and
+7.2 ps after it at FF. Sign-off measured the port registers at 19.3 ps
+(``core_clk``) and 5.9 ps (``cfg_clk``) from the mean at SS, and the hold
+slack at FF at +11.1 ps, against the goal of 10 ps (run ptw3-signoff-1).
+The models carry the trees as clock-tree paths of 230.8 to 301.4 ps
+(``core_clk``) and 253.8 to 297.8 ps (``cfg_clk``) at SS, and 155.8 to
+200.7 ps and 161.9 to 179.6 ps at FF.
+
+Timed as for ``ptw``, the models give the block's own port timing within
+1.1 ps at SS and 1.4 ps at FF on every port but ``scan_in[8]``,
+``scan_in[11]`` and ``scan_in[15]``. On these three the model differs by up
+to 1.9 ps at SS and 2.4 ps at FF, pessimistic for setup and optimistic for
+hold, while their hold slack beyond the budget is at least 23.8 ps at FF
+(run views-5). The times and slacks below are read as in Port timing:
+
+==============  ==============  ==============  ===============  ===============
+inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
+                SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
+==============  ==============  ==============  ===============  ===============
+``tg_``         10.7 / 176.2    -39.0 / 131.6   296.8 / 76.2     439.0 / 31.4
+``m_axi_``      119.5 / 187.8   42.0 / 137.1    48.3 / 66.8      217.5 / 26.9
+``s_axil_``     50.1 / 200.9    -20.5 / 137.5   572.4 / 77.2     744.5 / 31.4
+``core_rst_n``  105.6 / 166.5   60.8 / 115.8    60.7 / 87.7      198.8 / 48.9
+``cfg_rst_n``   332.1 / 145.8   140.7 / 100.0   287.7 / 119.1    584.8 / 62.5
+``scan_in``     13.3 / 211.7    -28.2 / 140.6   153.1 / 70.5     288.5 / 28.3
+==============  ==============  ==============  ===============  ===============
+
+==============  ==================  ==================  ===============  ===============
+outputs         clock-to-output,    clock-to-output,    slack setup /    slack setup /
+                latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
+                                    (ps)
+==============  ==================  ==================  ===============  ===============
+``px_``         483.1               244.9               272.3 / 121.8    403.8 / 52.7
+``m_axi_``      522.5               248.9               141.8 / 126.8    289.6 / 55.5
+``s_axil_``     628.3               248.8               498.5 / 135.6    710.1 / 61.0
+``scan_out``    549.2               232.7               111.5 / 91.6     258.8 / 40.2
+==============  ==================  ==================  ===============  ===============
+
+Latency and memory traffic of ptw3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each refinement iteration takes six cycles ahead of the cache request, so
+the request comes 6 cycles later in ``ptw3``. The output latency stays 300
+cycles, because the lead FIFO is six cycles shorter (257 cycles against
+263):
+
+==================================  =================  =====================  ===============================
+figure                              limit              measured               run, commit
+==================================  =================  =====================  ===============================
+request latency (``m_axi_arvalid``  at most 48 cycles  40 for every pixel,    bench, every run, ptw3-bench-1,
+of the pixel's first miss)                             equal to the model's   e72a9f7
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, ptw3-bench-1,
+                                    cycles             equal to the model's   e72a9f7
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``,
+                                    pixels per 1,000   1,000 cycles           ptw3-bench-1, e72a9f7
+                                    cycles
+==================================  =================  =====================  ===============================
+
+The shorter lead leaves a fill 254 cycles from its request to the filter's
+check, against 260 in ``ptw``, so the lead covers an interconnect read
+latency of about 194 cycles, six fewer than in ``ptw``. Beyond that, late
+fills are counted in ``ERR_LATE`` and show the border color, and the block
+never stalls. The third depth copy is written from the same bursts as the
+other two, so the AXI4 traffic is that of ``ptw``.
+
+Power of ptw3
+~~~~~~~~~~~~~
+
+Measured as for ``ptw``, with the final stage's extracted routes (run
+ptw3-signoff-1, commit 6c03ec8):
+
+==========================================  ==================  ===================
+figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)
+==========================================  ==================  ===================
+standard cells at full load                 33.44 mW            28.12 mW
+standard cells idle                         2.00 mW             2.54 mW
+idle to full load (at most 15 %)            5.99 %              9.03 %
+whole block at full load, sign-off's        81.13 mW            not measured
+power check
+==========================================  ==================  ===================
+
+The SRAM figures of ``ptw3`` are estimates for the reasons that Estimates
+gives, and the third depth copy is taken at 1 mW in the IR analysis.

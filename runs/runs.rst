@@ -430,3 +430,13 @@ the end of placement for the congestion report.
      - 0
      - 92,948 synthesized
      - 30,797
+   * - :doc:`views-5`
+     - 940c61f, final databases
+     - hand-off views of both levels built, read and committed with their headers, and equal over repeated builds. ptw reads as in views-4, and ptw3's models give the block's port timing within 1.1 ps (SS) and 1.4 ps (FF) but for three scan inputs (up to 2.4 ps)
+     - +10.8 (extracted)
+     - 0
+     - +31.2 SS, +13.1 FF
+     - 16 tracks
+     - 0
+     - 123,831 placed
+     - 33,087
