@@ -68,6 +68,9 @@ module axi_read_slave
   int max_outstanding = 0;
   int ready_cycles = 0;
 
+  // rising edge that took the last beat of each depth burst, by address
+  longint depth_done [logic [39:0]];
+
   // R beats held by rready low: the longest run of such cycles, and the most
   // cycles that one depth burst at the head kept texel bursts waiting
   int stall_run = 0;
@@ -207,6 +210,8 @@ module axi_read_slave
             burst = bursts.pop_front();
             if (burst.response != 2'b00)
               error_bursts++;
+            if (burst.depth)
+              depth_done[burst.address] = cycle + 1;
             beat = 0;
             depth_hold = 0;
           end else begin

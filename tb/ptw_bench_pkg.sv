@@ -214,9 +214,15 @@ package ptw_bench_pkg;
     return h[31:0];
   endfunction
 
+  // Cells given a value here hold it in all four samples, so their inverse
+  // depth is that value wherever a pixel samples them.
+  logic [15:0] depth_cell_value [logic [39:0]];
+
   function automatic logic [15:0] depth_sample(logic [39:0] address, int n);
     logic [63:0] h;
     longint span;
+    if (depth_cell_value.exists({address[39:3], 3'b0}))
+      return depth_cell_value[{address[39:3], 3'b0}];
     span = longint'(depth_high) - longint'(depth_low) + 1;
     h = mix({22'h2A5, address[39:3], 2'(n)});
     return 16'(longint'(depth_low) + longint'(h[31:0]) % span);
@@ -236,6 +242,10 @@ package ptw_bench_pkg;
     longint address;
     address = longint'({p.depth_base, 7'b0}) + longint'(cy) * longint'({p.depth_pitch, 7'b0}) + 8 * longint'(cx);
     return 40'(address);
+  endfunction
+
+  function automatic void set_depth_cell(params_t p, int cx, int cy, int value);
+    depth_cell_value[depth_address(p, cx, cy)] = 16'(value);
   endfunction
 
   // images the read port may touch, with the attributes of their frame
@@ -466,8 +476,44 @@ package ptw_bench_pkg;
       fill_margin = 500;
     endfunction
 
+    // A probe adds probe_step to every sample that one iteration reads, which
+    // moves its bilinear inverse depth by exactly probe_step.
+    int probe_iteration = -1;
+    int probe_step = 0;
+    int quad_reads = 0;
+
     virtual function logic [63:0] depth_quad(int cx, int cy);
-      return image_quad(depth_address(params, cx, cy));
+      logic [63:0] quad;
+      quad = image_quad(depth_address(params, cx, cy));
+      if (quad_reads == probe_iteration)
+        for (int n = 0; n < 4; n++) begin
+          if (int'(quad[16 * n +: 16]) + probe_step < 0 || int'(quad[16 * n +: 16]) + probe_step > 16'hFFFF)
+            bench_error($sformatf("depth probe: sample %h of cell (%0d, %0d) cannot move by %0d", quad[16 * n +: 16],
+                                  cx, cy, probe_step));
+          quad[16 * n +: 16] = 16'(int'(quad[16 * n +: 16]) + probe_step);
+        end
+      quad_reads++;
+      return quad;
+    endfunction
+
+    // Tell whether one LSB more or less of inverse depth in one iteration
+    // changes the output pixel.
+    function bit output_moves(pixel_result_t r, int iteration);
+      pixel_result_t moved;
+      int steps [2];
+      steps = '{1, -1};
+      if (r.behind)
+        return 0;
+      foreach (steps[i]) begin
+        probe_iteration = iteration;
+        probe_step = steps[i];
+        quad_reads = 0;
+        moved = pixel(r.x);
+        probe_iteration = -1;
+        if (moved.rgb != r.rgb)
+          return 1;
+      end
+      return 0;
     endfunction
 
     virtual function logic [29:0] texel(int x, int y);

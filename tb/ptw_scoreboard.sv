@@ -74,6 +74,26 @@ module ptw_scoreboard
 
   // depth cells whose burst returned an error, by tile row and column
   bit spoiled_cell [int];
+
+  // A test names a frame, a range of its rows and the tile row that the
+  // loader refills while they stream. Every read of that tile row there
+  // counts a depth-window error, and the test checks from the port timing
+  // that the refill had begun and was not complete at each read.
+  int reload_frame = -1;
+  int reload_first_row = -1;
+  int reload_last_row = -1;
+  int reload_tile_row = -1;
+  int reload_pixels = 0;
+  int reload_sole [MAX_ITERATIONS];
+  int reload_far_cells = 0;
+  longint reload_first_read = -1;
+  longint reload_last_read = -1;
+  int row_window [int];
+
+  // pixels whose output moves with one LSB of inverse depth in each iteration
+  bit measure_reach = 0;
+  int reach_pixels = 0;
+  int reach_moved [MAX_ITERATIONS];
   longint fill_margin = 500;
   bit verbose_rows = 1;
 
@@ -285,6 +305,63 @@ module ptw_scoreboard
     return 0;
   endfunction
 
+  function automatic void watch_reload(int frame, int first_row, int last_row, int tile_row);
+    reload_frame = frame;
+    reload_first_row = first_row;
+    reload_last_row = last_row;
+    reload_tile_row = tile_row;
+    reload_pixels = 0;
+    reload_far_cells = 0;
+    reload_first_read = -1;
+    reload_last_read = -1;
+    foreach (reload_sole[i])
+      reload_sole[i] = 0;
+    row_window.delete();
+  endfunction
+
+  // Iteration i reads its copy in the stage from 16 + 6i to 22 + 6i cycles
+  // after the pixel is sampled.
+  function automatic bit reads_reloading_row(pixel_result_t r, longint sampled);
+    int readers;
+    int reader;
+    if (r.behind || frame_number != reload_frame || row < reload_first_row || row > reload_last_row)
+      return 0;
+    readers = 0;
+    reader = -1;
+    for (int i = 0; i < ITERATIONS; i++)
+      if (r.cell_y[i] == reload_tile_row) begin
+        readers++;
+        reader = i;
+        if (r.cell_x[i] >= 16)
+          reload_far_cells++;
+        if (reload_first_read < 0 || sampled + 16 + 6 * i < reload_first_read)
+          reload_first_read = sampled + 16 + 6 * i;
+        if (sampled + 22 + 6 * i > reload_last_read)
+          reload_last_read = sampled + 22 + 6 * i;
+      end
+    if (readers == 0)
+      return 0;
+    reload_pixels++;
+    if (readers == 1 && !r.depth_error)
+      reload_sole[reader]++;
+    return 1;
+  endfunction
+
+  function automatic void clear_reach();
+    reach_pixels = 0;
+    foreach (reach_moved[i])
+      reach_moved[i] = 0;
+  endfunction
+
+  function automatic void note_reach(pixel_result_t r);
+    if (r.behind)
+      return;
+    reach_pixels++;
+    for (int i = 0; i < ITERATIONS; i++)
+      if (model.output_moves(r, i))
+        reach_moved[i]++;
+  endfunction
+
   function automatic bit needs_lines(pixel_result_t r);
     if (r.behind)
       return 0;
@@ -490,7 +567,9 @@ module ptw_scoreboard
         e.tolerant = 1;
         model.forget_lines();
       end
-      if (e.result.depth_error || e.stale_depth)
+      if (frame_number == reload_frame && row >= 0 && !row_window.exists(row))
+        row_window[row] = e.result.window_base;
+      if (reads_reloading_row(e.result, sampled) || e.result.depth_error || e.stale_depth)
         depth_errors++;
 
       // note the frame's first miss for the request latency
@@ -506,6 +585,8 @@ module ptw_scoreboard
 
       // count the positions reached by pixels that are checked exactly
       last = ITERATIONS - 1;
+      if (measure_reach && !e.refused && !e.tolerant)
+        note_reach(e.result);
       if (!e.refused && !e.tolerant) begin
         if (e.result.behind) begin
           behind_pixels++;

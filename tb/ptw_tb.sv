@@ -1681,6 +1681,7 @@ module ptw_tb;
     sb.check_requests(1, "depth_window roll");
 
     depth_loads_against_fills();
+    depth_slot_refill();
   endtask
 
   // Reload tile rows while full-width rows stream at a read latency of 200
@@ -1726,6 +1727,118 @@ module ptw_tb;
                            slave.longest_depth_hold));
     check_counters("depth_window reloads");
     sb.check_requests(1, "depth_window reloads");
+  endtask
+
+  // Read a tile row while the loader refills it. The window rises by one
+  // tile row at rows 1 and 2, so tile row L(2) + 2 is refilled from the time
+  // row 1 passes the last iteration. Rows 2 and 3 start once the refill's
+  // first burst has had 32 idle cycles to reach every copy, and read only
+  // cells of that burst, so each pixel still equals the model. The grid under
+  // them sends each iteration alone into the refilled row in some cells, so
+  // every copy must count its own depth-window errors.
+  task automatic depth_slot_refill();
+    params_t p;
+    int tile_row;
+    int first;
+    int idle;
+    longint limit;
+    longint first_done;
+    longint last_done;
+    logic [39:0] first_burst;
+    logic [39:0] last_burst;
+    int column [4];
+    int shift [4][3];
+    int mismatches_before;
+    string alone;
+
+    // Each cell column gets a move in pixels for tile rows L, L + 1 and L + 2,
+    // at 256 pixels for a change of 1.0 in w. Row 2 starts 6.5 pixels above
+    // L + 2 and row 3 starts 3.5 pixels below it. Under row 2, cell 4 moves
+    // into L + 2 for iteration 1 alone and cell 5 for iteration 2 alone, by
+    // way of L. Under row 3, cells 1 and 2 move out of it after iteration 0.
+    column = '{4, 5, 1, 2};
+    shift = '{'{0, 40, -30}, '{40, -90, 40}, '{0, -30, -30}, '{0, -30, -30}};
+
+    set_latency(150, 0, 0);
+    depth_low = 16'h8000;
+    depth_high = 16'h8000;
+    p = geometry::frame_params(128, 4, 1024, 1024, TEX_BASE_B, DEPTH_BASE_B);
+
+    // V0 of rows 0 to 3 is 313.5, 377.5, 441.5 and 451.5, because t(y) stops
+    // at 1.0 from row 2 on. Each row reads its own cache lines.
+    geometry::set_affine(p, A_START, 1.0, -192.0, 640.25, 0.0, 10.0, 185.5);
+    geometry::set_affine(p, A_END, 1.0, -192.0, 640.25, 0.0, 10.0, 293.5);
+    geometry::set_parallax(p, B_START, 0.0, 256.0);
+    geometry::set_parallax(p, B_END, 0.0, 256.0);
+    p.row_step = 25'h080_0000;
+    p.w0 = 16'h8000;
+    p.depth_margin = 100;
+    tile_row = 7;
+    foreach (column[i])
+      for (int offset = 0; offset < 3; offset++)
+        set_depth_cell(p, column[i], tile_row - 2 + offset, int'(p.w0) + 256 * shift[i][offset]);
+    write_params(p);
+    control(1, 1);
+    first = sb.frame_number + 1;
+    sb.watch_reload(first, 2, 3, tile_row);
+    slave.depth_done.delete();
+    first_burst = depth_address(p, 0, tile_row);
+    last_burst = depth_address(p, 48, tile_row);
+    mismatches_before = sb.mismatches;
+    $display("[%0d] depth_window: rows 2 and 3 read tile row %0d while it is refilled, at a read latency of 150 cycles",
+             cycle, tile_row);
+    tg.frame_start();
+    tg.row(128);
+    tg.row(128);
+    tg_wait();
+
+    // wait for the refill's first burst and 32 idle cycles after it
+    idle = 0;
+    limit = cycle + 4000;
+    while (idle < 32 && cycle < limit) begin
+      @(negedge core_clk);
+      if (slave.depth_done.exists(first_burst))
+        idle++;
+    end
+    if (idle < 32)
+      case_error($sformatf("depth slot refill: the first burst of tile row %0d never arrived", tile_row));
+    tg.row(128);
+    tg.row(128);
+    tg_wait();
+    drain("depth_window refill");
+
+    // check that the stimulus reached what it must
+    first_done = slave.depth_done.exists(first_burst) ? slave.depth_done[first_burst] : -1;
+    last_done = slave.depth_done.exists(last_burst) ? slave.depth_done[last_burst] : -1;
+    $display("[%0d] depth_window refill: windows %0d, %0d, %0d and %0d, first burst in at edge %0d, last burst in at edge %0d",
+             cycle, sb.row_window.exists(0) ? sb.row_window[0] : -1, sb.row_window.exists(1) ? sb.row_window[1] : -1,
+             sb.row_window.exists(2) ? sb.row_window[2] : -1, sb.row_window.exists(3) ? sb.row_window[3] : -1,
+             first_done, last_done);
+    alone = "";
+    for (int i = 0; i < ITERATIONS; i++)
+      alone = {alone, $sformatf(" %0d", sb.reload_sole[i])};
+    $display("[%0d] depth_window refill: %0d pixels read tile row %0d from edge %0d to %0d, iterations 0 to %0d alone in%s",
+             cycle, sb.reload_pixels, tile_row, sb.reload_first_read, sb.reload_last_read, ITERATIONS - 1, alone);
+    if (!sb.row_window.exists(3) || sb.row_window[0] != tile_row - 4 || sb.row_window[1] != tile_row - 3
+        || sb.row_window[2] != tile_row - 2 || sb.row_window[3] != tile_row - 2)
+      case_error("depth slot refill: the window does not rise by one tile row at rows 1 and 2 and stay at row 3");
+    if (first_done < 0 || last_done < 0 || sb.reload_first_read < first_done + 48)
+      case_error("depth slot refill: the refilled tile row was read before its first burst could be written");
+    if (sb.reload_last_read + 8 >= last_done)
+      case_error($sformatf("depth slot refill: the refilled tile row was read at edge %0d, not 8 edges before its last burst at edge %0d",
+                           sb.reload_last_read, last_done));
+    if (sb.reload_far_cells != 0)
+      case_error($sformatf("depth slot refill: %0d reads of cells past the first burst", sb.reload_far_cells));
+    for (int i = 0; i < ITERATIONS; i++)
+      if (sb.reload_sole[i] < 32)
+        case_error($sformatf("depth slot refill: only %0d pixels read the refilled tile row in iteration %0d alone",
+                             sb.reload_sole[i], i));
+    if (sb.mismatches != mismatches_before)
+      case_error($sformatf("depth slot refill: %0d pixels differ from the model", sb.mismatches - mismatches_before));
+    check_counters("depth_window refill");
+    sb.check_requests(1, "depth_window refill");
+    sb.watch_reload(-1, -1, -1, -1);
+    depth_cell_value.delete();
   endtask
 
   // denominators in the model's s27.20
@@ -1875,6 +1988,62 @@ module ptw_tb;
     drain("rounding new attributes");
     check_counters("rounding new attributes");
     sb.check_requests(0, "rounding new attributes");
+
+    refinement_reach();
+  endtask
+
+  // Let every iteration's estimate reach the output. At a parallax of 4,096
+  // pixels for a change of 1.0 in w, one LSB of inverse depth moves the
+  // position by 1/16 of a pixel, and samples spread over 4,096 LSBs within a
+  // cell turn a quarter-pixel step into up to a pixel. An error in any
+  // iteration then moves where the next one samples, and so the output. The
+  // row slope of 1/128 takes the vertical weight through all its values.
+  task automatic refinement_reach();
+    params_t p;
+    real weight;
+    int least;
+    set_latency(40, 0, 0);
+    depth_low = 16'h0100;
+    depth_high = 16'h1100;
+
+    // Scale A by a quarter, so that the parallax of B counts four times.
+    weight = 0.25;
+    p = geometry::frame_params(1024, 3, 2048, 1024, TEX_BASE_B, DEPTH_BASE_A);
+    geometry::set_matrix(p, A_START, weight, 0.0, weight * 200.25, weight / 128.0, weight * 8.0, weight * 300.5, 0.0,
+                         0.0, weight);
+    geometry::set_matrix(p, A_END, weight, 0.0, weight * 200.25, weight / 128.0, weight * 8.0, weight * 300.5, 0.0,
+                         0.0, weight);
+    geometry::set_parallax(p, B_START, 1024.0, 0.0);
+    geometry::set_parallax(p, B_END, 1024.0, 0.0);
+    p.w0 = 16'h0900;
+    p.depth_margin = 2;
+    write_params(p);
+    control(1, 1);
+    $display("[%0d] rounding: rough depth grid at a parallax of 4096 pixels", cycle);
+    sb.clear_reach();
+    sb.measure_reach = 1;
+    // Rows 900 cycles apart keep the rows eight apart, which share line
+    // slots, clear of the cycles in which a slot may still be held.
+    tg.frame_start();
+    repeat (3) begin
+      tg.row(1024);
+      tg.idle(900);
+    end
+    tg_wait();
+    sb.measure_reach = 0;
+    drain("rounding rough grid");
+    check_counters("rounding rough grid");
+    sb.check_requests(1, "rounding rough grid");
+
+    // check that an error of one LSB in each iteration moves enough pixels
+    least = sb.reach_pixels / 10;
+    for (int i = 0; i < ITERATIONS; i++) begin
+      $display("rounding: one LSB of inverse depth in iteration %0d changes %0d of %0d pixels", i, sb.reach_moved[i],
+               sb.reach_pixels);
+      if (sb.reach_pixels == 0 || sb.reach_moved[i] < least)
+        case_error($sformatf("rounding: one LSB of inverse depth in iteration %0d changes only %0d of %0d pixels",
+                             i, sb.reach_moved[i], sb.reach_pixels));
+    end
   endtask
 
   // Each broken timing-generator rule counts once in ERR_INPUT, and the block
