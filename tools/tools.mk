@@ -60,6 +60,69 @@ EQUIVALENCE_LIBS := $(SLOW_LIBS) $(sort $(wildcard $(NLDM)/asap7sc7p5t_*_SLVT_SS
 equivalence_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(EQUIVALENCE_LIBS)))|' tools/eqcheck_$(2).yaml.in > $(1)/$(2).yaml
 equivalence = cd $(1) && { eqcheck --config $(2).yaml > $(2).out 2>&1; status=$$?; tail -3 $(2).out; exit $$status; }
 
+# Mutant proofs: the RTL of each patched copy against the design's, from the reset, in both directions
+# A patch that is proved changes no output. Set MUTANT_BAD=1 to add the patches that must fail.
+MUTANT_PATCHES ?= $(sort $(wildcard tests/cases/mutants/*.patch))
+MUTANT_LIST = $(MUTANT_PATCHES) $(if $(MUTANT_BAD),$(sort $(wildcard tests/cases/mutants/bad/*.patch)))
+MUTANT_PROOFS := $(BUILD)/mutant_proofs
+MUTANT_THREADS ?= 4
+MUTANT_BUDGET ?= 600
+
+# $(call mutant_reference,SOURCES,FILE.v,LOG,DEFINES)
+mutant_reference = gatesyn ref --top ptw $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out $(addprefix -D ,$(4)) \
+                   --threads $(MUTANT_THREADS) --findings $(2:.v=.findings) -o $(2) $(1) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# The checker refuses word-level cells and x in a candidate, so each side's reference is lowered to Yosys's
+# gate cells with every x tied to 0. Proving both directions leaves no x of either reference unchecked.
+# techmap leaves zero-width wires, which the checker also refuses.
+MUTANT_BOX_LIBS := $(filter %_SEQ_RVT_SS_nldm_220123.lib $(NLDM)/fake%.lib,$(SLOW_LIBS))
+lower_reference = yosys -q -l $(3) -p "read_liberty -lib $(MUTANT_BOX_LIBS); read_verilog -icells $(1); hierarchy -top ptw; \
+                  techmap; setundef -zero; write_verilog -noexpr -noattr $(2)" > /dev/null 2>&1 || { tail -20 $(3); exit 1; }; \
+                  sed -i '/^  wire \[-1:0\] [^ ]*;$$/d' $(2)
+
+# $(call mutant_job,FOLDER,GOLDEN,CANDIDATE,JOB)
+mutant_job = sed -e 's|@LIBERTY@|$(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS)))|' -e "s|@GOLDEN@|$(2)|g" \
+                 -e "s|@CANDIDATE@|$(3)|g" -e "s|@JOB@|$(4)|g" -e 's|@THREADS@|$(MUTANT_THREADS)|' \
+                 -e 's|@BUDGET@|$(MUTANT_BUDGET)|' tools/eqcheck_mutant.yaml.in > $(1)/$(4).yaml
+
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	@test -n "$(strip $(MUTANT_LIST))" || { echo "mutant proofs: no patch listed"; exit 1; }
+	@rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)/design
+	@echo "mutant proofs: $(LEVEL), reference of the design$(if $(RTL_DEFINES), with $(RTL_DEFINES))"
+	@$(call mutant_reference,$(RTL),$(MUTANT_PROOFS)/design/design.v,$(MUTANT_PROOFS)/design/reference.log,$(RTL_DEFINES))
+	@$(call lower_reference,$(MUTANT_PROOFS)/design/design.v,$(MUTANT_PROOFS)/design/design_gates.v,$(MUTANT_PROOFS)/design/lower.log)
+	@failed=; \
+	for patch in $(MUTANT_LIST); do \
+	    name=$$(basename $$patch .patch); \
+	    dir=$(MUTANT_PROOFS)/$$name; \
+	    echo "mutant proofs: $$name, reference of the patched copy"; \
+	    mkdir -p $$dir/in && cp -r rtl $$dir/ && cp $(MUTANT_PROOFS)/design/design* $$dir/in/; \
+	    if ! patch --no-backup-if-mismatch -s -F0 -p1 -d $$dir -i $$(realpath $$patch); then \
+	        echo "mutant proofs: $$name: the patch does not apply"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    ( $(call mutant_reference,$(addprefix $$dir/,$(RTL)),$$dir/in/mutant.v,$$dir/reference.log,$(RTL_DEFINES)) ) && \
+	    ( $(call lower_reference,$$dir/in/mutant.v,$$dir/in/mutant_gates.v,$$dir/lower.log) ) || \
+	        { echo "mutant proofs: $$name: no reference"; failed="$$failed $$name"; continue; }; \
+	    summary=; missed=; \
+	    for direction in forward backward; do \
+	        if [ $$direction = forward ]; then golden=design; candidate=mutant; else golden=mutant; candidate=design; fi; \
+	        $(call mutant_job,$$dir,$${golden},$${candidate},$${direction}); \
+	        echo "mutant proofs: $$name, proving $$direction"; \
+	        start=$$(date +%s); \
+	        ( cd -P $$dir && eqcheck --config $$direction.yaml > $$direction.out 2>&1 ); status=$$?; \
+	        verdict=$$(grep -o 'Verdict: [A-Z-]* (exit [0-9])' $$dir/$$direction.out | tail -1 | sed 's/^Verdict: //'); \
+	        [ -n "$$verdict" ] || verdict="no verdict (exit $$status)"; \
+	        summary="$$summary, $$direction $$verdict in $$(( $$(date +%s) - start )) s"; \
+	        [ $$status -eq 0 ] && [ "$$verdict" = "EQUIVALENT (exit 0)" ] || missed=1; \
+	    done; \
+	    echo "mutant proofs: $$name$$summary"; \
+	    [ -z "$$missed" ] || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "mutant proofs: $(LEVEL) failed:$$failed"; exit 1; fi; \
+	echo "mutant proofs: $(LEVEL) passed, $(words $(MUTANT_LIST)) of $(words $(MUTANT_LIST)) proved"
+
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
