@@ -2,26 +2,29 @@ ptw3-bench-2: bench phases for the two survivors of ptw3's mutant check
 =======================================================================
 
 ``signoff run signoff/LEVEL.toml --only lock,design,bench,coverage,mutants
--j 5`` ran on ``ptw3`` and then on ``ptw`` at commit 8d926a8 with the
-testbench changes below in the working tree. Only ``tb/`` changed. The RTL,
-the reference model and both design files are those of the commit, and the
-bench keeps its twelve runs.
+-j 5`` ran on ``ptw3`` and then on ``ptw`` with the testbench changes below,
+which commit b7f87d9 holds. Only ``tb/`` changed, and the bench keeps its
+twelve runs. The RTL, the
+reference model and both design files are unchanged. A first pair of runs,
+with ``signoff/pending`` still listing ``ptw3:mutants``, failed ptw3's
+mutant check on that row alone, because nothing failed under it any more.
+The row was removed, and the pair was repeated on the same bench.
 
 .. code-block:: text
 
    ptw3
-   PASS  bench        16 of 16 items passed, 168 s
-   PASS  coverage     3 of 3 items passed, 194 s
-   FAIL  mutants      2 of 3 items passed, 703 s
-         fail pending/*: nothing fails under the pending row ptw3:mutants: remove the row
+   PASS  bench        16 of 16 items passed, 141 s
+   PASS  coverage     3 of 3 items passed, 154 s
+   PASS  mutants      2 of 2 items passed, 639 s
    all: 86.667 % (at least 85), 26 of 30 caught (1 others proved equivalent)
    control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
 
    ptw
-   PASS  bench        16 of 16 items passed, 164 s
-   PASS  coverage     3 of 3 items passed, 228 s
-   PASS  mutants      2 of 2 items passed, 594 s
+   PASS  bench        16 of 16 items passed, 140 s
+   PASS  coverage     3 of 3 items passed, 151 s
+   PASS  mutants      2 of 2 items passed, 563 s
    all: 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
 
 Cause
 -----
@@ -127,14 +130,11 @@ the same as before.
 Open items
 ----------
 
-The mutant check of ptw3 fails on its pending item alone, because
-``signoff/pending`` still lists ``ptw3:mutants`` while nothing fails under
-it. That row must be removed. The survivors of ptw3's draw are gate_open
-stuck at 1, ``g_refine[0].u_gate.test_enable`` inverted at the third unit
-gate, the lead FIFO's write-busy term and bit 0 of the registered read
-response, and in control the inverted condition of
-``u_cache.u_axi_read.block_later`` (mutant 98), all as in run
-ptw3-bench-1. The three survivors of ptw are unchanged.
+The survivors of ptw3's draw are gate_open stuck at 1,
+``g_refine[0].u_gate.test_enable`` inverted at the third unit gate, the lead
+FIFO's write-busy term and bit 0 of the registered read response, and in
+control the inverted condition of ``u_cache.u_axi_read.block_later`` (mutant
+98), all as in run ptw3-bench-1. The three survivors of ptw are unchanged.
 
 The sign-off ``gatesim`` check, which runs the bench on the netlists, was
 not run, nor were ``make test`` and the unit clock gate checks. The refill
