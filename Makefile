@@ -274,7 +274,7 @@ signoff-run:
 	@grep -q '^SIGNOFF PASS' $(LOGS)/signoff.log || { echo "signoff $(LEVEL): $$(tail -1 $(LOGS)/signoff.log)"; exit 1; }
 
 signoff-own:
-	$(call run_steps,signoff-own $(LEVEL),retimed-check floorplan-check targets clock-report gating gate-checks)
+	$(call run_steps,signoff-own $(LEVEL),retimed-check floorplan-check targets clock-report gating gate-checks mutant-proofs)
 
 clean:
 	rm -rf $(BUILD) build/signoff-early-$(LEVEL) build/signoff-layout-$(LEVEL) build/signoff-bench-$(LEVEL)
