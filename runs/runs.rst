@@ -440,3 +440,13 @@ the end of placement for the congestion report.
      - 0
      - 123,831 placed
      - 33,087
+   * - :doc:`ptw3-bench-2`
+     - b7f87d9
+     - both levels: sign-off bench, coverage and mutants with the refill and rough-grid phases; mutants 26 of 30 (ptw3) and 27 of 30 (ptw), coverage unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

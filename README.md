@@ -10,7 +10,7 @@ It is a flat ASAP7 block, top module `ptw`, closed at 1.08 GHz (SS, 0.63 V,
 
 - `ptw`, release 1.1, with two refinement iterations and eight SRAM macros;
 - `ptw3`, the derivative with the three iterations and nine macros that the
-  requirements plan, not yet released.
+  requirements plan, to be released as 1.2.
 
 ![Routed layout of ptw](doc/images/ptw_layout.png)
 
@@ -27,7 +27,7 @@ each unit's registers lie.
 | level | state | figures from |
 |---|---|---|
 | `ptw` | **signed off**, release 1.1 (commit d7f783f), and again at commit 5cd5257 with the derivative's changes | runs signoff-4 and release-3 (d7f783f), signoff-5 (5cd5257) |
-| `ptw3` | built to GDS, **not signed off**: `SIGNOFF OPEN`, every sign-off check and own check passing but the mutant check | run ptw3-signoff-1, commit 6c03ec8 |
+| `ptw3` | built to GDS, **not signed off**: every sign-off check and own check passed in run ptw3-signoff-1 but the mutant check, which now passes (run ptw3-bench-2); the release run of 1.2 is still to come | runs ptw3-signoff-1 (6c03ec8), ptw3-bench-2 (8d926a8), views-5 |
 
 `ptw` is unchanged. The commits since release 1.1 let the top take its
 iteration count from a define and add the derivative, and `ptw` from a clean
@@ -40,18 +40,22 @@ a macro and the unit gates' enable slack), so its rows of
 `runs/signoff.csv` stand (run signoff-5).
 
 `ptw3` went through a whole `make signoff-ptw3` from a clean checkout (run
-ptw3-signoff-1): 27 checks passed, and the mutant check catches 24 of the
-whole draw's 30 mutants, two short of its bar. The bench is locked, so
-`signoff/pending` lists `ptw3:mutants` with its cause (two survivors that
-the bench does not reach, four that change no output). Its outline is
-frozen in its settings, and the next step is to add it to its locked limits
-and release `ptw3` as 1.2.
+ptw3-signoff-1): 27 checks passed, and the mutant check caught 24 of the
+whole draw's 30 mutants, two short of its bar. The bench has since gained a
+phase that reads a depth slot while the loader refills it and a phase on a
+rough depth grid, and the mutant check now catches 26 of 30 at `ptw3` and
+27 of 30 at `ptw` (run ptw3-bench-2), so `signoff/pending` is empty. The
+outline is now a locked goal of `ptw3` (die area at most 56,868.0 um2), and
+the hand-off views of both levels are committed in `views/` and compared
+by sign-off (run views-5). What remains for release 1.2 is one `make
+signoff` of both levels with the release bars from a clean checkout (see
+Release 1.2).
 
 ## Targets
 
 The `ptw` column comes from run signoff-4 (commit d7f783f) and the `ptw3`
 column from run ptw3-signoff-1 (commit 6c03ec8), unless the source names
-another run. "sign-off" means the installed `signoff` command.
+another run. The layout of each level is unchanged since those runs. "sign-off" means the installed `signoff` command.
 
 | target | limit | `ptw`, release 1.1 | `ptw3` | source |
 |---|---|---|---|---|
@@ -73,13 +77,15 @@ another run. "sign-off" means the installed `signoff` command.
 | static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | 1.07 % VDD, 0.83 % VSS | sign-off `ir` |
 | power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.6 mW | 81.1 mW, no goal | sign-off `power` (estimate) |
 | standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | 19,059 um2, no goal | sign-off `placement` |
-| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,868 um2 (frozen in settings) | sign-off `goals`, ptw3-synth-1 |
+| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`, ptw3-synth-1 |
 | size | about 50,000 placed cells | 92,948 synthesized, 113,024 placed with taps | 99,883 synthesized, 123,831 placed with taps | sign-off `size`, route-6, ptw3-route-1 |
 | utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
-| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | **24 of 30**, 19 of 20 (pending) | sign-off `mutants` |
-| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at f316b82 |
-| CI | under 20 minutes | 15 min 10 s for both levels side by side, at most 18.0 GB of memory (14 min 12 s and 19.5 GB at ba45eb1) | | `.ci/run` from a clean clone of f316b82 with an empty HOME |
+| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage`, ptw3-bench-2 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, ptw3-bench-2 |
+| timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.5 ps | within 1.1 and 1.4 ps, **but three scan inputs up to 1.9 and 2.4 ps** | views-5 |
+| hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, views-5 |
+| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at b7f87d9 |
+| CI | under 20 minutes | 14 min 27 s for both levels side by side (15 min 10 s and at most 18.0 GB of memory at f316b82) | | `.ci/run` from a clean clone of b7f87d9 with an empty HOME, beside other jobs |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
@@ -154,6 +160,38 @@ that each level tolerates. What differs from `ptw`:
 
 Review findings D1 to D5 of the derivative's plan are in
 `doc/design_review.rst`, each with what covers it.
+
+## Release 1.2
+
+Release 1.2 adds `ptw3` beside `ptw` and leaves `ptw`'s layout as it was in
+release 1.1. It is not yet signed off: its release commit is still to be
+chosen, and its release run, one `make signoff` of both levels with the
+release bars (`SIGNOFF_FLAGS=--release`) from a clean checkout, has not
+been made. Since release 1.1:
+
+- the top takes its refinement iteration count from `PTW_ITERATIONS`
+  (2 where the build does not define it), and `ptw3` defines 3;
+- `ptw3` has its own design file, sign-off configuration, locked limits
+  with its outline as a goal, and layout settings (runs ptw3-synth-1 and
+  ptw3-route-1);
+- the bench reads a depth slot while the loader refills it and samples a
+  rough depth grid in which every iteration's estimate reaches the output,
+  at both iteration counts (run ptw3-bench-2); no earlier run, check or
+  tolerance was removed;
+- `make mutant-proofs` proves a surviving mutant equal to the design;
+- the abstract, both timing models and both SDC files of each level are
+  committed in `views/ptw` and `views/ptw3`, and every whole sign-off run
+  compares them with those that `make views` has just built (run views-5);
+- the clock report fails on a missed or untimed unit gate enable, and the
+  floorplan check on a pin over a macro or a depth channel.
+
+| level | state | run |
+|---|---|---|
+| `ptw` | signed off as release 1.1; final DEF equal byte for byte to release 1.1's at 8897332 | signoff-5, ptw-rebuild-1 |
+| `ptw3` | every check passed but mutants in ptw3-signoff-1; mutants, coverage and the views pass since | ptw3-signoff-1, ptw3-bench-2, views-5 |
+
+The Targets table gives every target of both levels with its source run,
+and Known weaknesses what is still missed.
 
 ## Release 1.1
 
@@ -262,15 +300,21 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 
 ## Known weaknesses
 
-- `ptw3`'s mutant check catches 24 of 30 of the whole draw, against a bar
-  of 26 (run ptw3-signoff-1). Two survivors are bench gaps: no run reads the
-  second depth copy's slot while it loads (`g_copy[1].head[1]` inverted),
-  and no depth grid is rough enough that an error in the second of three
-  iterations moves the third's result (`upper_digits_3[3]` of `g_refine[1]`
-  stuck at 0). The other four change no output. The bench is locked, so the
-  miss stands in `signoff/pending`.
-- `ptw3` has 11,227 hold buffers against `ptw`'s 7,822, 751 of them at SRAM
-  inputs against 137 (run ptw3-route-1). The depth copies hang on clock
+- `ptw3`'s mutant check catches 26 of 30 of the whole draw, exactly its
+  bar (run ptw3-bench-2). Its four survivors are those of `ptw` below and a
+  unit gate's test enable inverted, which shows only when the gate's clock
+  stops and so at no port. The control draw's one survivor, the inverted
+  condition of `u_cache.u_axi_read.block_later`, was not analysed.
+- The timing models of `ptw3` give the block's port timing within 1.1 ps at
+  SS and 1.4 ps at FF on every port but `scan_in[8]`, `scan_in[11]` and
+  `scan_in[15]`, where they differ by up to 1.9 ps at SS and 2.4 ps at FF
+  (run views-5), against the 1.5 ps that the views are held to. Each of
+  these pins drives about 78 um of wire to its first cell, and the model
+  lumps that load at the pin. The scan inputs matter in shift mode, which
+  has no model, and their hold slack beyond the budget is at least 23.8 ps
+  at FF. The layout was not changed for it.
+- `ptw3` has 11,227 hold buffers against `ptw`'s 7,822, 6,407 of them on
+  scan shift hops and 751 at SRAM inputs against 137 (run ptw3-route-1). The depth copies hang on clock
   leaves 28 to 38 um from their drivers, so their clocks arrive late. The
   cause of the rise on scan shift and functional paths was not traced.
 - `ptw3`'s placement puts each iteration's registers south of the depth
@@ -282,21 +326,25 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   Repair on the global routes closes it, and the extracted routes read
   +21.0 ps before the ECO stage, but a change upstream should be judged at
   the global routes.
-- `make signoff` was not run as one command for both levels. Each level
-  ran `make signoff-LEVEL` from a clean checkout of its own, ptw3 at
+- `make signoff` has not yet been run as one command for both levels. Each
+  level ran `make signoff-LEVEL` from a clean checkout of its own, ptw3 at
   6c03ec8 (run ptw3-signoff-1) and ptw at 5cd5257 (run signoff-5), because
   the two whole runs need 51 GB side by side and over four hours one after
-  the other.
+  the other. The release run of 1.2 is to be that command.
 - `ptw` keeps 49 pins of the register port over the halo and west edge of
   its first depth copy, as released; the floorplan check lists them apart
   (`pins_over_macros_allowed`), and `ptw3` has none.
-- Three mutants survive the mutant check: `gate_open` stuck at 1
-  (`rtl/ptw.sv`), the lead FIFO's write-busy stuck at 0
+- Three mutants survive the mutant check at both levels: `gate_open` stuck
+  at 1 (`rtl/ptw.sv`), the lead FIFO's write-busy without `pixel_valid`
   (`rtl/ptw_cache.sv`) and bit 0 of the registered read response stuck at 1
-  (`rtl/ptw_axi_read.sv`). The last two were shown equivalent by reasoning
-  on the RTL. Bit 0 of the response is never read, because an error is bit 1
-  alone, and the lead FIFO's busy always ends at least 8 cycles inside the
-  300-cycle window that keeps the gates open.
+  (`rtl/ptw_axi_read.sv`). `make mutant-proofs` proves the last one equal
+  to the design from the reset at both levels, in about 3 minutes a level
+  (`tools/README.rst`). The lead FIFO's mutant is argued by reasoning
+  alone: its busy always ends at least 8 cycles inside the 300-cycle window
+  that keeps the gates open. The equivalence checker gave no answer on it
+  within 600 s at either level, because the argument rests on a sum of two
+  counters that its search does not find, so its case stays apart in
+  `tests/cases/mutants/undecided`.
 - `gate_open` stuck at 1 shows at the ports only for a read beat with no
   burst outstanding, which the AXI4 rules forbid, because every gated event
   register keeps its unit busy until it clears. A directed test of the
@@ -351,7 +399,8 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 | `signoff/` | the sign-off configuration and locked limits of each level, and the pending list |
 | `runs/signoff.csv` | the main sign-off figures, written by the sign-off command with `--record` |
 | `runs/` | the table of layout runs and a record of each run that decided something |
-| `tests/cases/` | inputs that the project's own checks are seen to fail on |
+| `tests/cases/` | inputs that the project's own checks are seen to fail on, and the mutants that `make mutant-proofs` proves |
+| `views/` | the committed hand-off views of each level, generated by `make views` and `make views-commit` |
 
 ## Building and testing
 
@@ -367,13 +416,15 @@ into `build/LEVEL`: `make LEVEL=ptw3 final` builds the derivative.
 | `make test` | the CI run, for both levels side by side: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/LEVEL` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
-| `make views` | the hand-off views in `build/LEVEL/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views in `build/LEVEL/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, the small ones headed with the commit of their layout sources |
+| `make views-commit` | copies the abstract, both models and both SDC files of `build/LEVEL/views` into `views/LEVEL`, which sign-off's `rebuilt` check compares with each fresh build |
+| `make mutant-proofs` | proves each mutant in `tests/cases/mutants` equal to the design from the reset (`MUTANT_BAD=1` adds the cases that must fail) |
 | `make gate-power` | the workload and idle runs on the final netlist, and the idle-to-full power ratio at TT and SS on the final stage's extracted routes |
 | `make power-split` | the power of the last `make gate-power` run by kind of cell, threshold voltage and register |
 | `make load-fraction` | a netlist with a gate on every enable, and the share of workload cycles in which each register loads |
 | `make repair-count` | repair buffers of the layout by stage and by cause |
 | `make unit-map` | a picture of each unit's registers on the final layout, in `doc/images/LEVEL_units.png` |
-| `make signoff` | for each level in turn (`make signoff-LEVEL` for one), the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput) |
+| `make signoff` | for each level in turn (`make signoff-LEVEL` for one), the whole flow, then the sign-off command beside the project's own checks: the retimed list, the floorplan and utilization check, fan-out, stage use, SLVT share, the clock report, the unit clock gate check, scan shift, four-state and idle power simulations (with the workload's latency and throughput), and the mutant proofs; the views are built before the sign-off command runs |
 
 The ECO stage (`make eco`, `flow/eco.tcl`) stands between routing and the
 final database. It times the extracted routes at SS and FF, and where setup,
