@@ -137,6 +137,11 @@ module axi_read_slave
       return arvalid !== 1'b1;
     if (beat == 7 && !bursts[0].depth && bursts.size() > 1 && bursts[1].reload)
       return 1;
+    // A texel line has its line buffer from its first beat, so its later
+    // beats never wait for room: from its second beat to its seventh, the
+    // edge after next takes a beat of the same line.
+    if (!bursts[0].depth && beat >= 1 && beat <= 6)
+      return 1;
     return 0;
   endfunction
 
