@@ -450,3 +450,13 @@ the end of placement for the congestion report.
      - n/a
      - n/a
      - n/a
+   * - :doc:`ptw3-bench-3`
+     - 5a1c5f8
+     - both levels: sign-off bench, coverage, mutants and netlist simulation with rready required high inside a texel burst; ptw3's control draw 20 of 20 (was 19 of 20), whole draws unchanged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
