@@ -460,3 +460,13 @@ the end of placement for the congestion report.
      - n/a
      - n/a
      - n/a
+   * - :doc:`release-4`
+     - 77802d1
+     - release 1.2: one make signoff of both levels with the release bars from a clean checkout, SIGNOFF PASS for ptw and ptw3 with every own check passing, 4 h 24 min; ptw's final DEF equal to release 1.1's
+     - +18.2 (ptw), +20.3 (ptw3)
+     - 0
+     - +32.7 SS, +12.0 FF (ptw); +29.4 SS, +11.1 FF (ptw3)
+     - 0
+     - 0
+     - 92,948 (ptw), 99,883 (ptw3) synthesized
+     - 30,797 (ptw), 32,899 (ptw3)
