@@ -8,9 +8,11 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-This guide describes release 1.1, commit d7f783f, which a whole ``make
-signoff`` (run signoff-4) and a release run (run release-3) signed off from
-clean checkouts. Its layout is that of commit d36fc9f (run route-6).
+This guide describes release 1.2, commit 77802d1, which one ``make
+signoff`` with the release bars signed off at both levels from a clean
+checkout (run release-4). ``ptw``'s layout in it is that of release 1.1,
+commit d7f783f (runs signoff-4 and release-3), made at commit d36fc9f (run
+route-6); its final DEF is equal byte for byte.
 Release 1.1 has the outline, the supply pins, the ports and the registers
 of release 1.0 (commit 78648cc), its pins on the same edges and layers, and
 lower power. Build the views with ``make views`` from a clean checkout of
@@ -20,9 +22,8 @@ The project also builds a second level, ``ptw3``, with three refinement
 iterations and nine SRAM macros (see Three-iteration derivative in the
 specification). Both levels carry the cell and top module name ``ptw`` and
 the same ports, so a chip uses one level or the other, never both. This
-guide describes release 1.1 of ``ptw`` first. The section The three-iteration
-level ptw3 gives what differs in ``ptw3``, which is to be released as 1.2.
-``ptw3`` is not yet signed off, and its release run is still to come.
+guide describes ``ptw`` first. The section The three-iteration level ptw3
+gives what differs in ``ptw3``. Both are signed off in release 1.2.
 
 Every figure below names the run and the commit that gave it, and each run
 has a record among the project's runs. Run views-4 read the views that
@@ -41,12 +42,13 @@ pixels wherever a third iteration moves the position. Each is bit-exact
 with the reference model at its own iteration count.
 
 Because both carry the cell name ``ptw``, both eye instances of a chip use
-the same level. Choose ``ptw`` as long as you need a signed-off block,
-because ``ptw3`` is not yet signed off. Choose ``ptw3`` once release 1.2 is
-signed off, if you want the third iteration. It costs 629 um2 of die area
+the same level. Choose ``ptw3`` if you want the third iteration, which the
+requirements plan; choose ``ptw`` for the smaller die, lower power and the
+longer tolerated read latency, or to keep a floorplan made for release
+1.1, whose layout ``ptw`` keeps unchanged. ``ptw3`` costs 629 um2 of die area
 (1.1 %), 6 more cycles from pixel to cache request, 6 fewer cycles of
 tolerated interconnect read latency and about 10 % more power at full load
-(81.13 against 73.64 mW at TT, runs ptw3-signoff-1 and signoff-4).
+(81.13 against 73.64 mW at TT, run release-4).
 
 Views
 -----
@@ -379,11 +381,12 @@ and it keeps the ports, registers, clocks, budgets and programming of
 gives. Build its views with ``make LEVEL=ptw3 views`` into
 ``build/ptw3/views``. The committed copies are in ``views/ptw3``.
 
-``ptw3`` is to be released as 1.2. Its first whole sign-off run (run
-ptw3-signoff-1, commit 6c03ec8) passed every check and every project check
-but the mutant check, which stays pending, so the run ended in ``SIGNOFF
-OPEN``. The release run is still to come. Until then, every figure below
-is that of the run it names.
+``ptw3`` is released as 1.2, commit 77802d1: the release run (run
+release-4) printed ``SIGNOFF PASS`` with every project check passing, and
+gave every figure of its first whole sign-off run (run ptw3-signoff-1,
+commit 6c03ec8, the same layout), which ended ``SIGNOFF OPEN`` on the
+mutant check alone before the bench was extended. Every figure below is
+that of the run it names.
 
 Outline and pins of ptw3
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -9,8 +9,8 @@ It is a flat ASAP7 block, top module `ptw`, closed at 1.08 GHz (SS, 0.63 V,
 100 C). The project builds it at two levels from the same RTL:
 
 - `ptw`, release 1.1, with two refinement iterations and eight SRAM macros;
-- `ptw3`, the derivative with the three iterations and nine macros that the
-  requirements plan, to be released as 1.2.
+- `ptw3`, release 1.2, the derivative with the three iterations and nine
+  macros that the requirements plan.
 
 ![Routed layout of ptw](doc/images/ptw_layout.png)
 
@@ -26,40 +26,34 @@ each unit's registers lie.
 
 | level | state | figures from |
 |---|---|---|
-| `ptw` | **signed off**, release 1.1 (commit d7f783f), and again at commit 5cd5257 with the derivative's changes | runs signoff-4 and release-3 (d7f783f), signoff-5 (5cd5257) |
-| `ptw3` | built to GDS, **not signed off**: every sign-off check and own check passed in run ptw3-signoff-1 but the mutant check, which now passes (run ptw3-bench-2); the release run of 1.2 is still to come | runs ptw3-signoff-1 (6c03ec8), ptw3-bench-2 (8d926a8), views-5 |
+| `ptw` | **signed off**, release 1.1 (commit d7f783f), and again in release 1.2 (commit 77802d1) with the same layout and figures | runs signoff-4 and release-3 (d7f783f), release-4 (77802d1) |
+| `ptw3` | **signed off**, release 1.2 (commit 77802d1) | run release-4 (77802d1) |
 
-`ptw` is unchanged. The commits since release 1.1 let the top take its
-iteration count from a define and add the derivative, and `ptw` from a clean
-checkout of commit 8897332, the last commit that changes an input of its
-layout, gives the final DEF and netlist of release 1.1 byte for byte (run
-ptw-rebuild-1). A whole `make signoff-ptw` from a clean checkout of commit
-5cd5257 then printed `SIGNOFF PASS` with every figure equal to release
-1.1's and every own check passing, the two new figures included (pins over
-a macro and the unit gates' enable slack), so its rows of
-`runs/signoff.csv` stand (run signoff-5).
+Release 1.2 is commit 77802d1. From one clean checkout of it, `make signoff
+SIGNOFF_FLAGS=--release` built both levels and printed `SIGNOFF PASS` for
+`ptw` and then for `ptw3`, with every own check passing, in 4 hours 24
+minutes (run release-4). `ptw`'s final DEF is that of release 1.1 byte for
+byte, `ptw3`'s that of run ptw3-route-1, the committed hand-off views of
+both levels equal the ones the run built, and every figure equals that of
+run signoff-4 (`ptw`) and run ptw3-signoff-1 (`ptw3`). CI passed on the
+release commit in 18 min 55 s.
 
-`ptw3` went through a whole `make signoff-ptw3` from a clean checkout (run
-ptw3-signoff-1): 27 checks passed, and the mutant check caught 24 of the
-whole draw's 30 mutants, two short of its bar. The bench has since gained a
-phase that reads a depth slot while the loader refills it and a phase on a
-rough depth grid, and the mutant check now catches 26 of 30 at `ptw3` and
-27 of 30 at `ptw` (run ptw3-bench-2), so `signoff/pending` is empty. The
-outline is now a locked goal of `ptw3` (die area at most 56,868.0 um2), and
-the hand-off views of both levels are committed in `views/` and compared
-by sign-off (run views-5). What remains for release 1.2 is one `make
-signoff` of both levels with the release bars from a clean checkout (see
-Release 1.2).
+After the release commit, the bench gained one check, that the read port
+keeps `m_axi_rready` high inside a texel burst, which catches the one
+survivor of `ptw3`'s control draw (run ptw3-bench-3, commit 5a1c5f8). The
+bench, coverage, mutant and netlist simulation checks pass with it at both
+levels; a whole sign-off run has not been made with it.
 
 ## Targets
 
-The `ptw` column comes from run signoff-4 (commit d7f783f) and the `ptw3`
-column from run ptw3-signoff-1 (commit 6c03ec8), unless the source names
-another run. The layout of each level is unchanged since those runs. "sign-off" means the installed `signoff` command.
+Both columns come from run release-4 (release commit 77802d1), whose
+figures equal those of runs signoff-4 (`ptw`, commit d7f783f) and
+ptw3-signoff-1 (`ptw3`, commit 6c03ec8), unless the source names another
+run. The layout of each level is unchanged since those runs. "sign-off" means the installed `signoff` command.
 
-| target | limit | `ptw`, release 1.1 | `ptw3` | source |
+| target | limit | `ptw` | `ptw3` | source |
 |---|---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`), signoff-4, ptw3-signoff-1 |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`), release-4 |
 | request latency | at most 48 cycles | 34 for every pixel | 40 for every pixel | sign-off `bench`, every run |
 | output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | 300, spread 0 | sign-off `bench` and `goals` |
 | setup at SS with OCV, `func` | met | +18.2 ps | +20.3 ps | sign-off `slack` |
@@ -69,23 +63,23 @@ another run. The layout of each level is unchanged since those runs. "sign-off" 
 | datapath register fan-out | at most 24 sinks | 24 | 24 | `make targets` |
 | stage use, evaluator and iterations | at least 55 % of the period | 32 of 32 stages pass | 39 of 39 stages pass | `make targets` |
 | SLVT share | at most 25 % of cells | 1.51 % | 1.36 % | `make targets` |
-| idle power | at most 15 % of full load, TT and SS | 6.29 % and 9.28 % | 5.99 % and 9.03 % | `make gate-power` on the extracted routes, power-2 and ptw3-signoff-1 |
+| idle power | at most 15 % of full load, TT and SS | 6.29 % and 9.28 % | 5.99 % and 9.03 % | `make gate-power` on the extracted routes, release-4 |
 | scan | 16 chains, every flop | 16 chains of 1,499 flops | 16 chains of 1,565 to 1,566 flops | `make gate-scan` |
 | control outputs after reset | never unknown | never unknown | never unknown | `make gate-unknown` |
 | unit clock gates | close and open as specified | pass | pass | `make gating` |
-| unit gate enables, SS, extracted | met | +42.2 ps | +49.0 ps | `make clock-report`, ptw-rebuild-1 and ptw3-signoff-1 |
+| unit gate enables, SS, extracted | met | +42.2 ps | +49.0 ps | `make clock-report`, release-4 |
 | static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | 1.07 % VDD, 0.83 % VSS | sign-off `ir` |
 | power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.6 mW | 81.1 mW, no goal | sign-off `power` (estimate) |
 | standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | 19,059 um2, no goal | sign-off `placement` |
-| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`, ptw3-synth-1 |
+| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`, release-4; frozen at ptw3-synth-1 |
 | size | about 50,000 placed cells | 92,948 synthesized, 113,024 placed with taps | 99,883 synthesized, 123,831 placed with taps | sign-off `size`, route-6, ptw3-route-1 |
 | utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
-| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage`, ptw3-bench-2 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 | sign-off `mutants`, ptw3-bench-2 |
+| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage`, release-4 and ptw3-bench-3 |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 at the release commit; 26 of 30, 20 of 20 with the bench of 5a1c5f8 | sign-off `mutants`, release-4 and ptw3-bench-3 |
 | timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.5 ps | within 1.1 and 1.4 ps, **but three scan inputs up to 1.9 and 2.4 ps** | views-5 |
-| hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, views-5 |
-| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at b7f87d9 |
-| CI | under 20 minutes | 14 min 27 s for both levels side by side (15 min 10 s and at most 18.0 GB of memory at f316b82) | | `.ci/run` from a clean clone of b7f87d9 with an empty HOME, beside other jobs |
+| hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, release-4 |
+| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at 77802d1 |
+| CI | under 20 minutes | 18 min 55 s for both levels side by side, beside the release run (14 min 27 s at b7f87d9; at most 18.0 GB of memory at f316b82) | | `.ci/run` from a clean clone of 77802d1 with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
@@ -95,37 +89,48 @@ estimates.
 
 `make signoff` builds every level from the committed files and runs
 `signoff run signoff/LEVEL.toml` beside the project's own checks, one level
-after the other: a whole run peaked at 25.8 GB of the machine's 47 GB (run
-ptw3-signoff-1), so two do not fit side by side. It passes only where the
-command prints `SIGNOFF PASS`. `make signoff-ptw` and `make signoff-ptw3`
-take one level.
+after the other. It passes only where the command prints `SIGNOFF PASS`.
+`make signoff-ptw` and `make signoff-ptw3` take one level.
 
-For `ptw`, run signoff-4 (`make signoff` from a clean checkout of
-d7f783f) printed `SIGNOFF PASS` with every own check passing, and run
-release-3 (`--release` from a second checkout) passed too. Run signoff-5
-(`make signoff-ptw` from a clean checkout of 5cd5257) passed again with the
-same figures, peaking at 25.2 GB. The two levels ran from two clean
-checkouts, one after the other; `make signoff`, which runs both in turn in
-one checkout, was not run as one command.
-
-For `ptw3`, run ptw3-signoff-1 printed:
+Run release-4 is release 1.2: `make signoff SIGNOFF_FLAGS=--release` from
+one clean checkout of 77802d1, with `build/` a link to an empty folder, as
+one command. It ended:
 
 ```
-PASS  slack        36 of 36 items passed, 2104 s
-PASS  clocks       16 of 16 items passed, 4152 s
-PASS  ir           2 of 2 items passed, 3540 s
-PASS  drc          3 of 3 items passed, 6803 s
-OPEN  mutants      1 of 2 items passed, 6986 s
-      fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent) [open: ...]
-PASS  rtl          7 of 7 items passed, 7223 s
-PASS  goals        5 of 5 items passed, 0 s
-N/A   record       19 figures were written to runs/signoff.csv, not compared
-SIGNOFF OPEN ptw3 (not signed off): 27 passed; open: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+PASS  gatesim      24 of 24 items passed, 5115 s
+PASS  drc          3 of 3 items passed, 6221 s
+PASS  mutants      2 of 2 items passed, 6377 s
+PASS  rtl          7 of 7 items passed, 7164 s
+PASS  goals        8 of 8 items passed, 0 s
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+signoff ptw: passed
+...
+PASS  gatesim      24 of 24 items passed, 5385 s
+PASS  drc          3 of 3 items passed, 7156 s
+PASS  mutants      2 of 2 items passed, 7241 s
+PASS  rtl          7 of 7 items passed, 7603 s
+PASS  goals        6 of 6 items passed, 0 s
+PASS  record       21 of 21 items passed, 0 s
+SIGNOFF PASS ptw3: 30 passed; not applicable: frozen, antenna, levels, faults
+signoff ptw3: passed
+signoff: passed
 ```
 
-The run wrote `ptw3`'s rows of `runs/signoff.csv` with `--record`, so its
-record check compared nothing. Its own checks all passed. The record is
-`runs/ptw3-signoff-1.rst`, with a table against signoff-4.
+`ptw` took about 2 hours 10 minutes and `ptw3` about 2 hours 14 minutes,
+4:23:52 in all. The run's own processes held at most 25.8 GB of the
+machine's 47 GB (in `ptw3`'s part; other jobs shared the machine in
+`ptw`'s, see the record), so two levels do not fit side by side but run in
+turn. Every own check passed at both levels, the record check of each
+level found its figures within the bounds of `runs/signoff.csv`, and
+`rebuilt` compared the committed views with the run's own for the first
+time, 5 of 5 at each level. The record is `runs/release-4.rst`, with the
+figures of both levels against signoff-4 and ptw3-signoff-1.
+
+Earlier, `ptw` was signed off as release 1.1 by runs signoff-4 and
+release-3 (d7f783f) and again by signoff-5 (5cd5257), and `ptw3`'s first
+whole run, ptw3-signoff-1 (6c03ec8), ended `SIGNOFF OPEN` on the mutant
+check alone, which the bench of run ptw3-bench-2 fixed.
 
 Of the RTL check's registers, 22,179 of 23,811 in `ptw` and 22,971 of
 24,805 in `ptw3` are proved equal to the RTL. The rest are the copies that
@@ -164,10 +169,10 @@ Review findings D1 to D5 of the derivative's plan are in
 ## Release 1.2
 
 Release 1.2 adds `ptw3` beside `ptw` and leaves `ptw`'s layout as it was in
-release 1.1. It is not yet signed off: its release commit is still to be
-chosen, and its release run, one `make signoff` of both levels with the
-release bars (`SIGNOFF_FLAGS=--release`) from a clean checkout, has not
-been made. Since release 1.1:
+release 1.1. Its release commit is 77802d1, and its release run is
+release-4: one `make signoff` of both levels with the release bars
+(`SIGNOFF_FLAGS=--release`) from a clean checkout, which printed `SIGNOFF
+PASS` for both levels with every own check passing. Since release 1.1:
 
 - the top takes its refinement iteration count from `PTW_ITERATIONS`
   (2 where the build does not define it), and `ptw3` defines 3;
@@ -178,20 +183,24 @@ been made. Since release 1.1:
   rough depth grid in which every iteration's estimate reaches the output,
   at both iteration counts (run ptw3-bench-2); no earlier run, check or
   tolerance was removed;
-- `make mutant-proofs` proves a surviving mutant equal to the design;
+- `make mutant-proofs` proves a surviving mutant equal to the design, and
+  `make signoff` runs it among each level's own checks;
 - the abstract, both timing models and both SDC files of each level are
   committed in `views/ptw` and `views/ptw3`, and every whole sign-off run
-  compares them with those that `make views` has just built (run views-5);
+  compares them with those that `make views` has just built (runs views-5
+  and release-4);
 - the clock report fails on a missed or untimed unit gate enable, and the
   floorplan check on a pin over a macro or a depth channel.
 
 | level | state | run |
 |---|---|---|
-| `ptw` | signed off as release 1.1; final DEF equal byte for byte to release 1.1's at 8897332 | signoff-5, ptw-rebuild-1 |
-| `ptw3` | every check passed but mutants in ptw3-signoff-1; mutants, coverage and the views pass since | ptw3-signoff-1, ptw3-bench-2, views-5 |
+| `ptw` | signed off at 77802d1; final DEF equal byte for byte to release 1.1's (sha256 f4ed2bd7) | release-4 |
+| `ptw3` | signed off at 77802d1; final DEF that of ptw3-route-1 (sha256 e413efc0) | release-4 |
 
-The Targets table gives every target of both levels with its source run,
-and Known weaknesses what is still missed.
+After the release commit, commit 5a1c5f8 adds a bench check on
+`m_axi_rready` inside a texel burst (run ptw3-bench-3); it is not part of
+release 1.2. The Targets table gives every target of both levels with its
+source run, and Known weaknesses what is still missed.
 
 ## Release 1.1
 
@@ -301,10 +310,14 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 ## Known weaknesses
 
 - `ptw3`'s mutant check catches 26 of 30 of the whole draw, exactly its
-  bar (run ptw3-bench-2). Its four survivors are those of `ptw` below and a
-  unit gate's test enable inverted, which shows only when the gate's clock
-  stops and so at no port. The control draw's one survivor, the inverted
-  condition of `u_cache.u_axi_read.block_later`, was not analysed.
+  bar (runs ptw3-bench-2 and release-4). Its four survivors are those of
+  `ptw` below and a unit gate's test enable inverted, which shows only when
+  the gate's clock stops and so at no port. In release 1.2 the control
+  draw's one survivor is the inverted last-beat condition of
+  `u_cache.u_axi_read.block_later`, which lowers `m_axi_rready` inside a
+  texel burst; the bench of the release commit allowed that, and the check
+  that catches it came after the release (commit 5a1c5f8, run
+  ptw3-bench-3, 20 of 20 in control at `ptw3`).
 - The timing models of `ptw3` give the block's port timing within 1.1 ps at
   SS and 1.4 ps at FF on every port but `scan_in[8]`, `scan_in[11]` and
   `scan_in[15]`, where they differ by up to 1.9 ps at SS and 2.4 ps at FF
@@ -326,11 +339,11 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   Repair on the global routes closes it, and the extracted routes read
   +21.0 ps before the ECO stage, but a change upstream should be judged at
   the global routes.
-- `make signoff` has not yet been run as one command for both levels. Each
-  level ran `make signoff-LEVEL` from a clean checkout of its own, ptw3 at
-  6c03ec8 (run ptw3-signoff-1) and ptw at 5cd5257 (run signoff-5), because
-  the two whole runs need 51 GB side by side and over four hours one after
-  the other. The release run of 1.2 is to be that command.
+- `make signoff` of both levels takes 4 hours 24 minutes, the levels one
+  after the other, because each level's run holds up to about 26 GB of the
+  machine's 47 GB (run release-4). The changed bench of commit 5a1c5f8 has
+  run through the bench, coverage, mutant and netlist simulation checks of
+  both levels, not through a whole sign-off run.
 - `ptw` keeps 49 pins of the register port over the halo and west edge of
   its first depth copy, as released; the floorplan check lists them apart
   (`pins_over_macros_allowed`), and `ptw3` has none.
