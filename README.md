@@ -79,7 +79,7 @@ run. The layout of each level is unchanged since those runs. "sign-off" means th
 | timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.5 ps | within 1.1 and 1.4 ps, **but three scan inputs up to 1.9 and 2.4 ps** | views-5 |
 | hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, release-4 |
 | equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at 77802d1 |
-| CI | under 20 minutes | 18 min 55 s for both levels side by side, beside the release run (14 min 27 s at b7f87d9; at most 18.0 GB of memory at f316b82) | | `.ci/run` from a clean clone of 77802d1 with an empty HOME |
+| CI | under 20 minutes | 18 min 55 s for both levels side by side at the release commit, beside the release run; 17 min 18 s at 421fcb3 with the bench of 5a1c5f8, alone (at most 18.0 GB of memory at f316b82) | | `.ci/run` from clean clones of 77802d1 and 421fcb3 with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
