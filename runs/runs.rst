@@ -466,7 +466,7 @@ the end of placement for the congestion report.
      - +18.2 (ptw), +20.3 (ptw3)
      - 0
      - +32.7 SS, +12.0 FF (ptw); +29.4 SS, +11.1 FF (ptw3)
-     - 0
+     - 32 tracks (ptw), 16 tracks (ptw3)
      - 0
      - 92,948 (ptw), 99,883 (ptw3) synthesized
      - 30,797 (ptw), 32,899 (ptw3)
