@@ -70,7 +70,7 @@ module ptw
   logic    active_enable;
   logic    commit_taken;
   pixel_t  pixel;
-  logic    input_error;
+  logic [1:0] input_errors;
 
   // Front end
   logic [5:0][31:0] row_step;
@@ -115,7 +115,7 @@ module ptw
   logic                  cache_clk;
 
   // Error counters
-  logic [4:0]       error_events;
+  logic [4:0][1:0]  error_events;
   logic [4:0]       err_clear;
   logic [4:0][15:0] err_count;
 
@@ -188,7 +188,7 @@ module ptw
     .active_enable (active_enable),
     .commit_taken  (commit_taken),
     .pixel         (pixel),
-    .input_error   (input_error)
+    .input_errors  (input_errors)
   );
 
   ptw_regs u_regs (
@@ -340,11 +340,11 @@ module ptw
   end
 
   // Count an event of a gated unit only after an edge that it saw, because its pulse holds while the gate is closed
-  assign error_events[0] = late_event && gate_open;
-  assign error_events[1] = refused_event && gate_open;
-  assign error_events[2] = depth_event && gate_open;
-  assign error_events[3] = axi_error_event && gate_open;
-  assign error_events[4] = input_error;
+  assign error_events[0] = 2'(late_event && gate_open);
+  assign error_events[1] = 2'(refused_event && gate_open);
+  assign error_events[2] = 2'(depth_event && gate_open);
+  assign error_events[3] = 2'(axi_error_event && gate_open);
+  assign error_events[4] = input_errors;
 
   ptw_counters u_counters (
     .clk   (core_clk),

@@ -3,18 +3,20 @@
 module ptw_counters (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [4:0]       events,
+  input  logic [4:0][1:0]  events,
   input  logic [4:0]       clear,
   output logic [4:0][15:0] count
 );
 
-  // Count each event until the counter saturates
+  // Add each cycle's events until the counter saturates
   always_ff @(posedge clk) begin
     for (int index = 0; index < 5; index++) begin
       if (!rst_n || clear[index]) begin
         count[index] <= '0;
-      end else if (events[index] && count[index] != 16'hFFFF) begin
-        count[index] <= count[index] + 16'd1;
+      end else if (17'(count[index]) + 17'(events[index]) > 17'hFFFF) begin
+        count[index] <= 16'hFFFF;
+      end else begin
+        count[index] <= count[index] + 16'(events[index]);
       end
     end
   end

@@ -16,7 +16,7 @@ module ptw_frame
   output logic active_enable,
   output logic commit_taken,
   output pixel_t pixel,
-  output logic input_error
+  output logic [1:0] input_errors
 );
 
   // least cycles from a frame start to its first pixel, and between line starts
@@ -211,6 +211,7 @@ module ptw_frame
   logic line_start_without_pixel;
   logic outside_frame;
   logic early_line_start;
+  logic pixel_before_row;
   logic frame_start_with_pixel;
 
   assign ninth_valid = valid_in & (valid_run == 4'd8);
@@ -218,15 +219,35 @@ module ptw_frame
   assign line_start_without_pixel = line_start_in & ~valid_in & ~frame_start_in;
   assign outside_frame = accepted & ((pixel_column >= active.out_width) | (pixel_row >= active.out_height));
   assign early_line_start = row_begins & ~line_spacing_met;
+  assign pixel_before_row = accepted & ~row_open & ~line_start_in;
   assign frame_start_with_pixel = frame_start_in & valid_in;
 
-  // A frame start judges its own pixel by the enable that it takes.
+  // flag rows and frames that end short
+  // A row ends at the next line start or frame start, and a frame at the next frame start.
+  logic row_ends;
+  logic short_row;
+  logic [13:0] rows_begun;
+  logic short_frame;
+
+  assign row_ends = row_open & (row_begins | frame_start_in);
+  assign short_row = row_ends & (column < active.out_width);
+  assign rows_begun = row_open ? {1'b0, row} + 14'd1 : 14'd0;
+  assign short_frame = frame_start_in & (rows_begun < {1'b0, active.out_height});
+
+  // count up to three events a cycle
+  // A frame start judges its own pixel by the enable that it takes, and the row and frame that it ends by the
+  // enable that they ran with.
+  logic pixel_error;
+
+  assign pixel_error = (active_enable & (ninth_valid | early_pixel | line_start_without_pixel | outside_frame
+                                         | early_line_start | pixel_before_row))
+                     | (enable_taken & frame_start_with_pixel);
+
   always_ff @(posedge clk_port) begin
     if (!rst_n) begin
-      input_error <= 1'b0;
+      input_errors <= '0;
     end else begin
-      input_error <= (active_enable & (ninth_valid | early_pixel | line_start_without_pixel | outside_frame | early_line_start))
-                   | (enable_taken & frame_start_with_pixel);
+      input_errors <= 2'(pixel_error) + 2'(active_enable & short_row) + 2'(active_enable & short_frame);
     end
   end
 
