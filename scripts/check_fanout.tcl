@@ -177,7 +177,7 @@ if {[llength $exempt_list] > 0} {
     puts "exempt outputs over $fanout_max sinks:"
     foreach output [lsort -integer -decreasing -index 0 $exempt_list] {
         lassign $output sinks loads pin master exemption net
-        puts [format "%6d %6d  %s" $sinks $loads $pin]
+        puts [format "fan-out: exempt %d sinks (%d loads) at %s" $sinks $loads $pin]
         puts "               reason: [lindex $fanout_exempt $exemption 1]"
         puts "               drives: [sink_summary [sink_cells $net]]"
     }
