@@ -346,9 +346,12 @@ Memory traffic
 
 The read port issues only aligned 8-beat INCR bursts of 16 bytes with one ID
 and expects responses in order. The lead covers an interconnect read latency
-of about 200 cycles. A level warp at unit scale uses about 7.7 GB/s of the
-port's 17.3 GB/s at 1.08 GHz. The eye buffer and the depth grid must be
-row-linear, with 128-byte aligned bases and pitches.
+of about 200 cycles up to a vertical slope of 1/32 and about 190 at 1/16.
+A level warp at unit scale uses about 7.7 GB/s of the port's 17.3 GB/s at
+1.08 GHz. The eye buffer and the depth grid must be row-linear, with
+128-byte aligned bases and pitches. The depth grid's buffer must span
+max(GH, 3) x ``DEPTH_PITCH`` + 512 bytes from ``DEPTH_BASE``, where GH =
+ceil(``SRC_HEIGHT`` / 64) is the grid's height in cells.
 
 Resets
 ------
@@ -490,7 +493,8 @@ throughput, sustained stream        at least 888       888.9 pixels per       be
 
 The shorter lead leaves a fill 254 cycles from its request to the filter's
 check, against 260 in ``ptw``, so the lead covers an interconnect read
-latency of about 194 cycles, six fewer than in ``ptw``. Beyond that, late
+latency of about 194 cycles up to a vertical slope of 1/32 and about 184
+at 1/16, six fewer than in ``ptw``. Beyond that, late
 fills are counted in ``ERR_LATE`` and show the border color, and the block
 never stalls. The third depth copy is written from the same bursts as the
 other two, so the AXI4 traffic is that of ``ptw``.

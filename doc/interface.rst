@@ -58,9 +58,11 @@ port                   dir    width   clock      meaning
 =====================  =====  ======  =========  =========================================
 
 ``m_axi_rready`` falls while the line buffers of the arriving texel line's
-row parity are full, and while the next beat belongs to a depth burst that
-the depth loader has no room for. Both happen only while the interconnect
-delivers faster than the block writes its SRAMs.
+row parity are full, while the next beat belongs to a depth burst that the
+depth loader has no room for, and, for one cycle at a time, before the last
+beat of a texel line that arrives late while the next burst is a texel line
+whose row parity has no free line buffer. These happen only while the
+interconnect delivers faster than the block writes its SRAMs.
 
 ``m_axi_arlen``, ``m_axi_arsize`` and ``m_axi_arburst`` are constant outputs,
 because the read master issues only 8-beat INCR bursts of 16 bytes. The read
@@ -141,8 +143,16 @@ other values give pixels that the model does not define. The 36
 coefficients are ``params_t.coef[n]`` for the register at 0x100 + 4n. Coefficients 6
 and 7 of each matrix, the d row's x and y, hold 4,096 times their value (32
 fraction bits), as the specification's number formats give. The registers from
-``OUT_SIZE`` to ``B_END`` are the pending parameter set. The core copies all
-of them into its active set at a frame start while ``COMMIT`` is set.
+``OUT_SIZE`` to ``DEPTH_MARGIN`` and the 36 coefficients are the pending
+parameter set. While ``COMMIT`` is set, the core copies all of them into its
+active set at the ``core_clk`` edge after the one that samples
+``tg_frame_start``, from the registers as they stand before that edge, so a
+write or a ``cfg_rst_n`` that acts at that edge or later counts for the next
+frame start.
+
+A write takes effect at the ``cfg_clk`` edge that raises its
+``s_axil_bvalid``, and a read returns the registers as they stand after the
+``cfg_clk`` edge that follows its address handshake.
 
 Where requests meet
 -------------------
@@ -152,7 +162,9 @@ case                                                   outcome
 =====================================================  ==============================================
 AXI4-Lite read and write in the same cycle             the write is accepted first, if both address
                                                        and data are there, and the read returns the
-                                                       value after the write
+                                                       value after the write, unless an earlier write
+                                                       response still waits, in which case the read
+                                                       returns the value before the write
 AXI4-Lite write whose address and data arrive apart    held until both are there, then one write
 register write at the same edge as the frame-start     the copy takes the values before the write; a
 copy                                                   ``COMMIT`` written at that edge stays set
@@ -174,7 +186,8 @@ pointers, the AXI4 read master and the active parameter set, with active
 until a ``tg_frame_start`` finds ``COMMIT`` set, so software must write
 ``COMMIT`` again after a core reset. The unit clock gates are held open
 during the reset. From the first edge that samples ``core_rst_n`` low,
-``m_axi_arvalid`` and ``m_axi_rready`` are low and ``px_valid`` is low. The
+``m_axi_arvalid`` and ``m_axi_rready`` are low, ``px_valid`` is low and
+``px_rgb`` is 0. The
 read port's interconnect shares this reset, as the AXI4 reset rule
 requires, so a transfer at that edge is void on both sides and no response
 from before the reset arrives after it.

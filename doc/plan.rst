@@ -234,7 +234,9 @@ is full, which is safe because no pixel of the new frame is in flight. A
 reload asks for one burst at a time, only when its buffer is empty, so it
 never holds up a texel fill. It takes about four read latencies plus 64 idle
 cycles, 1,300 cycles at 200 cycles of latency, against about 3,960 cycles
-for a full-width row. A read of a slot that does not hold its tile row completely,
+for a full-width row. A reload that the next frame marker overtakes at the
+last iteration asks for no further burst, and that frame's initial load
+starts once the reload's bursts in flight have arrived. A read of a slot that does not hold its tile row completely,
 or whose load ended in an error response, uses whatever word the slot holds
 and counts a depth-window error.
 
@@ -289,8 +291,11 @@ the lead FIFO refers to it (its referenced bit is clear) and no fill for it
 is in flight. This holds for an invalid line too, because a line left
 invalid by an error response can still be referenced by pixels in the lead
 FIFO, which must then find it unfilled. The allocation writes the tag, clears the line's filled state, marks
-a fill in flight and queues a request. A miss that cannot be allocated is
-*refused*: the pixel gives the border colour and counts one refusal.
+a fill in flight and queues a request. Texel requests leave in the order of
+their allocations, and the order within one pixel's footprint is free. A
+miss that cannot be allocated is *refused*: the pixel gives the border
+colour and counts one refusal. A miss is also refused while the 16-entry
+request queue is full, as when the AR channel stalls.
 
 A line is referenced when a pixel looks it up. Reference tracking uses
 epochs of 256 cycles: each line holds a referenced bit and the two-bit epoch
@@ -320,8 +325,11 @@ idle cycle. A bank word holds texel n of its parity in bits 30n+29 to 30n,
 and bits 255:240 are zero. The line is *filled* once both words are written.
 A burst with ``rresp`` SLVERR or DECERR leaves its line invalid and
 unfilled, and counts one AXI error. ``m_axi_rready`` falls while no line
-buffer of the arriving line's parity is free, or while a depth beat is next
-and the depth loader has no room for it, so texel beats behind it wait. The
+buffer of the arriving line's parity is free, while a depth beat is next
+and the depth loader has no room for it, so texel beats behind it wait,
+and, for one cycle at a time, before the last beat of a texel line that
+arrives late while the next burst is a texel line whose row parity has no
+free line buffer. The
 loader holds one burst and keeps up to eight bursts outstanding only for the
 initial load of a frame, before its first pixel arrives, and asks for a
 reload burst only when the whole burst fits, so a reload never holds up
@@ -353,8 +361,8 @@ bank pair's channel, and the vertical blend follows.
 Markers, parameters and enable
 ------------------------------
 
-``tg_frame_start`` is a one-cycle pulse in vertical blanking. At that edge
-the core copies the pending parameter set into the active set if ``COMMIT``
+``tg_frame_start`` is a one-cycle pulse in vertical blanking. At the next
+edge the core copies the pending parameter set into the active set if ``COMMIT``
 is set, then clears ``COMMIT``, and it takes ``ENABLE`` whether ``COMMIT``
 is set or not. ``core_rst_n`` clears the active set, and until a frame start
 copies a committed set again, every frame start takes ``ENABLE`` = 0. After
@@ -420,7 +428,8 @@ once for each event:
 ================  =============================================================
 counter           event
 ================  =============================================================
-``ERR_LATE``      a pixel whose line was not filled when it reached the filter
+``ERR_LATE``      a pixel whose line was not filled when it reached the filter,
+                  where a refused or behind pixel counts none
 ``ERR_REFUSED``   a pixel with at least one refused allocation
 ``ERR_DEPTH``     a pixel with a depth-window clamp or a read of an unloaded slot
 ``ERR_AXI``       a burst with an SLVERR or DECERR response
@@ -454,10 +463,12 @@ period (cycles from one line start to the next) must therefore be at least
 1,024 + 9/8 x 2,048, about 3,330 cycles, for rows wider than 2,048 pixels,
 and at least 342 cycles for narrower rows. The panel's row period of 3,960
 cycles meets it. Shorter row periods give refused allocations. The lead of about 250 cycles allows an interconnect read latency
-of about 200 cycles in ``ptw``, and six cycles less in ``ptw3`` (see
-Three-iteration derivative). That includes up to eight cycles in which the beats of a
+of about 200 cycles up to a slope of 1/32 and about 190 at 1/16 in ``ptw``,
+and six cycles less in ``ptw3`` (see Three-iteration derivative). That
+includes up to eight cycles in which the beats of a
 depth burst ahead of a texel line pass into the depth loader's buffer, which
-always has room for a reload burst before it is requested. Outside this range late fills and refusals are counted
+always has room for a reload burst before it is requested. When the fills
+take every idle cycle, lines wait for a bank slot and use up the margin. Outside this range late fills and refusals are counted
 and show the border colour, and the block never stalls.
 
 Clocks and resets
@@ -698,8 +709,9 @@ and 40 in ``ptw3``. A fill therefore has 260 cycles in ``ptw`` and 254 in
 work that does not depend on the iteration count: the burst's eight beats,
 the beats of other bursts and of a depth burst ahead of it, and the two
 idle cycles that write the line into its banks. What is left is the read
-latency that each level tolerates, about 200 cycles in ``ptw``, as stated
-in Operating range, and about 194 in ``ptw3``. No testbench run searches
+latency that each level tolerates, about 200 cycles in ``ptw`` up to a
+vertical slope of 1/32 and about 190 at 1/16, as stated in Operating range,
+and about 194 and 184 in ``ptw3``. No testbench run searches
 for the exact edge. At both levels the ``depth_window`` run reads at 200
 cycles with no late fill, and the ``late_fill`` run reads at 400 cycles,
 where late fills and refusals are counted (runs signoff-4 and

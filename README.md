@@ -39,7 +39,8 @@ run signoff-4 (`ptw`) and run ptw3-signoff-1 (`ptw3`). CI passed on the
 release commit in 18 min 55 s.
 
 After the release commit, the bench gained one check, that the read port
-keeps `m_axi_rready` high inside a texel burst, which catches the one
+keeps `m_axi_rready` high from the second to the seventh beat of a texel
+line, which catches the one
 survivor of `ptw3`'s control draw (run ptw3-bench-3, commit 5a1c5f8). The
 bench, coverage, mutant and netlist simulation checks pass with it at both
 levels; a whole sign-off run has not been made with it.
@@ -197,8 +198,9 @@ PASS` for both levels with every own check passing. Since release 1.1:
 | `ptw` | signed off at 77802d1; final DEF equal byte for byte to release 1.1's (sha256 f4ed2bd7) | release-4 |
 | `ptw3` | signed off at 77802d1; final DEF that of ptw3-route-1 (sha256 e413efc0) | release-4 |
 
-After the release commit, commit 5a1c5f8 adds a bench check on
-`m_axi_rready` inside a texel burst (run ptw3-bench-3); it is not part of
+After the release commit, commit 5a1c5f8 adds a bench check that
+`m_axi_rready` stays high from the second to the seventh beat of a texel
+line (run ptw3-bench-3); it is not part of
 release 1.2. The Targets table gives every target of both levels with its
 source run, and Known weaknesses what is still missed.
 
@@ -314,8 +316,9 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   `ptw` below and a unit gate's test enable inverted, which shows only when
   the gate's clock stops and so at no port. In release 1.2 the control
   draw's one survivor is the inverted last-beat condition of
-  `u_cache.u_axi_read.block_later`, which lowers `m_axi_rready` inside a
-  texel burst; the bench of the release commit allowed that, and the check
+  `u_cache.u_axi_read.block_later`, which lowers `m_axi_rready` between
+  the second and seventh beats of a texel line; the bench of the release
+  commit allowed that, and the check
   that catches it came after the release (commit 5a1c5f8, run
   ptw3-bench-3, 20 of 20 in control at `ptw3`).
 - The timing models of `ptw3` give the block's port timing within 1.1 ps at
