@@ -80,13 +80,22 @@ The timing generator must keep these rules:
    each row, and consecutive line starts are at least 128 cycles apart.
 4. A frame has ``OUT_HEIGHT`` rows of ``OUT_WIDTH`` pixels.
 
-When a rule is broken, ``ERR_INPUT`` counts one event and the block goes on
-without a stall: a ninth valid pixel is processed, though a fill slot is
-lost; a frame start with ``tg_valid`` high drops that pixel; a line start
-without ``tg_valid`` is ignored; a pixel whose row setup is not ready, or
-beyond ``OUT_WIDTH`` or ``OUT_HEIGHT``, is processed with whatever
-coefficients are in place. Pixels of such a frame are not defined by the
-model.
+When a rule is broken, the block goes on without a stall. A ninth valid
+pixel is processed, though a fill slot is lost. A frame start with
+``tg_valid`` high drops that pixel, and a line start without ``tg_valid`` is
+ignored. A pixel whose row setup is not ready, or beyond ``OUT_WIDTH`` or
+``OUT_HEIGHT``, is processed with whatever coefficients are in place. Pixels
+of such a frame are not defined by the model.
+
+``ERR_INPUT`` counts one event for each pixel, line start or frame start
+that breaks a rule, and one for each row or frame that ends short. A row
+ends at the next line start that comes with ``tg_valid``, or at the next
+frame start, and is short with fewer than ``OUT_WIDTH`` pixels. A frame ends
+at the next frame start and is short with fewer than ``OUT_HEIGHT`` rows. A
+pixel between a frame start and that frame's first line start breaks rule 3.
+``ERR_INPUT`` counts only while the active ``ENABLE`` is 1, and a frame
+start with ``tg_valid`` by the ``ENABLE`` that it takes. Rows and frames are
+judged by the ``ENABLE`` and ``OUT_SIZE`` that they ran with.
 
 Pixel output
 ------------

@@ -433,7 +433,8 @@ counter           event
 ``ERR_REFUSED``   a pixel with at least one refused allocation
 ``ERR_DEPTH``     a pixel with a depth-window clamp or a read of an unloaded slot
 ``ERR_AXI``       a burst with an SLVERR or DECERR response
-``ERR_INPUT``     a broken timing-generator rule (see the interface document)
+``ERR_INPUT``     a pixel, line start or frame start that breaks a timing-generator
+                  rule, or a row or frame that ends short (see the interface document)
 ================  =============================================================
 
 Operating range
