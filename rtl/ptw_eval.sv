@@ -317,7 +317,9 @@ module ptw_eval
   end
 
   // multiply NUn and NVn by R1 in two halves at edge 10
-  logic signed [1:0][35:0] position_low;
+  // The low half is held sign-extended to the width of the sum, because its sign bit alone read more than
+  // 24 gates of the sum once the layout had rebuilt them.
+  logic signed [1:0][45:0] position_low;
   logic signed [1:0][35:0] position_high;
 
   always_ff @(posedge clk) begin
@@ -390,7 +392,7 @@ module ptw_eval
 
   always_comb begin
     for (int n = 0; n < 2; n++) begin
-      position_product[n] = 46'($signed(position_low[n])) + (46'($signed(position_high[n])) <<< 10);
+      position_product[n] = $signed(position_low[n]) + (46'($signed(position_high[n])) <<< 10);
       position_shifted[n] = position_product[n][45:24];
     end
   end
