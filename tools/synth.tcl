@@ -44,12 +44,18 @@ set_design_rules -same_polarity
 
 # Copy registers that drive many sinks
 # The specification allows 24 sinks. Copies stop at 22, leaving room for the scan input that stitching adds.
-# The sign bit of the evaluator's v0 feeds both multipliers' partial products, and the layout counts two
-# more of its readers than synthesis does, so it gets a second copy. Bit 36 of the evaluator's tv_low
-# feeds the sign extension of a sum, and timing repair in the layout rebuilds some of its readers into
-# two gates each, which took it from 21 sinks to 28, so it gets a second copy too.
+# Sign bits that feed sign extensions read many adder bits, and timing repair in the layout rebuilds some of
+# their readers into two gates each, which took such registers from 22 sinks or fewer to as many as 28. Their
+# copies stop at 16 sinks. So do those of bit 2 of the depth loader's read index, which selects one of its
+# eight buffered beats and reached 25 sinks. A fixed count of copies shared the readers out unevenly, and on
+# the sign bit of the third direction step it copied the gates along, up to 37 sinks a copy.
 set_register_copies -max_fanout 22
-set_register_copies -count 2 {u_eval.v0?11??19? u_eval.tv_low?36?}
+set_register_copies -max_fanout 16 {
+    u_eval.u0?11??19? u_eval.v0?11??19? u_eval.tv_low?36? u_eval.ud_shifted?32? u_eval.vd_shifted?32?
+    u_eval.position_step?31? u_eval.position_step?63?
+    u_eval.direction_step?31? u_eval.direction_step?63? u_eval.direction_step?95?
+    u_depth_loader.read_index?2?
+}
 
 # Read the RTL
 set sources {}
