@@ -1,7 +1,10 @@
 # Copied registers against the sign-off list
 
-# Synthesis copies registers to hold fan-out, and the sign-off RTL check must find every copied register
-# among its [[retimed]] entries, or the copies' readers do not pair with the RTL.
+# Synthesis copies registers to hold fan-out, and the sign-off RTL check pairs none of the copies, so each
+# copied register must stand in a [[retimed]] entry, or the readers of its copies do not pair with the RTL.
+# What a listed register feeds is only compared over random runs, so the list must name nothing else, and an
+# entry holds either registers without a reset, whose copies start apart from their originals until they
+# first load, or registers with one, whose copies leave reset equal to them, so that its reason can hold.
 lassign $argv netlist config
 foreach {path what} [list $netlist netlist $config "sign-off configuration"] {
     if {$path eq "" || ![file readable $path]} {
@@ -10,31 +13,52 @@ foreach {path what} [list $netlist netlist $config "sign-off configuration"] {
     }
 }
 
-# Collect the registers that have copies
+# Collect every register with its reset and its copies
+# Synthesis names a register NAME[BIT]$_TYPE_POLARITY_, and a copy NAME[BIT]_copyN$_TYPE_POLARITY_; types
+# that begin with S have a synchronous reset.
 set channel [open $netlist]
 set text [read $channel]
 close $channel
+set registers {}
 set copied {}
-foreach {match name} [regexp -all -inline {\\(\S+?)_copy[0-9]+(?:\$_[A-Z0-9_]+_)?\s} $text] {
+foreach {match name copy type} [regexp -all -inline {\\(\S+?)(_copy[0-9]+)?\$_([A-Z]+)_[A-Z0-9]+_\s} $text] {
     regsub {(\[[0-9]+\])+$} $name {} name
-    dict set copied $name 1
+    set reset [string match S* $type]
+    if {![dict exists $registers $name]} {
+        dict set registers $name {reset 0 copied 0}
+    }
+    if {$reset} {
+        dict set registers $name reset 1
+    }
+    if {$copy ne ""} {
+        dict set registers $name copied 1
+    }
 }
-set copied [lsort [dict keys $copied]]
-puts "retimed check: [llength $copied] registers with copies in $netlist"
-if {[llength $copied] == 0} {
-    puts "retimed check: FAIL, no copy found, so the netlist is not the one that synthesis writes"
+set copies {}
+set reset_copies 0
+dict for {name state} $registers {
+    if {[dict get $state copied]} {
+        lappend copies $name
+        incr reset_copies [dict get $state reset]
+    }
+}
+puts "retimed check: [dict size $registers] registers in $netlist, [llength $copies] with copies, $reset_copies of them with a reset"
+if {[llength $copies] == 0} {
+    puts "retimed check: FAIL, no copied register was found, so the netlist is not the one that synthesis writes"
     exit 1
 }
 
 # Read the patterns of every [[retimed]] entry
 set channel [open $config]
 set patterns {}
+set entry 0
 set in_entry 0
 set in_list 0
 foreach line [split [read $channel] \n] {
     set line [string trim $line]
     if {[string match {\[*} $line]} {
         set in_entry [expr {$line eq {[[retimed]]}}]
+        incr entry $in_entry
         set in_list 0
         continue
     }
@@ -43,7 +67,7 @@ foreach line [split [read $channel] \n] {
     }
     if {$in_list} {
         foreach {match pattern} [regexp -all -inline {"([^"]*)"} $line] {
-            lappend patterns $pattern
+            lappend patterns [list $entry $pattern]
         }
         if {[string match {*\]} $line]} {
             set in_list 0
@@ -51,14 +75,24 @@ foreach line [split [read $channel] \n] {
     }
 }
 close $channel
-puts "retimed check: [llength $patterns] patterns in $config"
+puts "retimed check: [llength $patterns] patterns in $entry entries of $config"
 
-# Match each copied register
+# Match a register name against a pattern as sign-off does
+# Only * is special, and a bus's name stands for each of its bits.
+proc matches {pattern name} {
+    set parts {}
+    foreach part [split $pattern *] {
+        lappend parts [regsub -all {[][\\.^$|?+(){}]} $part {\\&}]
+    }
+    return [regexp "^[join $parts .*](\\\[\[0-9\]+\\\])*\$" $name]
+}
+
+# Find each copied register in the list
 set missing {}
-foreach name $copied {
+foreach name $copies {
     set found 0
-    foreach pattern $patterns {
-        if {[string match $pattern $name] || [string match $pattern "$name\[0\]"]} {
+    foreach item $patterns {
+        if {[matches [lindex $item 1] $name]} {
             set found 1
             break
         }
@@ -67,11 +101,67 @@ foreach name $copied {
         lappend missing $name
     }
 }
+
+# Find patterns that name a register without copies, and entries that mix registers with and without a reset
+set too_wide {}
+set unused {}
+array set kinds {}
+foreach item $patterns {
+    lassign $item entry pattern
+    set used 0
+    dict for {name state} $registers {
+        if {![matches $pattern $name]} {
+            continue
+        }
+        if {[dict get $state copied]} {
+            set used 1
+            set kinds($entry,[dict get $state reset]) $name
+        } else {
+            lappend too_wide "$pattern matches $name, which has no copy"
+        }
+    }
+    if {!$used} {
+        lappend unused $pattern
+    }
+}
+set mixed {}
+for {set index 1} {$index <= $entry} {incr index} {
+    if {[info exists kinds($index,0)] && [info exists kinds($index,1)]} {
+        lappend mixed "entry $index holds $kinds($index,0) without a reset and $kinds($index,1) with one"
+    }
+}
+
+# Report the verdict
+set failed 0
 if {[llength $missing] > 0} {
     puts "retimed check: FAIL, [llength $missing] copied registers are in no \[\[retimed\]\] entry:"
     foreach name $missing {
         puts "  $name"
     }
+    set failed 1
+}
+if {[llength $too_wide] > 0} {
+    puts "retimed check: FAIL, [llength $too_wide] listed registers have no copy:"
+    foreach line $too_wide {
+        puts "  $line"
+    }
+    set failed 1
+}
+if {[llength $unused] > 0} {
+    puts "retimed check: FAIL, [llength $unused] patterns match no copied register:"
+    foreach pattern $unused {
+        puts "  $pattern"
+    }
+    set failed 1
+}
+if {[llength $mixed] > 0} {
+    puts "retimed check: FAIL, [llength $mixed] entries mix registers with and without a reset:"
+    foreach line $mixed {
+        puts "  $line"
+    }
+    set failed 1
+}
+if {$failed} {
     exit 1
 }
-puts "retimed check: PASS, every copied register is listed"
+puts "retimed check: PASS, the list holds every copied register and nothing else, with and without a reset apart"
