@@ -119,6 +119,7 @@ module ptw_scoreboard
 
   // expected counter values of the phase
   int input_errors = 0;
+  string broken_rules[$];
   int depth_errors = 0;
   int refusals = 0;
   int late_border = 0;
@@ -282,6 +283,39 @@ module ptw_scoreboard
       $display("[%0d] input rule broken: %s", edge_count, rule);
     else if (input_errors == 17)
       $display("[%0d] further broken rules are counted but not printed", edge_count);
+  endfunction
+
+  // A pixel, line start or frame start counts one event however many rules it
+  // breaks, so its rules are gathered over the cycle and counted at its end.
+  function automatic void break_rule(string rule);
+    broken_rules.push_back(rule);
+  endfunction
+
+  function automatic void count_broken_rules();
+    string rules;
+    if (broken_rules.size() == 0)
+      return;
+    rules = broken_rules[0];
+    for (int i = 1; i < broken_rules.size(); i++)
+      rules = {rules, " and ", broken_rules[i]};
+    input_error(rules);
+    broken_rules.delete();
+  endfunction
+
+  // Rows and frames that end short count one event each, by the ENABLE and
+  // OUT_SIZE that they ran with.
+  function automatic bit short_row();
+    if (!active_enable || row < 0 || column >= int'(active.out_width))
+      return 0;
+    input_error($sformatf("row %0d of frame %0d ended after %0d of %0d pixels", row, frame_number, column,
+                          active.out_width));
+    return 1;
+  endfunction
+
+  function automatic void short_frame();
+    if (!active_enable || row + 1 >= int'(active.out_height))
+      return;
+    input_error($sformatf("frame %0d ended after %0d of %0d rows", frame_number, row + 1, active.out_height));
   endfunction
 
   function automatic void undefine();
@@ -460,6 +494,8 @@ module ptw_scoreboard
 
   // inputs
   function automatic void take_frame_start(longint sampled, bit with_valid);
+    void'(short_row());
+    short_frame();
     frame_number++;
     if (loose_marker) begin
       take_loose_frame_start(sampled);
@@ -497,7 +533,7 @@ module ptw_scoreboard
     first_miss_pending = 1;
     request_pending = 0;
     if (with_valid) begin
-      input_error("frame start with tg_valid");
+      break_rule("frame start with tg_valid");
       undefine();
     end
   endfunction
@@ -513,6 +549,8 @@ module ptw_scoreboard
       return;
     pixels_in++;
     if (line_start) begin
+      if (short_row())
+        undefine();
       row++;
       column = 0;
       if (frame_defined && row < int'(active.out_height))
@@ -523,14 +561,16 @@ module ptw_scoreboard
     if (!first_pixel_seen) begin
       first_pixel_seen = 1;
       if (sampled - frame_start_edge < FRAME_LEAD) begin
-        input_error($sformatf("first pixel %0d cycles after the frame start", sampled - frame_start_edge));
+        break_rule($sformatf("first pixel %0d cycles after the frame start", sampled - frame_start_edge));
         undefine();
       end
     end
-    if (row < 0)
+    if (row < 0) begin
+      break_rule("pixel before the frame's first line start");
       undefine();
+    end
     if (row >= int'(active.out_height) || column >= int'(active.out_width)) begin
-      input_error($sformatf("pixel (%0d, %0d) outside the %0d x %0d frame", column, row, active.out_width, active.out_height));
+      break_rule($sformatf("pixel (%0d, %0d) outside the %0d x %0d frame", column, row, active.out_width, active.out_height));
       undefine();
     end
 
@@ -614,10 +654,10 @@ module ptw_scoreboard
       take_frame_start(sampled, tg_valid === 1'b1);
     end else begin
       if (tg_line_start === 1'b1 && tg_valid !== 1'b1 && active_enable)
-        input_error("line start without tg_valid");
+        break_rule("line start without tg_valid");
       if (tg_valid === 1'b1 && tg_line_start === 1'b1) begin
         if (sampled - last_line_start < LINE_SPACING && active_enable) begin
-          input_error($sformatf("line starts %0d cycles apart", sampled - last_line_start));
+          break_rule($sformatf("line starts %0d cycles apart", sampled - last_line_start));
           undefine();
         end
         last_line_start = sampled;
@@ -630,12 +670,13 @@ module ptw_scoreboard
     if (tg_valid === 1'b1) begin
       valid_run++;
       if (valid_run > MAX_RUN && active_enable) begin
-        input_error("nine valid cycles in a row");
+        break_rule("nine valid cycles in a row");
         undefine();
       end
     end else begin
       valid_run = 0;
     end
+    count_broken_rules();
   endfunction
 
   // outputs
