@@ -132,6 +132,7 @@ module ptw_scoreboard
   int pixels_out = 0;
   int pixels_checked = 0;
   int mismatches = 0;
+  int exact_pixels [int];
   int diagnosed = 0;
   int out_latency_max = -1;
   int request_latency_max = -1;
@@ -710,6 +711,8 @@ module ptw_scoreboard
     border = frame_params[e.frame].border;
     want = e.refused ? border : e.result.rgb;
     if (px_rgb === want) begin
+      if (!e.tolerant && !e.refused)
+        exact_pixels[e.frame] = exact_pixels.exists(e.frame) ? exact_pixels[e.frame] + 1 : 1;
       if (e.tolerant && !e.refused && want == border)
         hidden_late++;
       return;

@@ -2165,6 +2165,99 @@ module ptw_tb;
       bench_error("input_rules: no event after a clearing write was kept");
   endtask
 
+  // Send one case of a frame of 32 x 3 and a clean frame after it, then read
+  // ERR_INPUT. Frame starts and rows keep 1,100 and 300 cycles of lead.
+  task automatic short_case(string label, int widths [$], bit stray, int want);
+    int clean;
+    int exact;
+    string rows;
+    logic [31:0] count;
+
+    // send the case, then the clean frame
+    rows = "";
+    foreach (widths[i])
+      rows = {rows, i == 0 ? ", rows of " : " ", $sformatf("%0d", widths[i])};
+    if (widths.size() > 0)
+      rows = {rows, " pixels"};
+    $display("[%0d] input_short: %s%s%s", cycle, label, rows, stray ? " after a stray pixel" : "");
+    clean = sb.frame_number + 1;
+    if (widths.size() > 0) begin
+      clean++;
+      tg.frame_start();
+
+      // put the stray pixel 3 cycles ahead of row 0's line start
+      if (stray) begin
+        tg.idle(1096);
+        tg.stray_pixel();
+        tg.idle(2);
+      end
+      foreach (widths[i])
+        tg.row(widths[i]);
+    end
+    frame(3, 32);
+    drain({"input_short ", label});
+
+    // compare ERR_INPUT with the case and with the scoreboard
+    reg_read(REG_ERR_INPUT, count);
+    $display("[%0d] input_short: %s gives ERR_INPUT %0d, expected %0d, scoreboard %0d", cycle, label, count, want,
+             sb.input_errors);
+    if (int'(count) != want)
+      case_error($sformatf("input_short: %s gives ERR_INPUT %0d, expected %0d", label, count, want));
+    if (int'(count) != saturated(sb.input_errors))
+      bench_error($sformatf("input_short: %s gives ERR_INPUT %0d, scoreboard %0d", label, count, sb.input_errors));
+
+    // check the clean frame and that every pixel left on time
+    exact = sb.exact_pixels.exists(clean) ? sb.exact_pixels[clean] : 0;
+    $display("[%0d] input_short: clean frame %0d has %0d of 96 pixels equal to the model, %0d of %0d pixels out so far",
+             cycle, clean, exact, sb.pixels_out, sb.pixels_in);
+    if (exact != 96)
+      case_error($sformatf("input_short: after %s, %0d of the clean frame's 96 pixels equal the model", label, exact));
+    if (sb.pixels_out != sb.pixels_in || sb.out_latency_max != LATENCY_OUT)
+      case_error($sformatf("input_short: after %s, %0d of %0d pixels out, latency up to %0d cycles", label,
+                           sb.pixels_out, sb.pixels_in, sb.out_latency_max));
+    check_counters({"input_short ", label});
+  endtask
+
+  // Rows and frames that end short and a pixel ahead of row 0 count one event
+  // each, while long and extra rows count every pixel beyond the frame.
+  task automatic test_input_short();
+    params_t p;
+    int widths [$];
+    set_latency(20, 0, 0);
+    p = geometry::frame_params(32, 3, 128, 64, TEX_BASE_A, DEPTH_BASE_A);
+    geometry::set_affine(p, A_START, 1.0, 0.0, 40.25, 0.0, 1.0, 20.5);
+    geometry::set_affine(p, A_END, 1.0, 0.0, 40.25, 0.0, 1.0, 20.5);
+    write_params(p);
+    control(1, 1);
+    tg.set_frame_lead(1100);
+    tg.set_line_spacing(300);
+
+    // take CTRL at a clean frame and clear ERR_INPUT
+    widths = {};
+    short_case("the first frame", widths, 0, 0);
+    reg_expect(REG_STATUS, 32'h1, "STATUS after the first frame");
+
+    // break rule 4 or the line start rule once each
+    widths = {32, 20, 32};
+    short_case("a short row", widths, 0, 1);
+    widths = {32, 32};
+    short_case("a short frame", widths, 0, 1);
+    widths = {32, 32, 32};
+    short_case("a pixel 3 cycles before row 0", widths, 1, 1);
+    widths = {32, 32, 20};
+    short_case("a short last row", widths, 0, 1);
+
+    // count long and extra rows by the pixel
+    widths = {32, 35, 32};
+    short_case("a row 3 pixels too long", widths, 0, 3);
+    widths = {32, 32, 32, 32};
+    short_case("an extra row", widths, 0, 32);
+    widths = {};
+    short_case("a clean frame alone", widths, 0, 0);
+    tg.set_frame_lead(1024);
+    tg.set_line_spacing(128);
+  endtask
+
   // Random poses, parallax, memory timing and pixel gaps from a fixed seed.
   task automatic test_random();
     params_t p;
@@ -2322,6 +2415,7 @@ module ptw_tb;
       "depth_window": test_depth_window();
       "rounding": test_rounding();
       "input_rules": test_input_rules();
+      "input_short": test_input_short();
       "random": test_random();
       default: bench_error($sformatf("unknown test %s", test_name));
     endcase

@@ -17,6 +17,7 @@ module tg_driver (
   localparam int LONE_LINE_START = 3;
   localparam int FRAME_LEAD = 4;
   localparam int LINE_SPACING = 5;
+  localparam int STRAY_PIXEL = 6;
 
   typedef struct {
     int kind;
@@ -77,6 +78,11 @@ module tg_driver (
   // a line start without tg_valid breaks the rules, once in each cycle
   function automatic void lone_line_start(int cycles = 1);
     push(LONE_LINE_START, cycles, -1, 0);
+  endfunction
+
+  // a valid pixel without a line start, outside any row
+  function automatic void stray_pixel();
+    push(STRAY_PIXEL, 0, -1, 0);
   endfunction
 
   function automatic void set_frame_lead(int cycles);
@@ -161,6 +167,7 @@ module tg_driver (
           repeat (command.value)
             drive(0, 1, 0);
         end
+        STRAY_PIXEL: drive(1, 0, 0);
         FRAME_LEAD: frame_lead = command.value;
         LINE_SPACING: line_spacing = command.value;
         default: bench_error($sformatf("timing generator: unknown command %0d", command.kind));
