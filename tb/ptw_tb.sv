@@ -2414,7 +2414,10 @@ module ptw_tb;
       "reuse": test_reuse();
       "depth_window": test_depth_window();
       "rounding": test_rounding();
-      "input_rules": test_input_rules();
+      "input_rules": begin
+        test_input_rules();
+        test_input_short();
+      end
       "input_short": test_input_short();
       "random": test_random();
       default: bench_error($sformatf("unknown test %s", test_name));
