@@ -62,10 +62,17 @@ hold, SS and FF, extracted             +32.7, +13.2 ps   +35.9, +13.2 ps   +31.2
 synthesized cells                      92,956            93,268            99,892              99,937
 registers                              23,984            23,956            25,049              25,072
 router violations                      0                 0                 0                   0
+design area with macros                30,980 um2        31,234 um2        33,087 um2          33,186 um2
+hold buffers                           7,822             10,041            11,227              12,365
+hold buffers at SRAM inputs            137               964               751                 1,367
 final DEF sha256                       f4ed2bd7...       cc97c428...       e413efc0...         3951d030...
 =====================================  ================  ================  ==================  ================
 
-The synthesized cell and register counts are those of the synthesis
+The hold buffers are those of ``make repair-count``. ``ptw`` gained 2,219,
+827 of them at SRAM inputs, and ``ptw3`` 1,138, 616 at SRAM inputs; the ECO
+stage of both levels gave the SRAMs' clock leaves larger buffers for slew
+(69 to 83 ps before repair), and the cause of the rise was not traced
+further. The synthesized cell and register counts are those of the synthesis
 report (the earlier layouts rebuilt from commit 16768db, with the same
 DEFs), which counts a few cells more than sign-off's ``size`` check.
 

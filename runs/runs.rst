@@ -470,3 +470,33 @@ the end of placement for the congestion report.
      - 0
      - 92,948 (ptw), 99,883 (ptw3) synthesized
      - 30,797 (ptw), 32,899 (ptw3)
+   * - :doc:`input-1`
+     - 301bedb
+     - both levels: ERR_INPUT counts short rows, short frames and pixels before the first line start; bench passes, the input_rules run fails on the RTL of 16768db; coverage 99.315/98.425 % (ptw), 99.312/98.419 % (ptw3); mutants 26 of 30 (ptw) and 25 of 30 (ptw3), 20 of 20 in control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`route-7`
+     - 76eb69e
+     - both levels to the ECO stage with the ERR_INPUT change; sign bits copied down to 16 sinks in synthesis and position_low held sign-extended, every datapath register within 24 sinks after routing
+     - +18.1 (ptw), +20.4 (ptw3), extracted
+     - 0
+     - +35.9 SS, +13.2 FF (ptw); +30.0 SS, +13.2 FF (ptw3)
+     - 2 tracks (ptw), 16 tracks (ptw3)
+     - 0
+     - 93,268 (ptw), 99,937 (ptw3) synthesized
+     - 31,234 (ptw), 33,186 (ptw3)
+   * - :doc:`rtl-2`
+     - c23e564
+     - both levels: the retimed list names every copied register and nothing else, in two entries by reset; the RTL check proves 22,591 of 24,233 registers (ptw) and 23,637 of 25,421 (ptw3)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
