@@ -500,3 +500,13 @@ the end of placement for the congestion report.
      - n/a
      - n/a
      - n/a
+   * - :doc:`views-6`
+     - 1e54ec8, final databases of 76eb69e
+     - hand-off views of the route-7 layouts read at both levels: 312 (ptw) and 313 (ptw3) of 374 signal pins moved within their regions, models within 1.7 ps (SS) and 2.1 ps (FF) at ptw and 1.7 and 2.3 ps at ptw3, seven register and scan inputs beyond 1.5 ps
+     - +18.1 (ptw), +20.4 (ptw3), extracted
+     - 0
+     - +35.9 SS, +13.2 FF (ptw); +30.0 SS, +13.2 FF (ptw3)
+     - n/a
+     - 0
+     - 115,599 (ptw), 124,557 (ptw3) placed
+     - 31,234 (ptw), 33,186 (ptw3)
