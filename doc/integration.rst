@@ -26,9 +26,13 @@ guide describes ``ptw`` first. The section The three-iteration level ptw3
 gives what differs in ``ptw3``. Both are signed off in release 1.2.
 
 Every figure below names the run and the commit that gave it, and each run
-has a record among the project's runs. Run views-4 read the views that
-``make views`` built from the final layout of commit d36fc9f, which is the
-layout of the release commit.
+has a record among the project's runs. After the release both levels were
+laid out again for a change to ``ERR_INPUT`` (commit 76eb69e, run route-7),
+and run views-6 read the views that ``make views`` built from those layouts
+(commit 1e54ec8). The pin positions, clock trees, port timing and models
+below are those of the new layouts. The figures of sign-off (IR drop,
+power, and the hold and port register skew that sign-off measured) are
+still those of release 1.2's layouts, until the new layouts are signed off.
 
 Choosing a level
 ----------------
@@ -44,8 +48,7 @@ with the reference model at its own iteration count.
 Because both carry the cell name ``ptw``, both eye instances of a chip use
 the same level. Choose ``ptw3`` if you want the third iteration, which the
 requirements plan; choose ``ptw`` for the smaller die, lower power and the
-longer tolerated read latency, or to keep a floorplan made for release
-1.1, whose layout ``ptw`` keeps unchanged. ``ptw3`` costs 629 um2 of die area
+longer tolerated read latency. ``ptw3`` costs 629 um2 of die area
 (1.1 %), 6 more cycles from pixel to cache request, 6 fewer cycles of
 tolerated interconnect read latency and about 10 % more power at full load
 (81.13 against 73.64 mW at TT, run release-4).
@@ -75,9 +78,11 @@ fast model carries the fast clock-to-output. A model holds its setup and
 hold times with the block's 5 % derate inside, but its clock-to-output and
 insertion delay without it. Derate the block's arcs as you derate your own
 cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
-check derate. Timed that way, the models gave the block's own port timing
-within 1.1 ps at SS and 1.5 ps at FF (run views-4, commit d36fc9f). Shift mode has no
-model, so time it with the netlist, the SPEF and ``ptw_shift.sdc``.
+check derate. Timed that way, the models give the block's own port timing
+within 1.5 ps on every port but three inputs of ``ptw`` and four of
+``ptw3``, which Port timing and Clocks and port timing of ptw3 list (run
+views-6, commit 1e54ec8). Shift mode has no model, so time it with the
+netlist, the SPEF and ``ptw_shift.sdc``.
 
 The two SDC files keep the budgets, drivers and loads of the block's
 constraints. Each budget names as its reference the register nearest the
@@ -99,25 +104,26 @@ most 56,239 um2), with the core 1.08 um inside it. Signal pins are
 0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
 M4 at the east and west edges. Positions are pin centres, counted from the
 west end of the north and south edges and from the south end of the east
-and west edges, in orientation R0 (run views-4, commit d36fc9f):
+and west edges, in orientation R0 (run views-6, commit 1e54ec8):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.7
 north  ``m_axi_*`` (195 pins)             M5     164.6 to 292.1
-west   ``tg_*`` (3 pins)                  M4     88.3 to 106.0
-east   ``px_*`` (33 pins)                 M4     102.1 to 114.3
+west   ``tg_*`` (3 pins)                  M4     88.4 to 90.9
+east   ``px_*`` (33 pins)                 M4     102.1 to 124.1
 south  ``scan_*`` (33 pins)               M5     4.8 to 68.2
-south  ``cfg_rst_n``, ``core_rst_n``      M5     88.9, 88.8
+south  ``cfg_rst_n``, ``core_rst_n``      M5     88.4, 88.9
 south  ``cfg_clk``, ``core_clk``          M5     93.9, 104.8
 =====  =================================  =====  ====================
 
-Every pin keeps the edge, layer and region of release 1.0, but the pin
-placer put 310 of the 374 signal pins at other points within their regions,
+Every pin keeps the edge, layer and region of release 1.2, but the pin
+placer put 312 of the 374 signal pins at other points within their regions,
 because the netlist changed. The groups whose span changed are ``tg_``
-(98.7 to 101.1 um before), ``px_`` (to 125.4 um before) and ``cfg_rst_n``
-(83.3 um before). Route signals to the block on M1 to M7 only. Nothing of
+(88.3 to 106.0 um in release 1.2) and ``px_`` (102.1 to 114.3 um), and the
+two resets moved from 88.9 um (``cfg_rst_n``) and 88.8 um
+(``core_rst_n``). Route signals to the block on M1 to M7 only. Nothing of
 yours may cross the block below M8.
 
 Supply
@@ -125,7 +131,7 @@ Supply
 
 The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
 wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
-block's lower-left corner (runs views-2 to views-4, unchanged):
+block's lower-left corner (runs views-2 to views-6, unchanged):
 
 =====  ==========  ================================  ================================
 layer  direction   VDD (um)                          VSS (um)
@@ -160,34 +166,34 @@ stay within the uncertainty that the block was closed with, 28 ps for setup
 and 8 ps for hold.
 
 The insertion delays below run from the clock pin, driven by a BUFx2, to
-the registers' clock pins, midway between early and late (run views-4,
-``make clock-report``, layout of commit d36fc9f). The last column is the
+the registers' clock pins, midway between early and late (run views-6,
+``make clock-report``, layout of commit 76eb69e). The last column is the
 largest distance of a port register from the mean, against the window that
 sign-off allows.
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      237.5      263.4       287.4      18.6 of 46.3
-core_clk  FF      158.6      170.7       186.8      11.7 of 46.3
-cfg_clk   SS      259.2      264.1       268.9      4.9 of 92.6
-cfg_clk   FF      163.2      167.7       170.7      4.5 of 92.6
+core_clk  SS      238.7      267.7       293.8      18.7 of 46.3
+core_clk  FF      157.7      173.6       196.5      10.6 of 46.3
+cfg_clk   SS      259.8      266.5       271.1      6.7 of 92.6
+cfg_clk   FF      164.7      169.1       173.2      4.4 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 0.7 ps before the ``cfg_clk`` tree at SS and
-3.0 ps after it at FF (run views-4, commit d36fc9f). Sign-off measured the
-port registers at 17.8 ps (``core_clk``) and 4.5 ps (``cfg_clk``)
-from the mean at SS (run signoff-4, commit d7f783f). The models carry the
-insertion delay as clock-tree paths, 219.2 to 293.6 ps for ``core_clk`` and
-246.6 to 288.8 ps for ``cfg_clk`` at SS, and 150.0 to 194.2 ps and 157.9 to
-179.2 ps at FF, read at a 10 ps clock slew (run views-4, commit d36fc9f).
+The ``core_clk`` tree arrives 1.1 ps after the ``cfg_clk`` tree at SS and
+4.5 ps after it at FF (run views-6). Sign-off measured the port registers
+at 17.8 ps (``core_clk``) and 4.5 ps (``cfg_clk``) from the mean at SS
+(run signoff-4, commit d7f783f). The models carry the insertion delay as
+clock-tree paths, 220.1 to 304.6 ps for ``core_clk`` and
+247.1 to 291.1 ps for ``cfg_clk`` at SS, and 149.2 to 201.0 ps and 159.3 to
+182.0 ps at FF, read at a 10 ps clock slew (run views-6, commit 1e54ec8).
 Below the unit gates, the banks that load in few cycles have gates of their
 own, each driving at most 12 registers without a buffer.
 
 The block keeps at least 10 ps of hold on every path at SS and at FF. The
 layout's ECO stage repairs hold on the extracted routes to 13 ps, because
 sign-off reads FF hold up to 1.6 ps below the flow. The final layout keeps
-+13.2 ps at FF in the final stage's report (run route-6, commit d36fc9f),
++13.2 ps at FF in the final stage's report (run route-7, commit 76eb69e),
 and sign-off measured +12.0 ps (run signoff-4, commit d7f783f), which a goal
 of the sign-off configuration holds at 10 ps or more. If you time the chip
 flat, compare hold inside the block with the 10 ps margin.
@@ -214,20 +220,20 @@ resets          own clock  half a period
 The models give these setup, hold and clock-to-output times, worst over the
 bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
 left beyond the budget when the models are timed with a BUFx2 at each
-input, 4 fF at each output and the 5 % derate (run views-4, commit
-d36fc9f). The block's own constraints count each budget from one register's
+input, 4 fF at each output and the 5 % derate (run views-6, commit
+1e54ec8). The block's own constraints count each budget from one register's
 late or early arrival, so they leave somewhat less on some ports.
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         4.2 / 101.2     -39.2 / 97.4    312.3 / 145.2    445.1 / 59.8
-``m_axi_``      127.0 / 175.6   48.5 / 129.6    49.1 / 68.4      217.6 / 27.4
-``s_axil_``     58.0 / 195.3    -12.2 / 135.8   570.8 / 78.9     738.5 / 28.5
-``core_rst_n``  116.8 / 159.6   65.4 / 104.8    58.9 / 85.8      200.8 / 53.2
-``cfg_rst_n``   419.2 / 103.7   179.4 / 83.1    208.0 / 154.2    548.7 / 77.2
-``scan_in``     23.2 / 204.3    -20.5 / 138.5   151.7 / 68.1     287.6 / 29.5
+``tg_``         20.4 / 176.4    -37.1 / 131.9   292.6 / 73.0     441.2 / 28.2
+``m_axi_``      127.9 / 167.8   45.7 / 132.3    44.6 / 79.9      217.6 / 26.9
+``s_axil_``     35.9 / 198.0    -25.2 / 137.9   591.0 / 78.8     750.6 / 30.6
+``core_rst_n``  116.7 / 171.9   63.8 / 123.6    54.5 / 77.9      200.0 / 37.6
+``cfg_rst_n``   429.8 / 153.0   185.3 / 108.4   199.8 / 103.7    543.1 / 51.8
+``scan_in``     -17.1 / 198.9   -34.7 / 137.2   151.3 / 76.4     298.9 / 30.7
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -235,10 +241,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         510.7               233.6               237.0 / 107.2    389.7 / 47.8
-``m_axi_``      458.1               216.4               201.1 / 77.2     318.5 / 31.4
-``s_axil_``     629.9               252.5               489.4 / 138.8    701.9 / 65.9
-``scan_out``    541.3               242.0               110.8 / 116.9    261.3 / 55.8
+``px_``         537.4               244.6               210.6 / 122.5    373.6 / 58.2
+``m_axi_``      501.0               234.8               159.7 / 107.6    300.5 / 46.0
+``s_axil_``     629.1               236.0               491.2 / 107.8    703.6 / 48.7
+``scan_out``    568.9               249.8               87.3 / 130.5     252.9 / 62.3
 ==============  ==================  ==================  ===============  ===============
 
 The inputs without a check are ``scan_en``, held at 0 in functional mode,
@@ -246,6 +252,15 @@ and the unread ``m_axi_rresp[0]``, ``s_axil_awaddr[1:0]`` and
 ``s_axil_araddr[1:0]``. ``m_axi_arlen``, ``m_axi_arsize``,
 ``m_axi_arburst``, ``m_axi_araddr[6:0]``, ``s_axil_bresp`` and
 ``s_axil_rresp`` are constant and have no arc.
+
+Against the block's own port timing, the models agree within 1.1 ps at SS
+and 1.4 ps at FF on every port but three inputs. ``s_axil_wdata[23]``
+differs by up to 1.71 ps at SS and 2.08 ps at FF, ``s_axil_wdata[21]`` by
+1.53 ps and ``scan_in[11]`` by 1.58 ps at FF (run views-6). The views are
+held to 1.5 ps. On these pins the model is pessimistic for setup and
+optimistic for hold, and the block keeps at least 36.4 ps of hold beyond
+the budget at FF on them. Each drives about 61 to 67 um of wire to its
+first cell, which the model lumps at the pin.
 
 Throughput and latency
 ----------------------
@@ -397,19 +412,23 @@ Outline and pins of ptw3
 The outline is 300.888 x 189.000 um (56,867.8 um2, against the goal of at
 most 56,868.0 um2), with the core 1.08 um inside it. Signal pins have the
 size and layers of ``ptw`` and lie on the same edges, at these positions
-(run views-5):
+(run views-6, commit 1e54ec8):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.9
 north  ``m_axi_*`` (195 pins)             M5     165.4 to 293.5
-west   ``tg_*`` (3 pins)                  M4     82.2 to 84.9
-east   ``px_*`` (33 pins)                 M4     102.3 to 110.8
+west   ``tg_*`` (3 pins)                  M4     75.9 to 78.2
+east   ``px_*`` (33 pins)                 M4     102.3 to 109.8
 south  ``scan_*`` (33 pins)               M5     4.8 to 69.0
-south  ``cfg_rst_n``, ``core_rst_n``      M5     90.1, 90.2
-south  ``cfg_clk``, ``core_clk``          M5     108.0, 104.8
+south  ``cfg_rst_n``, ``core_rst_n``      M5     80.3, 90.2
+south  ``cfg_clk``, ``core_clk``          M5     95.1, 104.8
 =====  =================================  =====  ====================
+
+Since release 1.2 the pin placer moved 313 of the 374 signal pins within
+their regions, among them ``cfg_clk`` (108.0 um before), the ``tg_`` pins
+(82.2 to 84.9 um before) and ``cfg_rst_n`` (90.1 um before).
 
 The supply straps stand at the points of ``ptw``, so the same chip grid
 fits both levels. The M9 straps run from y = 1.071 to 187.929 um, and the
@@ -422,42 +441,43 @@ Clocks and port timing of ptw3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The third iteration deepens the ``core_clk`` tree (``make clock-report``,
-run views-5):
+run views-6, layout of commit 76eb69e):
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      250.0      271.9       295.5      17.8 of 46.3
-core_clk  FF      164.7      177.1       194.6      8.8 of 46.3
-cfg_clk   SS      265.0      271.8       276.4      6.8 of 92.6
-cfg_clk   FF      166.7      170.0       172.8      3.3 of 92.6
+core_clk  SS      234.3      272.7       301.5      18.8 of 46.3
+core_clk  FF      155.2      177.8       202.0      12.0 of 46.3
+cfg_clk   SS      266.1      271.8       277.7      6.0 of 92.6
+cfg_clk   FF      166.1      169.2       173.4      4.2 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 0.2 ps after the ``cfg_clk`` tree at SS and
-7.2 ps after it at FF. Sign-off measured the port registers at 19.3 ps
+The ``core_clk`` tree arrives 0.9 ps after the ``cfg_clk`` tree at SS and
+8.6 ps after it at FF. Sign-off measured the port registers at 19.3 ps
 (``core_clk``) and 5.9 ps (``cfg_clk``) from the mean at SS, and the hold
 slack at FF at +11.1 ps, against the goal of 10 ps (run ptw3-signoff-1).
-The models carry the trees as clock-tree paths of 230.8 to 301.4 ps
-(``core_clk``) and 253.8 to 297.8 ps (``cfg_clk``) at SS, and 155.8 to
-200.7 ps and 161.9 to 179.6 ps at FF.
+The models carry the trees as clock-tree paths of 216.8 to 313.7 ps
+(``core_clk``) and 255.4 to 299.6 ps (``cfg_clk``) at SS, and 147.1 to
+206.1 ps and 161.1 to 180.3 ps at FF (run views-6, commit 1e54ec8).
 
 Timed as for ``ptw``, the models give the block's own port timing within
-1.1 ps at SS and 1.4 ps at FF on every port but ``scan_in[8]``,
-``scan_in[11]`` and ``scan_in[15]``. On these three the model differs by up
-to 1.9 ps at SS and 2.4 ps at FF, pessimistic for setup and optimistic for
-hold, while their hold slack beyond the budget is at least 23.8 ps at FF
-(run views-5). The times and slacks below are read as in Port timing:
+1.2 ps at SS and 1.5 ps at FF on every port but four register port inputs,
+``s_axil_wdata[20]``, ``s_axil_wdata[22]``, ``s_axil_awaddr[4]`` and
+``s_axil_awaddr[7]``. On these four the model differs by up to 1.73 ps at
+SS and 2.32 ps at FF, pessimistic for setup and optimistic for hold, while
+their hold slack beyond the budget is at least 39.9 ps at FF (run views-6).
+The times and slacks below are read as in Port timing:
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         10.7 / 176.2    -39.0 / 131.6   296.8 / 76.2     439.0 / 31.4
-``m_axi_``      119.5 / 187.8   42.0 / 137.1    48.3 / 66.8      217.5 / 26.9
-``s_axil_``     50.1 / 200.9    -20.5 / 137.5   572.4 / 77.2     744.5 / 31.4
-``core_rst_n``  105.6 / 166.5   60.8 / 115.8    60.7 / 87.7      198.8 / 48.9
-``cfg_rst_n``   332.1 / 145.8   140.7 / 100.0   287.7 / 119.1    584.8 / 62.5
-``scan_in``     13.3 / 211.7    -28.2 / 140.6   153.1 / 70.5     288.5 / 28.3
+``tg_``         -47.4 / 170.7   -66.2 / 134.4   353.5 / 81.7     464.8 / 28.9
+``m_axi_``      120.3 / 173.8   46.2 / 129.7    43.9 / 81.7      211.2 / 33.7
+``s_axil_``     69.9 / 201.4    -12.8 / 133.7   552.5 / 81.6     738.6 / 33.8
+``core_rst_n``  119.8 / 171.3   57.5 / 130.7    45.8 / 84.1      201.5 / 34.9
+``cfg_rst_n``   349.1 / 132.1   155.9 / 92.7    274.5 / 131.1    572.3 / 68.0
+``scan_in``     18.6 / 211.2    -28.7 / 139.0   139.4 / 64.5     286.6 / 30.3
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -465,10 +485,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         483.1               244.9               272.3 / 121.8    403.8 / 52.7
-``m_axi_``      522.5               248.9               141.8 / 126.8    289.6 / 55.5
-``s_axil_``     628.3               248.8               498.5 / 135.6    710.1 / 61.0
-``scan_out``    549.2               232.7               111.5 / 91.6     258.8 / 40.2
+``px_``         466.2               236.1               292.2 / 96.6     411.7 / 44.3
+``m_axi_``      506.7               224.8               159.1 / 81.9     292.5 / 32.0
+``s_axil_``     662.5               249.2               463.7 / 133.3    671.2 / 61.2
+``scan_out``    566.6               223.1               94.5 / 70.2      254.5 / 30.4
 ==============  ==================  ==================  ===============  ===============
 
 Latency and memory traffic of ptw3
