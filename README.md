@@ -77,7 +77,7 @@ run. The layout of each level is unchanged since those runs. "sign-off" means th
 | utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
 | coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage`, release-4 and ptw3-bench-3 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 at the release commit; 26 of 30, 20 of 20 with the bench of 5a1c5f8 | sign-off `mutants`, release-4 and ptw3-bench-3 |
-| timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.5 ps | within 1.1 and 1.4 ps, **but three scan inputs up to 1.9 and 2.4 ps** | views-5 |
+| timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.4 ps, **but three inputs up to 1.71 and 2.08 ps** | within 1.2 and 1.5 ps, **but four register port inputs up to 1.73 and 2.32 ps** | views-6, layouts of 76eb69e |
 | hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, release-4 |
 | equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at 77802d1 |
 | CI | under 20 minutes | 18 min 55 s for both levels side by side at the release commit, beside the release run; 17 min 18 s at 421fcb3 with the bench of 5a1c5f8, alone (at most 18.0 GB of memory at f316b82) | | `.ci/run` from clean clones of 77802d1 and 421fcb3 with an empty HOME |
@@ -321,14 +321,18 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   commit allowed that, and the check
   that catches it came after the release (commit 5a1c5f8, run
   ptw3-bench-3, 20 of 20 in control at `ptw3`).
-- The timing models of `ptw3` give the block's port timing within 1.1 ps at
-  SS and 1.4 ps at FF on every port but `scan_in[8]`, `scan_in[11]` and
-  `scan_in[15]`, where they differ by up to 1.9 ps at SS and 2.4 ps at FF
-  (run views-5), against the 1.5 ps that the views are held to. Each of
-  these pins drives about 78 um of wire to its first cell, and the model
-  lumps that load at the pin. The scan inputs matter in shift mode, which
-  has no model, and their hold slack beyond the budget is at least 23.8 ps
-  at FF. The layout was not changed for it.
+- The timing models of the route-7 layouts miss the 1.5 ps that the views
+  are held to on seven inputs (run views-6). In `ptw`, `s_axil_wdata[23]`
+  differs by up to 1.71 ps at SS and 2.08 ps at FF, `s_axil_wdata[21]` by
+  1.53 ps and `scan_in[11]` by 1.58 ps at FF. In `ptw3`,
+  `s_axil_wdata[22]` differs by up to 1.73 ps at SS and 2.32 ps at FF, and
+  `s_axil_awaddr[7]`, `s_axil_wdata[20]` and `s_axil_awaddr[4]` by 1.96,
+  1.65 and 1.57 ps at FF. Each of these pins drives 45 to 73 um of wire to
+  its first cell, and the model lumps that load at the pin, so it is
+  pessimistic for setup and optimistic for hold there. Their hold slack
+  beyond the budget is at least 36.4 ps at FF. `ptw3`'s three scan inputs
+  of run views-5 now agree within 1.1 ps. The layout was not changed for
+  it.
 - `ptw3` has 11,227 hold buffers against `ptw`'s 7,822, 6,407 of them on
   scan shift hops and 751 at SRAM inputs against 137 (run ptw3-route-1). The depth copies hang on clock
   leaves 28 to 38 um from their drivers, so their clocks arrive late. The
