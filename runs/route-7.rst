@@ -92,7 +92,7 @@ The fan-out check failed on the first three builds of each level, as the
 table shows, and passed on the fourth. The exempt outputs over 24 sinks are
 the valid bits, frame and row markers, handshakes and selects of the
 exemption list; each is printed with its count (``fan-out: exempt``), the
-worst ``u_regs.s_axil_wready`` at 139 sinks in ``ptw``.
+worst ``u_regs.s_axil_wready`` at 147 sinks in ``ptw``.
 
 A sign-off run of each level's final layout with ``--only
 slack,clocks,electrical`` passed before the whole sign-off run (run

@@ -510,3 +510,13 @@ the end of placement for the congestion report.
      - 0
      - 115,599 (ptw), 124,557 (ptw3) placed
      - 31,234 (ptw), 33,186 (ptw3)
+   * - :doc:`signoff-6`
+     - 96f82cb
+     - one make signoff of both levels from a clean checkout with --record: SIGNOFF PASS for ptw, SIGNOFF OPEN for ptw3 on the mutant check alone (25 of 30, pending as a fault of the tool), every own check passing, 1 h 59 min
+     - +25.7 (ptw), +23.3 (ptw3)
+     - 0
+     - +35.5 SS, +11.6 FF (ptw); +29.5 SS, +11.9 FF (ptw3)
+     - 2 tracks (ptw), 16 tracks (ptw3)
+     - 0
+     - 93,260 (ptw), 99,928 (ptw3) synthesized
+     - 31,234 (ptw), 33,186 (ptw3)

@@ -14,11 +14,11 @@ It is a flat ASAP7 block, top module `ptw`, closed at 1.08 GHz (SS, 0.63 V,
 
 ![Routed layout of ptw](doc/images/ptw_layout.png)
 
-The picture shows the routed layout of `ptw` (run route-6, commit d36fc9f,
-release 1.1), made by `make picture`, with the chip grid on M8 and M9
-hidden: texel banks in the south-east corner, the lead FIFO above them, the
-two depth copies on the north edge. `doc/images/ptw3_layout.png` shows
-`ptw3` (run ptw3-route-1), with its three depth copies, and
+The picture shows the routed layout of `ptw` (run route-7, commit 76eb69e,
+signed off by run signoff-6), made by `make picture`, with the chip grid on
+M8 and M9 hidden: texel banks in the south-east corner, the lead FIFO above
+them, the two depth copies on the north edge. `doc/images/ptw3_layout.png`
+shows `ptw3` (run route-7), with its three depth copies, and
 `doc/images/ptw3_units.png` and `ptw_units.png` (`make unit-map`) show where
 each unit's registers lie.
 
@@ -26,61 +26,62 @@ each unit's registers lie.
 
 | level | state | figures from |
 |---|---|---|
-| `ptw` | **signed off**, release 1.1 (commit d7f783f), and again in release 1.2 (commit 77802d1) with the same layout and figures | runs signoff-4 and release-3 (d7f783f), release-4 (77802d1) |
-| `ptw3` | **signed off**, release 1.2 (commit 77802d1) | run release-4 (77802d1) |
+| `ptw` | **signed off** at commit 96f82cb, laid out again after the `ERR_INPUT` change; released as 1.1 (d7f783f) and 1.2 (77802d1) with the earlier layout | runs signoff-6 and route-7 (96f82cb) |
+| `ptw3` | **`SIGNOFF OPEN`** at commit 96f82cb, on the mutant check alone (25 of 30 of the whole draw, 26 needed), which `signoff/pending` lists as a fault of the tool; released as 1.2 (77802d1) with the earlier layout | runs signoff-6 and route-7 (96f82cb) |
 
-Release 1.2 is commit 77802d1. From one clean checkout of it, `make signoff
-SIGNOFF_FLAGS=--release` built both levels and printed `SIGNOFF PASS` for
-`ptw` and then for `ptw3`, with every own check passing, in 4 hours 24
-minutes (run release-4). `ptw`'s final DEF is that of release 1.1 byte for
-byte, `ptw3`'s that of run ptw3-route-1, the committed hand-off views of
-both levels equal the ones the run built, and every figure equals that of
-run signoff-4 (`ptw`) and run ptw3-signoff-1 (`ptw3`). CI passed on the
-release commit in 18 min 55 s.
+Since release 1.2, `ERR_INPUT` also counts a row that ends with fewer than
+`OUT_WIDTH` pixels, a frame that ends with fewer than `OUT_HEIGHT` rows
+and a pixel before its frame's first line start (run input-1). Both levels
+were laid out again for it (run route-7), with copies of the sign bits
+that feed sign extensions, so that no datapath register drives more than
+24 sinks without an exemption for data bits. The `[[retimed]]` list of the
+sign-off RTL check names every copied register and nothing else (run
+rtl-2), and the hand-off views are those of the new layouts (run views-6).
 
-After the release commit, the bench gained one check, that the read port
-keeps `m_axi_rready` high from the second to the seventh beat of a texel
-line, which catches the one
-survivor of `ptw3`'s control draw (run ptw3-bench-3, commit 5a1c5f8). The
-bench, coverage, mutant and netlist simulation checks pass with it at both
-levels; a whole sign-off run has not been made with it.
+From one clean checkout of 96f82cb, `make signoff SIGNOFF_FLAGS=--record`
+built both levels in 1 hour 59 minutes and printed `SIGNOFF PASS` for
+`ptw` and `SIGNOFF OPEN` for `ptw3`, with every own check passing at both
+levels (run signoff-6). `ptw3`'s one open item is an equivalent mutant: the
+saturating add of the error counters brought in a mutant that changes no
+output, which `make mutant-proofs` proves, but which the mutant check's own
+proof cannot settle in its fixed time, and its other four survivors were
+already uncatchable at the ports. CI passed on 96f82cb in 513 s.
 
 ## Targets
 
-Both columns come from run release-4 (release commit 77802d1), whose
-figures equal those of runs signoff-4 (`ptw`, commit d7f783f) and
-ptw3-signoff-1 (`ptw3`, commit 6c03ec8), unless the source names another
-run. The layout of each level is unchanged since those runs. "sign-off" means the installed `signoff` command.
+Both columns come from run signoff-6 (commit 96f82cb) and the layouts of
+run route-7, unless the source names another run. "sign-off" means the
+installed `signoff` command.
 
 | target | limit | `ptw` | `ptw3` | source |
 |---|---|---|---|---|
-| throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`), release-4 |
-| request latency | at most 48 cycles | 34 for every pixel | 40 for every pixel | sign-off `bench`, every run |
+| throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`) |
+| request latency | at most 48 cycles | 34 for every pixel | 40 for every pixel | sign-off `bench` |
 | output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | 300, spread 0 | sign-off `bench` and `goals` |
-| setup at SS with OCV, `func` | met | +18.2 ps | +20.3 ps | sign-off `slack` |
-| hold at SS and FF | met, and the block keeps 10 ps at FF | +32.7 and +12.0 ps | +29.4 and +11.1 ps | sign-off `slack` and `goals` |
-| port-register skew, SS | within 5 % of the period | 17.8 of 46.3 ps (core_clk), 4.5 of 92.6 ps (cfg_clk) | 19.3 of 46.3 ps, 5.9 of 92.6 ps | sign-off `clocks` |
-| clock slew at TT | at most 60 ps | 47.9 ps | 46.8 ps | sign-off `clocks` |
-| datapath register fan-out | at most 24 sinks | 24 | 24 | `make targets` |
+| setup at SS with OCV, `func` | met | +25.7 ps | +23.3 ps | sign-off `slack` |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +35.5 and +11.6 ps | +29.5 and +11.9 ps | sign-off `slack` and `goals` |
+| port-register skew, SS | within 5 % of the period | 17.4 of 46.3 ps (core_clk), 6.8 of 92.6 ps (cfg_clk) | 17.9 of 46.3 ps, 5.6 of 92.6 ps | sign-off `clocks` |
+| clock slew at TT | at most 60 ps | 49.9 ps | 52.2 ps | sign-off `clocks` |
+| datapath register fan-out | at most 24 sinks | 24; 25 exempt control outputs over 24, the worst 147 | 24; 25 exempt control outputs over 24, the worst 147 | `make targets` |
 | stage use, evaluator and iterations | at least 55 % of the period | 32 of 32 stages pass | 39 of 39 stages pass | `make targets` |
-| SLVT share | at most 25 % of cells | 1.51 % | 1.36 % | `make targets` |
-| idle power | at most 15 % of full load, TT and SS | 6.29 % and 9.28 % | 5.99 % and 9.03 % | `make gate-power` on the extracted routes, release-4 |
-| scan | 16 chains, every flop | 16 chains of 1,499 flops | 16 chains of 1,565 to 1,566 flops | `make gate-scan` |
+| SLVT share | at most 25 % of cells | 1.12 % | 1.39 % | `make targets` |
+| idle power | at most 15 % of full load, TT and SS | 6.25 % and 9.23 % | 6.27 % and 9.52 % | `make gate-power` on the extracted routes |
+| scan | 16 chains, every flop | 16 chains of 1,497 to 1,498 flops | 16 chains of 1,567 flops | `make gate-scan` |
 | control outputs after reset | never unknown | never unknown | never unknown | `make gate-unknown` |
 | unit clock gates | close and open as specified | pass | pass | `make gating` |
-| unit gate enables, SS, extracted | met | +42.2 ps | +49.0 ps | `make clock-report`, release-4 |
-| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.85 % VSS | 1.07 % VDD, 0.83 % VSS | sign-off `ir` |
-| power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.6 mW | 81.1 mW, no goal | sign-off `power` (estimate) |
-| standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,659 um2 | 19,059 um2, no goal | sign-off `placement` |
-| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`, release-4; frozen at ptw3-synth-1 |
-| size | about 50,000 placed cells | 92,948 synthesized, 113,024 placed with taps | 99,883 synthesized, 123,831 placed with taps | sign-off `size`, route-6, ptw3-route-1 |
-| utilization | 53 % at the start | 53.0 %, 56.1 % after routing | 53.0 %, 59.3 % after routing | `make floorplan-check` |
-| coverage | 90 % of lines and branches | 99.31 % and 98.42 % | 99.31 % and 98.41 % | sign-off `coverage`, release-4 and ptw3-bench-3 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 19 of 20 at the release commit; 26 of 30, 20 of 20 with the bench of 5a1c5f8 | sign-off `mutants`, release-4 and ptw3-bench-3 |
+| unit gate enables, SS, extracted | met | +43.1 ps | +41.9 ps | `make clock-report` |
+| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.98 % VSS | 1.07 % VDD, 0.80 % VSS | sign-off `ir` |
+| power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.5 mW | 80.7 mW, no goal | sign-off `power` (estimate) |
+| standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,913 um2 | 19,158 um2, no goal | sign-off `placement` |
+| outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`; frozen at ptw3-synth-1 |
+| size | about 50,000 placed cells | 93,260 synthesized, 109,352 placed | 99,928 synthesized, 118,118 placed | sign-off `size` and report |
+| utilization | 53 % at the start | 53.0 %, 56.6 % after routing | 53.0 %, 59.5 % after routing | `make floorplan-check`, sign-off figures |
+| coverage | 90 % of lines and branches | 99.32 % and 98.43 % | 99.31 % and 98.42 % | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | **25 of 30**, 20 of 20 (pending, `tool:`) | sign-off `mutants` |
 | timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.4 ps, **but three inputs up to 1.71 and 2.08 ps** | within 1.2 and 1.5 ps, **but four register port inputs up to 1.73 and 2.32 ps** | views-6, layouts of 76eb69e |
-| hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt`, release-4 |
-| equivalence | netlist equal to the RTL | proved | proved | `make equivalence`, route-5 for `ptw`, and for both levels in CI at 77802d1 |
-| CI | under 20 minutes | 18 min 55 s for both levels side by side at the release commit, beside the release run; 17 min 18 s at 421fcb3 with the bench of 5a1c5f8, alone (at most 18.0 GB of memory at f316b82) | | `.ci/run` from clean clones of 77802d1 and 421fcb3 with an empty HOME |
+| hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt` |
+| equivalence | netlist equal to the RTL | proved | proved | sign-off `equiv`, and `make equivalence` in CI at 96f82cb |
+| CI | under 20 minutes | 513 s for both levels side by side at 96f82cb, beside the first minutes of signoff-6 | | `.ci/run` from a clean clone with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
@@ -93,50 +94,49 @@ estimates.
 after the other. It passes only where the command prints `SIGNOFF PASS`.
 `make signoff-ptw` and `make signoff-ptw3` take one level.
 
-Run release-4 is release 1.2: `make signoff SIGNOFF_FLAGS=--release` from
-one clean checkout of 77802d1, with `build/` a link to an empty folder, as
-one command. It ended:
+Run signoff-6 ran `make signoff SIGNOFF_FLAGS=--record` from one clean
+checkout of 96f82cb, with `build/` a link to an empty folder, as one
+command. It ended:
 
 ```
-PASS  gatesim      24 of 24 items passed, 5115 s
-PASS  drc          3 of 3 items passed, 6221 s
-PASS  mutants      2 of 2 items passed, 6377 s
-PASS  rtl          7 of 7 items passed, 7164 s
+PASS  rtl          7 of 7 items passed, 2066 s
+PASS  gatesim      24 of 24 items passed, 2482 s
+PASS  drc          3 of 3 items passed, 2990 s
+PASS  mutants      2 of 2 items passed, 3130 s
 PASS  goals        8 of 8 items passed, 0 s
-PASS  record       21 of 21 items passed, 0 s
-SIGNOFF PASS ptw: 30 passed; not applicable: frozen, antenna, levels, faults
+SIGNOFF PASS ptw: 29 passed; not applicable: frozen, antenna, levels, faults, record
 signoff ptw: passed
 ...
-PASS  gatesim      24 of 24 items passed, 5385 s
-PASS  drc          3 of 3 items passed, 7156 s
-PASS  mutants      2 of 2 items passed, 7241 s
-PASS  rtl          7 of 7 items passed, 7603 s
+PASS  gatesim      24 of 24 items passed, 2837 s
+PASS  drc          3 of 3 items passed, 3331 s
+OPEN  mutants      1 of 2 items passed, 3504 s
 PASS  goals        6 of 6 items passed, 0 s
-PASS  record       21 of 21 items passed, 0 s
-SIGNOFF PASS ptw3: 30 passed; not applicable: frozen, antenna, levels, faults
-signoff ptw3: passed
-signoff: passed
+SIGNOFF OPEN ptw3 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
+signoff ptw3: failed
 ```
 
-`ptw` took about 2 hours 10 minutes and `ptw3` about 2 hours 14 minutes,
-4:23:52 in all. The run's own processes held at most 25.8 GB of the
-machine's 47 GB (in `ptw3`'s part; other jobs shared the machine in
-`ptw`'s, see the record), so two levels do not fit side by side but run in
-turn. Every own check passed at both levels, the record check of each
-level found its figures within the bounds of `runs/signoff.csv`, and
-`rebuilt` compared the committed views with the run's own for the first
-time, 5 of 5 at each level. The record is `runs/release-4.rst`, with the
-figures of both levels against signoff-4 and ptw3-signoff-1.
+`--record` renewed both levels' rows of `runs/signoff.csv`, because the new
+layouts move the figures, so the record check is not applicable in this
+run. Both final DEFs equal those of run route-7, every own check passed at
+both levels, and the machine's used memory read at most 28.4 GB of 47 GB.
+`make signoff` counts only `SIGNOFF PASS`, so it failed on `ptw3`'s step,
+as it must while an item is open. The record is `runs/signoff-6.rst`, with
+the figures of both levels against release-4.
 
-Earlier, `ptw` was signed off as release 1.1 by runs signoff-4 and
-release-3 (d7f783f) and again by signoff-5 (5cd5257), and `ptw3`'s first
-whole run, ptw3-signoff-1 (6c03ec8), ended `SIGNOFF OPEN` on the mutant
-check alone, which the bench of run ptw3-bench-2 fixed.
+Release 1.2 (run release-4, commit 77802d1) and release 1.1 (runs
+signoff-4 and release-3, commit d7f783f) were signed off on the earlier
+layouts, with `SIGNOFF PASS` at both levels in release 1.2.
 
-Of the RTL check's registers, 22,179 of 23,811 in `ptw` and 22,971 of
-24,805 in `ptw3` are proved equal to the RTL. The rest are the copies that
-synthesis makes to hold fan-out, and what they feed showed no difference in
-64 random runs of 20,000 cycles. Both levels are well above the
+The sign-off RTL check proves 22,591 of 24,233 registers' next states in
+`ptw` and 23,637 of 25,421 in `ptw3` equal to the RTL (run rtl-2, on the
+layouts of run route-7). The others read a register that synthesis copied
+to hold fan-out, directly or through other such registers, and are compared
+over 64 random runs of 20,000 cycles, with no difference. The check pairs no
+copy, whether its register has a reset or not, so the `[[retimed]]` list of
+each level names every copied register and nothing else, in one entry for
+those without a reset (83 in `ptw`, 95 in `ptw3`) and one for those with
+one (24 and 28), and `make retimed-check` holds it to the synthesized
+netlist. Both levels are well above the
 requirements' estimate of 50,000 cells, which the requirements give as an
 estimate, because the cache tag array, the double line buffers and the two
 copies of the parameter set are registers, and synthesis copies registers to
@@ -201,8 +201,8 @@ PASS` for both levels with every own check passing. Since release 1.1:
 After the release commit, commit 5a1c5f8 adds a bench check that
 `m_axi_rready` stays high from the second to the seventh beat of a texel
 line (run ptw3-bench-3); it is not part of
-release 1.2. The Targets table gives every target of both levels with its
-source run, and Known weaknesses what is still missed.
+release 1.2. The figures of both levels in release 1.2 are in
+`runs/release-4.rst`.
 
 ## Release 1.1
 
@@ -311,16 +311,14 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
 
 ## Known weaknesses
 
-- `ptw3`'s mutant check catches 26 of 30 of the whole draw, exactly its
-  bar (runs ptw3-bench-2 and release-4). Its four survivors are those of
-  `ptw` below and a unit gate's test enable inverted, which shows only when
-  the gate's clock stops and so at no port. In release 1.2 the control
-  draw's one survivor is the inverted last-beat condition of
-  `u_cache.u_axi_read.block_later`, which lowers `m_axi_rready` between
-  the second and seventh beats of a texel line; the bench of the release
-  commit allowed that, and the check
-  that catches it came after the release (commit 5a1c5f8, run
-  ptw3-bench-3, 20 of 20 in control at `ptw3`).
+- `ptw3`'s mutant check catches 25 of 30 of the whole draw, one under its
+  bar of 26, and 20 of 20 in control (runs input-1 and signoff-6). Its five
+  survivors change no output at the ports: the four of `ptw` below and the
+  third unit gate's test enable inverted, which shows only when the gate's
+  clock stops. One of them, the error counters' compare, is proved equal to
+  the design by `make mutant-proofs`, but the check's own proof stops at a
+  fixed 20 s of CPU and counts it, so `signoff/pending` lists the shortfall
+  as a fault of the tool and `ptw3` ends `SIGNOFF OPEN`.
 - The timing models of the route-7 layouts miss the 1.5 ps that the views
   are held to on seven inputs (run views-6). In `ptw`, `s_axil_wdata[23]`
   differs by up to 1.71 ps at SS and 2.08 ps at FF, `s_axil_wdata[21]` by
@@ -333,33 +331,41 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   beyond the budget is at least 36.4 ps at FF. `ptw3`'s three scan inputs
   of run views-5 now agree within 1.1 ps. The layout was not changed for
   it.
-- `ptw3` has 11,227 hold buffers against `ptw`'s 7,822, 6,407 of them on
-  scan shift hops and 751 at SRAM inputs against 137 (run ptw3-route-1). The depth copies hang on clock
-  leaves 28 to 38 um from their drivers, so their clocks arrive late. The
-  cause of the rise on scan shift and functional paths was not traced.
+- `ptw3` has 12,365 hold buffers against `ptw`'s 10,041, 6,648 and 5,644
+  of them on scan shift hops and 1,367 and 964 at SRAM inputs (run
+  route-7). The layouts of release 1.2 had 11,227 and 7,822, with 751 and
+  137 at SRAM inputs. The depth copies hang on clock leaves over 20 um from
+  their drivers, so their clocks arrive late, and the ECO stage of route-7
+  gave the SRAMs' clock leaves larger buffers for slew. The cause of the
+  rise was not traced further.
 - `ptw3`'s placement puts each iteration's registers south of the depth
   row but centred near its copy's west edge, not in its channel as in `ptw`
-  (`make unit-map`). Placement regions meant to hold each iteration by its
-  copy left their rows empty and were dropped (run ptw3-route-1).
+  (`make unit-map`, runs ptw3-route-1 and route-7). Placement regions meant
+  to hold each iteration by its copy left their rows empty and were dropped
+  (run ptw3-route-1).
 - `ptw3`'s timing at the clock tree stage moves far with small changes: the
   0.096 um step of the two lead FIFO macros took it from +4.3 to -61.3 ps.
   Repair on the global routes closes it, and the extracted routes read
   +21.0 ps before the ECO stage, but a change upstream should be judged at
   the global routes.
-- `make signoff` of both levels takes 4 hours 24 minutes, the levels one
-  after the other, because each level's run holds up to about 26 GB of the
-  machine's 47 GB (run release-4). The changed bench of commit 5a1c5f8 has
-  run through the bench, coverage, mutant and netlist simulation checks of
-  both levels, not through a whole sign-off run.
+- `make signoff` runs the levels one after the other, because each level's
+  run holds up to about 26 GB of the machine's 47 GB (runs release-4 and
+  signoff-6). It took 4 hours 24 minutes in release-4 and 1 hour 59 minutes
+  in signoff-6 with the same steps and thread counts.
 - `ptw` keeps 49 pins of the register port over the halo and west edge of
   its first depth copy, as released; the floorplan check lists them apart
   (`pins_over_macros_allowed`), and `ptw3` has none.
-- Three mutants survive the mutant check at both levels: `gate_open` stuck
-  at 1 (`rtl/ptw.sv`), the lead FIFO's write-busy without `pixel_valid`
-  (`rtl/ptw_cache.sv`) and bit 0 of the registered read response stuck at 1
-  (`rtl/ptw_axi_read.sv`). `make mutant-proofs` proves the last one equal
-  to the design from the reset at both levels, in about 3 minutes a level
-  (`tools/README.rst`). The lead FIFO's mutant is argued by reasoning
+- Four mutants survive the mutant check at both levels: `gate_open` stuck
+  at 1 (`rtl/ptw.sv`), bit 0 of the `ERR_AXI` event stuck at 1 in the
+  saturation compare of the error counters (`rtl/ptw_counters.sv`), the
+  lead FIFO's write-busy without `pixel_valid` (`rtl/ptw_cache.sv`) and bit
+  0 of the registered read response stuck at 1 (`rtl/ptw_axi_read.sv`).
+  `make mutant-proofs` proves the second and the last equal to the design
+  from the reset at both levels, in about 3 minutes a level
+  (`tools/README.rst`). The compare fires only where the count is 0xFFFF,
+  where both of its branches give 0xFFFF; it came with the two-bit add that
+  lets `ERR_INPUT` count a short row, a short frame and a broken pixel rule
+  in one cycle (run input-1). The lead FIFO's mutant is argued by reasoning
   alone: its busy always ends at least 8 cycles inside the 300-cycle window
   that keeps the gates open. The equivalence checker gave no answer on it
   within 600 s at either level, because the argument rests on a sum of two
@@ -375,6 +381,14 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   top-level bench may not reach inside the design, and the mutant check
   simulates a flattened copy without internal names. The check runs in CI
   instead, outside the sign-off figures.
+- `ERR_INPUT` departs from the interface's counting rule in three corners
+  of broken timing, none of which a bench run covers. A frame start with
+  `tg_valid` that is also a ninth valid cycle counts that pixel by the
+  `ENABLE` before the frame start, not by the one it takes, so a frame start
+  that takes `ENABLE` = 0 can count one event more. A `tg_line_start` with
+  `tg_valid` low in a frame start's cycle counts nothing. The row's pixel
+  count is 13 bits wide and wraps after 8,191 pixels, so a row that long can
+  also count as short.
 - The enable from `core_rst_n` to the cache's unit clock gate, which sits
   at the root of `core_clk`, loses most of the insertion delay from its
   cycle, and every gate below the unit gates deepens the tree that the
@@ -382,24 +396,28 @@ The bench, the gate checks and the equivalence proof pass on it unchanged.
   and placement times the unit gates 240 ps early. The enable met setup by
   8.6 ps at the clock-tree stage and by 42.2 ps on the extracted routes
   (run route-5). An LVT tree missed it by 48.5 ps (run route-4).
-- Hold repair now pads only the endpoints under the margin, but 7,822 hold
-  buffers remain, 4,988 of them on scan shift paths between neighbouring
-  flops at FF (run route-6).
-- Pins keep their edges, layers and regions, but 310 of the 374 signal pins
-  moved within their regions from release 1.0, so a chip that placed
-  release 1.0 must route to the new points.
+- Hold repair pads only the endpoints under the margin, but most hold
+  buffers sit on scan shift paths between neighbouring flops at FF (run
+  route-7, above).
+- Pins keep their edges, layers and regions, but the pin placer moves them
+  within their regions whenever the netlist changes: 312 of the 374 signal
+  pins of `ptw` and 313 of `ptw3` moved from release 1.2 to the layouts of
+  route-7, `ptw3`'s `cfg_clk` by 12.9 um (run views-6), so a chip that
+  placed release 1.2 must route to the new points.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
 - The SRAM macros have typical timing views only, derated by 10 %, and
   their power is the specification's assumption, so timing through them, the
   power and the IR drop are estimates.
-- Synthesis copies registers to hold fan-out. The copies of registers
-  without a reset are listed as retimed for the sign-off RTL check, so what
-  they feed is compared over random runs, not proved there. The project's
+- Synthesis copies registers to hold fan-out, and the sign-off RTL check
+  pairs none of the copies, those of registers with a synchronous reset
+  included, although these leave reset equal to their originals. Every
+  copied register is therefore listed as retimed, and what the copies feed,
+  1,642 of 74,245 compare points in `ptw` and 1,784 of 77,842 in `ptw3`, is
+  compared over random runs, not proved there (run rtl-2). The project's
   own equivalence proof covers the whole netlist, the gated registers
-  included. The list grew by six registers that the release 1.1 netlist
-  copies, and no entry was taken out.
+  included.
 - The power check annotates activity from simulations without cell
   delays, so glitch power is left out, and it leaves the SRAMs out.
 
