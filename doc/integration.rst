@@ -8,31 +8,27 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-This guide describes release 1.2, commit 77802d1, which one ``make
-signoff`` with the release bars signed off at both levels from a clean
-checkout (run release-4). ``ptw``'s layout in it is that of release 1.1,
-commit d7f783f (runs signoff-4 and release-3), made at commit d36fc9f (run
-route-6); its final DEF is equal byte for byte.
-Release 1.1 has the outline, the supply pins, the ports and the registers
-of release 1.0 (commit 78648cc), its pins on the same edges and layers, and
-lower power. Build the views with ``make views`` from a clean checkout of
-the release commit.
+This guide describes the block at commit 96f82cb. One ``make signoff``
+from a clean checkout of it built both levels and printed ``SIGNOFF PASS``
+for ``ptw`` and ``SIGNOFF OPEN`` for ``ptw3``, whose one open item is the
+mutant check of its bench, a verification figure that changes nothing you
+receive (run signoff-6). Its layouts are those of run route-7 (commit
+76eb69e), laid out again for a change to ``ERR_INPUT`` after release 1.2
+(commit 77802d1), and the committed views are those that ``make views``
+built from them (commit 1e54ec8, run views-6). Every release keeps the
+outline, the supply pins, the ports and the registers of release 1.0
+(commit 78648cc), with the pins on the same edges and layers. Build the
+views with ``make views`` from a clean checkout of the commit you take.
 
 The project also builds a second level, ``ptw3``, with three refinement
 iterations and nine SRAM macros (see Three-iteration derivative in the
 specification). Both levels carry the cell and top module name ``ptw`` and
 the same ports, so a chip uses one level or the other, never both. This
 guide describes ``ptw`` first. The section The three-iteration level ptw3
-gives what differs in ``ptw3``. Both are signed off in release 1.2.
+gives what differs in ``ptw3``.
 
 Every figure below names the run and the commit that gave it, and each run
-has a record among the project's runs. After the release both levels were
-laid out again for a change to ``ERR_INPUT`` (commit 76eb69e, run route-7),
-and run views-6 read the views that ``make views`` built from those layouts
-(commit 1e54ec8). The pin positions, clock trees, port timing and models
-below are those of the new layouts. The figures of sign-off (IR drop,
-power, and the hold and port register skew that sign-off measured) are
-still those of release 1.2's layouts, until the new layouts are signed off.
+has a record among the project's runs.
 
 Choosing a level
 ----------------
@@ -51,7 +47,7 @@ requirements plan; choose ``ptw`` for the smaller die, lower power and the
 longer tolerated read latency. ``ptw3`` costs 629 um2 of die area
 (1.1 %), 6 more cycles from pixel to cache request, 6 fewer cycles of
 tolerated interconnect read latency and about 10 % more power at full load
-(81.13 against 73.64 mW at TT, run release-4).
+(80.67 against 73.49 mW at TT, run signoff-6).
 
 Views
 -----
@@ -93,7 +89,7 @@ The abstract, both models and both SDC files of each level are also kept in
 the repository, in ``views/ptw`` and ``views/ptw3``. They are generated
 files. Their first line names the level and the last commit that changed
 the layout's sources, and sign-off's ``rebuilt`` check holds them equal to
-the views that ``make views`` builds (run views-5). Take the GDS, the
+the views that ``make views`` builds (run signoff-6). Take the GDS, the
 netlist and the SPEF from ``make views``.
 
 Outline and pins
@@ -149,9 +145,9 @@ at 6.08 + 10k um, in x on M9 and in y on M8.
 
 The limit of 2 % static drop on each rail is shared between the block and
 the chip grid above it, because their drops add. With the feed on its M9 pins, the block
-drops 1.00 % on VDD and 0.85 % on VSS (run signoff-4, commit d7f783f). If
+drops 1.00 % on VDD and 0.98 % on VSS (run signoff-6, commit 96f82cb). If
 the block's cells must see at most 2 % in the chip, your grid has 1.00 %
-on VDD and 1.15 % on VSS down to the block's pins. These
+on VDD and 1.02 % on VSS down to the block's pins. These
 figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
 macro, so they are estimates.
 
@@ -182,8 +178,8 @@ cfg_clk   FF      164.7      169.1       173.2      4.4 of 92.6
 
 The ``core_clk`` tree arrives 1.1 ps after the ``cfg_clk`` tree at SS and
 4.5 ps after it at FF (run views-6). Sign-off measured the port registers
-at 17.8 ps (``core_clk``) and 4.5 ps (``cfg_clk``) from the mean at SS
-(run signoff-4, commit d7f783f). The models carry the insertion delay as
+at 17.4 ps (``core_clk``) and 6.8 ps (``cfg_clk``) from the mean at SS
+(run signoff-6, commit 96f82cb). The models carry the insertion delay as
 clock-tree paths, 220.1 to 304.6 ps for ``core_clk`` and
 247.1 to 291.1 ps for ``cfg_clk`` at SS, and 149.2 to 201.0 ps and 159.3 to
 182.0 ps at FF, read at a 10 ps clock slew (run views-6, commit 1e54ec8).
@@ -194,7 +190,7 @@ The block keeps at least 10 ps of hold on every path at SS and at FF. The
 layout's ECO stage repairs hold on the extracted routes to 13 ps, because
 sign-off reads FF hold up to 1.6 ps below the flow. The final layout keeps
 +13.2 ps at FF in the final stage's report (run route-7, commit 76eb69e),
-and sign-off measured +12.0 ps (run signoff-4, commit d7f783f), which a goal
+and sign-off measured +11.6 ps (run signoff-6, commit 96f82cb), which a goal
 of the sign-off configuration holds at 10 ps or more. If you time the chip
 flat, compare hold inside the block with the 10 ps margin.
 
@@ -272,18 +268,18 @@ every pixel's latency against the reference model's.
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-4,
-of the pixel's first miss)                             equal to the model's   d7f783f
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-4,
-                                    cycles             spread 0, equal to     d7f783f
+request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-6,
+of the pixel's first miss)                             equal to the model's   96f82cb
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-6,
+                                    cycles             spread 0, equal to     96f82cb
                                                        the model's
-throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-4,
-                                    pixels per 1,000   1,000 cycles           d7f783f
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-6,
+                                    pixels per 1,000   1,000 cycles           96f82cb
                                     cycles
 ==================================  =================  =====================  ===============================
 
 The same workload on the final netlist in the simulator gave 888.9, 34 and
-300 again (run power-2, netlist of commit d36fc9f). The request latency is
+300 again (``make gate-power`` in run signoff-6). The request latency is
 seen at the port when the request queue is empty.
 
 Power
@@ -300,10 +296,10 @@ activity).
 ==========================================  ==================  ===================  ========================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
 ==========================================  ==================  ===================  ========================
-standard cells at full load                 29.66 mW            24.90 mW             power-2, d36fc9f
-standard cells idle                         1.86 mW             2.31 mW              power-2, d36fc9f
-idle to full load (at most 15 %)            6.29 %              9.28 %               power-2, d36fc9f
-whole block at full load, sign-off's        73.64 mW, of which  not measured         signoff-4, d7f783f
+standard cells at full load                 29.51 mW            24.73 mW             signoff-6, 96f82cb
+standard cells idle                         1.84 mW             2.28 mW              signoff-6, 96f82cb
+idle to full load (at most 15 %)            6.25 %              9.23 %               signoff-6, 96f82cb
+whole block at full load, sign-off's        73.49 mW, of which  not measured         signoff-6, 96f82cb
 power check                                 45.28 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
@@ -383,7 +379,7 @@ The SRAM macros have typical views only, derated by 10 % at both corners.
 These figures rest on them and are estimates:
 
 - the slack of every path into or out of an SRAM, at SS and at FF
-- the SRAMs' share of the block's power, 45.28 of the 73.64 mW
+- the SRAMs' share of the block's power, 45.28 of the 73.49 mW
 - the static IR drop, which uses the assumed SRAM power
 
 The port timing, the latency, the throughput and the standard-cell power do
@@ -399,12 +395,12 @@ and it keeps the ports, registers, clocks, budgets and programming of
 gives. Build its views with ``make LEVEL=ptw3 views`` into
 ``build/ptw3/views``. The committed copies are in ``views/ptw3``.
 
-``ptw3`` is released as 1.2, commit 77802d1: the release run (run
-release-4) printed ``SIGNOFF PASS`` with every project check passing, and
-gave every figure of its first whole sign-off run (run ptw3-signoff-1,
-commit 6c03ec8, the same layout), which ended ``SIGNOFF OPEN`` on the
-mutant check alone before the bench was extended. Every figure below is
-that of the run it names.
+``ptw3`` was released as 1.2 (commit 77802d1, run release-4) with the
+layout before route-7. At commit 96f82cb its sign-off run ended
+``SIGNOFF OPEN`` on the mutant check alone: the bench catches 25 of the 30
+mutants of the whole draw, where 26 are needed, and the five it misses
+change no output at the ports (run signoff-6). Every other check passed.
+Every figure below is that of the run it names.
 
 Outline and pins of ptw3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -433,8 +429,8 @@ their regions, among them ``cfg_clk`` (108.0 um before), the ``tg_`` pins
 The supply straps stand at the points of ``ptw``, so the same chip grid
 fits both levels. The M9 straps run from y = 1.071 to 187.929 um, and the
 M8 straps keep the x spans of ``ptw``. With the feed on its M9 pins the
-block drops 1.07 % on VDD and 0.83 % on VSS (run ptw3-signoff-1), which
-leaves your grid 0.93 % on VDD and 1.17 % on VSS. These are estimates, as
+block drops 1.07 % on VDD and 0.80 % on VSS (run signoff-6), which
+leaves your grid 0.93 % on VDD and 1.20 % on VSS. These are estimates, as
 for ``ptw``.
 
 Clocks and port timing of ptw3
@@ -453,9 +449,9 @@ cfg_clk   FF      166.1      169.2       173.4      4.2 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
 The ``core_clk`` tree arrives 0.9 ps after the ``cfg_clk`` tree at SS and
-8.6 ps after it at FF. Sign-off measured the port registers at 19.3 ps
-(``core_clk``) and 5.9 ps (``cfg_clk``) from the mean at SS, and the hold
-slack at FF at +11.1 ps, against the goal of 10 ps (run ptw3-signoff-1).
+8.6 ps after it at FF. Sign-off measured the port registers at 17.9 ps
+(``core_clk``) and 5.6 ps (``cfg_clk``) from the mean at SS, and the hold
+slack at FF at +11.9 ps, against the goal of 10 ps (run signoff-6).
 The models carry the trees as clock-tree paths of 216.8 to 313.7 ps
 (``core_clk``) and 255.4 to 299.6 ps (``cfg_clk``) at SS, and 147.1 to
 206.1 ps and 161.1 to 180.3 ps at FF (run views-6, commit 1e54ec8).
@@ -502,12 +498,12 @@ cycles, because the lead FIFO is six cycles shorter (257 cycles against
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  40 for every pixel,    bench, every run, ptw3-bench-1,
-of the pixel's first miss)                             equal to the model's   e72a9f7
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, ptw3-bench-1,
-                                    cycles             equal to the model's   e72a9f7
+request latency (``m_axi_arvalid``  at most 48 cycles  40 for every pixel,    bench, every run, signoff-6,
+of the pixel's first miss)                             equal to the model's   96f82cb
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-6,
+                                    cycles             equal to the model's   96f82cb
 throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``,
-                                    pixels per 1,000   1,000 cycles           ptw3-bench-1, e72a9f7
+                                    pixels per 1,000   1,000 cycles           signoff-6, 96f82cb
                                     cycles
 ==================================  =================  =====================  ===============================
 
@@ -523,15 +519,15 @@ Power of ptw3
 ~~~~~~~~~~~~~
 
 Measured as for ``ptw``, with the final stage's extracted routes (run
-ptw3-signoff-1, commit 6c03ec8):
+signoff-6, commit 96f82cb):
 
 ==========================================  ==================  ===================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)
 ==========================================  ==================  ===================
-standard cells at full load                 33.44 mW            28.12 mW
-standard cells idle                         2.00 mW             2.54 mW
-idle to full load (at most 15 %)            5.99 %              9.03 %
-whole block at full load, sign-off's        81.13 mW            not measured
+standard cells at full load                 32.92 mW            27.77 mW
+standard cells idle                         2.06 mW             2.65 mW
+idle to full load (at most 15 %)            6.27 %              9.52 %
+whole block at full load, sign-off's        80.67 mW            not measured
 power check
 ==========================================  ==================  ===================
 
