@@ -132,35 +132,21 @@ for {set index 1} {$index <= $entry} {incr index} {
 }
 
 # Report the verdict
+proc report_failure {heading lines} {
+    if {[llength $lines] == 0} {
+        return 0
+    }
+    puts "retimed check: FAIL, [llength $lines] $heading:"
+    foreach line $lines {
+        puts "  $line"
+    }
+    return 1
+}
 set failed 0
-if {[llength $missing] > 0} {
-    puts "retimed check: FAIL, [llength $missing] copied registers are in no \[\[retimed\]\] entry:"
-    foreach name $missing {
-        puts "  $name"
-    }
-    set failed 1
-}
-if {[llength $too_wide] > 0} {
-    puts "retimed check: FAIL, [llength $too_wide] listed registers have no copy:"
-    foreach line $too_wide {
-        puts "  $line"
-    }
-    set failed 1
-}
-if {[llength $unused] > 0} {
-    puts "retimed check: FAIL, [llength $unused] patterns match no copied register:"
-    foreach pattern $unused {
-        puts "  $pattern"
-    }
-    set failed 1
-}
-if {[llength $mixed] > 0} {
-    puts "retimed check: FAIL, [llength $mixed] entries mix registers with and without a reset:"
-    foreach line $mixed {
-        puts "  $line"
-    }
-    set failed 1
-}
+incr failed [report_failure "copied registers are in no \[\[retimed\]\] entry" $missing]
+incr failed [report_failure "listed registers have no copy" $too_wide]
+incr failed [report_failure "patterns match no copied register" $unused]
+incr failed [report_failure "entries mix registers with and without a reset" $mixed]
 if {$failed} {
     exit 1
 }
