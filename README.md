@@ -309,6 +309,14 @@ at the edge that copies a committed set and during `core_rst_n`, because the
 power split of release 1.0 found it 40 % of the idle power (run power-1).
 The bench, the gate checks and the equivalence proof pass on it unchanged.
 
+After release 1.2 the RTL changed twice more. The frame unit counts in
+`ERR_INPUT` a row or frame that ends short and a pixel before its frame's
+first line start, which it had let pass, and the error counters add up to
+three events a cycle (commit 3c73415, run input-1). The evaluator holds the
+low half of each position product sign-extended to the width of the sum, so
+that its sign bit drives single register bits instead of more than 24
+gates (commit 43d10b6, run route-7); the value is the same.
+
 ## Known weaknesses
 
 - `ptw3`'s mutant check catches 25 of 30 of the whole draw, one under its
