@@ -45,7 +45,8 @@ levels (run signoff-6). `ptw3`'s one open item is an equivalent mutant: the
 saturating add of the error counters brought in a mutant that changes no
 output, which `make mutant-proofs` proves, but which the mutant check's own
 proof cannot settle in its fixed time, and its other four survivors were
-already uncatchable at the ports. CI passed on 96f82cb in 513 s.
+already uncatchable at the ports. CI passed on 96f82cb and on e197fa8,
+with the documents and README of this state, in 513 s each.
 
 ## Targets
 
@@ -81,7 +82,7 @@ installed `signoff` command.
 | timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.4 ps, **but three inputs up to 1.71 and 2.08 ps** | within 1.2 and 1.5 ps, **but four register port inputs up to 1.73 and 2.32 ps** | views-6, layouts of 76eb69e |
 | hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt` |
 | equivalence | netlist equal to the RTL | proved | proved | sign-off `equiv`, and `make equivalence` in CI at 96f82cb |
-| CI | under 20 minutes | 513 s for both levels side by side at 96f82cb, beside the first minutes of signoff-6 | | `.ci/run` from a clean clone with an empty HOME |
+| CI | under 20 minutes | 513 s for both levels side by side at 96f82cb, beside the first minutes of signoff-6, and 513 s alone at e197fa8 | | `.ci/run` from clean clones with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
