@@ -20,7 +20,6 @@ set channel [open $netlist]
 set text [read $channel]
 close $channel
 set registers {}
-set copied {}
 foreach {match name copy type} [regexp -all -inline {\\(\S+?)(_copy[0-9]+)?\$_([A-Z]+)_[A-Z0-9]+_\s} $text] {
     regsub {(\[[0-9]+\])+$} $name {} name
     set reset [string match S* $type]
