@@ -104,17 +104,26 @@ module ptw_frame
   end
 
   // count rows and columns
+  // The counts wrap beyond 8,191, so a sticky bit marks a row or frame that has passed it, and the frame checks
+  // read it as beyond OUT_WIDTH or OUT_HEIGHT.
   logic [12:0] column;
   logic [12:0] row;
+  logic column_over;
+  logic row_over;
   logic [12:0] pixel_column;
   logic [12:0] pixel_row;
+  logic pixel_column_over;
+  logic pixel_row_over;
   logic row_open;
 
   always_comb begin
     pixel_column = row_begins ? 13'd0 : column;
+    pixel_column_over = column_over & ~row_begins;
     pixel_row = row;
+    pixel_row_over = row_over;
     if (row_begins) begin
       pixel_row = row_open ? row + 13'd1 : 13'd0;
+      pixel_row_over = row_over | (row_open & (&row));
     end
   end
 
@@ -122,14 +131,20 @@ module ptw_frame
     if (!rst_n) begin
       column <= '0;
       row <= '0;
+      column_over <= 1'b0;
+      row_over <= 1'b0;
       row_open <= 1'b0;
     end else if (frame_start_in) begin
       column <= '0;
       row <= '0;
+      column_over <= 1'b0;
+      row_over <= 1'b0;
       row_open <= 1'b0;
     end else if (accepted) begin
       column <= pixel_column + 13'd1;
       row <= pixel_row;
+      column_over <= pixel_column_over | (&pixel_column);
+      row_over <= pixel_row_over;
       row_open <= row_open | line_start_in;
     end
   end
@@ -216,8 +231,9 @@ module ptw_frame
 
   assign ninth_valid = valid_in & (valid_run == 4'd8);
   assign early_pixel = accepted & first_pixel_pending & ~frame_lead_met;
-  assign line_start_without_pixel = line_start_in & ~valid_in & ~frame_start_in;
-  assign outside_frame = accepted & ((pixel_column >= active.out_width) | (pixel_row >= active.out_height));
+  assign line_start_without_pixel = line_start_in & ~valid_in;
+  assign outside_frame = accepted & (pixel_column_over | (pixel_column >= active.out_width)
+                                     | pixel_row_over | (pixel_row >= active.out_height));
   assign early_line_start = row_begins & ~line_spacing_met;
   assign pixel_before_row = accepted & ~row_open & ~line_start_in;
   assign frame_start_with_pixel = frame_start_in & valid_in;
@@ -230,9 +246,9 @@ module ptw_frame
   logic short_frame;
 
   assign row_ends = row_open & (row_begins | frame_start_in);
-  assign short_row = row_ends & (column < active.out_width);
+  assign short_row = row_ends & ~column_over & (column < active.out_width);
   assign rows_begun = row_open ? {1'b0, row} + 14'd1 : 14'd0;
-  assign short_frame = frame_start_in & (rows_begun < {1'b0, active.out_height});
+  assign short_frame = frame_start_in & ~row_over & (rows_begun < {1'b0, active.out_height});
 
   // count up to three events a cycle
   // A frame start judges its own pixel by the enable that it takes, and the row and frame that it ends by the
