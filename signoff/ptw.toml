@@ -119,7 +119,6 @@ registers = [
     "g_refine[0].u_refine.move_u_high_5",
     "g_refine[0].u_refine.move_u_low_5",
     "g_refine[0].u_refine.move_v_high_5",
-    "g_refine[0].u_refine.move_v_low_5",
     "g_refine[0].u_refine.position_u_6",
     "g_refine[0].u_refine.position_v_6",
     "g_refine[0].u_refine.upper_digits_3",
@@ -135,7 +134,7 @@ registers = [
     "g_refine[1].u_refine.lower_digits_3",
     "g_refine[1].u_refine.lower_digits_high_3",
     "g_refine[1].u_refine.move_u_high_5",
-    "g_refine[1].u_refine.move_u_low_5",
+    "g_refine[1].u_refine.move_v_high_5",
     "g_refine[1].u_refine.move_v_low_5",
     "g_refine[1].u_refine.upper_digits_3",
     "g_refine[1].u_refine.upper_digits_high_3",
@@ -198,6 +197,7 @@ reason = "synthesis copies these registers to keep every fan-out within 24 sinks
 
 [[retimed]]
 registers = [
+    "g_refine[0].u_refine.marks_1",
     "g_refine[0].u_refine.marks_3",
     "g_refine[0].u_refine.marks_6",
     "g_refine[1].u_refine.marks_3",
@@ -209,7 +209,6 @@ registers = [
     "u_cache.u_axi_read.record_read_q",
     "u_cache.u_axi_read.record_write_q",
     "u_cache.u_lead_fifo.read_entry",
-    "u_cache.u_lead_fifo.read_half_q",
     "u_cache.u_tags.look_enable",
     "u_cache.u_tags.sweep_q",
     "u_depth_loader.read_high",

@@ -106,7 +106,11 @@ registers = [
     "g_refine[0].u_refine.delta_v_4",
     "g_refine[0].u_refine.lower_digits_3",
     "g_refine[0].u_refine.lower_digits_high_3",
+    "g_refine[0].u_refine.move_u_high_5",
+    "g_refine[0].u_refine.move_u_low_5",
     "g_refine[0].u_refine.move_v_high_5",
+    "g_refine[0].u_refine.move_v_low_5",
+    "g_refine[0].u_refine.position_u_6",
     "g_refine[0].u_refine.position_v_6",
     "g_refine[0].u_refine.upper_digits_3",
     "g_refine[0].u_refine.upper_digits_high_3",
@@ -121,7 +125,8 @@ registers = [
     "g_refine[1].u_refine.lower_digits_3",
     "g_refine[1].u_refine.lower_digits_high_3",
     "g_refine[1].u_refine.move_u_high_5",
-    "g_refine[1].u_refine.move_v_low_5",
+    "g_refine[1].u_refine.move_v_high_5",
+    "g_refine[1].u_refine.position_u_6",
     "g_refine[1].u_refine.position_v_6",
     "g_refine[1].u_refine.upper_digits_3",
     "g_refine[1].u_refine.upper_digits_high_3",
@@ -136,8 +141,8 @@ registers = [
     "g_refine[2].u_refine.lower_digits_3",
     "g_refine[2].u_refine.lower_digits_high_3",
     "g_refine[2].u_refine.move_u_high_5",
-    "g_refine[2].u_refine.move_u_low_5",
     "g_refine[2].u_refine.move_v_high_5",
+    "g_refine[2].u_refine.move_v_low_5",
     "g_refine[2].u_refine.upper_digits_3",
     "g_refine[2].u_refine.upper_digits_high_3",
     "g_refine[2].u_refine.weight_left_bottom",
@@ -148,6 +153,7 @@ registers = [
     "u_cache.u_axi_read.ar_line_q",
     "u_cache.u_axi_read.drive_buffer_q",
     "u_cache.u_axi_read.drive_word_q",
+    "u_cache.u_axi_read.head_line",
     "u_cache.u_axi_read.r_data_q",
     "u_cache.u_axi_read.r_last_q",
     "u_cache.u_filter.data_border",
@@ -182,15 +188,14 @@ registers = [
     "u_eval.r0",
     "u_eval.tu",
     "u_eval.tv",
-    "u_eval.tv_low",
     "u_eval.u0",
+    "u_eval.ud_low",
     "u_eval.v0",
     "u_eval.vd_low",
     "u_regs.read_address",
     "u_regs.write_address",
     "u_regs.write_data",
     "u_regs.write_strobe",
-    "u_setup.divisor_positive",
     "u_setup.negative",
     "u_setup.operand_a",
     "u_setup.operand_b",
@@ -203,10 +208,8 @@ registers = [
     "g_refine[0].u_refine.marks_1",
     "g_refine[0].u_refine.marks_3",
     "g_refine[0].u_refine.marks_6",
-    "g_refine[1].u_refine.marks_1",
     "g_refine[1].u_refine.marks_3",
     "g_refine[1].u_refine.marks_6",
-    "g_refine[2].u_refine.marks_1",
     "g_refine[2].u_refine.marks_3",
     "g_refine[2].u_refine.marks_6",
     "u_cache.u_axi_read.beat_q",
@@ -216,6 +219,7 @@ registers = [
     "u_cache.u_axi_read.record_read_q",
     "u_cache.u_axi_read.record_write_q",
     "u_cache.u_lead_fifo.read_entry",
+    "u_cache.u_tags.error_done_q",
     "u_cache.u_tags.look_enable",
     "u_cache.u_tags.sweep_q",
     "u_depth_loader.read_high",
