@@ -651,11 +651,15 @@ module ptw_scoreboard
   endfunction
 
   function automatic void take_inputs(longint sampled);
+    // Judge a line start without tg_valid before a frame start in the same
+    // cycle takes its ENABLE, because only the frame start's own pixel is
+    // judged by the ENABLE that it takes.
+    if (tg_line_start === 1'b1 && tg_valid !== 1'b1 && active_enable)
+      break_rule("line start without tg_valid");
+
     if (tg_frame_start === 1'b1) begin
       take_frame_start(sampled, tg_valid === 1'b1);
     end else begin
-      if (tg_line_start === 1'b1 && tg_valid !== 1'b1 && active_enable)
-        break_rule("line start without tg_valid");
       if (tg_valid === 1'b1 && tg_line_start === 1'b1) begin
         if (sampled - last_line_start < LINE_SPACING && active_enable) begin
           break_rule($sformatf("line starts %0d cycles apart", sampled - last_line_start));

@@ -2169,11 +2169,9 @@ module ptw_tb;
   // ERR_INPUT. Frame starts and rows keep 1,100 and 300 cycles of lead.
   task automatic short_case(string label, int widths [$], bit stray, int want);
     int clean;
-    int exact;
     string rows;
-    logic [31:0] count;
 
-    // send the case, then the clean frame
+    // send the case
     rows = "";
     foreach (widths[i])
       rows = {rows, i == 0 ? ", rows of " : " ", $sformatf("%0d", widths[i])};
@@ -2194,10 +2192,17 @@ module ptw_tb;
       foreach (widths[i])
         tg.row(widths[i]);
     end
+    check_short_case(label, clean, want);
+  endtask
+
+  // Send the clean frame after the queued case, then compare ERR_INPUT with
+  // the case and with the scoreboard.
+  task automatic check_short_case(string label, int clean, int want);
+    int exact;
+    logic [31:0] count;
+
     frame(3, 32);
     drain({"input_short ", label});
-
-    // compare ERR_INPUT with the case and with the scoreboard
     reg_read(REG_ERR_INPUT, count);
     $display("[%0d] input_short: %s gives ERR_INPUT %0d, expected %0d, scoreboard %0d", cycle, label, count, want,
              sb.input_errors);
@@ -2216,6 +2221,38 @@ module ptw_tb;
       case_error($sformatf("input_short: after %s, %0d of %0d pixels out, latency up to %0d cycles", label,
                            sb.pixels_out, sb.pixels_in, sb.out_latency_max));
     check_counters({"input_short ", label});
+  endtask
+
+  // A line start without a pixel in a frame start's cycle is judged by the
+  // ENABLE active before that frame start.
+  task automatic short_frame_start_line_start();
+    string label;
+    int clean;
+    label = "a line start in a frame start's cycle";
+    $display("[%0d] input_short: %s, rows of 32 32 32 pixels", cycle, label);
+    clean = sb.frame_number + 2;
+    tg.frame_start(0, 1);
+    repeat (3)
+      tg.row(32);
+    check_short_case(label, clean, 1);
+  endtask
+
+  // The column count wraps after 8,191, so a row of 8,200 pixels must count
+  // its 8,168 pixels beyond OUT_WIDTH and not end short.
+  task automatic short_long_row();
+    string label;
+    int clean;
+    label = "a row of 8200 pixels";
+    $display("[%0d] input_short: %s, rows of 32 8200 32 pixels", cycle, label);
+    clean = sb.frame_number + 2;
+    tg.frame_start();
+    tg.row(32);
+    tg.row(8200);
+
+    // start row 2 ten cycles after the long row's last pixel
+    tg.idle(8);
+    tg.row(32);
+    check_short_case(label, clean, 8168);
   endtask
 
   // Rows and frames that end short and a pixel ahead of row 0 count one event
@@ -2246,12 +2283,16 @@ module ptw_tb;
     short_case("a pixel 3 cycles before row 0", widths, 1, 1);
     widths = {32, 32, 20};
     short_case("a short last row", widths, 0, 1);
+    short_frame_start_line_start();
 
     // count long and extra rows by the pixel
     widths = {32, 35, 32};
     short_case("a row 3 pixels too long", widths, 0, 3);
     widths = {32, 32, 32, 32};
     short_case("an extra row", widths, 0, 32);
+
+    short_long_row();
+
     widths = {};
     short_case("a clean frame alone", widths, 0, 0);
     tg.set_frame_lead(1024);

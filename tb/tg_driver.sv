@@ -65,9 +65,9 @@ module tg_driver (
     push(IDLE, cycles, -1, 0);
   endfunction
 
-  // a frame start with tg_valid high breaks the rules
-  function automatic void frame_start(bit with_valid = 0);
-    push(FRAME_START, 0, -1, with_valid);
+  // a frame start with tg_valid or tg_line_start high breaks the rules
+  function automatic void frame_start(bit with_valid = 0, bit with_line_start = 0);
+    push(FRAME_START, with_line_start, -1, with_valid);
   endfunction
 
   // pixel break_nine goes through as a ninth valid in a row
@@ -160,7 +160,7 @@ module tg_driver (
         FRAME_START: begin
           if (command.flag && run >= 8)
             drive(0, 0, 0);
-          drive(command.flag, 0, 1);
+          drive(command.flag, command.value != 0, 1);
         end
         ROW: send_row(command.value, command.break_nine, command.flag);
         LONE_LINE_START: begin
