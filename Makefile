@@ -27,7 +27,7 @@ RTL := $(filter %.sv %.v,$(shell cat $(RTL_LIST) 2>/dev/null))
 FUNC_SDC := constraints/ptw_func.sdc
 FLOW_COMMON := $(wildcard flow/common.tcl flow/settings.tcl flow/paths.tcl) $(LEVEL_SETTINGS) $(LAYOUT_HOOKS)
 
-.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating clock-report floorplan-check retimed-check repair-count views views-commit picture unit-map targets test test-bench test-layout signoff signoff-level signoff-run signoff-own clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final ci-flow layout-check equivalence early bench gating frame-rows clock-report floorplan-check retimed-check repair-count views views-commit picture unit-map targets test test-bench test-layout signoff signoff-level signoff-run signoff-own clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -127,6 +127,16 @@ bench:
 # Unit clock gates, edge by edge, from a bench that reaches inside the RTL
 gating:
 	@$(rtl_commands) GATING_WORK=$(BUILD)/gating scripts/gating.sh
+
+# Rows and columns past 8,191 in the frame unit alone, about a million cycles, too long for the top-level bench
+FRAME_ROWS_FILES := rtl/ptw_pkg.sv rtl/ptw_clock_gate.sv rtl/ptw_frame.sv tests/cases/frame_rows_tb.sv
+
+frame-rows:
+	@mkdir -p $(LOGS)
+	@echo "frame rows: unit bench of the frame unit"
+	@$(call unit_simulate,$(FRAME_ROWS_FILES),frame_rows_tb) > $(LOGS)/frame_rows.log 2>&1; status=$$?; \
+	grep '^frame_rows:' $(LOGS)/frame_rows.log; \
+	[ $$status -eq 0 ] && grep -q '^frame_rows: PASS' $(LOGS)/frame_rows.log || { tail -5 $(LOGS)/frame_rows.log; exit 1; }
 
 # Clock tree insertion delay, skew at the port registers and the difference between the trees
 clock-report: $(BUILD)/5_cts.odb
@@ -238,7 +248,7 @@ test-layout-%:
 	@$(MAKE) --no-print-directory LEVEL=$* LAYOUT_THREADS=$(TEST_LAYOUT_THREADS) SIGNOFF_JOBS=2 test-layout
 
 test-bench:
-	$(call run_steps,test-bench $(LEVEL),bench gating)
+	$(call run_steps,test-bench $(LEVEL),bench gating frame-rows)
 
 test-layout:
 	$(call run_steps,test-layout $(LEVEL),ci-flow equivalence floorplan-check retimed-check)
