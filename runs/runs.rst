@@ -520,3 +520,33 @@ the end of placement for the congestion report.
      - 0
      - 93,260 (ptw), 99,928 (ptw3) synthesized
      - 31,234 (ptw), 33,186 (ptw3)
+   * - :doc:`input-2`
+     - a9f5b51
+     - both levels: ERR_INPUT counts a line start in a frame start's cycle and rows and frames past 8,191, the error counters saturate from one sum; the new cases fail on the RTL of 67c2ef1; coverage 99.32/98.43 % (ptw), 99.32/98.42 % (ptw3); mutants 27 of 30 (ptw) and 26 of 30 (ptw3), 20 of 20 in control
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - :doc:`route-8`
+     - f2d9ed2
+     - both levels to the final stage with the mended frame unit, one build each; the retimed lists follow the new copies (d07439f)
+     - +13.6 (ptw), +20.2 (ptw3), extracted
+     - 0
+     - +35.1 SS, +12.5 FF (ptw); +37.6 SS, +13.2 FF (ptw3)
+     - 1 track (ptw), 15 tracks (ptw3)
+     - 0
+     - 93,096 (ptw), 100,829 (ptw3) synthesized
+     - 31,138 (ptw), 33,189 (ptw3)
+   * - :doc:`views-7`
+     - c6c22b3, final databases of f2d9ed2
+     - hand-off views of the route-8 layouts read at both levels: 309 (ptw) and 302 (ptw3) of 374 signal pins moved within their regions, models within 1.24 ps (SS) and 1.87 ps (FF) at ptw and 1.49 and 2.30 ps at ptw3, four inputs beyond 1.5 ps at FF
+     - +13.6 (ptw), +20.2 (ptw3), extracted
+     - 0
+     - +35.1 SS, +12.5 FF (ptw); +37.6 SS, +13.2 FF (ptw3)
+     - n/a
+     - 0
+     - 114,435 (ptw), 124,491 (ptw3) placed
+     - 31,138 (ptw), 33,189 (ptw3)
