@@ -550,3 +550,13 @@ the end of placement for the congestion report.
      - 0
      - 114,435 (ptw), 124,491 (ptw3) placed
      - 31,138 (ptw), 33,189 (ptw3)
+   * - :doc:`signoff-7`
+     - a73d5ff
+     - one make signoff of both levels from a clean checkout with --record: SIGNOFF PASS for ptw and ptw3, every own check passing, 2 h 2 min
+     - +21.0 (ptw), +21.9 (ptw3)
+     - 0
+     - +35.7 SS, +12.0 FF (ptw); +37.3 SS, +11.1 FF (ptw3)
+     - 1 track (ptw), 15 tracks (ptw3)
+     - 0
+     - 93,088 (ptw), 100,820 (ptw3) synthesized
+     - 31,138 (ptw), 33,189 (ptw3)
