@@ -8,14 +8,12 @@ to the compositor on ``px_``. Software programs it over AXI4-Lite. The
 display processor holds two copies, one for each eye, and each copy is a
 hard block with its own GDS, abstract, timing models and constraints.
 
-This guide describes the block at commit 96f82cb. One ``make signoff``
+This guide describes the block at commit a73d5ff. One ``make signoff``
 from a clean checkout of it built both levels and printed ``SIGNOFF PASS``
-for ``ptw`` and ``SIGNOFF OPEN`` for ``ptw3``, whose one open item is the
-mutant check of its bench, a verification figure that changes nothing you
-receive (run signoff-6). Its layouts are those of run route-7 (commit
-76eb69e), laid out again for a change to ``ERR_INPUT`` after release 1.2
+for each (run signoff-7). Its layouts are those of run route-8 (commit
+f2d9ed2), laid out again for changes to ``ERR_INPUT`` after release 1.2
 (commit 77802d1), and the committed views are those that ``make views``
-built from them (commit 1e54ec8, run views-6). Every release keeps the
+built from them (commit c6c22b3, run views-7). Every release keeps the
 outline, the supply pins, the ports and the registers of release 1.0
 (commit 78648cc), with the pins on the same edges and layers. Build the
 views with ``make views`` from a clean checkout of the commit you take.
@@ -47,7 +45,7 @@ requirements plan; choose ``ptw`` for the smaller die, lower power and the
 longer tolerated read latency. ``ptw3`` costs 629 um2 of die area
 (1.1 %), 6 more cycles from pixel to cache request, 6 fewer cycles of
 tolerated interconnect read latency and about 10 % more power at full load
-(80.67 against 73.49 mW at TT, run signoff-6).
+(81.11 against 74.06 mW at TT, run signoff-7).
 
 Views
 -----
@@ -75,10 +73,10 @@ hold times with the block's 5 % derate inside, but its clock-to-output and
 insertion delay without it. Derate the block's arcs as you derate your own
 cells (``set_timing_derate -early 0.95`` and ``-late 1.05``), and add no
 check derate. Timed that way, the models give the block's own port timing
-within 1.5 ps on every port but three inputs of ``ptw`` and four of
-``ptw3``, which Port timing and Clocks and port timing of ptw3 list (run
-views-6, commit 1e54ec8). Shift mode has no model, so time it with the
-netlist, the SPEF and ``ptw_shift.sdc``.
+within 1.5 ps on every port but two inputs at each level, which Port timing
+and Clocks and port timing of ptw3 list (run views-7, commit c6c22b3).
+Shift mode has no model, so time it with the netlist, the SPEF and
+``ptw_shift.sdc``.
 
 The two SDC files keep the budgets, drivers and loads of the block's
 constraints. Each budget names as its reference the register nearest the
@@ -89,7 +87,7 @@ The abstract, both models and both SDC files of each level are also kept in
 the repository, in ``views/ptw`` and ``views/ptw3``. They are generated
 files. Their first line names the level and the last commit that changed
 the layout's sources, and sign-off's ``rebuilt`` check holds them equal to
-the views that ``make views`` builds (run signoff-6). Take the GDS, the
+the views that ``make views`` builds (run signoff-7). Take the GDS, the
 netlist and the SPEF from ``make views``.
 
 Outline and pins
@@ -100,34 +98,34 @@ most 56,239 um2), with the core 1.08 um inside it. Signal pins are
 0.024 um wide and 0.084 um deep, on M5 at the north and south edges and on
 M4 at the east and west edges. Positions are pin centres, counted from the
 west end of the north and south edges and from the south end of the east
-and west edges, in orientation R0 (run views-6, commit 1e54ec8):
+and west edges, in orientation R0 (run views-7, commit c6c22b3):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.7
 north  ``m_axi_*`` (195 pins)             M5     164.6 to 292.1
-west   ``tg_*`` (3 pins)                  M4     88.4 to 90.9
-east   ``px_*`` (33 pins)                 M4     102.1 to 124.1
+west   ``tg_*`` (3 pins)                  M4     87.8 to 89.0
+east   ``px_*`` (33 pins)                 M4     102.1 to 121.5
 south  ``scan_*`` (33 pins)               M5     4.8 to 68.2
-south  ``cfg_rst_n``, ``core_rst_n``      M5     88.4, 88.9
+south  ``cfg_rst_n``, ``core_rst_n``      M5     86.6, 88.9
 south  ``cfg_clk``, ``core_clk``          M5     93.9, 104.8
 =====  =================================  =====  ====================
 
-Every pin keeps the edge, layer and region of release 1.2, but the pin
-placer put 312 of the 374 signal pins at other points within their regions,
-because the netlist changed. The groups whose span changed are ``tg_``
-(88.3 to 106.0 um in release 1.2) and ``px_`` (102.1 to 114.3 um), and the
-two resets moved from 88.9 um (``cfg_rst_n``) and 88.8 um
-(``core_rst_n``). Route signals to the block on M1 to M7 only. Nothing of
-yours may cross the block below M8.
+Every pin keeps the edge, layer and region of release 1.2. Against the
+views of commit 1e54ec8, the pin placer put 309 of the 374 signal pins at
+other points within their regions, because the netlist changed. The groups
+whose span changed are ``tg_`` (88.4 to 90.9 um before) and ``px_``
+(102.1 to 124.1 um), and ``cfg_rst_n`` moved from 88.4 um. The clock pins
+did not move. Route signals to the block on M1 to M7 only. Nothing of yours
+may cross the block below M8.
 
 Supply
 ------
 
 The block's supply pins are its own grid straps on M8 and M9, all 1.6 um
 wide, a VDD and a VSS strap in every 10 um. Coordinates are those of the
-block's lower-left corner (runs views-2 to views-6, unchanged):
+block's lower-left corner (runs views-2 to views-7, unchanged):
 
 =====  ==========  ================================  ================================
 layer  direction   VDD (um)                          VSS (um)
@@ -145,9 +143,9 @@ at 6.08 + 10k um, in x on M9 and in y on M8.
 
 The limit of 2 % static drop on each rail is shared between the block and
 the chip grid above it, because their drops add. With the feed on its M9 pins, the block
-drops 1.00 % on VDD and 0.98 % on VSS (run signoff-6, commit 96f82cb). If
+drops 1.00 % on VDD and 1.26 % on VSS (run signoff-7, commit a73d5ff). If
 the block's cells must see at most 2 % in the chip, your grid has 1.00 %
-on VDD and 1.02 % on VSS down to the block's pins. These
+on VDD and 0.74 % on VSS down to the block's pins. These
 figures assume 3 mW for each texel bank and 1 mW for each depth or FIFO
 macro, so they are estimates.
 
@@ -162,35 +160,37 @@ stay within the uncertainty that the block was closed with, 28 ps for setup
 and 8 ps for hold.
 
 The insertion delays below run from the clock pin, driven by a BUFx2, to
-the registers' clock pins, midway between early and late (run views-6,
-``make clock-report``, layout of commit 76eb69e). The last column is the
+the registers' clock pins, midway between early and late (run views-7,
+``make clock-report``, layout of commit f2d9ed2). The last column is the
 largest distance of a port register from the mean, against the window that
 sign-off allows.
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      238.7      267.7       293.8      18.7 of 46.3
-core_clk  FF      157.7      173.6       196.5      10.6 of 46.3
-cfg_clk   SS      259.8      266.5       271.1      6.7 of 92.6
-cfg_clk   FF      164.7      169.1       173.2      4.4 of 92.6
+core_clk  SS      235.9      277.8       299.2      21.4 of 46.3
+core_clk  FF      155.9      180.4       194.0      11.7 of 46.3
+cfg_clk   SS      269.8      276.6       285.9      9.4 of 92.6
+cfg_clk   FF      167.0      172.6       178.6      6.0 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 1.1 ps after the ``cfg_clk`` tree at SS and
-4.5 ps after it at FF (run views-6). Sign-off measured the port registers
-at 17.4 ps (``core_clk``) and 6.8 ps (``cfg_clk``) from the mean at SS
-(run signoff-6, commit 96f82cb). The models carry the insertion delay as
-clock-tree paths, 220.1 to 304.6 ps for ``core_clk`` and
-247.1 to 291.1 ps for ``cfg_clk`` at SS, and 149.2 to 201.0 ps and 159.3 to
-182.0 ps at FF, read at a 10 ps clock slew (run views-6, commit 1e54ec8).
+The ``core_clk`` tree arrives 1.2 ps after the ``cfg_clk`` tree at SS and
+7.8 ps after it at FF (run views-7). Sign-off measured the port registers
+at 20.1 ps (``core_clk``) and 9.2 ps (``cfg_clk``) from the mean at SS
+(run signoff-7, commit a73d5ff). The models carry the insertion delay as
+clock-tree paths, 218.3 to 315.7 ps for ``core_clk`` and
+257.6 to 309.5 ps for ``cfg_clk`` at SS, and 147.8 to 200.5 ps and 161.9 to
+184.4 ps at FF, read at a 10 ps clock slew (run views-7, commit c6c22b3).
 Below the unit gates, the banks that load in few cycles have gates of their
 own, each driving at most 12 registers without a buffer.
 
 The block keeps at least 10 ps of hold on every path at SS and at FF. The
-layout's ECO stage repairs hold on the extracted routes to 13 ps, because
-sign-off reads FF hold up to 1.6 ps below the flow. The final layout keeps
-+13.2 ps at FF in the final stage's report (run route-7, commit 76eb69e),
-and sign-off measured +11.6 ps (run signoff-6, commit 96f82cb), which a goal
+layout's ECO stage repairs hold on the extracted routes with a margin of
+13 ps, because sign-off reads FF hold up to 2.1 ps below the flow. The
+repair times the buffers that it adds on estimated wires, so their detailed
+routes can take back a fraction of a picosecond. The final layout keeps
++12.5 ps at FF in the final stage's report (run route-8, commit f2d9ed2),
+and sign-off measured +12.0 ps (run signoff-7, commit a73d5ff), which a goal
 of the sign-off configuration holds at 10 ps or more. If you time the chip
 flat, compare hold inside the block with the 10 ps margin.
 
@@ -216,20 +216,20 @@ resets          own clock  half a period
 The models give these setup, hold and clock-to-output times, worst over the
 bits, at 10 ps slews and a 4 fF load, before your derate. The slack is that
 left beyond the budget when the models are timed with a BUFx2 at each
-input, 4 fF at each output and the 5 % derate (run views-6, commit
-1e54ec8). The block's own constraints count each budget from one register's
+input, 4 fF at each output and the 5 % derate (run views-7, commit
+c6c22b3). The block's own constraints count each budget from one register's
 late or early arrival, so they leave somewhat less on some ports.
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         20.4 / 176.4    -37.1 / 131.9   292.6 / 73.0     441.2 / 28.2
-``m_axi_``      127.9 / 167.8   45.7 / 132.3    44.6 / 79.9      217.6 / 26.9
-``s_axil_``     35.9 / 198.0    -25.2 / 137.9   591.0 / 78.8     750.6 / 30.6
-``core_rst_n``  116.7 / 171.9   63.8 / 123.6    54.5 / 77.9      200.0 / 37.6
-``cfg_rst_n``   429.8 / 153.0   185.3 / 108.4   199.8 / 103.7    543.1 / 51.8
-``scan_in``     -17.1 / 198.9   -34.7 / 137.2   151.3 / 76.4     298.9 / 30.7
+``tg_``         36.0 / 177.8    -31.0 / 136.0   266.6 / 79.5     428.0 / 29.8
+``m_axi_``      114.7 / 183.0   42.0 / 137.8    46.9 / 75.5      214.1 / 28.8
+``s_axil_``     35.2 / 171.4    -24.5 / 125.9   578.1 / 93.8     746.0 / 36.6
+``core_rst_n``  111.3 / 164.6   56.4 / 115.7    49.3 / 95.7      200.5 / 52.5
+``cfg_rst_n``   423.6 / 133.4   184.4 / 95.6    198.8 / 131.5    542.0 / 66.9
+``scan_in``     25.8 / 246.1    -23.0 / 156.0   138.5 / 60.9     281.6 / 29.4
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -237,10 +237,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         537.4               244.6               210.6 / 122.5    373.6 / 58.2
-``m_axi_``      501.0               234.8               159.7 / 107.6    300.5 / 46.0
-``s_axil_``     629.1               236.0               491.2 / 107.8    703.6 / 48.7
-``scan_out``    568.9               249.8               87.3 / 130.5     252.9 / 62.3
+``px_``         507.6               249.2               258.3 / 121.9    399.6 / 52.7
+``m_axi_``      519.2               239.4               150.6 / 109.7    297.1 / 43.6
+``s_axil_``     657.7               238.9               470.0 / 107.9    692.6 / 47.9
+``scan_out``    572.4               257.4               97.4 / 138.6     251.3 / 60.6
 ==============  ==================  ==================  ===============  ===============
 
 The inputs without a check are ``scan_en``, held at 0 in functional mode,
@@ -249,14 +249,14 @@ and the unread ``m_axi_rresp[0]``, ``s_axil_awaddr[1:0]`` and
 ``m_axi_arburst``, ``m_axi_araddr[6:0]``, ``s_axil_bresp`` and
 ``s_axil_rresp`` are constant and have no arc.
 
-Against the block's own port timing, the models agree within 1.1 ps at SS
-and 1.4 ps at FF on every port but three inputs. ``s_axil_wdata[23]``
-differs by up to 1.71 ps at SS and 2.08 ps at FF, ``s_axil_wdata[21]`` by
-1.53 ps and ``scan_in[11]`` by 1.58 ps at FF (run views-6). The views are
-held to 1.5 ps. On these pins the model is pessimistic for setup and
-optimistic for hold, and the block keeps at least 36.4 ps of hold beyond
-the budget at FF on them. Each drives about 61 to 67 um of wire to its
-first cell, which the model lumps at the pin.
+Against the block's own port timing, the models agree within 1.02 ps at SS
+and 1.29 ps at FF on every port but two scan inputs. ``scan_in[1]`` differs
+by up to 1.87 ps and ``scan_in[7]`` by up to 1.51 ps at FF, and neither by
+more than 1.24 ps at SS (run views-7). The views are held to 1.5 ps. On
+these pins the model is pessimistic for setup and optimistic for hold, and
+the block keeps at least 27.9 ps of hold beyond the budget at FF on them.
+Each drives about 75 to 78 um of wire to its first cell, which the model
+lumps at the pin.
 
 Throughput and latency
 ----------------------
@@ -268,18 +268,18 @@ every pixel's latency against the reference model's.
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-6,
-of the pixel's first miss)                             equal to the model's   96f82cb
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-6,
-                                    cycles             spread 0, equal to     96f82cb
+request latency (``m_axi_arvalid``  at most 48 cycles  34 for every pixel,    bench, every run, signoff-7,
+of the pixel's first miss)                             equal to the model's   a73d5ff
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-7,
+                                    cycles             spread 0, equal to     a73d5ff
                                                        the model's
-throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-6,
-                                    pixels per 1,000   1,000 cycles           96f82cb
+throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``, signoff-7,
+                                    pixels per 1,000   1,000 cycles           a73d5ff
                                     cycles
 ==================================  =================  =====================  ===============================
 
 The same workload on the final netlist in the simulator gave 888.9, 34 and
-300 again (``make gate-power`` in run signoff-6). The request latency is
+300 again (``make gate-power`` in run signoff-7). The request latency is
 seen at the port when the request queue is empty.
 
 Power
@@ -296,11 +296,11 @@ activity).
 ==========================================  ==================  ===================  ========================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)   run, commit
 ==========================================  ==================  ===================  ========================
-standard cells at full load                 29.51 mW            24.73 mW             signoff-6, 96f82cb
-standard cells idle                         1.84 mW             2.28 mW              signoff-6, 96f82cb
-idle to full load (at most 15 %)            6.25 %              9.23 %               signoff-6, 96f82cb
-whole block at full load, sign-off's        73.49 mW, of which  not measured         signoff-6, 96f82cb
-power check                                 45.28 mW in the
+standard cells at full load                 30.10 mW            25.37 mW             signoff-7, a73d5ff
+standard cells idle                         1.88 mW             2.41 mW              signoff-7, a73d5ff
+idle to full load (at most 15 %)            6.25 %              9.48 %               signoff-7, a73d5ff
+whole block at full load, sign-off's        74.06 mW, of which  not measured         signoff-7, a73d5ff
+power check                                 45.27 mW in the
                                             SRAMs (estimate)
 ==========================================  ==================  ===================  ========================
 
@@ -379,7 +379,7 @@ The SRAM macros have typical views only, derated by 10 % at both corners.
 These figures rest on them and are estimates:
 
 - the slack of every path into or out of an SRAM, at SS and at FF
-- the SRAMs' share of the block's power, 45.28 of the 73.49 mW
+- the SRAMs' share of the block's power, 45.27 of the 74.06 mW
 - the static IR drop, which uses the assumed SRAM power
 
 The port timing, the latency, the throughput and the standard-cell power do
@@ -396,11 +396,9 @@ gives. Build its views with ``make LEVEL=ptw3 views`` into
 ``build/ptw3/views``. The committed copies are in ``views/ptw3``.
 
 ``ptw3`` was released as 1.2 (commit 77802d1, run release-4) with the
-layout before route-7. At commit 96f82cb its sign-off run ended
-``SIGNOFF OPEN`` on the mutant check alone: the bench catches 25 of the 30
-mutants of the whole draw, where 26 are needed, and the five it misses
-change no output at the ports (run signoff-6). Every other check passed.
-Every figure below is that of the run it names.
+layout before route-7. At commit a73d5ff its sign-off run printed
+``SIGNOFF PASS`` (run signoff-7). Every figure below is that of the run it
+names.
 
 Outline and pins of ptw3
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -408,72 +406,75 @@ Outline and pins of ptw3
 The outline is 300.888 x 189.000 um (56,867.8 um2, against the goal of at
 most 56,868.0 um2), with the core 1.08 um inside it. Signal pins have the
 size and layers of ``ptw`` and lie on the same edges, at these positions
-(run views-6, commit 1e54ec8):
+(run views-7, commit c6c22b3):
 
 =====  =================================  =====  ====================
 edge   ports                              layer  position (um)
 =====  =================================  =====  ====================
 north  ``s_axil_*`` (106 pins)            M5     4.1 to 33.9
 north  ``m_axi_*`` (195 pins)             M5     165.4 to 293.5
-west   ``tg_*`` (3 pins)                  M4     75.9 to 78.2
-east   ``px_*`` (33 pins)                 M4     102.3 to 109.8
+west   ``tg_*`` (3 pins)                  M4     80.6 to 83.1
+east   ``px_*`` (33 pins)                 M4     102.3 to 108.8
 south  ``scan_*`` (33 pins)               M5     4.8 to 69.0
 south  ``cfg_rst_n``, ``core_rst_n``      M5     80.3, 90.2
-south  ``cfg_clk``, ``core_clk``          M5     95.1, 104.8
+south  ``cfg_clk``, ``core_clk``          M5     97.7, 104.8
 =====  =================================  =====  ====================
 
-Since release 1.2 the pin placer moved 313 of the 374 signal pins within
-their regions, among them ``cfg_clk`` (108.0 um before), the ``tg_`` pins
-(82.2 to 84.9 um before) and ``cfg_rst_n`` (90.1 um before).
+Against the views of commit 1e54ec8 the pin placer moved 302 of the 374
+signal pins within their regions. The groups whose span changed are ``tg_``
+(75.9 to 78.2 um before) and ``px_`` (102.3 to 109.8 um), and ``cfg_clk``
+moved from 95.1 um.
 
 The supply straps stand at the points of ``ptw``, so the same chip grid
 fits both levels. The M9 straps run from y = 1.071 to 187.929 um, and the
 M8 straps keep the x spans of ``ptw``. With the feed on its M9 pins the
-block drops 1.07 % on VDD and 0.80 % on VSS (run signoff-6), which
-leaves your grid 0.93 % on VDD and 1.20 % on VSS. These are estimates, as
+block drops 1.07 % on VDD and 0.77 % on VSS (run signoff-7), which
+leaves your grid 0.93 % on VDD and 1.23 % on VSS. These are estimates, as
 for ``ptw``.
 
 Clocks and port timing of ptw3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The third iteration deepens the ``core_clk`` tree (``make clock-report``,
-run views-6, layout of commit 76eb69e):
+``make clock-report`` gives these insertion delays for ``ptw3`` (run
+views-7, layout of commit f2d9ed2):
 
 ========  ======  =========  ==========  =========  ===========================
 clock     corner  min (ps)   mean (ps)   max (ps)   port registers (ps)
 ========  ======  =========  ==========  =========  ===========================
-core_clk  SS      234.3      272.7       301.5      18.8 of 46.3
-core_clk  FF      155.2      177.8       202.0      12.0 of 46.3
-cfg_clk   SS      266.1      271.8       277.7      6.0 of 92.6
-cfg_clk   FF      166.1      169.2       173.4      4.2 of 92.6
+core_clk  SS      251.7      275.2       301.6      18.4 of 46.3
+core_clk  FF      164.6      179.8       206.0      9.2 of 46.3
+cfg_clk   SS      268.6      274.0       280.3      6.3 of 92.6
+cfg_clk   FF      168.8      172.3       176.2      3.9 of 92.6
 ========  ======  =========  ==========  =========  ===========================
 
-The ``core_clk`` tree arrives 0.9 ps after the ``cfg_clk`` tree at SS and
-8.6 ps after it at FF. Sign-off measured the port registers at 17.9 ps
-(``core_clk``) and 5.6 ps (``cfg_clk``) from the mean at SS, and the hold
-slack at FF at +11.9 ps, against the goal of 10 ps (run signoff-6).
-The models carry the trees as clock-tree paths of 216.8 to 313.7 ps
-(``core_clk``) and 255.4 to 299.6 ps (``cfg_clk``) at SS, and 147.1 to
-206.1 ps and 161.1 to 180.3 ps at FF (run views-6, commit 1e54ec8).
+The ``core_clk`` tree arrives 1.2 ps after the ``cfg_clk`` tree at SS and
+7.5 ps after it at FF (run views-7). The final layout keeps +13.2 ps of
+hold at FF in the final stage's report (run route-8). Sign-off measured the
+port registers at 17.8 ps (``core_clk``) and 6.1 ps (``cfg_clk``) from the
+mean at SS, and the hold slack at FF at +11.1 ps, against the goal of 10 ps
+(run signoff-7).
+The models carry the trees as clock-tree paths of 231.9 to 306.7 ps
+(``core_clk``) and 256.3 to 300.4 ps (``cfg_clk``) at SS, and 155.7 to
+212.3 ps and 163.8 to 182.2 ps at FF (run views-7, commit c6c22b3).
 
 Timed as for ``ptw``, the models give the block's own port timing within
-1.2 ps at SS and 1.5 ps at FF on every port but four register port inputs,
-``s_axil_wdata[20]``, ``s_axil_wdata[22]``, ``s_axil_awaddr[4]`` and
-``s_axil_awaddr[7]``. On these four the model differs by up to 1.73 ps at
-SS and 2.32 ps at FF, pessimistic for setup and optimistic for hold, while
-their hold slack beyond the budget is at least 39.9 ps at FF (run views-6).
+1.11 ps at SS and 1.50 ps at FF on every port but two register port inputs,
+``s_axil_wdata[24]`` and ``s_axil_wdata[29]``. On these two the model
+differs by up to 1.49 ps at SS and 2.30 ps at FF, pessimistic for setup and
+optimistic for hold, while their hold slack beyond the budget is at least
+34.9 ps at FF (run views-7).
 The times and slacks below are read as in Port timing:
 
 ==============  ==============  ==============  ===============  ===============
 inputs          setup / hold,   setup / hold,   slack setup /    slack setup /
                 SS (ps)         FF (ps)         hold, SS (ps)    hold, FF (ps)
 ==============  ==============  ==============  ===============  ===============
-``tg_``         -47.4 / 170.7   -66.2 / 134.4   353.5 / 81.7     464.8 / 28.9
-``m_axi_``      120.3 / 173.8   46.2 / 129.7    43.9 / 81.7      211.2 / 33.7
-``s_axil_``     69.9 / 201.4    -12.8 / 133.7   552.5 / 81.6     738.6 / 33.8
-``core_rst_n``  119.8 / 171.3   57.5 / 130.7    45.8 / 84.1      201.5 / 34.9
-``cfg_rst_n``   349.1 / 132.1   155.9 / 92.7    274.5 / 131.1    572.3 / 68.0
-``scan_in``     18.6 / 211.2    -28.7 / 139.0   139.4 / 64.5     286.6 / 30.3
+``tg_``         -37.9 / 179.9   -64.0 / 134.0   341.2 / 76.6     460.9 / 32.6
+``m_axi_``      107.0 / 181.9   35.9 / 138.0    45.5 / 73.5      214.7 / 27.5
+``s_axil_``     53.0 / 205.0    -6.9 / 141.0    565.0 / 84.5     728.7 / 33.5
+``core_rst_n``  115.4 / 179.5   59.4 / 128.2    43.9 / 81.4      195.5 / 40.9
+``cfg_rst_n``   395.0 / 135.4   167.5 / 97.4    229.6 / 126.7    559.0 / 64.8
+``scan_in``     2.3 / 182.4     -34.7 / 138.1   162.0 / 83.6     293.7 / 28.2
 ==============  ==============  ==============  ===============  ===============
 
 ==============  ==================  ==================  ===============  ===============
@@ -481,10 +482,10 @@ outputs         clock-to-output,    clock-to-output,    slack setup /    slack s
                 latest at SS (ps)   earliest at FF      hold, SS (ps)    hold, FF (ps)
                                     (ps)
 ==============  ==================  ==================  ===============  ===============
-``px_``         466.2               236.1               292.2 / 96.6     411.7 / 44.3
-``m_axi_``      506.7               224.8               159.1 / 81.9     292.5 / 32.0
-``s_axil_``     662.5               249.2               463.7 / 133.3    671.2 / 61.2
-``scan_out``    566.6               223.1               94.5 / 70.2      254.5 / 30.4
+``px_``         473.1               230.6               287.4 / 75.1     411.1 / 36.1
+``m_axi_``      485.3               230.0               182.0 / 82.9     307.5 / 35.4
+``s_axil_``     697.4               235.6               428.1 / 98.3     656.5 / 45.1
+``scan_out``    580.1               230.0               80.9 / 79.1      246.3 / 35.4
 ==============  ==================  ==================  ===============  ===============
 
 Latency and memory traffic of ptw3
@@ -498,12 +499,12 @@ cycles, because the lead FIFO is six cycles shorter (257 cycles against
 ==================================  =================  =====================  ===============================
 figure                              limit              measured               run, commit
 ==================================  =================  =====================  ===============================
-request latency (``m_axi_arvalid``  at most 48 cycles  40 for every pixel,    bench, every run, signoff-6,
-of the pixel's first miss)                             equal to the model's   96f82cb
-output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-6,
-                                    cycles             equal to the model's   96f82cb
+request latency (``m_axi_arvalid``  at most 48 cycles  40 for every pixel,    bench, every run, signoff-7,
+of the pixel's first miss)                             equal to the model's   a73d5ff
+output latency (``px_valid``)       at most 320        300 for every pixel,   bench, every run, signoff-7,
+                                    cycles             equal to the model's   a73d5ff
 throughput, sustained stream        at least 888       888.9 pixels per       bench ``workload``,
-                                    pixels per 1,000   1,000 cycles           signoff-6, 96f82cb
+                                    pixels per 1,000   1,000 cycles           signoff-7, a73d5ff
                                     cycles
 ==================================  =================  =====================  ===============================
 
@@ -519,15 +520,15 @@ Power of ptw3
 ~~~~~~~~~~~~~
 
 Measured as for ``ptw``, with the final stage's extracted routes (run
-signoff-6, commit 96f82cb):
+signoff-7, commit a73d5ff):
 
 ==========================================  ==================  ===================
 figure                                      TT (0.7 V, 25 C)    SS (0.63 V, 100 C)
 ==========================================  ==================  ===================
-standard cells at full load                 32.92 mW            27.77 mW
-standard cells idle                         2.06 mW             2.65 mW
-idle to full load (at most 15 %)            6.27 %              9.52 %
-whole block at full load, sign-off's        80.67 mW            not measured
+standard cells at full load                 33.35 mW            28.04 mW
+standard cells idle                         1.96 mW             2.53 mW
+idle to full load (at most 15 %)            5.89 %              9.02 %
+whole block at full load, sign-off's        81.11 mW            not measured
 power check
 ==========================================  ==================  ===================
 
