@@ -14,11 +14,11 @@ It is a flat ASAP7 block, top module `ptw`, closed at 1.08 GHz (SS, 0.63 V,
 
 ![Routed layout of ptw](doc/images/ptw_layout.png)
 
-The picture shows the routed layout of `ptw` (run route-7, commit 76eb69e,
-signed off by run signoff-6), made by `make picture`, with the chip grid on
+The picture shows the routed layout of `ptw` (run route-8, commit f2d9ed2,
+signed off by run signoff-7), made by `make picture`, with the chip grid on
 M8 and M9 hidden: texel banks in the south-east corner, the lead FIFO above
 them, the two depth copies on the north edge. `doc/images/ptw3_layout.png`
-shows `ptw3` (run route-7), with its three depth copies, and
+shows `ptw3` (run route-8), with its three depth copies, and
 `doc/images/ptw3_units.png` and `ptw_units.png` (`make unit-map`) show where
 each unit's registers lie.
 
@@ -26,32 +26,30 @@ each unit's registers lie.
 
 | level | state | figures from |
 |---|---|---|
-| `ptw` | **signed off** at commit 96f82cb, laid out again after the `ERR_INPUT` change; released as 1.1 (d7f783f) and 1.2 (77802d1) with the earlier layout | runs signoff-6 and route-7 (96f82cb) |
-| `ptw3` | **`SIGNOFF OPEN`** at commit 96f82cb, on the mutant check alone (25 of 30 of the whole draw, 26 needed), which `signoff/pending` lists as a fault of the tool; released as 1.2 (77802d1) with the earlier layout | runs signoff-6 and route-7 (96f82cb) |
+| `ptw` | **signed off** at commit a73d5ff, laid out again after the `ERR_INPUT` changes; released as 1.1 (d7f783f) and 1.2 (77802d1) with the earlier layout | runs signoff-7 and route-8 (a73d5ff) |
+| `ptw3` | **signed off** at commit a73d5ff, laid out again after the `ERR_INPUT` changes; released as 1.2 (77802d1) with the earlier layout | runs signoff-7 and route-8 (a73d5ff) |
 
 Since release 1.2, `ERR_INPUT` also counts a row that ends with fewer than
-`OUT_WIDTH` pixels, a frame that ends with fewer than `OUT_HEIGHT` rows
-and a pixel before its frame's first line start (run input-1). Both levels
-were laid out again for it (run route-7), with copies of the sign bits
-that feed sign extensions, so that no datapath register drives more than
-24 sinks without an exemption for data bits. The `[[retimed]]` list of the
-sign-off RTL check names every copied register and nothing else (run
-rtl-2), and the hand-off views are those of the new layouts (run views-6).
+`OUT_WIDTH` pixels, a frame that ends with fewer than `OUT_HEIGHT` rows, a
+pixel before its frame's first line start (run input-1), and a line start
+without `tg_valid` in a frame start's cycle, and it counts a row or frame
+past 8,191 pixels or rows as the interface states (run input-2). The error
+counters add up to three events a cycle and saturate at 0xFFFF. Both levels
+were laid out again for these changes (run route-8), with copies of the
+sign bits that feed sign extensions, so that no datapath register drives
+more than 24 sinks without an exemption for data bits. The `[[retimed]]`
+list of the sign-off RTL check names every copied register and nothing
+else, and the hand-off views are those of the new layouts (run views-7).
 
-From one clean checkout of 96f82cb, `make signoff SIGNOFF_FLAGS=--record`
-built both levels in 1 hour 59 minutes and printed `SIGNOFF PASS` for
-`ptw` and `SIGNOFF OPEN` for `ptw3`, with every own check passing at both
-levels (run signoff-6). `ptw3`'s one open item is an equivalent mutant: the
-saturating add of the error counters brought in a mutant that changes no
-output, which `make mutant-proofs` proves, but which the mutant check's own
-proof cannot settle in its fixed time, and its other four survivors were
-already uncatchable at the ports. CI passed on 96f82cb and on e197fa8,
-with the documents and README of this state, in 513 s each.
+From one clean checkout of a73d5ff, `make signoff SIGNOFF_FLAGS=--record`
+built both levels in 2 hours 2 minutes and printed `SIGNOFF PASS` for both,
+with every own check passing at both levels (run signoff-7).
+`signoff/pending` is empty. CI passed on a73d5ff in 642 s.
 
 ## Targets
 
-Both columns come from run signoff-6 (commit 96f82cb) and the layouts of
-run route-7, unless the source names another run. "sign-off" means the
+Both columns come from run signoff-7 (commit a73d5ff) and the layouts of
+run route-8, unless the source names another run. "sign-off" means the
 installed `signoff` command.
 
 | target | limit | `ptw` | `ptw3` | source |
@@ -59,30 +57,30 @@ installed `signoff` command.
 | throughput | at least 888 pixels per 1,000 cycles | 888.9 | 888.9 | sign-off `bench` (`workload`) |
 | request latency | at most 48 cycles | 34 for every pixel | 40 for every pixel | sign-off `bench` |
 | output latency | at most 320 cycles, equal for every pixel | 300, spread 0 | 300, spread 0 | sign-off `bench` and `goals` |
-| setup at SS with OCV, `func` | met | +25.7 ps | +23.3 ps | sign-off `slack` |
-| hold at SS and FF | met, and the block keeps 10 ps at FF | +35.5 and +11.6 ps | +29.5 and +11.9 ps | sign-off `slack` and `goals` |
-| port-register skew, SS | within 5 % of the period | 17.4 of 46.3 ps (core_clk), 6.8 of 92.6 ps (cfg_clk) | 17.9 of 46.3 ps, 5.6 of 92.6 ps | sign-off `clocks` |
-| clock slew at TT | at most 60 ps | 49.9 ps | 52.2 ps | sign-off `clocks` |
-| datapath register fan-out | at most 24 sinks | 24; 25 exempt control outputs over 24, the worst 147 | 24; 25 exempt control outputs over 24, the worst 147 | `make targets` |
+| setup at SS with OCV, `func` | met | +21.0 ps | +21.9 ps | sign-off `slack` |
+| hold at SS and FF | met, and the block keeps 10 ps at FF | +35.7 and +12.0 ps | +37.3 and +11.1 ps | sign-off `slack` and `goals` |
+| port-register skew, SS | within 5 % of the period | 20.1 of 46.3 ps (core_clk), 9.2 of 92.6 ps (cfg_clk) | 17.8 of 46.3 ps, 6.1 of 92.6 ps | sign-off `clocks` |
+| clock slew at TT | at most 60 ps | 50.1 ps | 47.6 ps | sign-off `clocks` |
+| datapath register fan-out | at most 24 sinks | 24; 28 exempt control outputs over 24, the worst 138 | 24; 28 exempt control outputs over 24, the worst 147 | `make targets` |
 | stage use, evaluator and iterations | at least 55 % of the period | 32 of 32 stages pass | 39 of 39 stages pass | `make targets` |
-| SLVT share | at most 25 % of cells | 1.12 % | 1.39 % | `make targets` |
-| idle power | at most 15 % of full load, TT and SS | 6.25 % and 9.23 % | 6.27 % and 9.52 % | `make gate-power` on the extracted routes |
-| scan | 16 chains, every flop | 16 chains of 1,497 to 1,498 flops | 16 chains of 1,567 flops | `make gate-scan` |
+| SLVT share | at most 25 % of cells | 2.03 % | 1.29 % | `make targets` |
+| idle power | at most 15 % of full load, TT and SS | 6.25 % and 9.48 % | 5.89 % and 9.02 % | `make gate-power` on the extracted routes |
+| scan | 16 chains, every flop | 16 chains of 1,500 to 1,501 flops | 16 chains of 1,569 to 1,570 flops | `make gate-scan` |
 | control outputs after reset | never unknown | never unknown | never unknown | `make gate-unknown` |
 | unit clock gates | close and open as specified | pass | pass | `make gating` |
-| unit gate enables, SS, extracted | met | +43.1 ps | +41.9 ps | `make clock-report` |
-| static IR drop | at most 2 % per rail | 1.00 % VDD, 0.98 % VSS | 1.07 % VDD, 0.80 % VSS | sign-off `ir` |
-| power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 73.5 mW | 80.7 mW, no goal | sign-off `power` (estimate) |
-| standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,913 um2 | 19,158 um2, no goal | sign-off `placement` |
+| unit gate enables, SS, extracted | met | +43.4 ps | +36.5 ps | `make clock-report` |
+| static IR drop | at most 2 % per rail | 1.00 % VDD, 1.26 % VSS | 1.07 % VDD, 0.77 % VSS | sign-off `ir` |
+| power, workload at TT | `ptw`: at most 86.4 mW (release 1.1 goal) | 74.1 mW | 81.1 mW, no goal | sign-off `power` (estimate) |
+| standard-cell area | `ptw`: at most 19,000 um2 (release 1.1 goal) | 17,817 um2 | 19,161 um2, no goal | sign-off `placement` |
 | outline | 1.6:1 at 53 % starting utilization, frozen | die 299.268 x 187.920 um, 56,238 um2 (locked) | core 298.728 x 186.840 um, die 300.888 x 189.000 um, 56,867.8 um2 (locked goal at most 56,868.0) | sign-off `placement` and `goals`; frozen at ptw3-synth-1 |
-| size | about 50,000 placed cells | 93,260 synthesized, 109,352 placed | 99,928 synthesized, 118,118 placed | sign-off `size` and report |
-| utilization | 53 % at the start | 53.0 %, 56.6 % after routing | 53.0 %, 59.5 % after routing | `make floorplan-check`, sign-off figures |
-| coverage | 90 % of lines and branches | 99.32 % and 98.43 % | 99.31 % and 98.42 % | sign-off `coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | **25 of 30**, 20 of 20 (pending, `tool:`) | sign-off `mutants` |
-| timing models against the block | port timing within 1.5 ps at SS and FF | within 1.1 and 1.4 ps, **but three inputs up to 1.71 and 2.08 ps** | within 1.2 and 1.5 ps, **but four register port inputs up to 1.73 and 2.32 ps** | views-6, layouts of 76eb69e |
+| size | about 50,000 placed cells | 93,088 synthesized, 108,188 placed | 100,820 synthesized, 118,052 placed | sign-off `size` and report |
+| utilization | 53 % at the start | 53.0 %, 56.4 % after routing | 53.0 %, 59.5 % after routing | `make floorplan-check`, sign-off figures |
+| coverage | 90 % of lines and branches | 99.32 % and 98.43 % | 99.32 % and 98.42 % | sign-off `coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | sign-off `mutants` |
+| timing models against the block | port timing within 1.5 ps at SS and FF | within 1.24 and 1.29 ps, **but two scan inputs up to 1.87 ps at FF** | within 1.11 and 1.50 ps, **but two register port inputs up to 2.30 ps at FF** | views-7, layouts of f2d9ed2 |
 | hand-off views | abstract, Liberty at SS and FF, SDC of each mode, equal to a fresh build | 5 of 5 equal | 5 of 5 equal | sign-off `rebuilt` |
-| equivalence | netlist equal to the RTL | proved | proved | sign-off `equiv`, and `make equivalence` in CI at 96f82cb |
-| CI | under 20 minutes | 513 s for both levels side by side at 96f82cb, beside the first minutes of signoff-6, and 513 s alone at e197fa8 | | `.ci/run` from clean clones with an empty HOME |
+| equivalence | netlist equal to the RTL | proved | proved | sign-off `equiv`, and `make equivalence` in CI at a73d5ff |
+| CI | under 20 minutes | 642 s for both levels side by side at a73d5ff, beside the first minutes of signoff-7 | | `.ci/run` from a clean clone with an empty HOME |
 
 The SRAMs have typical timing views only, and their power is the
 specification's assumption, so power, IR drop and timing through them are
@@ -95,48 +93,51 @@ estimates.
 after the other. It passes only where the command prints `SIGNOFF PASS`.
 `make signoff-ptw` and `make signoff-ptw3` take one level.
 
-Run signoff-6 ran `make signoff SIGNOFF_FLAGS=--record` from one clean
-checkout of 96f82cb, with `build/` a link to an empty folder, as one
+Run signoff-7 ran `make signoff SIGNOFF_FLAGS=--record` from one clean
+checkout of a73d5ff, with `build/` a link to an empty folder, as one
 command. It ended:
 
 ```
-PASS  rtl          7 of 7 items passed, 2066 s
-PASS  gatesim      24 of 24 items passed, 2482 s
-PASS  drc          3 of 3 items passed, 2990 s
-PASS  mutants      2 of 2 items passed, 3130 s
+PASS  rtl          7 of 7 items passed, 2660 s
+PASS  gatesim      24 of 24 items passed, 2790 s
+PASS  drc          3 of 3 items passed, 3331 s
+PASS  mutants      2 of 2 items passed, 3461 s
 PASS  goals        8 of 8 items passed, 0 s
-SIGNOFF PASS ptw: 29 passed; not applicable: frozen, antenna, levels, faults, record
+SIGNOFF PASS ptw: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 signoff ptw: passed
 ...
-PASS  gatesim      24 of 24 items passed, 2837 s
-PASS  drc          3 of 3 items passed, 3331 s
-OPEN  mutants      1 of 2 items passed, 3504 s
+PASS  gatesim      24 of 24 items passed, 2604 s
+PASS  drc          3 of 3 items passed, 3198 s
+PASS  mutants      2 of 2 items passed, 3297 s
 PASS  goals        6 of 6 items passed, 0 s
-SIGNOFF OPEN ptw3 (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, levels, faults, record
-signoff ptw3: failed
+SIGNOFF PASS ptw3: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+signoff ptw3: passed
+signoff: passed
 ```
 
 `--record` renewed both levels' rows of `runs/signoff.csv`, because the new
 layouts move the figures, so the record check is not applicable in this
-run. Both final DEFs equal those of run route-7, every own check passed at
-both levels, and the machine's used memory read at most 28.4 GB of 47 GB.
-`make signoff` counts only `SIGNOFF PASS`, so it failed on `ptw3`'s step,
-as it must while an item is open. The record is `runs/signoff-6.rst`, with
-the figures of both levels against release-4.
+run. The checkout did not lie beside the lock folder that the command
+compares with, so its lock check was not applicable either. `signoff run
+--only lock` of each level from a checkout of a73d5ff that lies there
+passed, as did `signoff lock`. Both final DEFs equal those of run route-8,
+every own check passed at both levels, and the machine's used memory read
+at most 24.5 GB of 47 GB from the run's 23rd minute on. The record is
+`runs/signoff-7.rst`, with the figures of both levels against signoff-6.
 
 Release 1.2 (run release-4, commit 77802d1) and release 1.1 (runs
 signoff-4 and release-3, commit d7f783f) were signed off on the earlier
 layouts, with `SIGNOFF PASS` at both levels in release 1.2.
 
-The sign-off RTL check proves 22,591 of 24,233 registers' next states in
-`ptw` and 23,637 of 25,421 in `ptw3` equal to the RTL (run rtl-2, on the
-layouts of run route-7). The others read a register that synthesis copied
+The sign-off RTL check proves 22,640 of 24,280 registers' next states in
+`ptw` and 23,692 of 25,473 in `ptw3` equal to the RTL (run signoff-7, on the
+layouts of run route-8). The others read a register that synthesis copied
 to hold fan-out, directly or through other such registers, and are compared
 over 64 random runs of 20,000 cycles, with no difference. The check pairs no
 copy, whether its register has a reset or not, so the `[[retimed]]` list of
 each level names every copied register and nothing else, in one entry for
-those without a reset (83 in `ptw`, 95 in `ptw3`) and one for those with
-one (24 and 28), and `make retimed-check` holds it to the synthesized
+those without a reset (82 in `ptw`, 100 in `ptw3`) and one for those with
+one (24 and 27), and `make retimed-check` holds it to the synthesized
 netlist. Both levels are well above the
 requirements' estimate of 50,000 cells, which the requirements give as an
 estimate, because the cache tag array, the double line buffers and the two
@@ -316,40 +317,33 @@ first line start, which it had let pass, and the error counters add up to
 three events a cycle (commit 3c73415, run input-1). The evaluator holds the
 low half of each position product sign-extended to the width of the sum, so
 that its sign bit drives single register bits instead of more than 24
-gates (commit 43d10b6, run route-7); the value is the same.
+gates (commit 43d10b6, run route-7); the value is the same. The frame unit
+then also counts a line start without `tg_valid` in a frame start's cycle,
+and a sticky bit beside its 13-bit column and row counts marks a row or
+frame past 8,191, so that its later pixels count as beyond `OUT_WIDTH` or
+`OUT_HEIGHT` and it never ends short. The error counters saturate from one
+17-bit sum (commit f2d9ed2, run input-2).
 
 ## Known weaknesses
 
-- `ptw3`'s mutant check catches 25 of 30 of the whole draw, one under its
-  bar of 26, and 20 of 20 in control (runs input-1 and signoff-6). Its five
-  survivors change no output at the ports: the four of `ptw` below and the
-  third unit gate's test enable inverted, which shows only when the gate's
-  clock stops. One of them, the error counters' compare, is proved equal to
-  the design by `make mutant-proofs`, but the check's own proof stops at a
-  fixed 20 s of CPU and counts it, so `signoff/pending` lists the shortfall
-  as a fault of the tool and `ptw3` ends `SIGNOFF OPEN`.
-- The timing models of the route-7 layouts miss the 1.5 ps that the views
-  are held to on seven inputs (run views-6). In `ptw`, `s_axil_wdata[23]`
-  differs by up to 1.71 ps at SS and 2.08 ps at FF, `s_axil_wdata[21]` by
-  1.53 ps and `scan_in[11]` by 1.58 ps at FF. In `ptw3`,
-  `s_axil_wdata[22]` differs by up to 1.73 ps at SS and 2.32 ps at FF, and
-  `s_axil_awaddr[7]`, `s_axil_wdata[20]` and `s_axil_awaddr[4]` by 1.96,
-  1.65 and 1.57 ps at FF. Each of these pins drives 45 to 73 um of wire to
-  its first cell, and the model lumps that load at the pin, so it is
-  pessimistic for setup and optimistic for hold there. Their hold slack
-  beyond the budget is at least 36.4 ps at FF. `ptw3`'s three scan inputs
-  of run views-5 now agree within 1.1 ps. The layout was not changed for
-  it.
-- `ptw3` has 12,365 hold buffers against `ptw`'s 10,041, 6,648 and 5,644
-  of them on scan shift hops and 1,367 and 964 at SRAM inputs (run
-  route-7). The layouts of release 1.2 had 11,227 and 7,822, with 751 and
-  137 at SRAM inputs. The depth copies hang on clock leaves over 20 um from
-  their drivers, so their clocks arrive late, and the ECO stage of route-7
-  gave the SRAMs' clock leaves larger buffers for slew. The cause of the
-  rise was not traced further.
+- The timing models of the route-8 layouts miss the 1.5 ps that the views
+  are held to on four inputs, all at FF (run views-7). In `ptw`,
+  `scan_in[1]` differs by up to 1.87 ps and `scan_in[7]` by 1.51 ps. In
+  `ptw3`, `s_axil_wdata[24]` differs by up to 2.30 ps (1.49 ps at SS) and
+  `s_axil_wdata[29]` by 1.65 ps. Each of these pins drives 47 to 78 um of
+  wire to its first cell, and the model lumps that load at the pin, so it
+  is pessimistic for setup and optimistic for hold there. Their hold slack
+  beyond the budget is at least 27.9 ps at FF. The layout was not changed
+  for it.
+- `ptw3` has 11,010 hold buffers against `ptw`'s 9,145, 6,360 and 5,819
+  of them on scan shift hops and 656 and 262 at SRAM inputs (run route-8).
+  The layouts of release 1.2 had 11,227 and 7,822, with 751 and 137 at
+  SRAM inputs. The depth copies hang on clock leaves over 20 um from their
+  drivers, so their clocks arrive late. The cause of the rise from release
+  1.2 was not traced further.
 - `ptw3`'s placement puts each iteration's registers south of the depth
   row but centred near its copy's west edge, not in its channel as in `ptw`
-  (`make unit-map`, runs ptw3-route-1 and route-7). Placement regions meant
+  (`make unit-map`, runs ptw3-route-1, route-7 and route-8). Placement regions meant
   to hold each iteration by its copy left their rows empty and were dropped
   (run ptw3-route-1).
 - `ptw3`'s timing at the clock tree stage moves far with small changes: the
@@ -359,22 +353,19 @@ gates (commit 43d10b6, run route-7); the value is the same.
   the global routes.
 - `make signoff` runs the levels one after the other, because each level's
   run holds up to about 26 GB of the machine's 47 GB (runs release-4 and
-  signoff-6). It took 4 hours 24 minutes in release-4 and 1 hour 59 minutes
-  in signoff-6 with the same steps and thread counts.
+  signoff-7). It took 4 hours 24 minutes in release-4 and 2 hours 2 minutes
+  in signoff-7 with the same steps and thread counts.
 - `ptw` keeps 49 pins of the register port over the halo and west edge of
   its first depth copy, as released; the floorplan check lists them apart
   (`pins_over_macros_allowed`), and `ptw3` has none.
-- Four mutants survive the mutant check at both levels: `gate_open` stuck
-  at 1 (`rtl/ptw.sv`), bit 0 of the `ERR_AXI` event stuck at 1 in the
-  saturation compare of the error counters (`rtl/ptw_counters.sv`), the
-  lead FIFO's write-busy without `pixel_valid` (`rtl/ptw_cache.sv`) and bit
-  0 of the registered read response stuck at 1 (`rtl/ptw_axi_read.sv`).
-  `make mutant-proofs` proves the second and the last equal to the design
-  from the reset at both levels, in about 3 minutes a level
-  (`tools/README.rst`). The compare fires only where the count is 0xFFFF,
-  where both of its branches give 0xFFFF; it came with the two-bit add that
-  lets `ERR_INPUT` count a short row, a short frame and a broken pixel rule
-  in one cycle (run input-1). The lead FIFO's mutant is argued by reasoning
+- Three mutants survive the mutant check at both levels, and a fourth at
+  `ptw3` (run input-2): `gate_open` stuck at 1 (`rtl/ptw.sv`), the lead
+  FIFO's write-busy without `pixel_valid` (`rtl/ptw_cache.sv`), bit 0 of
+  the registered read response stuck at 1 (`rtl/ptw_axi_read.sv`) and, at
+  `ptw3`, the third unit gate's test enable inverted, which shows only when
+  the gate's clock stops. `make mutant-proofs` proves the read response
+  mutant equal to the design from the reset at both levels
+  (`tools/README.rst`). The lead FIFO's mutant is argued by reasoning
   alone: its busy always ends at least 8 cycles inside the 300-cycle window
   that keeps the gates open. The equivalence checker gave no answer on it
   within 600 s at either level, because the argument rests on a sum of two
@@ -390,14 +381,6 @@ gates (commit 43d10b6, run route-7); the value is the same.
   top-level bench may not reach inside the design, and the mutant check
   simulates a flattened copy without internal names. The check runs in CI
   instead, outside the sign-off figures.
-- `ERR_INPUT` departs from the interface's counting rule in three corners
-  of broken timing, none of which a bench run covers. A frame start with
-  `tg_valid` that is also a ninth valid cycle counts that pixel by the
-  `ENABLE` before the frame start, not by the one it takes, so a frame start
-  that takes `ENABLE` = 0 can count one event more. A `tg_line_start` with
-  `tg_valid` low in a frame start's cycle counts nothing. The row's pixel
-  count is 13 bits wide and wraps after 8,191 pixels, so a row that long can
-  also count as short.
 - The enable from `core_rst_n` to the cache's unit clock gate, which sits
   at the root of `core_clk`, loses most of the insertion delay from its
   cycle, and every gate below the unit gates deepens the tree that the
@@ -407,12 +390,14 @@ gates (commit 43d10b6, run route-7); the value is the same.
   (run route-5). An LVT tree missed it by 48.5 ps (run route-4).
 - Hold repair pads only the endpoints under the margin, but most hold
   buffers sit on scan shift paths between neighbouring flops at FF (run
-  route-7, above).
+  route-8, above).
 - Pins keep their edges, layers and regions, but the pin placer moves them
   within their regions whenever the netlist changes: 312 of the 374 signal
   pins of `ptw` and 313 of `ptw3` moved from release 1.2 to the layouts of
-  route-7, `ptw3`'s `cfg_clk` by 12.9 um (run views-6), so a chip that
-  placed release 1.2 must route to the new points.
+  route-7 (run views-6), and 309 and 302 from those to the layouts of
+  route-8, the farthest by 82.1 um and `ptw3`'s `cfg_clk` by 2.6 um (run
+  views-7), so a chip that placed release 1.2 must route to the new
+  points.
 - The `rounding` run can no longer reach a denominator above 2^12 within
   one full-width row, because the d row's x coefficient is now below 0.5;
   it reaches 4,096 at the end of a 4,096-pixel row instead.
@@ -423,8 +408,8 @@ gates (commit 43d10b6, run route-7); the value is the same.
   pairs none of the copies, those of registers with a synchronous reset
   included, although these leave reset equal to their originals. Every
   copied register is therefore listed as retimed, and what the copies feed,
-  1,642 of 74,245 compare points in `ptw` and 1,784 of 77,842 in `ptw3`, is
-  compared over random runs, not proved there (run rtl-2). The project's
+  1,640 of 74,386 compare points in `ptw` and 1,781 of 77,998 in `ptw3`, is
+  compared over random runs, not proved there (run signoff-7). The project's
   own equivalence proof covers the whole netlist, the gated registers
   included.
 - The power check annotates activity from simulations without cell
@@ -460,7 +445,8 @@ into `build/LEVEL`: `make LEVEL=ptw3 final` builds the derivative.
 | command | what it does |
 |---|---|
 | `make gating` | the unit clock gate checks on the RTL, edge by edge, in the `idle`, `frame_edges` and `core_reset` runs |
-| `make test` | the CI run, for both levels side by side: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
+| `make test` | the CI run, for both levels side by side: sign-off's lock, design, bench, coverage and mutant checks, the unit clock gate checks, the frame unit bench, synthesis through placement, the early sign-off run on the placed design, the equivalence proof, the floorplan check and the check of the retimed list |
+| `make frame-rows` | the unit bench of the frame unit, with a row of 8,200 pixels and a frame of 8,194 rows, too long for the top-level bench's netlist runs |
 | `make place` | synthesis, floorplan, power grid, scan insertion and placement into `build/LEVEL` |
 | `make final` | clock tree, routing, the ECO stage and the final database and GDS |
 | `make views` | the hand-off views in `build/LEVEL/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of each mode, the small ones headed with the commit of their layout sources |
