@@ -44,7 +44,8 @@ else, and the hand-off views are those of the new layouts (run views-7).
 From one clean checkout of a73d5ff, `make signoff SIGNOFF_FLAGS=--record`
 built both levels in 2 hours 2 minutes and printed `SIGNOFF PASS` for both,
 with every own check passing at both levels (run signoff-7).
-`signoff/pending` is empty. CI passed on a73d5ff in 642 s.
+`signoff/pending` is empty. CI passed on a73d5ff in 642 s beside that run,
+and alone on 3d08056, with the documents of this state, in 488 s.
 
 ## Targets
 
