@@ -342,6 +342,13 @@ frame past 8,191, so that its later pixels count as beyond `OUT_WIDTH` or
   SRAM inputs. The depth copies hang on clock leaves over 20 um from their
   drivers, so their clocks arrive late. The cause of the rise from release
   1.2 was not traced further.
+- The layouts of route-8 moved some figures against route-7 for causes
+  that were not traced: both clock trees of `ptw` arrive about 10 ps later
+  at SS (277.8 against 267.7 ps mean, run views-7), its port registers lie
+  up to 20.1 ps from the mean (17.4 before), its VSS drop rose from 0.98 to
+  1.26 % at a leaf clock buffer, and `ptw3` synthesized 892 more cells for
+  46 more registers (runs route-8 and signoff-7). Each stays within its
+  limit, and the layout was not changed for them.
 - `ptw3`'s placement puts each iteration's registers south of the depth
   row but centred near its copy's west edge, not in its channel as in `ptw`
   (`make unit-map`, runs ptw3-route-1, route-7 and route-8). Placement regions meant
