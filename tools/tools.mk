@@ -126,12 +126,13 @@ mutant-proofs:
 # Simulation: $(call simulate,FILE_LIST,TOP,SEED)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
-# Unit bench from the RTL, with the kit's models for the gate cells: $(call unit_simulate,FILES,TOP)
-unit_simulate = poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -v ,$(GATE_CELL_MODELS)) $(1) --top $(2)
-
-# RTL runs of the bench that checks the unit clock gates, with the kit's models for the gate cells
+# RTL runs with the kit's models for the gate cells
 # The level's bench defines give the RTL and the bench the same number of refinement iterations.
-rtl_commands = RTL_SIMULATE='poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -D ,$(BENCH_DEFINES)) $(addprefix -v ,$(GATE_CELL_MODELS))'
+rtl_simulate = poppy sim -nospecify --timescale 1ns/1ps --seed 1 $(addprefix -D ,$(BENCH_DEFINES)) $(addprefix -v ,$(GATE_CELL_MODELS))
+
+# The bench that checks the unit clock gates, and a unit bench: $(call unit_simulate,FILES,TOP)
+rtl_commands = RTL_SIMULATE='$(rtl_simulate)'
+unit_simulate = $(rtl_simulate) $(1) --top $(2)
 
 # Gate-level checks: scan shift, control outputs after reset, idle-to-full power
 # GATE_NETLIST names the netlist, and the power check reads the layout and extracted routes of the same name (.def, .spef).
